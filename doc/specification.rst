@@ -1,0 +1,1035 @@
+=============================
+Catfish-IXM Specification
+=============================
+
+1. Design
+=========
+
+Catfish-IXM is the secondary-index maintenance engine of the storage offload
+chip. It sits in one compaction lane, behind the compaction merge unit, and the
+chip holds four instances, one in each lane. Every row that the merge unit
+sends passes through unchanged. Up to two configured columns of each row are
+turned into index entries, sorted into runs of 4F² entries (F is the
+merge-tree fan-in, planned 16, so 1,024 entries), and sent on the index output
+with a blocked Bloom filter and a descriptor for each run. A run leaves only
+after the write path's sequence watermark covers every row that it references.
+The sustained rate is two entries every five cycles.
+
+The block is implemented flat in ASAP7 at 1.0 GHz, with about 50,000 standard
+cells and 14 SRAM macros. The level, its top module and its sign-off
+configuration are all named ``catfish_ixm``.
+
+The main figures are listed below. Figures that rest on the kit's abstract
+SRAM model are marked as estimates, and figures that no run has produced yet
+are the plan's estimates.
+
+============================  =========================================
+Parameter                     Value
+============================  =========================================
+Core clock ``clk``            1.0 GHz
+Register clock ``hclk``       500 MHz, asynchronous to ``clk``
+Row input and primary output  256-bit valid/ready beats
+Index output                  128-bit valid/ready beats
+Index entry                   128 bits, two indexes per row at most
+Merge-tree fan-in F           8 to 16, planned 16
+Run length                    4F² entries (1,024 at F = 16)
+Sustained rate                2 entries every 5 cycles
+Filter                        blocked Bloom filter, 3 bits per entry
+Register interface            AHB-Lite, 32 bits
+Macros                        12 × 256x128 single-port, 2 × 128x64 1R1W
+Standard cells                about 50,000 (plan estimate)
+Outline                       about 463 × 116 µm (plan estimate)
+============================  =========================================
+
+2. Units and pipeline
+=====================
+
+Data flows from the west edge to the east edge. Each unit is one module in one
+file, and the units are listed below in data-flow order with their latency in
+cycles of their clock.
+
++--------------------+-------------------+----------------------------------------------------+------------------+
+| Unit               | Module            | Function                                           | Latency          |
++====================+===================+====================================================+==================+
+| Row input          | ixm_row_input     | Skid buffer on row_*. Separates rows from          | 1                |
+|                    |                   | old-version beats, pairs them and takes a beat     |                  |
+|                    |                   | only when both the pass-through and the index path |                  |
+|                    |                   | have room.                                         |                  |
++--------------------+-------------------+----------------------------------------------------+------------------+
+| Pass-through       | ixm_pass_through  | 256-bit valid/ready pipeline with a register stage | 3                |
+|                    |                   | at the west edge, the center and the east edge.    |                  |
++--------------------+-------------------+----------------------------------------------------+------------------+
+| Key extractor      | ixm_key_extract   | Two column slots, byte select and order-preserving | 2                |
+|                    |                   | encoding into 64-bit keys.                         |                  |
++--------------------+-------------------+----------------------------------------------------+------------------+
+| Entry builder      | ixm_entry_build   | One entry per enabled slot, delete markers, run    | 1                |
+|                    |                   | closing, stored sequence form, entry FIFO.         |                  |
++--------------------+-------------------+----------------------------------------------------+------------------+
+| Sorting network    | ixm_sort4         | Sorts each group of four entries in three          | 3                |
+|                    |                   | compare-exchange stages.                           |                  |
++--------------------+-------------------+----------------------------------------------------+------------------+
+| Run buffer         | ixm_run_buffer    | 12 bank wrappers in three regions, region          | 1                |
+|                    |                   | allocation, fill and write-back ports, group       |                  |
+|                    |                   | arbiters, read return.                             |                  |
++--------------------+-------------------+----------------------------------------------------+------------------+
+| Merge tree         | ixm_merge_tree,   | F leaves of 4 slots and F - 1 nodes, each a        | ceil(log2 F) + 1 |
+|                    | ixm_merge_leaf,   | one-cycle compare-and-select into a 2-entry FIFO.  |                  |
+|                    | ixm_merge_node    |                                                    |                  |
++--------------------+-------------------+----------------------------------------------------+------------------+
+| Filter builder     | ixm_filter_build  | Hashes each merged entry to one block and three    | 2                |
+|                    |                   | bits, builds in one filter macro while the other   |                  |
+|                    |                   | drains.                                            |                  |
++--------------------+-------------------+----------------------------------------------------+------------------+
+| Release gate       | ixm_release       | Starts pass 2 of the oldest merged run once the    | 1                |
+|                    |                   | watermark covers it, builds the descriptor.        |                  |
++--------------------+-------------------+----------------------------------------------------+------------------+
+| Index output       | ixm_index_out     | Restores the output sequence and sends entries,    | 1                |
+|                    |                   | filter beats and descriptor on idx_*.              |                  |
++--------------------+-------------------+----------------------------------------------------+------------------+
+| Register interface | ixm_ahb_regs      | AHB-Lite slave on hclk, configuration and status   | 1                |
+|                    |                   | registers.                                         |                  |
++--------------------+-------------------+----------------------------------------------------+------------------+
+| Domain crossing    | ixm_cdc_handshake | Request and acknowledge transfer of the            | 4 to 6           |
+|                    |                   | configuration and status words.                    |                  |
++--------------------+-------------------+----------------------------------------------------+------------------+
+
+The top module is ``catfish_ixm``. Kit cells appear only inside the wrappers
+below.
+
+====================  =================================================================================
+Wrapper               Contains
+====================  =================================================================================
+``ixm_sram_256x128``  one ``fakeram_256x128``
+``ixm_sram_128x64``   one ``fakeregfile_128x64``
+``ixm_clock_gate``    ``ICGx1_ASAP7_75t_L``, forced open by the domain's reset, test enable ``scan_en``
+``ixm_sync``          two flops, parameter ``WIDTH``
+``ixm_reset_sync``    asynchronous assert, synchronous release, bypassed by ``test_mode``
+====================  =================================================================================
+
+Every register group of 16 bits or more that loads under an enable is clocked
+through ``ixm_clock_gate`` (leaf slots, node FIFO words, pass-through stages,
+channel registers and configuration copies among them).
+
+The internal interfaces that join separately written units are fixed as
+follows. Every ``clk`` unit also takes ``clk``, ``rst`` (the synchronized
+reset, active high and synchronous) and ``test_en`` (``scan_en``, for its clock
+gates).
+
++----------------------------+---------+------------------------------+--------------------------------------------+
+| Signal                     | Width   | Direction                    | Meaning                                    |
++============================+=========+==============================+============================================+
+| fill_valid, fill_ready     | 1       | ixm_sort4 to ixm_run_buffer  | Handshake of one sorted group.             |
++----------------------------+---------+------------------------------+--------------------------------------------+
+| fill_group                 | 512     | ixm_sort4 to ixm_run_buffer  | Entry j in bits 128j+127:128j, stored      |
+|                            |         |                              | form, sorted ascending.                    |
++----------------------------+---------+------------------------------+--------------------------------------------+
+| fill_count                 | 3       | ixm_sort4 to ixm_run_buffer  | Valid entries in the group, 0 to 4. Zero   |
+|                            |         |                              | only with fill_close.                      |
++----------------------------+---------+------------------------------+--------------------------------------------+
+| fill_close                 | 1       | ixm_sort4 to ixm_run_buffer  | The run closes after this group.           |
++----------------------------+---------+------------------------------+--------------------------------------------+
+| fill_meta                  | 76      | ixm_sort4 to ixm_run_buffer  | {reason[3:0], base[23:0], oldest[23:0],    |
+|                            |         |                              | newest[23:0]}, valid with fill_close.      |
+|                            |         |                              | Reason bit 3 is zero.                      |
++----------------------------+---------+------------------------------+--------------------------------------------+
+| merged_valid               | 1       | ixm_run_buffer to            | The oldest unsent run has finished pass 1. |
+|                            |         | ixm_release                  |                                            |
++----------------------------+---------+------------------------------+--------------------------------------------+
+| merged_count, merged_meta  | 11, 76  | ixm_run_buffer to            | Entry count and meta of that run.          |
+|                            |         | ixm_release                  |                                            |
++----------------------------+---------+------------------------------+--------------------------------------------+
+| pass2_start                | 1       | ixm_release to               | One-cycle pulse while merged_valid, starts |
+|                            |         | ixm_run_buffer               | pass 2.                                    |
++----------------------------+---------+------------------------------+--------------------------------------------+
+| out_valid, out_ready       | 1       | ixm_run_buffer to            | Pass-2 stream from the root of the tree.   |
+|                            |         | ixm_filter_build and         |                                            |
+|                            |         | ixm_index_out                |                                            |
++----------------------------+---------+------------------------------+--------------------------------------------+
+| out_entry                  | 128     | same                         | Entry in stored form.                      |
++----------------------------+---------+------------------------------+--------------------------------------------+
+| out_last                   | 1       | same                         | The run's last entry.                      |
++----------------------------+---------+------------------------------+--------------------------------------------+
+
+3. Row beats and column slots
+=============================
+
+3.1 Row beats
+-------------
+
+Byte i of a beat is ``row_data[8i+7:8i]`` (i from 0 to 31). Bytes 0 to 7 hold
+the header (sequence in bits 23:0, row locator in bits 55:24, and the flags
+below), and bytes 8 to 31 hold columns. The bit table is in the interface
+description, section 3.
+
+* A beat with bit 57 (``IS_OLD``) clear is a row. It passes through unchanged
+  on ``pri_*``, all 256 bits, in arrival order.
+* A beat with ``IS_OLD`` set is an old-version beat. It is consumed and never
+  passed through. Only its locator and its columns are used, and its sequence
+  and bit 56 are ignored.
+* A row with bit 56 (``OLD_FOLLOWS``) set announces that the old version of the
+  row follows in the next beat.
+
+An old-version beat pairs with the directly preceding accepted beat if that
+beat was a row with ``OLD_FOLLOWS`` set that has not paired yet. Any other
+old-version beat is unpaired. It is dropped and counts one error. A flagged row
+whose next accepted beat is another row is indexed as a plain insert, without
+delete markers, and also counts one error. Both errors go to the ``ERRORS``
+register. The first beat after a ``clk`` reset has no predecessor, so an
+old-version beat there is unpaired.
+
+The entries of a row are emitted once its pairing is settled, which is at its
+old-version beat or at the next row. A run close for a configuration word, a
+FLUSH or the idle threshold takes effect at the next row boundary, and for a
+flagged row that waits for its old-version beat that boundary lies after the
+beat (or after the next row). The idle counter does not run while a flagged row
+waits.
+
+3.2 Column slots
+----------------
+
+The two slots, ``SLOT0`` and ``SLOT1``, each hold an enable, a 7-bit index ID,
+a byte offset from 0 to 31, a length code and a type. The length is L = 1, 2, 4
+or 8 bytes for codes 0 to 3. The register layout and the rules under which a
+slot write is refused are in the interface description, section 5. A slot may
+read header bytes (offsets 0 to 7). Both beats of a row, and every row of a
+run, are extracted under one configuration (section 5.8).
+
+3.3 Key encoding
+----------------
+
+Each slot encodes its column into a 64-bit key so that an unsigned compare of
+two keys gives the column order. For the numeric types the column value v is
+little-endian, with the byte at the offset as the least significant byte. For
+the byte string the byte at the offset is the most significant. The encoded
+value is left-aligned in the key, and the bits below it are zero. The
+encodings are as follows.
+
++------+---------------------------+------------+------------------------------------------------------------+
+| Code | Type                      | Legal L    | Key                                                        |
++======+===========================+============+============================================================+
+| 0    | unsigned                  | 1, 2, 4, 8 | v << (64 - 8L)                                             |
++------+---------------------------+------------+------------------------------------------------------------+
+| 1    | signed (two's complement) | 1, 2, 4, 8 | (v ^ (1 << (8L - 1))) << (64 - 8L)                         |
++------+---------------------------+------------+------------------------------------------------------------+
+| 2    | IEEE-754 binary32         | 4          | u << 32, with u = ~v if v[31] is set, else v ^ 0x8000_0000 |
+|      |                           |            | (32 bits)                                                  |
++------+---------------------------+------------+------------------------------------------------------------+
+| 3    | IEEE-754 binary64         | 8          | u, with u = ~v if v[63] is set, else v ^                   |
+|      |                           |            | 0x8000_0000_0000_0000                                      |
++------+---------------------------+------------+------------------------------------------------------------+
+| 4    | byte string               | 1, 2, 4, 8 | key[63:56] = byte[offset], key[55:48] = byte[offset + 1],  |
+|      |                           |            | and so on for L bytes                                      |
++------+---------------------------+------------+------------------------------------------------------------+
+
+Four worked examples follow.
+
+* Unsigned, offset 8, L = 4, bytes 8 to 11 = 10 32 54 76 (hex): v = 0x7654_3210
+  and the key is 0x7654_3210_0000_0000.
+* Signed, L = 2: the value -2 (bytes FE FF) gives 0x7FFE_0000_0000_0000 and the
+  value +1 (bytes 01 00) gives 0x8001_0000_0000_0000, so -2 sorts first.
+* Binary32: -1.5 (0xBFC0_0000) has its sign set, so u = 0x403F_FFFF and the key
+  is 0x403F_FFFF_0000_0000. +1.5 (0x3FC0_0000) gives 0xBFC0_0000_0000_0000.
+* Byte string, L = 4, bytes "c", "a", "t", 0x00: the key is
+  0x6361_7400_0000_0000.
+
+4. Entries and sort order
+=========================
+
+4.1 Entries of a row
+--------------------
+
+An entry is {index ID, key, locator, sequence, delete}, 128 bits from bit 127
+down (the interface description, section 4, has the bit table). Once the
+pairing of a row is settled, its entries are emitted in this order:
+
+1. slot 0, if enabled: {ID0, key0 of the row, locator of the row, sequence of
+   the row, 0};
+2. slot 1, if enabled: the same for slot 1;
+3. slot 0, if enabled, paired and key0 of the old-version beat differs from
+   key0 of the row: a delete marker {ID0, key0 of the old beat, locator of the
+   old beat, sequence of the row, 1};
+4. slot 1, likewise.
+
+A delete marker therefore names the superseded index entry by its old key and
+old locator, and carries the sequence of the row that replaced it, so that the
+watermark release covers it with that row. No marker is made where the indexed
+value did not change.
+
+4.2 Sort order
+--------------
+
+A run is sorted by index ID, key and locator ascending, and then by sequence
+with the newer entry first. The delete bit is not part of the order.
+
+Sequences are compared as serial numbers relative to the run's base, which is
+the sequence of the run's first entry in arrival order. For an entry, rel(seq)
+= (seq - base) mod 2^24, read as a signed 24-bit number, and the newer entry
+has the larger rel. The write path guarantees that the sequences of one run lie
+within 2^23 of the base, and outside that range the order is undefined.
+
+Entries equal in index ID, key, locator and sequence can only come from two
+rows with the same locator and sequence, which the merge unit does not send.
+Their relative order is free.
+
+4.3 Stored form
+---------------
+
+Inside the engine (sorting network, run buffer and merge tree) the sequence
+field holds
+
+    sseq = ~(((seq - base) mod 2^24) ^ 0x80_0000),
+
+so that an unsigned compare of entry bits 127:1 gives the sort order of section
+4.2. The entry builder writes this form, and the index output restores
+
+    seq = (base + ((~sseq) ^ 0x80_0000)) mod 2^24.
+
+For example, with base 0xFF_FFF0, the sequences 0xFF_FFF0, 0xFF_FFF8 and
+0x00_0004 (rel 0, 8 and 20) are stored as 0x7F_FFFF, 0x7F_FFF7 and 0x7F_FFEB.
+Two entries that differ only in these sequences therefore leave in the order
+0x00_0004, 0xFF_FFF8, 0xFF_FFF0, newest first across the wrap.
+
+5. Run buffer, regions and passes
+=================================
+
+5.1 Regions and addressing
+--------------------------
+
+The twelve ``fakeram_256x128`` macros form regions A, B and C of four banks
+each, and macro index = region × 4 + bank (A = 0). Entry address a (0 to 4F² -
+1) of a region lies in bank a[1:0], row a[9:2]. Banks 0 and 1 stand in the west
+macro group and banks 2 and 3 in the east group, so a stream read at
+consecutive addresses alternates between the groups in pairs.
+
+5.2 Filling
+-----------
+
+Entries enter ``ixm_sort4`` in the order of section 4.1. Each group of four
+consecutive entries of a run is sorted and written to the run's region in one
+cycle: group g goes to addresses 4g to 4g + 3, entry j of the sorted group to
+address 4g + j (bank j, row g). The last group of a run may hold 1 to 3
+entries, and its empty places sort last and lie at addresses at or above the
+entry count n, which are never read. The fill path to the far east bank has two
+register stages.
+
+5.3 Region states and allocation
+--------------------------------
+
+A region is in one of the states below.
+
+==================  ====================================================
+State               Held by
+==================  ====================================================
+free                nothing
+filling             the run being filled
+full                a closed run that waits for pass 1
+pass-1 source       a run in pass 1, its filled region
+pass-1 destination  a run in pass 1, its second region
+merged              a run that has finished pass 1 and waits for release
+pass-2 source       a run in pass 2
+==================  ====================================================
+
+When pass 1 ends, its source region becomes free and its destination becomes
+the run's merged region. When pass 2 ends, that region becomes free. The fill
+asks for a region as soon as its previous run closes, and after a ``clk``
+reset. Free regions are handed out by these rules, in this order:
+
+1. The fill takes a free region when it has none, unless that region is the
+   last free one and the other two regions both hold full runs.
+2. Otherwise, when the tree is free and no pass 2 starts in that cycle, pass 1
+   of the oldest full run takes a free region as its destination.
+
+When the tree is free it starts pass 2 of the oldest unsent run if that run is
+merged and released (section 7), and otherwise pass 1 under rule 2. Runs leave
+in the order in which they filled. Pass 1 of a later run may go ahead of pass 2
+of an earlier run that waits for the watermark, when a region is free for it.
+
+Rule 1 keeps the input moving while an older merged run waits for the
+watermark, and this is what lets three regions absorb the lag derived in
+section 8. If pass 1 were served first, the input would stop for a pass at
+every run once the lag passed one fill time less one pass (1,495 cycles at F =
+16). The exception in rule 1 prevents three unmerged runs, which would leave
+pass 1 without a destination and hang the block.
+
+5.4 Pass 1
+----------
+
+Pass 1 merges the run's groups of four into F segments of 4F entries. Leaf i (0
+to F - 1) streams k = 0 to 4F - 1, with s = k / 4 and j = k mod 4, from address
+4(sF + i) + j with segment tag s, while the address is below n. Segment s is
+thus made of groups sF to sF + F - 1. The tree output, sorted by tag and then
+by entry, is written to the destination region at addresses 0 to n - 1. After
+pass 1, addresses 4Fs to 4Fs + 4F - 1 hold segment s in order. Segments follow
+each other without draining the tree, because the tag is compared above the
+entry.
+
+5.5 Pass 2
+----------
+
+Pass 2 merges the F segments of the destination region. Leaf i streams
+addresses 4Fi + k, k = 0 to 4F - 1, while below n, with tag 0. The output goes
+to the filter builder and the index output, and the run's filter beats and
+descriptor follow it (section 7).
+
+5.6 Merge nodes
+---------------
+
+The tree has F leaves and F - 1 two-input nodes in ceil(log2 F) levels. When F
+is not a power of two, some leaves enter one level higher. At every node the
+compare key is {end, tag, entry[127:1]}. The end bit is 1 only for the sentinel
+that follows the last entry of a stream, so the sentinel loses to every entry,
+and the sentinel at the root marks the end of the pass. On equal keys the
+lower-numbered input wins. Each node compares and selects in one cycle into a
+2-entry FIFO.
+
+5.7 Leaf refill
+---------------
+
+A leaf holds 4 slots. At the start of a pass it requests its first four
+entries (fewer for a shorter stream), and afterwards it requests the next entry
+of its stream in the cycle that its parent takes one. A request reserves a
+slot, and the returning word is written to that slot, so words may return out
+of order. The head is offered to the parent only when it is filled.
+
+A request goes to the group of its bank (west for banks 0 and 1, east for 2
+and 3), and each group returns one 128-bit word per cycle. Each group arbiter
+picks, among the leaves with a pending request to that group, the leaf with
+the fewest filled slots, with ties going to the lowest leaf number. It serves
+each leaf's requests to that group in the order in which they were made.
+
+A refill without contention takes 4 cycles: the request register, the bank
+address register in the macro channel, the SRAM read (with the SRAM clock
+early, section 11) and the leaf write. With four slots a leaf can therefore
+stream one entry every cycle, which ascending keys demand, because the tree
+then drains one leaf at a time. At the start of a pass up to F/2 leaves may
+lose an entry in one cycle and requests queue, but the priority to the
+emptiest leaf still meets the refill rule below.
+
+The refill rule is: a leaf that loses an entry at compare cycle t while its
+stream has further entries has a filled head again by cycle t + 5. An
+assertion in ``ixm_merge_leaf`` checks it in every simulation.
+
+5.8 Run closing
+---------------
+
+A run closes for the reasons below. Each reason sets one flag in the
+descriptor (section 7), and a run carries every flag whose reason applies when
+it closes.
+
++-----------+----------------------------------------------------------+--------------------------------------+
+| Flag bit  | Reason                                                   | Where the run closes                 |
++===========+==========================================================+======================================+
+| 0         | The run holds RUN_ENTRIES = 4F² entries.                 | At once. The next entry starts a new |
+|           |                                                          | run, even within one row.            |
++-----------+----------------------------------------------------------+--------------------------------------+
+| 1         | A configuration word arrives from the register           | At the next row boundary (section    |
+|           | interface. Every accepted write of SLOT0, SLOT1 or IDLE, | 3.1).                                |
+|           | and every FLUSH, sends one, and writes close together    |                                      |
+|           | may arrive as one word.                                  |                                      |
++-----------+----------------------------------------------------------+--------------------------------------+
+| 2         | The row input has been idle (row_valid low and no        | At the next row boundary.            |
+|           | flagged row waiting) for IDLE cycles in a row, with IDLE |                                      |
+|           | not zero.                                                |                                      |
++-----------+----------------------------------------------------------+--------------------------------------+
+
+A run with no entries is never made, so a close of an empty run does nothing. A
+new configuration applies from the row boundary at which it closes the run, so
+each run, and both beats of each row, are built under one configuration. A
+partial run merges with short or empty streams, and its descriptor gives its
+entry count.
+
+6. Filter
+=========
+
+6.1 Size
+--------
+
+The filter has B blocks of 64 bits, where B is the power of two at or above
+F²/2, so that at least 8 bits serve each entry. The table below gives B for
+each legal F.
+
+==  ===============  ===  =====================  ============
+F   Entries per run  B    Filter bits per entry  Filter beats
+==  ===============  ===  =====================  ============
+8   256              32   8.0                    16
+9   324              64   12.6                   32
+10  400              64   10.2                   32
+11  484              64   8.5                    32
+12  576              128  14.2                   64
+13  676              128  12.1                   64
+14  784              128  10.4                   64
+15  900              128  9.1                    64
+16  1,024            128  8.0                    64
+==  ===============  ===  =====================  ============
+
+6.2 Hash
+--------
+
+For each entry, x = {index ID, key} (71 bits, index ID in bits 70:64). Hash
+bit j, for j = 0 to 21, is the parity of x & HASH_MASK[j]. The block is h[6:0]
+mod B (the low log2 B bits of h), and the three bit positions are
+
+* p0 = (h[11:7] × 21) >> 5, in 0 to 20,
+* p1 = 21 + ((h[16:12] × 21) >> 5), in 21 to 41,
+* p2 = 42 + ((h[21:17] × 22) >> 5), in 42 to 63.
+
+Every entry, insert or delete marker, sets bits p0, p1 and p2 of its block, so
+it always sets three distinct bits. Bit p of a block is bit p of its 64-bit
+word. The masks are constants of ``ixm_pkg`` and are listed below. Their 22
+rows are linearly independent.
+
+==  ======================  ===============
+j   HASH_MASK[j]            Hash bit use
+==  ======================  ===============
+0   71'h7237dce417c8ebb485  block, bit 0
+1   71'h38bdda46a5fb929b6c  block, bit 1
+2   71'h233c535c77289fe611  block, bit 2
+3   71'h541f86ff1ad34a4161  block, bit 3
+4   71'h08f2ca0ef16ea86d5d  block, bit 4
+5   71'h344bc2697dbe8f3bb4  block, bit 5
+6   71'h6a7c1a6546918cabbc  block, bit 6
+7   71'h2fa39184b01fc12065  p0 field, bit 0
+8   71'h1481dc0b6b944e15e0  p0 field, bit 1
+9   71'h64dc2c1b0622590b17  p0 field, bit 2
+10  71'h2c51dffd33b5560966  p0 field, bit 3
+11  71'h7f5a0139154fa1315e  p0 field, bit 4
+12  71'h7b69fe5505a9c78eba  p1 field, bit 0
+13  71'h195146f32c15218bbd  p1 field, bit 1
+14  71'h260735b018aaff13e5  p1 field, bit 2
+15  71'h5c24dc89af825c2155  p1 field, bit 3
+16  71'h3a429e4a6f7c9e7b9a  p1 field, bit 4
+17  71'h6da101bb563a5c53ee  p2 field, bit 0
+18  71'h358d802677e3693f53  p2 field, bit 1
+19  71'h5d68c2af4db9cfda94  p2 field, bit 2
+20  71'h1f6b5ffc893c2c68e2  p2 field, bit 3
+21  71'h79703674a4348ce00c  p2 field, bit 4
+==  ======================  ===============
+
+For example, index ID 5 with key 0x7654_3210_0000_0000 hashes to h =
+0x0B_1719, so the entry sets bits 9, 32 and 45 of block 25.
+
+6.3 Build, drain and clear
+--------------------------
+
+The filter is built in one ``fakeregfile_128x64`` while the other drains, and
+run number r builds in macro r mod 2. Each entry of pass 2 sets its three bits
+by one masked write of ones, so building needs no read. After the run's last
+entry the macro drains as B/2 beats, beat k holding block 2k + 1 in bits 127:64
+and block 2k in bits 63:0. Each block is written back to zero behind its read.
+
+After every ``clk`` reset both macros are written with zeros, all 128 rows in
+parallel, which takes 128 cycles, because masked writes only set bits and the
+contents are unknown at power-up or after a reset that cut a build or a drain
+short. No pass 2 starts before this clear ends, and ``STATUS`` shows when it
+has.
+
+7. Release, descriptor and output order
+=======================================
+
+A run is covered when (wm_seq - newest) mod 2^24 < 2^23, where newest is the
+newest sequence among its entries in serial order (section 4.2). For example,
+with newest = 0x00_0004, the watermark values 0x00_0004 and 0x80_0003 cover
+the run, and 0x00_0003 and 0x80_0004 do not. ``wm_seq`` is registered at the
+port and may move by any amount in any cycle.
+
+Pass 2 of the oldest unsent run starts in the first cycle in which all of the
+following hold: the run is merged, it is covered, the filter clear after reset
+is done, the previous run's descriptor has left on ``idx_*`` and the tree is
+free. A started pass is never held back by a later watermark value. A
+watermark that lags only delays runs, and nothing is reordered or dropped. When
+all three regions hold runs, the fill stops and then ``row_ready`` falls, but
+rows already accepted still leave on ``pri_*``, so the write path can always
+advance the watermark. ``row_ready`` falls only when the row input, the
+pass-through or the entry path has no room, and the entry path backs up only
+when the fill has no region.
+
+Each run leaves on ``idx_*`` as its n entries in sort order and output form
+(``idx_kind`` 0), then B/2 filter beats (``idx_kind`` 1), then one descriptor
+(``idx_kind`` 2, ``idx_last`` 1). Runs leave in fill order and never
+interleave. The descriptor holds the run number (0 for the first run after a
+``clk`` reset, counting up and wrapping), the entry count n, B, the oldest and
+newest sequence of the run in serial order, F and the close flags of section
+5.8. The bit table is in the interface description, section 4.
+
+8. Rate budget and watermark lag
+================================
+
+8.1 Rate
+--------
+
+At two entries every five cycles a run of 4F² entries fills in 10F² cycles,
+and both passes must fit in that time. One pass takes P = 4F² + 2F + ceil(log2
+F) + 5 cycles: one entry a cycle, a leaf preload of 4F words at two a cycle,
+and the tree latency with the first refill. The budget at the planned F = 16
+and at F = 14, the likely choice after the first synthesis, is given below.
+
++-----------------------------------------------+---------+---------+----------------------------------+
+| Item                                          | F = 16  | F = 14  | Rule                             |
++===============================================+=========+=========+==================================+
+| Run length (entries)                          | 1,024   | 784     | 4F²                              |
++-----------------------------------------------+---------+---------+----------------------------------+
+| Fill at the rated input (cycles)              | 2,560   | 1,960   | 10F²                             |
++-----------------------------------------------+---------+---------+----------------------------------+
+| Pass 1 and pass 2, one entry a cycle          | 2,048   | 1,568   | 8F²                              |
++-----------------------------------------------+---------+---------+----------------------------------+
+| Leaf preload, 4F words at two a cycle, twice  | 64      | 56      | 4F                               |
++-----------------------------------------------+---------+---------+----------------------------------+
+| Tree latency and first refill, twice          | 18      | 18      | 2(ceil(log2 F) + 5)              |
++-----------------------------------------------+---------+---------+----------------------------------+
+| Merge total, 2P                               | 2,130   | 1,642   | 8F² + 4F + 2(ceil(log2 F) + 5)   |
++-----------------------------------------------+---------+---------+----------------------------------+
+| Margin                                        | 16.8%   | 16.2%   | 1 - 2P / 10F²                    |
++-----------------------------------------------+---------+---------+----------------------------------+
+| Index output beats per run                    | 1,089   | 849     | 4F² + B/2 + 1                    |
++-----------------------------------------------+---------+---------+----------------------------------+
+| Watermark lag limit (cycles)                  | 2,990   | 2,278   | 20F² - 2P                        |
++-----------------------------------------------+---------+---------+----------------------------------+
+
+The filter drain of a run (B reads, B/2 beats) and its descriptor overlap pass
+1 of the next run, which does not use the index output. The same rules give
+the figures for every legal F, listed below. The margin is smallest at F = 8
+(12.5%).
+
+==  =====  ==========  ========  ======  =========
+F   Fill   One pass P  Merge 2P  Margin  Lag limit
+==  =====  ==========  ========  ======  =========
+8   640    280         560       12.5%   720
+9   810    351         702       13.3%   918
+10  1,000  429         858       14.2%   1,142
+11  1,210  515         1,030     14.9%   1,390
+12  1,440  609         1,218     15.4%   1,662
+13  1,690  711         1,422     15.9%   1,958
+14  1,960  821         1,642     16.2%   2,278
+15  2,250  939         1,878     16.5%   2,622
+16  2,560  1,065       2,130     16.8%   2,990
+==  =====  ==========  ========  ======  =========
+
+8.2 Watermark lag
+-----------------
+
+The lag L is the time from the acceptance of a row on ``row_*`` to the first
+cycle in which ``wm_seq`` covers its sequence. At the rated input a run holds
+one region while it fills (10F² cycles), two during pass 1 (P), one while it
+waits for coverage after pass 1 (W) and one during pass 2 (P). A run closes
+every 10F² cycles and there are three regions, so in steady state
+
+    10F² + 2P + W + P ≤ 3 × 10F², that is W ≤ 20F² - 3P.
+
+The newest row of a run is accepted no later than the run closes, and pass 1
+takes the first P cycles after the close, so the largest lag is L = P + W =
+20F² - 2P, twice the fill time less the merge total. This is 2,990 cycles at F
+= 16 and 2,278 cycles at F = 14. The allocation order of section 5.3 reaches
+this bound. The few cycles of the front-end pipeline only add slack and are
+left out.
+
+This is the figure the write path must meet: at F = 16 it must cover every row
+within 2,990 cycles of the row's acceptance (within 2,278 at F = 14). A longer
+lag slows the row input through ``row_ready`` and never reorders or drops
+anything.
+
+9. Clocks, resets and modes
+===========================
+
+9.1 Clocks and modes
+--------------------
+
+The block has two clocks, asynchronous to each other in the functional and
+capture modes, as listed below.
+
+========  ======================  ===========================
+Clock     Period                  Sinks
+========  ======================  ===========================
+``clk``   1.0 ns, 10 ns in shift  datapath and all 14 macros
+``hclk``  2.0 ns, 10 ns in shift  AHB slave and register file
+========  ======================  ===========================
+
+Timing is signed off in the three modes below, named so in every constraint
+file and configuration. The requirement that both clocks meet their periods in
+both modes is read as the functional and capture modes.
+
+===========  =========  =======  ======  ======
+Mode         test_mode  scan_en  clk     hclk
+===========  =========  =======  ======  ======
+``func``     0          0        1.0 ns  2.0 ns
+``capture``  1          0        1.0 ns  2.0 ns
+``shift``    1          free     10 ns   10 ns
+===========  =========  =======  ======  ======
+
+9.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
+released synchronously by ``ixm_reset_sync``, and every other ``clk`` flop
+uses the synchronized reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. In ``test_mode`` the synchronizer is bypassed and
+``rst_n`` drives the reset directly. ``ahb_resetn`` is the bus's HRESETn,
+which the fabric already releases on an ``hclk`` edge, so the ``hclk`` domain
+uses it directly as a synchronous reset and takes a transfer in the first
+cycle after it rises.
+
+Every ``ixm_clock_gate`` is forced open while its domain's reset is asserted,
+so that gated flops see the synchronous reset. Both clocks must run while
+either reset is asserted. While a domain is in reset its ports take no
+transfer: ``row_ready``, ``pri_valid`` and ``idx_valid`` are low in a ``clk``
+reset, and in an ``hclk`` reset ``ahb_readyout`` is high, ``ahb_resp`` is
+OKAY and no transfer is taken.
+
+The minimum lengths are derived as follows.
+
+* ``rst_n``, at least 16 ``clk`` cycles. With every gate open, one ``clk``
+  edge clears every ``clk`` flop that has a reset, and the asynchronous
+  assertion drops the output valids at once. The longer task is the ``hclk``
+  end of the two handshakes. The ``clk`` reset reaches it through a two-flop
+  synchronizer within three ``hclk`` cycles (6 ns), and it must be in reset,
+  with its request and acknowledge low, before the ``clk`` end leaves reset two
+  ``clk`` cycles after ``rst_n`` rises. That needs about 5 ns of ``rst_n``,
+  and 16 cycles (eight ``hclk`` cycles) give a margin of three.
+* ``ahb_resetn``, at least 4 ``hclk`` cycles. One ``hclk`` edge clears the
+  ``hclk`` domain. The ``clk`` end of the two handshakes sees the ``hclk``
+  reset through a two-flop synchronizer within three ``clk`` cycles and must be
+  in reset, with its request and acknowledge low, before the ``hclk`` end
+  leaves reset in the first cycle after ``ahb_resetn`` rises. That needs under
+  two ``hclk`` cycles, and four give a margin of two.
+
+9.3 Reset of one domain alone
+-----------------------------
+
+A reset of one domain never leaves the two copies of the configuration
+different, and the other domain goes on working. The effects are listed below.
+
++--------------------------+------------------------------------------+----------------------------------------+
+| Item                     | clk reset alone (rst_n)                  | hclk reset alone (ahb_resetn)          |
++==========================+==========================================+========================================+
+| clk-domain engine        | Empties. Runs in progress and rows in    | Keeps running.                         |
+|                          | the pipelines are lost. Counters clear,  |                                        |
+|                          | the run number restarts at 0 and both    |                                        |
+|                          | filter macros are cleared (128 cycles).  |                                        |
++--------------------------+------------------------------------------+----------------------------------------+
+| Row and output ports     | row_ready, pri_valid and idx_valid are   | Keep working.                          |
+|                          | low. row_ready stays low after the reset |                                        |
+|                          | until the first configuration word has   |                                        |
+|                          | arrived.                                 |                                        |
++--------------------------+------------------------------------------+----------------------------------------+
+| Registers                | Keep their values.                       | Return to their reset values (slots    |
+|                          |                                          | disabled, IDLE 0).                     |
++--------------------------+------------------------------------------+----------------------------------------+
+| Configuration in the clk | Replaced by the whole configuration,     | Kept until the reset ends, then        |
+| domain                   | resent after the reset ends.             | replaced by the resent word (slots     |
+|                          |                                          | disabled), which closes the run in     |
+|                          |                                          | progress with flag bit 1.              |
++--------------------------+------------------------------------------+----------------------------------------+
+| AHB port                 | Keeps working, and STATUS[1] reads 1.    | Takes no transfer.                     |
++--------------------------+------------------------------------------+----------------------------------------+
+| Status registers         | RUNS, ERRORS, ENTRIES and STATUS[2] read | Read 0 until the first status word     |
+|                          | 0, because the counts clear.             | after the reset, then the counts of    |
+|                          |                                          | the clk domain, which are kept.        |
++--------------------------+------------------------------------------+----------------------------------------+
+| Handshakes               | The hclk ends are held in reset.         | The clk ends are held in reset.        |
++--------------------------+------------------------------------------+----------------------------------------+
+
+Because the configuration comes from the ``hclk`` domain, ``hclk`` must run
+for the ``clk`` domain to take rows after its reset.
+
+9.4 Crossings
+-------------
+
+Signals cross between the clocks only through ``ixm_cdc_handshake`` and
+``ixm_sync``, as listed below.
+
++--------------------------------------------------+-------+-------+--------------------+------+
+| Signal                                           | From  | To    | Through            | Bits |
++==================================================+=======+=======+====================+======+
+| Configuration word {slot0, slot1, idle, flush}   | hclk  | clk   | ixm_cdc_handshake  | 57   |
++--------------------------------------------------+-------+-------+--------------------+------+
+| Status word {runs, errors, entries, clear done}  | clk   | hclk  | ixm_cdc_handshake  | 65   |
++--------------------------------------------------+-------+-------+--------------------+------+
+| clk domain in reset                              | clk   | hclk  | ixm_sync           | 1    |
++--------------------------------------------------+-------+-------+--------------------+------+
+| hclk domain in reset                             | hclk  | clk   | ixm_sync           | 1    |
++--------------------------------------------------+-------+-------+--------------------+------+
+
+The handshake uses a request and an acknowledge, each through ``ixm_sync`` at
+its receiving end. Its data register is not reset and is held stable while the
+request is up. Each end of a handshake is held in reset while the other domain
+is in reset, and each crossing path is bounded at 1.0 ns with clock latency
+ignored and has no hold check.
+
+The whole configuration word is sent after every configuration write and after
+either reset ends. A word takes the registers' values when its transfer starts,
+so writes that come while a transfer is in flight arrive together in the next
+word. A write reaches the ``clk`` domain at most 40 ``clk`` cycles after its
+data phase ends (one round trip of the handshake, about 24 ns, and one
+transfer). The status word is sent again as soon as the previous one is
+acknowledged, so a status value read on the bus is at most 32 ``clk`` cycles
+old.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+Utilization is the area of standard cells, taps and macros over the core area,
+52% at the floorplan. Every flop of the synthesized netlist counts at the area
+of its scan equivalent (``SDFHx1_ASAP7_75t_R``, 0.365 µm²), because the scan
+swap follows the floorplan. The outline is derived below from the plan's cell
+estimate at F = 16.
+
++--------------------------------------+---------+------------------+-------------+
+| Item                                 | Count   | Area each (µm²)  | Area (µm²)  |
++======================================+=========+==================+=============+
+| Flops, at the scan flop's area       | 20,000  | 0.365            | 7,290       |
++--------------------------------------+---------+------------------+-------------+
+| Other standard cells                 | 34,000  | 0.09             | 3,060       |
++--------------------------------------+---------+------------------+-------------+
+| fakeram_256x128, 16.72 × 84.00 µm    | 12      | 1,404.5          | 16,854      |
++--------------------------------------+---------+------------------+-------------+
+| fakeregfile_128x64, 8.36 × 33.60 µm  | 2       | 280.9            | 562         |
++--------------------------------------+---------+------------------+-------------+
+| Total                                |         |                  | 27,766      |
++--------------------------------------+---------+------------------+-------------+
+
+At 52% the core needs 53,400 µm², which at 4:1 is 463 × 116 µm (53,708 µm²,
+51.7%). The height holds one 84 µm macro and a south band of 32 µm, above the
+26 µm that the clock spine, the pass-through and the bus crossings need. The
+outline is recomputed from the first synthesis and frozen at RTL freeze.
+
+10.2 Regions
+------------
+
+The core is divided along x as below (first estimate).
+
++-------------------+-------------+------------------------------------------------------------------------+
+| Region            | x (µm)      | Contents                                                               |
++===================+=============+========================================================================+
+| West logic        | 0 to 30     | Row input, pass-through stage 1, key extractor, entry builder, sorting |
+|                   |             | network, fill pipeline.                                                |
++-------------------+-------------+------------------------------------------------------------------------+
+| West macro group  | 30 to 178   | Banks 0 and 1 of regions A, B and C, three pin channels.               |
++-------------------+-------------+------------------------------------------------------------------------+
+| Center            | 178 to 288  | Merge leaves and tree, group arbiters, region control, pass-through    |
+|                   |             | stage 2, and at its south end the AHB slave, the crossings and the     |
+|                   |             | clock entry.                                                           |
++-------------------+-------------+------------------------------------------------------------------------+
+| East macro group  | 288 to 436  | Banks 2 and 3 of regions A, B and C, three pin channels.               |
++-------------------+-------------+------------------------------------------------------------------------+
+| East logic        | 436 to 463  | Filter builder and filter macros, release gate, index output,          |
+|                   |             | pass-through stage 3, watermark input.                                 |
++-------------------+-------------+------------------------------------------------------------------------+
+
+10.3 Macros
+-----------
+
+The run-buffer macros stand upright, so that their M4 supply stripes stay
+horizontal, with their top edges on the north core edge. They form mirrored
+pairs whose pin edges face a shared channel of 16 µm, wide enough for the channel logic
+and its tap cells, and
+pairs abut back to back, so a group is 6 × 16.72 + 3 × 16 = 148 µm wide. The
+left macro of a pair is placed R180 and the right one MX, which brings
+``clk``, ``ce_in``, ``we_in`` and ``addr_in`` to the south end of each macro,
+next to the clock spine. Each channel holds its two banks' address registers,
+write-data select and read gating. The filter macros stand upright in the east
+logic, north of the south band, placed MX with their pins facing west and
+their clock pins at the south end.
+
+10.4 Pins and layers
+--------------------
+
+Pins are placed as listed below.
+
+===================  ====================================================  ======
+Edge                 Pins                                                  Layers
+===================  ====================================================  ======
+West                 ``row_*``, over the full height                       M4, M6
+East                 ``pri_*``, ``idx_*``, ``wm_seq``                      M4, M6
+South, x 200 to 265  clocks, resets, ``test_mode``, ``ahb_*``, ``scan_*``  M5, M7
+North                none
+===================  ====================================================  ======
+
+Signals route on M1 to M7. The power grid uses the layers below, with the
+block's supply pins on M9. Vias between M6 and M7 and between M8 and M9 use a
+cut pitch that keeps the deck's via spacing.
+
+======  ==========  =================================================================
+Layer   Direction   Use
+======  ==========  =================================================================
+M1, M2  horizontal  rails along the standard-cell rows
+M4      horizontal  macro supply stripes, inside the macros
+M5      vertical    straps over the core and over each macro, reaching its M4 stripes
+M6      horizontal  straps over the core and over each macro
+M7      vertical    straps
+M8      horizontal  straps, power only
+M9      vertical    straps and supply pins, power only
+======  ==========  =================================================================
+
+Static IR drop is at most 2% per rail. The analysis adds 3.5 mW for each
+``fakeram_256x128`` and 1.5 mW for each ``fakeregfile_128x64`` (estimates),
+45 mW in all. The block is one level, so the 2% is not shared out further
+inside it.
+
+11. Clock plan and schedule
+===========================
+
+``clk`` enters mid-south. A root buffer drives a balanced H-tree laid along the
+south band on M6 and M7 with double width and double spacing, ending in eight
+taps 58 µm apart along x. Each tap drives a local tree for its column, with the
+clock gates inside the local trees. The macro clock pins are left off the tree
+during clock tree synthesis and hung afterwards on the tap of their column, at
+the point that gives their scheduled latency. ``hclk`` has its own small tree
+at mid-south. Clock buffers are LVT.
+
+The schedule below is at the slow corner with the late derate, measured from
+the clock port.
+
++----------------------------------------+-------------+------------------------------------------------------+
+| Sink class                             | Target (ps) | Basis                                                |
++========================================+=============+======================================================+
+| clk flops                              | 290         | Tree across 232 µm to each far end, plan estimate. A |
+|                                        |             | window centred here ends at 330 ps, 20 ps under the  |
+|                                        |             | cap.                                                 |
++----------------------------------------+-------------+------------------------------------------------------+
+| clk port registers, a subset of the    | 290         | Within 30 ps of the mean arrival of the clk flops,   |
+| clk flops                              |             | because the port budgets count from that mean.       |
++----------------------------------------+-------------+------------------------------------------------------+
+| Run-buffer and filter macro clock pins | 240         | 290 ps less the macros' internal clock delay. The    |
+|                                        |             | Liberty gives none, so it is taken as their 50 ps    |
+|                                        |             | hold window (estimate).                              |
++----------------------------------------+-------------+------------------------------------------------------+
+| hclk flops                             | 150         | Small tree beside the entry, plan estimate.          |
++----------------------------------------+-------------+------------------------------------------------------+
+
+The macros are clocked early by their internal delay, so that their internal
+edge lines up with the flops and the read return of the refill path gains that
+time. Every sink must lie within an 80 ps window about its class's target,
+counted as the largest less the smallest deviation from target over all sinks
+of one clock, macro pins included. No latency may exceed 350 ps. The project's
+own script measures both on the routed tree, and the hand-off lists the
+measured latency at each SRAM clock pin and port register.
+
+12. Timing of the known risks
+=============================
+
+The paths below bind the design, at the slow corner with 5% OCV and 30 ps
+setup uncertainty. The figures are the plan's estimates, and those that use
+the macros' timing rest on the abstract SRAM model.
+
++----------------------------------------------+--------------+----------------------------------------------+
+| Path                                         | Estimate     | Treatment                                    |
++==============================================+==============+==============================================+
+| Merge node compare-and-select: compare of    | 650 to 750   | One cycle, by requirement. Comparator as a   |
+| {end, tag, entry[127:1]} (132 bits at F = 9  | ps           | log tree in LVT, SLVT where needed.          |
+| to 16, 131 at F = 8) and select of the       |              |                                              |
+| 133-bit word                                 |              |                                              |
++----------------------------------------------+--------------+----------------------------------------------+
+| Refill read return: early macro clock, 218   | 520 ps       | One cycle of the four.                       |
+| ps access, group select, up to 260 µm, leaf  | (estimate)   |                                              |
+| write                                        |              |                                              |
++----------------------------------------------+--------------+----------------------------------------------+
+| Refill address: arbiter to the channel       | 450 ps       | One cycle of the four.                       |
+| register, up to 260 µm                       |              |                                              |
++----------------------------------------------+--------------+----------------------------------------------+
+| Pass-through hop, 220 µm, buffered           | 200 ps       | Registers at the west edge, the center and   |
+|                                              |              | the east edge.                               |
++----------------------------------------------+--------------+----------------------------------------------+
+| Fill path to the far east bank, 430 µm       | 2 cycles     | Two register stages, not latency-bound.      |
++----------------------------------------------+--------------+----------------------------------------------+
+| Watermark input, 450 ps budget               | registered   | Register at the east edge, coverage compare  |
+|                                              |              | in the next cycle.                           |
++----------------------------------------------+--------------+----------------------------------------------+
+
+Every output port is driven directly by a flop, and every input port goes to a
+flop through little logic, so that the port budgets hold.
+
+13. Size
+========
+
+The fan-in F is the parameter ``MERGE_FANIN`` of the package ``ixm_pkg``, and
+every integer from 8 to 16 is legal. A build may set it through the macro
+``IXM_MERGE_FANIN``, and the default is 16. The sizes that follow from it are
+listed below.
+
+=================  ====================================
+Constant           Value
+=================  ====================================
+``RUN_ENTRIES``    4F²
+``TREE_LEVELS``    ceil(log2 F)
+``SEGMENT_BITS``   ceil(log2 F)
+``FILTER_BLOCKS``  B, the power of two at or above F²/2
+``BLOCK_BITS``     log2 B
+``COUNT_BITS``     11
+=================  ====================================
+
+F is set after the first synthesis to the value whose cell count comes nearest
+50,000, and the run record of that synthesis gives the count. Every unit and
+all 14 macros stay in the design at any F.
+
+14. Test
+========
+
+The design has full scan in 16 chains balanced within one flop. Every flop is a
+scan flop except the two flops of ``ixm_reset_sync``, which need an
+asynchronous reset. Flops are swapped after the floorplan and stitched by
+location after the first global placement, and the chains start and end
+mid-south at ``scan_in`` and ``scan_out``. In the RTL ``scan_in`` is unused and
+``scan_out`` is tied to zero.
+
+The ``hclk`` flops form one segment of a chain. A lockup latch stands at each
+point where a chain passes between the clocks, clocked so that it holds the
+data for the later of the two. With the schedule of section 11 the ``hclk``
+flops are clocked 140 ps before the ``clk`` flops, so without the latch at the
+point where the chain leaves the ``hclk`` segment the shift would miss hold by
+about 90 ps. Clock gates take ``scan_en`` as test enable, so all are open in
+shift, and no chain ends on a synchronizer's first stage.
+
+Shift runs at 100 MHz on both clock ports. The project's own scripts simulate a
+shift through every chain and check, in a four-state simulation, that no
+control output is unknown after reset.
+
+15. Sign-off
+============
+
+The design is signed off as one level, ``catfish_ixm``, by the sign-off
+command, in the three modes of section 9.1 at the SS, TT and FF corners with
+extracted parasitics and 5% OCV. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps. The exit criteria of the requirements are the targets below,
+at SS, 0.63 V and 100 C, with hold also at FF. No run has reached sign-off yet.
+
++------------------------------+----------------------------------------------------+------------------------+
+| Target                       | Limit                                              | Measured by            |
++==============================+====================================================+========================+
+| clk and hclk                 | 1.0 GHz and 500 MHz met in func and capture, 100   | Sign-off timing        |
+|                              | MHz in shift                                       |                        |
++------------------------------+----------------------------------------------------+------------------------+
+| Port budgets                 | As in the interface description, section 2         | Sign-off timing        |
++------------------------------+----------------------------------------------------+------------------------+
+| SLVT share                   | At most 32% of cells, LVT unrestricted             | Project script         |
++------------------------------+----------------------------------------------------+------------------------+
+| Insertion delay              | At most 350 ps to every flop and SRAM clock pin    | Project script         |
++------------------------------+----------------------------------------------------+------------------------+
+| Skew                         | Within 80 ps of the schedule, SRAM pins included   | Project script         |
++------------------------------+----------------------------------------------------+------------------------+
+| Hold buffers                 | Under 10% of standard-cell area                    | Project script         |
++------------------------------+----------------------------------------------------+------------------------+
+| Static IR drop               | At most 2% per rail, macro power as in section     | Sign-off layout        |
+|                              | 10.4 (estimates)                                   |                        |
++------------------------------+----------------------------------------------------+------------------------+
+| Sustained workload           | At least 400 entries per 1,000 cycles (FIGURE      | Testbench workload run |
+|                              | entries_per_kcycle), with runs and filters         |                        |
+|                              | matching the reference model                       |                        |
++------------------------------+----------------------------------------------------+------------------------+
+| Utilization at the floorplan | 52%, flops at their scan equivalent's area         | Floorplan check in CI  |
++------------------------------+----------------------------------------------------+------------------------+
+| Scan                         | Shift through every chain                          | Project script         |
++------------------------------+----------------------------------------------------+------------------------+
+| Reset                        | No control output unknown after reset              | Project script,        |
+|                              |                                                    | four-state simulation  |
++------------------------------+----------------------------------------------------+------------------------+
+| DRC and LVS                  | No class of error beyond a stock ASAP7 block's     | Sign-off decks         |
++------------------------------+----------------------------------------------------+------------------------+
+
+The testbench is self-checking and compares every beat on ``pri_*`` and
+``idx_*`` with the reference model. Its workload run measures the rate over
+whole runs in steady state and gives the activity for power. Figures that rest
+on the abstract SRAM model (macro timing, the macro clock schedule and the
+macro power in the IR analysis) stay marked as estimates in the sign-off
+results.
