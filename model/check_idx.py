@@ -28,7 +28,8 @@ def split_runs(beats):
         else:
             problems.append(f"beat {number}: kind {kind} last {last} out of place")
     if entries or filters:
-        problems.append(f"{len(entries)} entries and {len(filters)} filter beats after the last descriptor")
+        problems.append(f"{len(entries)} entries and {len(filters)} filter beats "
+                        "after the last descriptor")
     return runs, problems
 
 
@@ -37,7 +38,8 @@ def summarize(path, fanin=None, verbose=True):
     runs, problems = split_runs(beats)
 
     if verbose:
-        print(f"{'run':>4} {'n':>5} {'reason':>6} {'oldest':>6} {'newest':>6}  first entry / last entry")
+        print(f"{'run':>4} {'n':>5} {'reason':>6} {'oldest':>6} {'newest':>6}  "
+              "first entry / last entry")
 
     for position, (entries, filters, descriptor_word) in enumerate(runs):
         descriptor = Descriptor.from_word(descriptor_word)

@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 from ixm_model import (CLOSE_CONFIG, CLOSE_FULL, CLOSE_IDLE, OP_FLUSH, OP_GAP, OP_ROW,
-                       OP_WRITE, REG_CTRL, REG_ID, REG_IDLE, REG_SLOT0, REG_SLOT1, SEQ_MASK,
+                       OP_WRITE, REG_ID, REG_IDLE, REG_SLOT0, REG_SLOT1, SEQ_MASK,
                        TYPE_BINARY32, TYPE_BINARY64, TYPE_BYTES, TYPE_SIGNED, TYPE_UNSIGNED,
                        Engine, Slot, check_run, entries_per_kcycle_at_lag, lag_table,
                        extract_key, make_header, run_entries, serial_offset, stored_word,
@@ -78,7 +78,8 @@ class CaseBuilder:
 
     def beat_data(self, sequence, locator, values, old_follows, is_old, ignored):
         data = bytearray(self.random.randbytes(32))
-        data[0:8] = make_header(sequence, locator, old_follows, is_old, ignored).to_bytes(8, "little")
+        header = make_header(sequence, locator, old_follows, is_old, ignored)
+        data[0:8] = header.to_bytes(8, "little")
         for slot, value in zip(self.slots, values):
             if value is None or not slot.enable:
                 continue
@@ -208,7 +209,9 @@ def case_workload(fanin):
                 else:
                     old_locator = builder.new_locator()
                     old_key = key if generator.random() < 0.5 else generator.randrange(key)
-                    old_value = value if generator.random() < 0.5 else random_value(generator, builder.slots[1])
+                    old_value = value
+                    if generator.random() >= 0.5:
+                        old_value = random_value(generator, builder.slots[1])
                 builder.row((key, value), sequence, locator, old_follows=True)
                 builder.old((old_key, old_value), sequence, old_locator)
                 entries += 2 + (old_key != key) + (old_value != value)
@@ -672,7 +675,8 @@ def check_idle_margins(records, fanin):
         if not engine.open_entries:
             continue
         if engine.idle // 2 <= elapsed <= 2 * engine.idle + 100:
-            raise AssertionError(f"record {number}: {elapsed} idle cycles is too close to IDLE {engine.idle}")
+            raise AssertionError(f"record {number}: {elapsed} idle cycles is too close "
+                                 f"to IDLE {engine.idle}")
 
 
 # ----------------------------------------------------------------------------

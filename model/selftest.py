@@ -159,7 +159,8 @@ def pairing_errors():
     engine = Engine(16).run_all(records)
     assert engine.errors == 2
     assert len(engine.primary) == 2
-    assert [(entry.locator, entry.delete) for entry in engine.runs[0].arrival] == [(0xB, False), (0xC, False)]
+    inserts = [(entry.locator, entry.delete) for entry in engine.runs[0].arrival]
+    assert inserts == [(0xB, False), (0xC, False)]
 
 
 @check
@@ -169,7 +170,8 @@ def full_close_inside_a_row():
                (OP_ROW, beat(0, 1, b"\x01\x00\x00\x00\x01\x00\x00\x00", old_follows=True)),
                (OP_ROW, beat(0, 2, b"\x02\x00\x00\x00\x01\x00\x00\x00", is_old=True))]
     for position in range(1, 127):
-        records.append((OP_ROW, beat(position, 100 + position, bytes([position, 0, 0, 0, position]))))
+        columns = bytes([position, 0, 0, 0, position])
+        records.append((OP_ROW, beat(position, 100 + position, columns)))
     records.append((OP_ROW, beat(500, 99, b"\x07")))
     records.append((OP_FLUSH, 0))
     engine = Engine(8).run_all(records)
@@ -233,7 +235,8 @@ def run_check_rejects_bad_runs():
     assert check_run(run.entries, run.filter_beats(), descriptor, 16) == []
 
     unsorted = [run.entries[1], run.entries[0], run.entries[2]]
-    assert any("out of order" in problem for problem in check_run(unsorted, run.filter_beats(), descriptor, 16))
+    problems = check_run(unsorted, run.filter_beats(), descriptor, 16)
+    assert any("out of order" in problem for problem in problems)
 
     beats = run.filter_beats()
     beats[0] ^= 1
