@@ -937,8 +937,11 @@ the macros' timing rest on the abstract SRAM model.
 |                                              |              | in the next cycle.                           |
 +----------------------------------------------+--------------+----------------------------------------------+
 
-Every output port is driven directly by a flop, and every input port goes to a
-flop through little logic, so that the port budgets hold.
+Every output port is driven from flops through little logic, every input port
+reaches flops through little logic, and no path runs from an input port to an
+output port, so that the port budgets hold. For this reason a write to a slot
+register, whose check needs the write data, takes one wait state (the
+interface description, section 6).
 
 13. Size
 ========
