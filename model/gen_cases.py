@@ -12,9 +12,9 @@ from pathlib import Path
 from ixm_model import (CLOSE_CONFIG, CLOSE_FULL, CLOSE_IDLE, OP_FLUSH, OP_GAP, OP_ROW,
                        OP_WRITE, REG_ID, REG_IDLE, REG_SLOT0, REG_SLOT1, SEQ_MASK,
                        TYPE_BINARY32, TYPE_BINARY64, TYPE_BYTES, TYPE_SIGNED, TYPE_UNSIGNED,
-                       Engine, Slot, check_run, entries_per_kcycle_at_lag, lag_table,
-                       extract_key, make_header, run_entries, serial_offset, stored_word,
-                       watermark_lag_limit)
+                       Engine, Slot, check_run, entries_per_kcycle_pass1_first, extract_key,
+                       lag_limit_pass1_first, lag_table, make_header, run_entries,
+                       serial_offset, stored_word)
 from ixm_vectors import case_texts, write_payload
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -724,13 +724,14 @@ def main():
                   f"entries {engine.entry_count():>5}  errors {engine.errors}{status}")
 
     print()
-    print("Watermark lag (cycles from a run's close to its coverage) that keeps")
-    print("two entries every five cycles:")
+    print("Largest watermark lag (cycles from a run's close to its coverage) at")
+    print("two entries every five cycles, by the order in which a free region is")
+    print("given out while an older merged run waits:")
     print(lag_table())
     for fanin in arguments.fanin:
-        limit = watermark_lag_limit(fanin)
-        print(f"F = {fanin}: limit {limit}, at 2x the limit "
-              f"{entries_per_kcycle_at_lag(fanin, 2 * limit):.0f} entries per 1,000 cycles")
+        lag = 2 * lag_limit_pass1_first(fanin)
+        print(f"F = {fanin}, pass 1 first, lag {lag}: "
+              f"{entries_per_kcycle_pass1_first(fanin, lag):.0f} entries per 1,000 cycles")
 
     if differences:
         print(f"{differences} files differ from the generator")

@@ -41,33 +41,39 @@ def filter_blocks(fanin):
 # Watermark lag that the three regions absorb
 # ----------------------------------------------------------------------------
 
-# Per run, at the rated two entries every five cycles: the fill holds one
-# region for 10F^2 cycles, pass 1 holds two, the run then holds one while it
-# waits for coverage and one during pass 2. At each close the next fill takes
-# one region and pass 1 of the closed run two, so the run before must have
-# finished pass 2 by then. That run closed one fill earlier, so
-# max(lag, pass) + pass <= fill, which gives lag <= fill - pass.
-# Beyond that limit the fill waits at each close for the earlier run's pass 2,
-# and the run period grows to (lag + pass + fill) / 2. Past lag = fill + pass
-# the fill waits for a whole pass 1 at every close, so the period stays at
-# fill + pass. The input slows, and nothing is reordered or dropped.
+# At the rated two entries every five cycles a run closes every fill time
+# (10F^2 cycles). It holds one region while it fills, two during pass 1, one
+# while it waits for coverage (W) and one during pass 2, with three regions, so
+# fill + 2 pass + W + pass <= 3 fill. Pass 1 starts at the close, which gives a
+# lag from close to coverage of pass + W <= 2 fill - 2 pass.
+#
+# That bound is reached only when the fill may take the last free region while
+# an older merged run waits. When pass 1 of the closed run takes it first, the
+# fill stops until the run before has left, so that run must finish pass 2
+# within one fill of its own close and the lag is at most fill - pass. Past
+# that the run period grows to (lag + pass + fill) / 2, and past fill + pass it
+# stays at fill + pass. The input slows, and nothing is reordered or dropped.
 
 def fill_cycles(fanin):
     return 10 * fanin * fanin
 
 
 def pass_cycles(fanin):
-    return 4 * fanin * fanin + 33
+    return 4 * fanin * fanin + 2 * fanin + clog2(fanin) + 5
 
 
-def watermark_lag_limit(fanin):
+def lag_limit_fill_first(fanin):
+    return 2 * fill_cycles(fanin) - 2 * pass_cycles(fanin)
+
+
+def lag_limit_pass1_first(fanin):
     return fill_cycles(fanin) - pass_cycles(fanin)
 
 
-def entries_per_kcycle_at_lag(fanin, lag):
+def entries_per_kcycle_pass1_first(fanin, lag):
     fill = fill_cycles(fanin)
     merge = pass_cycles(fanin)
-    if lag <= watermark_lag_limit(fanin):
+    if lag <= lag_limit_pass1_first(fanin):
         period = fill
     elif lag <= fill + merge:
         period = (lag + merge + fill) / 2
@@ -77,10 +83,10 @@ def entries_per_kcycle_at_lag(fanin, lag):
 
 
 def lag_table(fanins=range(FANIN_MIN, FANIN_MAX + 1)):
-    lines = [f"{'F':>3} {'fill':>6} {'pass':>6} {'lag limit':>10}"]
+    lines = [f"{'F':>3} {'fill':>6} {'pass':>6} {'fill first':>11} {'pass 1 first':>13}"]
     for fanin in fanins:
         lines.append(f"{fanin:>3} {fill_cycles(fanin):>6} {pass_cycles(fanin):>6} "
-                     f"{watermark_lag_limit(fanin):>10}")
+                     f"{lag_limit_fill_first(fanin):>11} {lag_limit_pass1_first(fanin):>13}")
     return "\n".join(lines)
 
 

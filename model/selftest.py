@@ -12,7 +12,8 @@ from ixm_model import (CLOSE_CONFIG, CLOSE_FULL, CLOSE_IDLE, ENT_DELETE, ENT_ID_
                        TYPE_BINARY32, TYPE_BINARY64, TYPE_BYTES, TYPE_SIGNED, TYPE_UNSIGNED,
                        Descriptor, Engine, Entry, Run, Slot, check_run, covered, encode_key,
                        filter_blocks, filter_position, make_header, restored_sequence,
-                       run_entries, stored_sequence, watermark_lag_limit)
+                       lag_limit_fill_first, lag_limit_pass1_first, run_entries,
+                       stored_sequence)
 from ixm_vectors import parse_hex, write_payload
 
 CHECKS = []
@@ -42,8 +43,9 @@ def slot_write(index, slot):
 def sizes():
     assert run_entries(16) == 1024 and run_entries(8) == 256
     assert [filter_blocks(fanin) for fanin in (8, 9, 11, 12, 13, 16)] == [32, 64, 64, 128, 128, 128]
-    assert watermark_lag_limit(16) == 2560 - 1057
-    assert watermark_lag_limit(8) == 640 - 289
+    assert lag_limit_fill_first(16) == 2 * 2560 - 2 * 1065
+    assert lag_limit_pass1_first(16) == 2560 - 1065
+    assert lag_limit_pass1_first(8) == 640 - 280
 
 
 @check
@@ -142,6 +144,27 @@ def descriptor_layout():
     descriptor = Descriptor(3, 3, 128, 0xFFFFFE, 0x000003, 16, CLOSE_CONFIG)
     assert descriptor.word() == 0x000300701FFFFFC00000700000000002
     assert Descriptor.from_word(descriptor.word()) == descriptor
+
+
+@check
+def published_examples():
+    unsigned = Slot(True, 5, 8, 2, TYPE_UNSIGNED)
+    signed = Slot(True, 5, 8, 1, TYPE_SIGNED)
+    single = Slot(True, 5, 8, 2, TYPE_BINARY32)
+    text = Slot(True, 5, 8, 2, TYPE_BYTES)
+    assert encode_key(unsigned, bytes.fromhex("10325476")) == 0x7654321000000000
+    assert encode_key(signed, bytes.fromhex("feff")) == 0x7FFE000000000000
+    assert encode_key(signed, bytes.fromhex("0100")) == 0x8001000000000000
+    assert encode_key(single, (0xBFC00000).to_bytes(4, "little")) == 0x403FFFFF00000000
+    assert encode_key(single, (0x3FC00000).to_bytes(4, "little")) == 0xBFC0000000000000
+    assert encode_key(text, b"cat\x00") == 0x6361740000000000
+
+    assert filter_position(5, 0x7654321000000000, 128) == (25, (9, 32, 45))
+
+    stored = [stored_sequence(sequence, 0xFFFFF0) for sequence in (0xFFFFF0, 0xFFFFF8, 0x000004)]
+    assert stored == [0x7FFFFF, 0x7FFFF7, 0x7FFFEB]
+    assert covered(0x000004, 0x000004) and covered(0x800003, 0x000004)
+    assert not covered(0x000003, 0x000004) and not covered(0x800004, 0x000004)
 
 
 # ----------------------------------------------------------------------------
