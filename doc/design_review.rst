@@ -1,0 +1,163 @@
+===========================
+Catfish-IXM Design Review
+===========================
+
+1. Plan review
+==============
+
+The plan of Catfish-IXM was reviewed before any design work, against the
+requirements alone, by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. Each finding is listed below
+with its failing case, its severity, the fix now in the specification and the
+test or run that covers it. Section numbers refer to the specification unless
+another document is named, and testbench runs are named by their ``test=``
+plusarg.
+
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| ID   | Failing case                       | Severity | Fix in the design                    | Covered by               |
++======+====================================+==========+======================================+==========================+
+| R1   | rst_n pulses while a leaf FIFO is  | Serious  | Every clock gate is forced open      | test=resets from a       |
+|      | idle, or at power-up with the      |          | while its domain's reset is asserted | random start state and   |
+|      | clocks running. The clock gate's   |          | (section 9.2).                       | in mid-traffic,          |
+|      | enable comes from flops in reset,  |          |                                      | four-state reset         |
+|      | so the gate stays shut and the     |          |                                      | simulation               |
+|      | leaf keeps a stale count that      |          |                                      |                          |
+|      | merges stale entries into the      |          |                                      |                          |
+|      | first run.                         |          |                                      |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| R2   | The first two runs after power-up, | Serious  | Both filter macros are zeroed after  | test=resets: filter of   |
+|      | or after rst_n cuts a filter build |          | every clk reset (128 cycles), and no | the first run after      |
+|      | or drain. Filter bits are only set |          | pass 2 starts before that ends       | reset, and of a          |
+|      | and cleared behind a drain, so     |          | (section 6.3).                       | one-entry run flushed    |
+|      | those filters carry old contents.  |          |                                      | right after reset        |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| R3   | HRESETn released on an hclk edge   | Serious  | ahb_resetn is used directly as a     | test=resets: an access   |
+|      | and a write in the first cycle. A  |          | synchronous reset, timed at the AHB  | in the first cycle after |
+|      | resynchronized reset held the      |          | budget (section 9.2).                | ahb_resetn               |
+|      | slave two more cycles, so the      |          |                                      |                          |
+|      | transfer completed with OKAY and   |          |                                      |                          |
+|      | was lost.                          |          |                                      |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| R4   | rst_n alone returns the clk copy   | Serious  | The handshake data register is not   | test=resets: each reset  |
+|      | of a slot to disabled while the    |          | reset, each end is held in reset     | alone at its minimum     |
+|      | bus still reads it enabled, or     |          | while the other domain is, and the   | length, in mid-traffic   |
+|      | ahb_resetn during a configuration  |          | whole configuration is resent after  | and in each cycle of a   |
+|      | transfer loads a word never        |          | either reset with row_ready low      | configuration transfer,  |
+|      | written.                           |          | until it arrives (sections 9.3 and   | with readback and        |
+|      |                                    |          | 9.4).                                | traffic checked against  |
+|      |                                    |          |                                      | the model                |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| R5   | A slot offset changes while rows   | Serious  | A new configuration applies at the   | test=config_offsets:     |
+|      | flow and the word lands between a  |          | next row boundary and closes the run | writes at every cycle    |
+|      | row and its old-version beat, so   |          | there (sections 3.1 and 5.8).        | offset of a two-beat row |
+|      | the old key is taken from another  |          |                                      |                          |
+|      | column and the stale entry is      |          |                                      |                          |
+|      | never deleted. A type change       |          |                                      |                          |
+|      | inside a run mixes two encodings   |          |                                      |                          |
+|      | in one sorted run.                 |          |                                      |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| R6   | Pass 2 at F = 16 with ascending    | Serious  | Group arbiters serve each leaf's     | test=orders (ascending,  |
+|      | keys. Eight leaves request bank 0  |          | requests in order and favour the     | descending, random and   |
+|      | at once, a leaf's west request     |          | emptiest leaf, and the refill rule   | equal keys) at F = 16    |
+|      | waits while its east request       |          | is asserted. Case 4 of section 2     | and the chosen F, refill |
+|      | returns, and the run leaves        |          | showed this alone does not order     | assertion in             |
+|      | unsorted.                          |          | words across the two groups, so each | ixm_merge_leaf           |
+|      |                                    |          | request now reserves its leaf slot   |                          |
+|      |                                    |          | (section 5.7).                       |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| R7   | At 54,000 cells the fan-in rule    | Serious  | B is the power of two at or above    | test=workload and the    |
+|      | picks F = 13 or 14, where F²/2     |          | F²/2, drained in B/2 beats, and the  | model at F = 16 and at   |
+|      | blocks (84.5 or 98) cannot be      |          | tree has ceil(log2 F) levels, so     | the chosen F             |
+|      | addressed by an XOR hash and F²/4  |          | every F from 8 to 16 is legal        |                          |
+|      | drain beats is not a whole number. |          | (sections 5.6 and 6.1).              |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| R8   | Two of three 6-bit positions       | Minor    | One position in each of three        | The model's filter check |
+|      | coincide for 4.6% of entries,      |          | disjoint fields of the block         | in every run,            |
+|      | which then set fewer than three    |          | (section 6.2).                       | test=workload            |
+|      | bits.                              |          |                                      |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| R9   | F = 8 with the watermark 500       | Minor    | Regions are given out as soon as     | test=lag inside the      |
+|      | cycles behind gives 362 entries    |          | they free, and the specification     | limit and beyond it      |
+|      | per 1,000 cycles.                  |          | states the lag limit for each F      |                          |
+|      |                                    |          | (sections 5.3 and 8.2). Case 5 of    |                          |
+|      |                                    |          | section 2 corrects the figure.       |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| R10  | rst_n falls after a flagged row    | Minor    | Header bit 57 marks an old-version   | test=resets with a reset |
+|      | was taken, and the trailing beat   |          | beat. An unpaired one is dropped,    | between the two beats of |
+|      | that follows would be indexed as a |          | and both pairing errors are counted  | a row, test=errors       |
+|      | new row.                           |          | (section 3.1).                       |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| R11  | Both enabled slots have index ID 5 | Minor    | Such slot writes get an ERROR        | test=errors: each        |
+|      | and a row swaps their values,      |          | response and change nothing          | refused write            |
+|      | giving an entry and a delete       |          | (interface description, section      |                          |
+|      | marker equal but for the delete    |          | 5.3).                                |                          |
+|      | bit. Offset 28 with length 8 reads |          |                                      |                          |
+|      | past the beat.                     |          |                                      |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| R12  | The core was sized from the scan   | Minor    | The floorplan counts every flop at   | Floorplan check in CI    |
+|      | flop area while the swap followed  |          | its scan equivalent's area (section  |                          |
+|      | the floorplan, so the measured     |          | 10.1).                               |                          |
+|      | utilization differed from the      |          |                                      |                          |
+|      | sizing.                            |          |                                      |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| R13  | In shift, data from an hclk flop   | Minor    | A lockup latch stands at each point  | Shift-mode hold in       |
+|      | at 150 ps reaches a clk flop       |          | where a chain changes clock and      | sign-off timing, scan    |
+|      | clocked at 290 ps, about 90 ps     |          | holds the data for the later clock   | shift simulation         |
+|      | short of hold.                     |          | (section 14).                        |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+
+The review found the rest of the plan sound: the entry format and sort order,
+run length and the two passes, the rate table, the four-cycle refill against
+four-slot leaves, the filter drain overlapping pass 1, freedom from deadlock
+under backpressure on either output, serial-number coverage, partial runs, the
+area and outline, pin pitch on every edge, the wires across each macro group,
+the port budgets, the one-cycle merge compare, the clock schedule under 350 ps,
+hold padding and the SLVT share. IR drop was not computed in the plan review.
+
+2. Second reading
+=================
+
+A second reading of the plan found the five cases below. Each is fixed in the
+specification.
+
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| Case | Failing case                       | Severity | What the design does                 | Covered by               |
++======+====================================+==========+======================================+==========================+
+| 1    | Short flushed runs with a late     | Serious  | The fill never takes the last free   | test=lag with short      |
+|      | watermark. A merged run frees its  |          | region while the other two regions   | flushed runs and a late  |
+|      | region and the fill takes it while |          | hold full runs, and pass 1 takes it  | watermark                |
+|      | two full runs wait, so every       |          | instead (section 5.3).               |                          |
+|      | region holds an unmerged run, pass |          |                                      |                          |
+|      | 1 has no destination and the block |          |                                      |                          |
+|      | hangs.                             |          |                                      |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| 2    | The plan left the locator and      | Serious  | A delete marker takes its key and    | The old_versions case:   |
+|      | sequence of a delete marker        |          | locator from the old-version beat    | an insert and its        |
+|      | undefined, so the model and the    |          | and its sequence from the new row    | deletion in one run      |
+|      | RTL could name different entries,  |          | (section 4.1).                       |                          |
+|      | and a marker with the new row's    |          |                                      |                          |
+|      | locator deletes the wrong entry.   |          |                                      |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| 3    | Newer-first sorting on the raw     | Serious  | Sequences are ordered as serial      | test=orders with equal   |
+|      | sequence fails across the 24-bit   |          | numbers relative to the run's base   | keys and locators across |
+|      | wrap, where 0x00_0004 is newer     |          | and stored in a form that an         | the wrap                 |
+|      | than 0xFF_FFF8 but sorts as older. |          | unsigned compare orders (sections    |                          |
+|      |                                    |          | 4.2 and 4.3).                        |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| 4    | At the start of pass 2 a leaf's    | Serious  | Each request reserves a leaf slot,   | test=orders, pass 2      |
+|      | request to one macro group waits   |          | and the returning word is written to | start at F = 16 with     |
+|      | while its later request to the     |          | that slot, so return order no longer | ascending keys, refill   |
+|      | other group returns first, so      |          | matters (section 5.7).               | assertion in             |
+|      | refill words reach the leaf out of |          |                                      | ixm_merge_leaf           |
+|      | order.                             |          |                                      |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+
+| 5    | Three regions absorb a watermark   | Minor    | The specification derives the limit  | test=workload at that    |
+|      | lag of about 3,000 cycles at F =   |          | as twice the fill time less the      | lag, and test=lag beyond |
+|      | 16, not the plan's 5,000, so a     |          | merge total (2,990 cycles at F = 16, | it                       |
+|      | write path lagging between the two |          | 2,278 at F = 14) as the figure the   |                          |
+|      | would see the rate fall. With pass |          | write path must meet, and the fill   |                          |
+|      | 1 served before the fill the limit |          | is served first so that three        |                          |
+|      | would be only 1,495 cycles.        |          | regions reach it (sections 5.3 and   |                          |
+|      |                                    |          | 8.2).                                |                          |
++------+------------------------------------+----------+--------------------------------------+--------------------------+

@@ -1,0 +1,20 @@
+=====================
+Catfish-IXM Documents
+=====================
+
+Catfish-IXM is the secondary-index maintenance engine of the storage offload
+chip, one instance in each compaction lane. Its documents are listed below.
+
+==========================  ==================================================================
+Document                    Contents
+==========================  ==================================================================
+`Specification`_            function, run buffer and passes, filter, rate, clocks and resets,
+                            floorplan, clock schedule, test and sign-off targets
+`Interface Description`_    ports, handshakes, beat layouts, registers and bus behaviour
+`Design Review`_            findings of the plan review, their fixes and the tests that cover
+                            them
+==========================  ==================================================================
+
+.. _Specification: specification.html
+.. _Interface Description: interface.html
+.. _Design Review: design_review.html
