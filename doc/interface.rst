@@ -303,11 +303,11 @@ and ignore writes.
 A write to ``SLOT0`` or ``SLOT1`` is refused with an ERROR response, and the
 slot keeps its value, when any of the following holds for the written value:
 
-* OFFSET + L > 32;
-* TYPE > 4;
-* TYPE is binary32 and L is not 4;
-* TYPE is binary64 and L is not 8;
-* ENABLE is 1, the other slot is enabled, and INDEX_ID equals the other slot's.
+* OFFSET + L > 32
+* TYPE > 4
+* TYPE is binary32 and L is not 4
+* TYPE is binary64 and L is not 8
+* ENABLE is 1, the other slot is enabled, and INDEX_ID equals the other slot's
 
 The rules apply whether or not the write enables the slot, except the last.
 To swap the index IDs of two enabled slots, one slot must be disabled first.

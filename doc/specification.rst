@@ -243,11 +243,11 @@ down (the interface description, section 4, has the bit table). Once the
 pairing of a row is settled, its entries are emitted in this order:
 
 1. slot 0, if enabled: {ID0, key0 of the row, locator of the row, sequence of
-   the row, 0};
-2. slot 1, if enabled: the same for slot 1;
+   the row, 0},
+2. slot 1, if enabled: the same for slot 1,
 3. slot 0, if enabled, paired and key0 of the old-version beat differs from
    key0 of the row: a delete marker {ID0, key0 of the old beat, locator of the
-   old beat, sequence of the row, 1};
+   old beat, sequence of the row, 1},
 4. slot 1, likewise.
 
 A delete marker therefore names the superseded index entry by its old key and
