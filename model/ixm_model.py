@@ -581,9 +581,9 @@ class Engine:
             if self.waiting_row is None:
                 self.count_error()
                 return
-            row_data_waiting = self.waiting_row
+            waiting = self.waiting_row
             self.waiting_row = None
-            self.add_entries(row_entries(self.slots, row_data_waiting, row_data))
+            self.add_entries(row_entries(self.slots, waiting, row_data))
             self.row_boundary()
             return
 
@@ -591,9 +591,9 @@ class Engine:
 
         if self.waiting_row is not None:
             self.count_error()
-            row_data_waiting = self.waiting_row
+            waiting = self.waiting_row
             self.waiting_row = None
-            self.add_entries(row_entries(self.slots, row_data_waiting))
+            self.add_entries(row_entries(self.slots, waiting))
             self.row_boundary()
 
         if header.old_follows:
@@ -640,6 +640,10 @@ class Engine:
     # register interface
 
     def write(self, address, data):
+        if address & 3:
+            self.responses.append("ERROR")
+            return "ERROR"
+
         if address in (REG_SLOT0, REG_SLOT1):
             index = 0 if address == REG_SLOT0 else 1
             new = Slot.from_word(data)

@@ -211,7 +211,8 @@ def rejected_write_changes_nothing():
                    slot_write(1, Slot(True, 5, 12, 2, TYPE_UNSIGNED)),
                    slot_write(1, Slot(True, 6, 30, 2, TYPE_UNSIGNED))]:
         engine.apply(*record)
-    assert engine.responses == ["OKAY", "ERROR", "ERROR"]
+    engine.apply(OP_WRITE, write_payload(REG_SLOT1 + 2, Slot(True, 6, 8, 0, TYPE_UNSIGNED).word()))
+    assert engine.responses == ["OKAY", "ERROR", "ERROR", "ERROR"]
     assert engine.slot_registers[1] == Slot() and engine.slots[1] == Slot()
     assert not engine.runs and len(engine.open_entries) == 1
 
