@@ -1,0 +1,88 @@
+# ============================================================================
+# catfish_ixm.toml   Sign-off configuration of catfish_ixm
+# ============================================================================
+
+include = "signoff/catfish_ixm.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/catfish_ixm.v"
+def   = "build/pnr/catfish_ixm.def"
+gds   = "build/pnr/catfish_ixm.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros, with the project's models written from the LEF pins
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Test modes come first: there test_mode hands rst_n straight to the flops
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture", "shift"]
+reason = "test_mode bypasses ixm_reset_sync, so rst_n drives the synchronous reset of the clk flops from the tester, which holds it still around each capture edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released on clk by ixm_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*cdc*.request", "*cdc*.acknowledge"]
+reason = "request and acknowledge of each ixm_cdc_handshake, each into an ixm_sync of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ahb_resetn", "*reset_sync.stage2_n"]
+reason = "each domain's reset into an ixm_sync of the other, which holds that end of each handshake in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*cdc*.data"]
+reason = "word of ixm_cdc_handshake, held from the request until the acknowledge and loaded by its receiver only on dst_valid, which follows the request's synchronizer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into 16 chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
