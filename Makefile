@@ -1,0 +1,189 @@
+# ============================================================================
+# Makefile   Catfish-IXM from RTL to sign-off
+# ============================================================================
+
+TOP     := catfish_ixm
+PYTHON  ?= python3
+THREADS ?= 4
+BUILD   := build
+STAMPS  := $(BUILD)/stamps
+
+SYNTH_DIR := $(BUILD)/synth
+BENCH_DIR := $(BUILD)/bench
+CHECK_DIR := $(BUILD)/check
+EQ_DIR     = $(realpath $(BUILD))/eq
+
+FLOW_SDC := constraints/$(TOP).sdc
+CONFIG   := signoff/$(TOP).toml
+
+# Trial builds only, such as DEFINES=IXM_MERGE_FANIN=12
+DEFINES ?=
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: FORCE vectors bench synth eqcheck early check-floorplan signoff ci \
+        ci-signoff ci-eqcheck own-checks
+
+# ----------------------------------------------------------------------------
+# Design description
+# ----------------------------------------------------------------------------
+
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+
+RTL          := $(call design,d["files"])
+BENCH_TOP    := $(call design,[d["bench"]["top"]])
+BENCH_FILES  := $(call design,d["bench"]["files"])
+BENCH_DATA   := $(call design,d["bench"]["data"])
+CLOCK_PERIOD := $(call design,[str(d["clocks"][0]["period_ns"])])
+MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+SIM_FILES     = $(RTL) $(MACRO_MODELS) $(BENCH_FILES)
+
+# ----------------------------------------------------------------------------
+# Tools and layout stages
+# ----------------------------------------------------------------------------
+
+OWN_CHECKS := check-floorplan
+
+include tools/tools.mk
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+floorplan place cts route final views:
+	@echo "$@: flow/flow.mk is missing"; exit 1
+endif
+
+PNR_DIR          ?= $(BUILD)/pnr
+PLACED_DEF       ?= $(PNR_DIR)/$(TOP)_placed.def
+PLACED_NETLIST   ?= $(PNR_DIR)/$(TOP)_placed.v
+FINAL_DEF        ?= $(PNR_DIR)/$(TOP).def
+FINAL_NETLIST    ?= $(PNR_DIR)/$(TOP).v
+FINAL_GDS        ?= $(PNR_DIR)/$(TOP).gds
+CI_PLACE_TARGET  ?= place
+CHECK_FLOORPLAN  ?= openroad -exit -no_init scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the sha256 of a stage's inputs and settings and is rewritten
+# only when that sum changes, so that a stage is redone when the content of an
+# input changes and not when only its date does.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1) /dev/null; echo '$(2)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+$(STAMPS)/vectors.sha256: FORCE
+	$(call stamp,$(wildcard model/*.py),)
+
+$(STAMPS)/bench.sha256: FORCE
+	$(call stamp,$(SIM_FILES) $(shell find $(BENCH_DATA) -type f | sort) design.json,$(DEFINES) $(TOOL_VERSIONS))
+
+$(STAMPS)/synth.sha256: FORCE
+	$(call stamp,$(RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk /opt/signoff/sdc.tcl,$(DEFINES) $(TOOL_VERSIONS))
+
+# ----------------------------------------------------------------------------
+# Vectors and testbench
+# ----------------------------------------------------------------------------
+
+vectors: $(BUILD)/vectors.done
+
+$(BUILD)/vectors.done: $(STAMPS)/vectors.sha256
+	$(PYTHON) model/gen_cases.py --out tests/cases
+	@touch $@
+
+# Every run of design.json's bench, each passing only on a last line of
+# BENCH PASS, as in sign-off
+bench: $(BENCH_DIR)/bench.done
+
+$(BENCH_DIR)/bench.done: $(STAMPS)/bench.sha256
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	@$(PYTHON) -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(BENCH_DIR)/runs.txt
+	@failed=0; run=0; \
+	while read -r args; do \
+	  run=$$((run + 1)); log=$(BENCH_DIR)/run$$run.log; \
+	  $(call simulate,$$args +period_ns=$(CLOCK_PERIOD),$$log); \
+	  if ! grep -q 'BENCH FAIL' $$log && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
+	    echo "bench: $$args passed"; \
+	  else \
+	    echo "bench: $$args FAILED ($$log)"; tail -n 5 $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	test $$run -gt 0 && test $$failed -eq 0
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+	$(synthesize)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last layout netlist with the RTL
+# ----------------------------------------------------------------------------
+
+EQ_NETLIST ?= $(FINAL_NETLIST)
+
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	$(equivalence)
+
+# ----------------------------------------------------------------------------
+# Checks on the placed design
+# ----------------------------------------------------------------------------
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(CHECK_DIR)/early -j $(THREADS)
+
+check-floorplan: $(PLACED_DEF)
+	$(CHECK_FLOORPLAN)
+
+own-checks: $(OWN_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Sign-off, from a clean checkout to GDS
+# ----------------------------------------------------------------------------
+
+signoff: vectors bench synth final views
+	$(MAKE) eqcheck
+	signoff run $(CONFIG) -j $(THREADS)
+	$(MAKE) own-checks
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_CHECKS := lock,design,bench
+
+ci-signoff:
+	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(CHECK_DIR)/ci -j $(THREADS)
+
+ci-eqcheck:
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+
+# Each step runs even when an earlier one failed, but for the steps that need
+# the netlist or the placement, which are counted as failed without a run.
+CI_STEPS := ci-signoff synth $(CI_PLACE_TARGET) ci-eqcheck early check-floorplan
+
+ci:
+	@passed=0; failed=0; blocked=""; \
+	for step in $(CI_STEPS); do \
+	  if [ -n "$$blocked" ] && [ "$$step" != ci-signoff ]; then \
+	    echo "ci: $$step FAILED (not run, $$blocked failed)"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "ci: $$step passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$step FAILED"; failed=$$((failed + 1)); \
+	    case $$step in synth|$(CI_PLACE_TARGET)) blocked=$$step ;; esac; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
