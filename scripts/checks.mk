@@ -1,0 +1,182 @@
+# ============================================================================
+# checks.mk   Own checks of cells, clock schedule, scan and reset
+# ============================================================================
+
+TOP           ?= catfish_ixm
+BUILD         ?= build
+THREADS       ?= 4
+FLOW_HOME     ?= /opt/orfs/flow
+PNR_DIR       ?= $(BUILD)/pnr
+SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
+PLACED_DEF    ?= $(PNR_DIR)/$(TOP)_placed.def
+FINAL_DEF     ?= $(PNR_DIR)/$(TOP).def
+FINAL_NETLIST ?= $(PNR_DIR)/$(TOP).v
+MACRO_MODELS  ?= tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+
+CHECKS_DIR    := $(BUILD)/checks
+STA           ?= sta -no_init -exit
+OPENROAD      ?= openroad -no_init -no_splash -exit
+
+.PHONY: check-cells check-cells-bad check-clock check-clock-bad \
+        check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist \
+        check-reset-bad
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+ASAP7_DIR   := $(FLOW_HOME)/platforms/asap7
+CHECK_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(ASAP7_DIR)/lef/fakeram_256x128.lef \
+               $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+
+# Slow corner, standard cells first because the first sets the time unit
+CHECK_LIBS  := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+                 $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+               $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib \
+               $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The kit models only the RVT cells. The LVT and SLVT names are copies of
+# them, without the shared primitives. Flop and latch outputs get 20 ps, so
+# that a zero-delay clock tree cannot race the data that it shifts.
+CELL_SOURCES := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+                $(ASAP7_DIR)/verilog/stdcell/empty.v
+CELL_MODELS  := $(CHECKS_DIR)/models/asap7_cells.v
+
+$(CELL_MODELS): $(CELL_SOURCES)
+	@mkdir -p $(@D)
+	@for vt in R L SL; do \
+	  for file in $(CELL_SOURCES); do \
+	    if [ $$vt = R ]; then cat $$file; else sed '/^primitive/,/^endprimitive/d' $$file; fi \
+	      | sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	            -e 's/^\([[:space:]]*\)buf (\(QN\|Q\),/\1buf #0.02 (\2,/'; \
+	  done; \
+	done > $@.tmp
+	@mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+# The repair step names every cell that it adds for hold with this prefix
+HOLD_PREFIX  ?= hold
+CELLS_DESIGN ?= $(firstword $(wildcard $(FINAL_DEF) $(PLACED_DEF)) $(SYNTH_NETLIST))
+
+cells_env = CELLS_DESIGN='$(1)' CELLS_TOP='$(TOP)' CELLS_LEFS='$(CHECK_LEFS)' \
+            HOLD_PREFIX='$(HOLD_PREFIX)'
+
+# $(call run_logged,COMMAND,LOG) keeps the whole output and shows it without
+# the lines that the LEF and DEF readers give for every file
+run_logged = $(1) > $(2) 2>&1; status=$$?; grep -vE 'ORD-2011|^\[INFO ODB-' $(2); exit $$status
+
+check-cells:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_logged,$(call cells_env,$(CELLS_DESIGN)) $(OPENROAD) scripts/check_cells.tcl, \
+	  $(CHECKS_DIR)/check_cells.log)
+
+# Every standard cell of a copy of the design turned to SLVT
+check-cells-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	sed -E 's/_ASAP7_75t_(R|L)\b/_ASAP7_75t_SL/g' $(CELLS_DESIGN) \
+	  > $(CHECKS_DIR)/bad/slvt_$(notdir $(CELLS_DESIGN))
+	@! ( $(call run_logged,$(call cells_env,$(CHECKS_DIR)/bad/slvt_$(notdir $(CELLS_DESIGN))) \
+	  $(OPENROAD) scripts/check_cells.tcl,$(CHECKS_DIR)/bad/check_cells.log) )
+
+# ----------------------------------------------------------------------------
+# Clock schedule
+# ----------------------------------------------------------------------------
+
+# The routed netlist with its SPEF once they exist, else the synthesized
+# netlist with ideal wires. A placed design after the clock tree can be given
+# as CLOCK_DEF, whose wires are then estimated.
+CLOCK_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(SYNTH_NETLIST))
+CLOCK_SPEF    ?= $(wildcard $(PNR_DIR)/$(TOP).spef)
+CLOCK_DEF     ?=
+CLOCK_SDC     ?= constraints/func.sdc
+CLOCK_DIR     := $(CHECKS_DIR)/clock
+
+clock_env = CLOCK_NETLIST='$(CLOCK_NETLIST)' CLOCK_SPEF='$(CLOCK_SPEF)' CLOCK_DEF='$(CLOCK_DEF)' \
+            CLOCK_SDC='$(CLOCK_SDC)' CLOCK_LIBS='$(CHECK_LIBS)' CLOCK_LEFS='$(CHECK_LEFS)' \
+            CLOCK_TOP='$(TOP)' PLATFORM_DIR='$(ASAP7_DIR)'
+
+check-clock:
+	@mkdir -p $(CLOCK_DIR)
+	@$(call run_logged,$(clock_env) CLOCK_OUT=$(CLOCK_DIR) $(if $(CLOCK_DEF),$(OPENROAD),$(STA)) \
+	  scripts/clock_schedule.tcl,$(CLOCK_DIR)/clock_schedule.log)
+
+# The measured list with the first SRAM clock pin 120 ps late
+check-clock-bad:
+	@test -f $(CLOCK_DIR)/clock_latency.tsv || { echo "check-clock-bad: run check-clock first"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/bad/clock
+	awk -F '\t' -v OFS='\t' 'NR > 1 && !done && $$4 ~ /_macro$$/ { $$6 += 120; done = 1 } { print }' \
+	  $(CLOCK_DIR)/clock_latency.tsv > $(CHECKS_DIR)/bad/clock/skewed_latency.tsv
+	@! ( $(call run_logged,CLOCK_LATENCY_LIST=$(CHECKS_DIR)/bad/clock/skewed_latency.tsv \
+	  CLOCK_OUT=$(CHECKS_DIR)/bad/clock $(STA) scripts/clock_schedule.tcl, \
+	  $(CHECKS_DIR)/bad/clock/clock_schedule.log) )
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Chains are stitched after global placement, so the placed or final design
+# holds them
+SCAN_DESIGN ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
+SCAN_DIR    := $(CHECKS_DIR)/scan
+
+scan_simulation = $(call SIM_FOURSTATE,scan_shift_tb, \
+  $(SIM_NETLIST_FLAGS) $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/scan_shift.sv, \
+  +chains=$(SCAN_DIR)/chains.hex,$(2))
+
+check-scan: $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@$(call run_logged,SCAN_DESIGN='$(SCAN_DESIGN)' SCAN_TOP='$(TOP)' SCAN_LEFS='$(CHECK_LEFS)' \
+	  SCAN_LIBS='$(CHECK_LIBS)' SCAN_OUT=$(SCAN_DIR) $(OPENROAD) scripts/scan_shift.tcl, \
+	  $(SCAN_DIR)/trace.log)
+	@$(call scan_simulation,$(SCAN_DIR)/$(TOP).v,$(SCAN_DIR)/shift.log); status=$$?; \
+	  grep -E '^chain|scan_shift:' $(SCAN_DIR)/shift.log; \
+	  test $$status -eq 0 && tail -n 1 $(SCAN_DIR)/shift.log | grep -q 'scan_shift: PASS'
+
+# A copy of the traced netlist with the scan enable of its 100th scan flop
+# tied low, which breaks one chain
+check-scan-bad: $(CELL_MODELS)
+	@test -f $(SCAN_DIR)/chains.hex || { echo "check-scan-bad: run check-scan first"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/bad/scan
+	awk '/\.SE\(scan_en\)/ && ++count == 100 { sub(/\.SE\(scan_en\)/, ".SE(1'"'"'b0)") } { print }' \
+	  $(SCAN_DIR)/$(TOP).v > $(CHECKS_DIR)/bad/scan/$(TOP).v
+	! cmp -s $(SCAN_DIR)/$(TOP).v $(CHECKS_DIR)/bad/scan/$(TOP).v
+	@$(call scan_simulation,$(CHECKS_DIR)/bad/scan/$(TOP).v,$(CHECKS_DIR)/bad/scan/shift.log); status=$$?; \
+	  grep -E 'FAIL|scan_shift:' $(CHECKS_DIR)/bad/scan/shift.log; test $$status -ne 0
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+
+RESET_DIR := $(CHECKS_DIR)/reset
+
+# $(call reset_simulation,FILES,PLUSARGS,LOG)
+reset_simulation = $(call SIM_FOURSTATE,reset_xcheck_tb, \
+  $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/reset_xcheck.sv,$(2),$(3)); status=$$?; \
+  grep -vE '^\s*$$' $(3) | tail -n 14; \
+  test $$status -eq 0 && tail -n 1 $(3) | grep -q 'reset_xcheck: PASS'
+
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl: $(CELL_MODELS)
+	@mkdir -p $(RESET_DIR)
+	@$(call reset_simulation,$(RTL),,$(RESET_DIR)/rtl.log)
+
+check-reset-netlist: $(CELL_MODELS)
+	@mkdir -p $(RESET_DIR)
+	@test -f $(SYNTH_NETLIST) || { echo "check-reset-netlist: no $(SYNTH_NETLIST)"; exit 1; }
+	@$(call reset_simulation,$(SIM_NETLIST_FLAGS) $(SYNTH_NETLIST),,$(RESET_DIR)/netlist.log)
+
+# The RTL with the reset synchronizer's flops stripped of their reset, so
+# that the clk domain is never reset
+check-reset-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/bad/reset
+	sed -e 's/always_ff @(posedge clk or negedge rst_n_async)/always_ff @(posedge clk)/' \
+	    -e "s/if (!rst_n_async) begin/if (1'b0) begin/" \
+	    rtl/ixm_reset_sync.sv > $(CHECKS_DIR)/bad/reset/ixm_reset_sync.sv
+	! cmp -s rtl/ixm_reset_sync.sv $(CHECKS_DIR)/bad/reset/ixm_reset_sync.sv
+	@! { $(call reset_simulation,$(patsubst rtl/ixm_reset_sync.sv,$(CHECKS_DIR)/bad/reset/ixm_reset_sync.sv,$(RTL)),,$(CHECKS_DIR)/bad/reset/rtl.log); }

@@ -1,0 +1,343 @@
+# ============================================================================
+# clock_schedule.tcl   Clock latency and skew against the schedule
+# ============================================================================
+
+# Runs in sta on a netlist, or in openroad on a placed DEF (CLOCK_DEF). With
+# CLOCK_LATENCY_LIST set it judges that list and reads no design.
+
+# ----------------------------------------------------------------------------
+# Schedule
+# ----------------------------------------------------------------------------
+
+# Target latency in ps by sink class, at the slow corner with the late derate
+array set target {
+  clk_flop   290
+  clk_macro  240
+  hclk_flop  150
+}
+set window_ps    80.0
+set insertion_ps 350.0
+
+set macro_cells {fakeram_* fakeregfile_*}
+set late_derate 1.05
+
+# Held off the port-register list: clocks, resets, mode pins and scan ports
+set control_ports {clk hclk rst_n ahb_resetn test_mode scan_en scan_in* scan_out*}
+
+proc fail {message} {
+  puts "clock_schedule: FAIL: $message"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    fail "$name is not set"
+  }
+  return $default
+}
+
+set out_dir [setting CLOCK_OUT]
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Measure
+# ----------------------------------------------------------------------------
+
+proc class_of {cell clock} {
+  foreach pattern $::macro_cells {
+    if {[string match $pattern $cell]} {
+      return ${clock}_macro
+    }
+  }
+  return ${clock}_flop
+}
+
+proc port_pins {direction} {
+  set pins {}
+  set ports [expr {$direction eq "in" ? [all_inputs] : [all_outputs]}]
+  foreach port $ports {
+    set skip 0
+    foreach pattern $::control_ports {
+      if {[string match $pattern [get_name $port]]} {
+        set skip 1
+      }
+    }
+    if {!$skip} {
+      lappend pins [sta::get_port_pin $port]
+    }
+  }
+  return $pins
+}
+
+proc measure {} {
+  set sdc [setting CLOCK_SDC]
+  set top [setting CLOCK_TOP catfish_ixm]
+
+  foreach file [concat [setting CLOCK_LIBS] [list $sdc]] {
+    if {![file readable $file]} {
+      fail "cannot read $file"
+    }
+  }
+
+  # A placed design after the clock tree, in openroad, with wires estimated
+  # from the placement
+  if {[info exists ::env(CLOCK_DEF)] && $::env(CLOCK_DEF) ne ""} {
+    set design $::env(CLOCK_DEF)
+    foreach file [concat [setting CLOCK_LEFS] [list $design]] {
+      if {![file readable $file]} {
+        fail "cannot read $file"
+      }
+    }
+    foreach lef [setting CLOCK_LEFS] {
+      read_lef $lef
+    }
+    foreach lib [setting CLOCK_LIBS] {
+      read_liberty $lib
+    }
+    read_def $design
+    read_sdc $sdc
+    source [file join [setting PLATFORM_DIR] setRC.tcl]
+    estimate_parasitics -placement
+    set ::wires "estimated from the placement"
+    return [measure_sinks $design]
+  }
+
+  # Standard cells first, because the first library sets the time unit
+  set design [setting CLOCK_NETLIST]
+  if {![file readable $design]} {
+    fail "cannot read $design"
+  }
+  foreach lib [setting CLOCK_LIBS] {
+    read_liberty $lib
+  }
+  read_verilog $design
+  link_design $top
+  read_sdc $sdc
+
+  if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    if {![file readable $::env(CLOCK_SPEF)]} {
+      fail "cannot read $::env(CLOCK_SPEF)"
+    }
+    read_spef $::env(CLOCK_SPEF)
+    set ::wires "extracted ($::env(CLOCK_SPEF))"
+  } else {
+    set ::wires "none, wires count as zero"
+  }
+  return [measure_sinks $design]
+}
+
+proc measure_sinks {design} {
+  set_propagated_clock [all_clocks]
+  set_timing_derate -late $::late_derate
+  set ps_per_unit [expr {1.0 / [sta::time_sta_ui 1e-12]}]
+
+  # Sinks are register clock pins and the clock pins of the macros
+  set sinks [all_registers -clock_pins]
+  foreach inst [get_cells -hierarchical *] {
+    set cell [get_property $inst ref_name]
+    foreach pattern $::macro_cells {
+      if {[string match $pattern $cell]} {
+        foreach pin [get_pins -of_objects $inst] {
+          if {[get_property $pin is_clock]} {
+            lappend sinks $pin
+          }
+        }
+      }
+    }
+  }
+
+  # Port registers: the first registers behind data inputs, and the last
+  # ones ahead of outputs
+  set port_cells {}
+  foreach pin [sta::find_fanout_pins [port_pins in] 1 1 0 0 0 0] {
+    set inst [sta::Pin_instance $pin]
+    if {$inst ne "NULL"} {
+      lappend port_cells [get_full_name $inst]
+    }
+  }
+  foreach pin [sta::find_fanin_pins [port_pins out] 1 1 0 0 0 0] {
+    set inst [sta::Pin_instance $pin]
+    if {$inst ne "NULL"} {
+      lappend port_cells [get_full_name $inst]
+    }
+  }
+  foreach name $port_cells {
+    set is_port($name) 1
+  }
+
+  # Latency counts from the clock edge at the port, so a source latency is
+  # left out. The SDC's driving cell on the port stays in. Both edges are
+  # read, and the later one is kept.
+  set rows {}
+  set unclocked {}
+  set seen [dict create]
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      lappend unclocked $name
+      continue
+    }
+    set clock [get_name $clocks]
+    set source [lindex [get_property $clocks sources] 0]
+    set rise [expr {[get_property $pin arrival_max_rise] - [get_property $source arrival_max_rise]}]
+    set fall [expr {[get_property $pin arrival_max_fall] - [get_property $source arrival_max_fall]}]
+    set latency [expr {max($rise, $fall) * $ps_per_unit}]
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set port [expr {[info exists is_port($inst)] ? "yes" : "no"}]
+    lappend rows [list $name $cell $clock [class_of $cell $clock] $port [format %.1f $latency]]
+  }
+  if {[llength $unclocked] > 0} {
+    fail "[llength $unclocked] sinks carry no single clock, such as [lindex $unclocked 0]"
+  }
+  if {[llength $rows] == 0} {
+    fail "no clock sinks in $design"
+  }
+
+  set list_file [file join $::out_dir clock_latency.tsv]
+  set channel [open $list_file w]
+  puts $channel "pin\tcell\tclock\tclass\tport_register\tlatency_ps"
+  foreach row $rows {
+    puts $channel [join $row \t]
+  }
+  close $channel
+  puts "measured           [llength $rows] sinks of $design"
+  puts "parasitics         $::wires"
+  puts "latency list       $list_file"
+  return $rows
+}
+
+# ----------------------------------------------------------------------------
+# Read a latency list
+# ----------------------------------------------------------------------------
+
+proc read_list {file} {
+  if {![file readable $file]} {
+    fail "cannot read $file"
+  }
+  set channel [open $file]
+  gets $channel header
+  if {$header ne "pin\tcell\tclock\tclass\tport_register\tlatency_ps"} {
+    fail "$file does not start with the latency list header"
+  }
+  set rows {}
+  set number 1
+  while {[gets $channel line] >= 0} {
+    incr number
+    set row [split $line \t]
+    if {[llength $row] != 6 || ![string is double -strict [lindex $row 5]]} {
+      fail "$file line $number cannot be read: $line"
+    }
+    lappend rows $row
+  }
+  close $channel
+  if {[llength $rows] == 0} {
+    fail "$file holds no sinks"
+  }
+  puts "judged             [llength $rows] sinks of $file"
+  return $rows
+}
+
+# ----------------------------------------------------------------------------
+# Judge
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(CLOCK_LATENCY_LIST)] && $::env(CLOCK_LATENCY_LIST) ne ""} {
+  set rows [read_list $::env(CLOCK_LATENCY_LIST)]
+} else {
+  set rows [measure]
+}
+
+set verdict PASS
+set worst_insertion -1e9
+set worst_pin ""
+foreach row $rows {
+  lassign $row pin cell clock class port latency
+  if {![info exists target($class)]} {
+    fail "$pin is of class $class, which the schedule does not hold"
+  }
+  set deviation [expr {$latency - $target($class)}]
+  if {$latency > $worst_insertion} {
+    set worst_insertion $latency
+    set worst_pin $pin
+  }
+  if {![info exists low($clock)]} {
+    set low($clock) $deviation
+    set high($clock) $deviation
+    set low_pin($clock) $pin
+    set high_pin($clock) $pin
+    set count($clock) 0
+  }
+  incr count($clock)
+  if {$deviation < $low($clock)} {
+    set low($clock) $deviation
+    set low_pin($clock) $pin
+  }
+  if {$deviation > $high($clock)} {
+    set high($clock) $deviation
+    set high_pin($clock) $pin
+  }
+  lappend by_class($class) $latency
+}
+
+puts ""
+puts [format "%-10s %6s %8s %8s %8s %8s" class sinks target min max mean]
+foreach class [lsort [array names by_class]] {
+  set values $by_class($class)
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  puts [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f" $class [llength $values] $target($class) \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$sum / [llength $values]}]]
+}
+puts ""
+
+set result [expr {$worst_insertion <= $insertion_ps ? "PASS" : "FAIL"}]
+if {$result eq "FAIL"} {
+  set verdict FAIL
+}
+puts [format "insertion          %.1f ps at %s (limit %.0f ps)  %s" \
+  $worst_insertion $worst_pin $insertion_ps $result]
+
+foreach clock [lsort [array names count]] {
+  set spread [expr {$high($clock) - $low($clock)}]
+  set result [expr {$spread <= $window_ps ? "PASS" : "FAIL"}]
+  if {$result eq "FAIL"} {
+    set verdict FAIL
+  }
+  puts [format "skew %-13s %.1f ps over %d sinks, deviation %+.1f at %s to %+.1f at %s (limit %.0f ps)  %s" \
+    $clock $spread $count($clock) $low($clock) $low_pin($clock) $high($clock) $high_pin($clock) $window_ps $result]
+}
+
+# ----------------------------------------------------------------------------
+# Hand-off table
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin and each port register, with its measured latency
+set table_file [file join $out_dir clock_schedule.rpt]
+set channel [open $table_file w]
+puts $channel [format "%-56s %-22s %-6s %-10s %8s %8s %10s" \
+  sink cell clock class target_ps latency_ps deviation_ps]
+set handed 0
+foreach row [lsort -index 0 $rows] {
+  lassign $row pin cell clock class port latency
+  if {[string match *_macro $class] || $port eq "yes"} {
+    puts $channel [format "%-56s %-22s %-6s %-10s %8.1f %8.1f %+10.1f" \
+      $pin $cell $clock $class $target($class) $latency [expr {$latency - $target($class)}]]
+    incr handed
+  }
+}
+close $channel
+puts "hand-off table     $handed SRAM pins and port registers in $table_file"
+
+puts "clock_schedule: $verdict"
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
