@@ -1,0 +1,123 @@
+# ============================================================================
+# settings.tcl   Layout settings of catfish_ixm by stage
+# ============================================================================
+
+set design_name   catfish_ixm
+set netlist_file  [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "build/synth/catfish_ixm.v"}]
+set sdc_file      [expr {[info exists ::env(PNR_SDC)] ? $::env(PNR_SDC) : "constraints/catfish_ixm.sdc"}]
+set out_dir       [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir       $platform_dir/lib/NLDM
+
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs     [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs    [list \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeregfile_128x64.lef]
+
+# Slow corner views, every threshold voltage, macros last
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+  }
+}
+lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_128x64.lib
+
+set site_name     asap7sc7p5t
+set tap_cell      TAPCELL_ASAP7_75t_R
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# The platform leaves M8 and M9 without resistance, which stops the
+# power grid analysis. Values from the kit's extraction rules.
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization   0.52
+set core_height        116.0
+set core_margin        1.08
+
+# Frozen outline; empty until RTL freeze, and the width then follows the netlist
+set core_width         {}
+
+# Logic regions share what the two macro groups leave, west to east
+set region_shares      {west 30 center 110 east 27}
+
+set ram_master         fakeram_256x128
+set filter_master      fakeregfile_128x64
+set ram_channel        16.0
+set ram_west_banks     {0 1}
+set ram_region_order   {C B A}
+set macro_halo_x       0.8
+set macro_halo_y       1.08
+
+set tap_distance       25.0
+
+set pins_west          {row_*}
+set pins_east          {pri_* idx_* wm_*}
+set pins_south_west    {ahb_* hclk}
+set pins_south_east    {rst_n test_mode scan_*}
+set pin_layers_side    {M4 M6}
+set pin_layers_south   {M5 M7}
+set pin_clock          clk
+set pin_clock_layer    M7
+set pin_depth          0.2
+
+# South pin span from and to x, given at a core width of 463 um; it scales
+# with the outline
+set pin_south_span     {200.0 265.0 463.0}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_rail_width     0.018
+set pdn_core_straps {
+  M5 {-width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300}
+  M6 {-width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513}
+  M7 {-width 0.544 -spacing 0.128 -pitch 10.80 -offset 1.000}
+  M8 {-width 1.600 -spacing 1.000 -pitch 21.60 -offset 2.000}
+  M9 {-width 1.600 -spacing 1.000 -pitch 21.60 -offset 2.000}
+}
+set pdn_macro_straps {
+  M5 {-width 0.120 -spacing 0.072 -pitch  2.70 -offset 0.600}
+  M6 {-width 0.288 -spacing 0.096 -pitch  5.40 -offset 1.000}
+}
+
+# The default via arrays break the deck's cut spacing on V6 and V8
+set pdn_cut_pitch      {M6 0.078 M8 0.114}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains        16
+set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_lockup_cell   DLLx1
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_late_clock    clk
+set scan_early_clock   hclk
+set sync_first_stage   *sync*stage1*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.60
+
+# M1 holds the cells' own pins
+set signal_layers      M2-M7
+set clock_layers       M4-M7

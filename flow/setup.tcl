@@ -1,0 +1,68 @@
+# ============================================================================
+# setup.tcl   Libraries, design and constraints for a stage
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+if {[info exists stage_input]} {
+  read_db $out_dir/$stage_input
+} else {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+}
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+
+if {![info exists stage_input]} {
+  read_verilog $netlist_file
+  link_design $design_name
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitic estimates
+# ----------------------------------------------------------------------------
+
+# A constraint that matches nothing stops the run
+utl::teeStringBegin
+read_sdc $sdc_file
+set sdc_messages [utl::teeStringEnd]
+if {[regexp -line {^\[WARNING STA-.*$} $sdc_messages first]} {
+  error "$sdc_file reads with warnings, the first: $first"
+}
+
+source $platform_dir/setRC.tcl
+foreach {layer resistance} $upper_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance 0.15
+}
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+file mkdir $out_dir/reports
+
+# ----------------------------------------------------------------------------
+# Checks shared by the stages
+# ----------------------------------------------------------------------------
+
+# Every supply pin of every cell and macro on its net
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {$open ne {}} {
+    error "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+  }
+}
