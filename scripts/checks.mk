@@ -67,8 +67,8 @@ cells_env = CELLS_DESIGN='$(1)' CELLS_TOP='$(TOP)' CELLS_LEFS='$(CHECK_LEFS)' \
             HOLD_PREFIX='$(HOLD_PREFIX)'
 
 # $(call run_logged,COMMAND,LOG) keeps the whole output and shows it without
-# the lines that the LEF and DEF readers give for every file
-run_logged = $(1) > $(2) 2>&1; status=$$?; grep -vE 'ORD-2011|^\[INFO ODB-' $(2); exit $$status
+# the notes that the LEF, DEF and Liberty readers give on the kit
+run_logged = $(1) > $(2) 2>&1; status=$$?; grep -vE 'ORD-2011|STA-1212|^\[INFO ODB-' $(2); exit $$status
 
 check-cells:
 	@mkdir -p $(CHECKS_DIR)
@@ -142,7 +142,9 @@ check-scan: $(CELL_MODELS)
 check-scan-bad: $(CELL_MODELS)
 	@test -f $(SCAN_DIR)/chains.hex || { echo "check-scan-bad: run check-scan first"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/bad/scan
-	awk '/\.SE\(scan_en\)/ && ++count == 100 { sub(/\.SE\(scan_en\)/, ".SE(1'"'"'b0)") } { print }' \
+	awk '$$1 ~ /^SDFH/ { scan = 1 } \
+	     scan && /\.SE\(/ && ++count == 100 { sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)") } \
+	     /\);/ { scan = 0 } { print }' \
 	  $(SCAN_DIR)/$(TOP).v > $(CHECKS_DIR)/bad/scan/$(TOP).v
 	! cmp -s $(SCAN_DIR)/$(TOP).v $(CHECKS_DIR)/bad/scan/$(TOP).v
 	@$(call scan_simulation,$(CHECKS_DIR)/bad/scan/$(TOP).v,$(CHECKS_DIR)/bad/scan/shift.log); status=$$?; \

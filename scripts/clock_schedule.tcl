@@ -136,14 +136,11 @@ proc measure_sinks {design} {
 
   # Sinks are register clock pins and the clock pins of the macros
   set sinks [all_registers -clock_pins]
-  foreach inst [get_cells -hierarchical *] {
-    set cell [get_property $inst ref_name]
-    foreach pattern $::macro_cells {
-      if {[string match $pattern $cell]} {
-        foreach pin [get_pins -of_objects $inst] {
-          if {[get_property $pin is_clock]} {
-            lappend sinks $pin
-          }
+  foreach pattern $::macro_cells {
+    foreach inst [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern" *] {
+      foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin is_clock]} {
+          lappend sinks $pin
         }
       }
     }
