@@ -141,9 +141,8 @@ module reset_xcheck_tb;
   // Resets
   // ---------------------------------------------------------------------------
 
-  // rst_n is asserted between edges and released after the given number of
-  // clk edges. ahb_resetn is synchronous, so it follows an hclk edge; a length
-  // of 0 gives a pulse that no hclk edge sees.
+  // Lengths default to the specification's minimum. rst_n is asserted
+  // between edges, and ahb_resetn, being synchronous, just after an hclk edge.
   int rst_cycles;
   int ahb_rst_cycles;
 
@@ -156,13 +155,8 @@ module reset_xcheck_tb;
   task automatic pulse_ahb_resetn();
     @(posedge hclk);
     #0.1 ahb_resetn = 1'b0;
-    if (ahb_rst_cycles == 0) begin
-      #0.6;
-    end else begin
-      repeat (ahb_rst_cycles) @(posedge hclk);
-      #0.1;
-    end
-    ahb_resetn = 1'b1;
+    repeat (ahb_rst_cycles) @(posedge hclk);
+    #0.1 ahb_resetn = 1'b1;
   endtask
 
   task automatic close_phase(int clk_before, int hclk_before, int unknown_before);
