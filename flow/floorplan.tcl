@@ -2,6 +2,7 @@
 # floorplan.tcl   Outline, macros, taps, pins, grid and scan flops
 # ============================================================================
 
+set defer_constraints 1
 source [file join [file dirname [info script]] setup.tcl]
 
 proc um {value} {
@@ -301,6 +302,7 @@ puts "Pins: $west_count west, $east_count east, [expr {$south_count + 1}] south"
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] scan_swap.tcl]
+read_constraints
 source [file join [file dirname [info script]] pdn.tcl]
 check_supplies
 

@@ -27,8 +27,7 @@ if {$unconstrained ne ""} {
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# The netlist already buffers its outputs; inputs get a buffer here
-buffer_ports -inputs
+buffer_ports -inputs -buffer_cell $port_buffer
 set unbuffered {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
@@ -46,7 +45,7 @@ foreach bterm [$block getBTerms] {
 }
 if {$unbuffered ne {}} {
   puts "Outputs without a port buffer: [llength $unbuffered]"
-  buffer_ports -outputs
+  buffer_ports -outputs -buffer_cell $port_buffer
 }
 
 # ----------------------------------------------------------------------------
@@ -74,7 +73,7 @@ set report $out_dir/reports/2_place.rpt
 report_design_area
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_tns >> $report
 report_worst_slack -max >> $report

@@ -117,6 +117,7 @@ set sync_first_stage   *sync*stage1*
 # ----------------------------------------------------------------------------
 
 set place_density      0.60
+set port_buffer        BUFx2_ASAP7_75t_L
 
 # M1 holds the cells' own pins
 set signal_layers      M2-M7

@@ -31,11 +31,19 @@ if {![info exists stage_input]} {
 # ----------------------------------------------------------------------------
 
 # A constraint that matches nothing stops the run
-utl::teeStringBegin
-read_sdc $sdc_file
-set sdc_messages [utl::teeStringEnd]
-if {[regexp -line {^\[WARNING STA-.*$} $sdc_messages first]} {
-  error "$sdc_file reads with warnings, the first: $first"
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::sdc_file
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^\[WARNING STA-.*$} $messages first]} {
+    error "$::sdc_file reads with warnings, the first: $first"
+  }
+}
+
+# The floorplan reads them after the scan swap, which replaces the flops
+# that exceptions name
+if {![info exists defer_constraints]} {
+  read_constraints
 }
 
 source $platform_dir/setRC.tcl
