@@ -14,7 +14,6 @@ module catfish_ixm_tb;
   localparam int FANIN        = MERGE_FANIN;
   localparam int FILTER_BEATS = FILTER_BLOCKS / 2;
   localparam int CASE_WORDS   = 1 << 16;
-  localparam int ERROR_LIMIT  = 5;
 
   localparam int OP_ROW   = 1;
   localparam int OP_WRITE = 2;
@@ -109,8 +108,10 @@ module catfish_ixm_tb;
 
   // Run options
   string        test_name;
+  string        single_case;
   int           seed;
   int           lag;
+  int           lag_percent;
   int           stall_limit;
   int           max_cycles;
   int           row_gap_percent;
@@ -133,6 +134,8 @@ module catfish_ixm_tb;
   int           last_progress;
   logic [63:0]  random_state;
   int           error_count;
+  int           error_limit;
+  bit           trace;
 
   // Reset tracking
   bit           clk_armed;
@@ -299,8 +302,10 @@ module catfish_ixm_tb;
   function automatic void fail(input string message);
     error_count++;
     $display("ERROR clk cycle %0d, %0t: %s", cycle, $time, message);
-    if (error_count >= ERROR_LIMIT) finish_bench();
   endfunction
+
+  always @(posedge clk or posedge hclk)
+    if (error_count >= error_limit) finish_bench();
 
   function automatic void note(input string message);
     $display("NOTE  clk cycle %0d: %s", cycle, message);
@@ -308,6 +313,7 @@ module catfish_ixm_tb;
 
   // a is newer than b in serial-number order
   function automatic bit serial_newer(logic [23:0] a, logic [23:0] b);
+    /* verilator no_inline_task */
     logic [23:0] distance;
     distance = a - b;
     return distance != 24'd0 && distance < SEQ_HALF;
@@ -326,6 +332,7 @@ module catfish_ixm_tb;
   // ---------------------------------------------------------------------------
 
   function automatic logic [63:0] column_key(logic [255:0] beat, logic [31:0] slot);
+    /* verilator no_inline_task */
     int          offset;
     int          length;
     logic [63:0] value;
@@ -366,6 +373,7 @@ module catfish_ixm_tb;
   endfunction
 
   function automatic logic [21:0] entry_hash(logic [127:0] entry);
+    /* verilator no_inline_task */
     logic [70:0] x;
     logic [21:0] hash;
     x = entry[127:57];
@@ -446,6 +454,7 @@ module catfish_ixm_tb;
   // ---------------------------------------------------------------------------
 
   function automatic void accept_beat(logic [255:0] beat);
+    if (trace) $display("TRACE row %0d %h", cycle, beat);
     beats_accepted++;
     last_progress = cycle;
 
@@ -640,6 +649,7 @@ module catfish_ixm_tb;
   function automatic void idx_beat(logic [127:0] data, logic [1:0] kind, logic last);
     logic [131:0] word;
     logic [127:0] expected_data;
+    if (trace) $display("TRACE idx %0d %b %0d %h", cycle, last, kind, data);
     last_progress  = cycle;
     last_idx_cycle = cycle;
 
@@ -734,11 +744,11 @@ module catfish_ixm_tb;
 
     if (cycle >= max_cycles) begin
       fail($sformatf("run reached its limit of %0d clk cycles", max_cycles));
-      finish_bench();
+      error_count = error_limit;
     end
     if (clk_armed && cycle - last_progress > stall_limit) begin
       fail($sformatf("hang: no transfer on row_*, pri_*, idx_* or the register bus for %0d clk cycles", stall_limit));
-      finish_bench();
+      error_count = error_limit;
     end
   endfunction
 
@@ -758,8 +768,9 @@ module catfish_ixm_tb;
           void'(source_queue.pop_front());
           gap_left = int'(item[287:256]) - 1;
           last_progress = cycle;
-        end else if (row_gap_percent > 0 && random_percent(row_gap_percent)) begin
-          gap_left = random_range(1, row_gap_limit()) - 1;
+        end else if (row_gap_percent > 0 && shadow_idle[19:0] == 0 && random_percent(row_gap_percent)) begin
+          // No own gaps while the idle close is on, so that they cannot close a run
+          gap_left = random_range(1, row_gap_max) - 1;
         end else begin
           void'(source_queue.pop_front());
           row_valid   = 1'b1;
@@ -796,22 +807,17 @@ module catfish_ixm_tb;
     wm_seq = wm_valid ? wm_value : (seen_row ? wm_floor : 24'd0);
   endfunction
 
-  // Random gaps stay well below the idle threshold so that they never close a run
-  function automatic int row_gap_limit();
-    int limit;
-    limit = row_gap_max;
-    if (shadow_idle[19:0] != 0 && int'(shadow_idle[19:0]) / 8 < limit) limit = int'(shadow_idle[19:0]) / 8;
-    return limit < 1 ? 1 : limit;
-  endfunction
-
   function automatic void clk_sample_outputs();
     bit in_reset;
     in_reset = (rst_n === 1'b0);
 
     if (clk_armed) begin
-      if (in_reset && row_ready !== 1'b0) fail("row_ready is not low while rst_n is asserted");
-      if (in_reset && reset_edges >= 1 && pri_valid !== 1'b0) fail("pri_valid is not low while the clk domain is in reset");
-      if (in_reset && reset_edges >= 1 && idx_valid !== 1'b0) fail("idx_valid is not low while the clk domain is in reset");
+      if (in_reset && row_ready !== 1'b0)
+        fail($sformatf("row_ready is not low while rst_n is asserted (%0d clk edges after it fell)", reset_edges));
+      if (in_reset && pri_valid !== 1'b0)
+        fail($sformatf("pri_valid is not low while rst_n is asserted (%0d clk edges after it fell)", reset_edges));
+      if (in_reset && idx_valid !== 1'b0)
+        fail($sformatf("idx_valid is not low while rst_n is asserted (%0d clk edges after it fell)", reset_edges));
       if (!in_reset && release_edges < 3 && row_ready !== 1'b0) fail("row_ready rose within three clk edges of the release of rst_n");
       if (!in_reset && ($isunknown(row_ready) || $isunknown(pri_valid) || $isunknown(idx_valid)))
         fail("row_ready, pri_valid or idx_valid is unknown after reset");
@@ -938,29 +944,98 @@ module catfish_ixm_tb;
     return 1'b1;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Register bus process: transfers and ahb resets, served in order
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic        reset;
+    logic        write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [2:0]  size;
+    logic [7:0]  cycles;
+  } bus_request_t;
+
+  bus_request_t bus_queue[$];
+  int           bus_issued;
+  int           bus_done;
+  logic [31:0]  bus_rdata;
+
+  function automatic int bus_submit(bit reset, bit write, logic [11:0] addr, logic [31:0] data,
+                                    logic [2:0] size, int cycles);
+    bus_request_t request;
+    request.reset  = reset;
+    request.write  = write;
+    request.addr   = addr;
+    request.data   = data;
+    request.size   = size;
+    request.cycles = 8'(cycles);
+    bus_queue.push_back(request);
+    bus_issued++;
+    return bus_issued;
+  endfunction
+
+  task automatic bus_wait(int ticket);
+    while (bus_done < ticket) @(posedge hclk);
+  endtask
+
+  // A request found waiting at an hclk drive point starts there, so a
+  // transfer queued behind a reset starts in the first cycle after it.
+  initial begin : bus
+    bus_request_t request;
+    bit           aligned;
+    logic [31:0]  rdata;
+    bit           error;
+    bit           expect_error;
+    bus_issued = 0;
+    bus_done   = 0;
+    aligned    = 1'b0;
+    forever begin
+      if (bus_queue.size() == 0) begin
+        @(hclk_drive);
+        aligned = 1'b1;
+      end else begin
+        request = bus_queue.pop_front();
+        if (request.reset) begin
+          if (!aligned) @(hclk_drive);
+          ahb_resetn = 1'b0;
+          ahb_sel    = 1'b0;
+          ahb_trans  = 2'b00;
+          ahb_reset_taken();
+          repeat (int'(request.cycles)) @(hclk_drive);
+          ahb_resetn = 1'b1;
+          aligned    = 1'b1;
+        end else begin
+          expect_error = predict_error(request.addr, request.data, request.size, request.write);
+          ahb_transfer(request.write, request.addr, request.data, request.size, aligned, rdata, error);
+          aligned = 1'b0;
+          if (error != expect_error)
+            fail($sformatf("%s of %h (data %h, size %0d): %s response, expected %s", request.write ? "write" : "read",
+                           request.addr, request.data, request.size, error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+          if (request.write && !error && !expect_error)
+            if (apply_write(request.addr, request.data)) model_config_word();
+          bus_rdata = rdata;
+        end
+        bus_done++;
+      end
+    end
+  end
+
   task automatic register_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
-                                 input logic [2:0] size, input bit aligned, output logic [31:0] rdata);
-    bit expect_error;
-    bit error;
-    expect_error = predict_error(addr, data, size, write);
-    ahb_transfer(write, addr, data, size, aligned, rdata, error);
-    if (error != expect_error)
-      fail($sformatf("%s of %h (data %h, size %0d): %s response, expected %s", write ? "write" : "read", addr, data, size,
-                     error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
-    if (write && !error && !expect_error)
-      if (apply_write(addr, data)) model_config_word();
+                                 input logic [2:0] size, output logic [31:0] rdata);
+    bus_wait(bus_submit(1'b0, write, addr, data, size, 0));
+    rdata = bus_rdata;
   endtask
 
   task automatic register_write(input logic [11:0] addr, input logic [31:0] data);
-    logic [31:0] unused;
-    register_access(1'b1, addr, data, 3'b010, 1'b0, unused);
+    bus_wait(bus_submit(1'b0, 1'b1, addr, data, 3'b010, 0));
   endtask
 
   task automatic register_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] fields);
-    logic [31:0] data;
-    register_access(1'b0, addr, '0, 3'b010, 1'b0, data);
-    if ((data & fields) !== (expected & fields))
-      fail($sformatf("register %h reads %h, expected %h (fields %h)", addr, data, expected, fields));
+    bus_wait(bus_submit(1'b0, 1'b0, addr, '0, 3'b010, 0));
+    if ((bus_rdata & fields) !== (expected & fields))
+      fail($sformatf("register %h reads %h, expected %h (fields %h)", addr, bus_rdata, expected, fields));
   endtask
 
   task automatic check_registers();
@@ -1001,16 +1076,8 @@ module catfish_ixm_tb;
     rst_n = 1'b1;
   endtask
 
-  // Returns at the hclk drive point where ahb_resetn rises, so that a transfer
-  // can start in the first cycle after the reset
   task automatic ahb_reset(int cycles);
-    @(hclk_drive);
-    ahb_resetn = 1'b0;
-    ahb_sel    = 1'b0;
-    ahb_trans  = 2'b00;
-    ahb_reset_taken();
-    repeat (cycles) @(hclk_drive);
-    ahb_resetn = 1'b1;
+    bus_wait(bus_submit(1'b1, 1'b0, '0, '0, 3'b010, cycles));
   endtask
 
   task automatic reset_both();
@@ -1343,7 +1410,7 @@ module catfish_ixm_tb;
     bit          ok;
     int          first_row;
     logic [31:0] data;
-    logic [31:0] unused;
+    int          ticket;
 
     load_case("reset_traffic", ok);
     if (ok) begin
@@ -1377,8 +1444,9 @@ module catfish_ixm_tb;
       case_until_half();
       stop_player();
       idx_exact = 1'b0;
-      ahb_reset(RESET_HCLK_CYCLES);
-      register_access(1'b0, REG_SLOT0, '0, 3'b010, 1'b1, data);
+      void'(bus_submit(1'b1, 1'b0, '0, '0, 3'b010, RESET_HCLK_CYCLES));
+      bus_wait(bus_submit(1'b0, 1'b0, REG_SLOT0, '0, 3'b010, 0));
+      data = bus_rdata;
       if (data & SLOT_FIELDS) fail($sformatf("SLOT0 reads %h in the first cycle after ahb_resetn, expected 0", data));
       wait_quiet(3000);
       pri_exact = 1'b0;
@@ -1393,9 +1461,13 @@ module catfish_ixm_tb;
       fork
         clk_reset(RESET_CLK_CYCLES);
         begin
+          @(clk_drive);
+          @(clk_drive);
           source_clear();
-          ahb_reset(RESET_HCLK_CYCLES);
-          register_access(1'b1, REG_IDLE, 32'h0000_0000, 3'b010, 1'b1, unused);
+        end
+        begin
+          void'(bus_submit(1'b1, 1'b0, '0, '0, 3'b010, RESET_HCLK_CYCLES));
+          bus_wait(bus_submit(1'b0, 1'b1, REG_IDLE, 32'h0000_0000, 3'b010, 0));
         end
       join
       replay_from(1);
@@ -1410,22 +1482,19 @@ module catfish_ixm_tb;
       wait_quiet(100);
       register_write(REG_SLOT0, slot_word(11, 8 + (k % 8), 1, (k % 2) ? 4 : 0));
       wait_hclk(k);
-      fork
-        ahb_reset(RESET_HCLK_CYCLES);
-        begin
-          // A transfer offered during the reset is never taken
-          @(hclk_drive);
-          @(hclk_drive);
-          ahb_sel   = 1'b1;
-          ahb_trans = 2'b10;
-          ahb_write = 1'b1;
-          ahb_addr  = REG_SLOT1;
-          ahb_size  = 3'b010;
-        end
-      join
-      ahb_sel   = 1'b0;
-      ahb_trans = 2'b00;
-      register_access(1'b1, REG_SLOT0, slot_word(12, 4 * (k % 6), 2, 2), 3'b010, 1'b1, unused);
+      // A transfer offered during the reset is never taken, and the one
+      // queued behind the reset starts in its first cycle after
+      void'(bus_submit(1'b1, 1'b0, '0, '0, 3'b010, RESET_HCLK_CYCLES));
+      ticket = bus_submit(1'b0, 1'b1, REG_SLOT0, slot_word(12, 4 * (k % 6), 2, 2), 3'b010, 0);
+      @(hclk_drive);
+      @(hclk_drive);
+      ahb_sel   = 1'b1;
+      ahb_trans = 2'b10;
+      ahb_write = 1'b1;
+      ahb_addr  = REG_SLOT1;
+      ahb_size  = 3'b010;
+      ahb_wdata = slot_word(15, 8, 0, 0);
+      bus_wait(ticket);
       register_expect(REG_SLOT1, '0, SLOT_FIELDS);
       own_check(1 + k % 3);
     end
@@ -1472,13 +1541,13 @@ module catfish_ixm_tb;
     // Size and alignment
     register_write(REG_SLOT0, slot_word(1, 8, 2, 0));
     register_write(REG_SLOT1, slot_word(2, 16, 3, 3));
-    register_access(1'b1, REG_SLOT0, slot_word(7, 12, 2, 0), 3'b000, 1'b0, unused);
-    register_access(1'b1, REG_SLOT0, slot_word(7, 12, 2, 0), 3'b001, 1'b0, unused);
-    register_access(1'b1, REG_SLOT0, slot_word(7, 12, 2, 0), 3'b011, 1'b0, unused);
-    register_access(1'b1, REG_SLOT0 + 12'd1, slot_word(7, 12, 2, 0), 3'b010, 1'b0, unused);
-    register_access(1'b1, REG_SLOT0 + 12'd2, slot_word(7, 12, 2, 0), 3'b010, 1'b0, unused);
-    register_access(1'b0, REG_ID, '0, 3'b001, 1'b0, data);
-    register_access(1'b0, REG_ID + 12'd2, '0, 3'b010, 1'b0, data);
+    register_access(1'b1, REG_SLOT0, slot_word(7, 12, 2, 0), 3'b000, unused);
+    register_access(1'b1, REG_SLOT0, slot_word(7, 12, 2, 0), 3'b001, unused);
+    register_access(1'b1, REG_SLOT0, slot_word(7, 12, 2, 0), 3'b011, unused);
+    register_access(1'b1, REG_SLOT0 + 12'd1, slot_word(7, 12, 2, 0), 3'b010, unused);
+    register_access(1'b1, REG_SLOT0 + 12'd2, slot_word(7, 12, 2, 0), 3'b010, unused);
+    register_access(1'b0, REG_ID, '0, 3'b001, data);
+    register_access(1'b0, REG_ID + 12'd2, '0, 3'b010, data);
 
     // Slot contents
     register_write(REG_SLOT0, slot_word(7, 28, 3, 0));
@@ -1532,6 +1601,7 @@ module catfish_ixm_tb;
   endtask
 
   function automatic bit same_entries(logic [127:0] a[$], logic [127:0] b[$]);
+    /* verilator no_inline_task */
     if (a.size() != b.size()) return 1'b0;
     foreach (a[i]) if (a[i] !== b[i]) return 1'b0;
     return 1'b1;
@@ -1549,6 +1619,8 @@ module catfish_ixm_tb;
     int           units;
     int           total;
     int           boundary_seen [9];
+    int           rows_at_start;
+    int           rows_before_write;
     bit           matched;
     int           matched_at;
     int           got_first;
@@ -1575,6 +1647,7 @@ module catfish_ixm_tb;
       old_beat = make_old(rows[3], 1'b1);
 
       capture_on = 1'b1;
+      rows_at_start = rows_accepted;
       capture_entries.delete();
       capture_counts.delete();
       capture_reasons.delete();
@@ -1591,6 +1664,7 @@ module catfish_ixm_tb;
         end
         begin
           if (offset < 0) wait_clk(-offset);
+          rows_before_write = rows_accepted - rows_at_start;
           register_write(REG_SLOT0, slot_b);
         end
       join
@@ -1644,6 +1718,11 @@ module catfish_ixm_tb;
                        offset, capture_counts.size(), capture_entries.size()));
       end else begin
         boundary_seen[matched_at]++;
+
+        // Rows taken before the write was issued belong to the old run
+        if (matched_at < rows_before_write)
+          fail($sformatf("configuration timing offset %0d: %0d rows were taken before the slot write, but the run closed after %0d",
+                         offset, rows_before_write, matched_at));
       end
     end
     note($sformatf("configuration word landed before units 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d times",
@@ -1690,6 +1769,7 @@ module catfish_ixm_tb;
 
   initial begin
     test_name         = "workload";
+    single_case       = "workload";
     lag               = 2000;
     row_gap_percent   = 0;
     row_gap_max       = 3;
@@ -1698,11 +1778,16 @@ module catfish_ixm_tb;
     idx_stall_percent = 0;
     idx_stall_hold    = 1;
     max_cycles        = 2_000_000;
+    error_limit       = 5;
     seed              = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
     $timeformat(-9, 3, " ns", 12);
     void'($value$plusargs("lag=%d", lag));
+
+    // The lag that the regions absorb at the rated input is 6F^2 - 33 cycles
+    // (one fill less one pass); lag_pct scales it, so the runs follow F.
+    if ($value$plusargs("lag_pct=%d", lag_percent)) lag = (6 * FANIN * FANIN - 33) * lag_percent / 100;
     void'($value$plusargs("row_gap=%d", row_gap_percent));
     void'($value$plusargs("row_gap_max=%d", row_gap_max));
     void'($value$plusargs("pri_stall=%d", pri_stall_percent));
@@ -1710,6 +1795,8 @@ module catfish_ixm_tb;
     void'($value$plusargs("idx_stall=%d", idx_stall_percent));
     void'($value$plusargs("idx_hold=%d", idx_stall_hold));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    trace = $test$plusargs("trace");
     stall_limit = 20000 + 2 * lag;
     void'($value$plusargs("stall_limit=%d", stall_limit));
 
@@ -1822,6 +1909,10 @@ module catfish_ixm_tb;
       "resets":     test_resets();
       "config":     begin test_registers(); test_config_timing(); end
       "smoke":      test_smoke();
+      "case":       begin
+                      void'($value$plusargs("case=%s", single_case));
+                      run_case(single_case);
+                    end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
