@@ -470,18 +470,25 @@ module ixm_run_buffer
     logic [ARB_SPAN-1:0]                contender [ARB_STAGES+1];
     logic [ARB_SPAN-1:0][1:0]           rank      [ARB_STAGES+1];
     logic [ARB_SPAN-1:0][LEAF_BITS-1:0] who       [ARB_STAGES+1];
+    logic [ARB_SPAN-1:0][7:0]           row       [ARB_STAGES+1];
+    logic [ARB_SPAN-1:0]                bank      [ARB_STAGES+1];
 
     for (genvar i = 0; i < ARB_SPAN; i++) begin : g_entry
       if (i < FANIN) begin : g_used
         assign contender[0][i] = request_valid[g][i];
         assign rank[0][i]      = request_rank[g][i];
+        assign row[0][i]       = request_row[g][i];
+        assign bank[0][i]      = request_bank[g][i];
       end else begin : g_absent
         assign contender[0][i] = 1'b0;
         assign rank[0][i]      = 2'd0;
+        assign row[0][i]       = 8'd0;
+        assign bank[0][i]      = 1'b0;
       end
       assign who[0][i] = LEAF_BITS'(i);
     end
 
+    // The address travels with the winner, so no wide select follows the tree
     for (genvar s = 0; s < ARB_STAGES; s++) begin : g_stage
       localparam int WIDTH = ARB_SPAN >> (s + 1);
 
@@ -494,19 +501,23 @@ module ixm_run_buffer
         assign contender[s+1][p] = contender[s][2*p] | contender[s][2*p+1];
         assign rank[s+1][p]      = upper ? rank[s][2*p+1] : rank[s][2*p];
         assign who[s+1][p]       = upper ? who[s][2*p+1] : who[s][2*p];
+        assign row[s+1][p]       = upper ? row[s][2*p+1] : row[s][2*p];
+        assign bank[s+1][p]      = upper ? bank[s][2*p+1] : bank[s][2*p];
       end
 
       for (genvar p = WIDTH; p < ARB_SPAN; p++) begin : g_unused
         assign contender[s+1][p] = 1'b0;
         assign rank[s+1][p]      = 2'd0;
         assign who[s+1][p]       = '0;
+        assign row[s+1][p]       = 8'd0;
+        assign bank[s+1][p]      = 1'b0;
       end
     end
 
     assign grant_valid[g] = contender[ARB_STAGES][0];
     assign grant_leaf[g]  = who[ARB_STAGES][0];
-    assign grant_row[g]   = request_row[g][grant_leaf[g]];
-    assign grant_bank[g]  = request_bank[g][grant_leaf[g]];
+    assign grant_row[g]   = row[ARB_STAGES][0];
+    assign grant_bank[g]  = bank[ARB_STAGES][0];
 
     for (genvar i = 0; i < FANIN; i++) begin : g_grant
       assign grant[g][i] = grant_valid[g] & (grant_leaf[g] == LEAF_BITS'(i));
