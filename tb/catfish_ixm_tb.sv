@@ -301,7 +301,7 @@ module catfish_ixm_tb;
 
   function automatic void fail(input string message);
     error_count++;
-    $display("ERROR clk cycle %0d, %0t: %s", cycle, $time, message);
+    $display("ERROR clk cycle %0d, %0t: %s", cycle, $realtime, message);
   endfunction
 
   always @(posedge clk or posedge hclk)
@@ -748,6 +748,9 @@ module catfish_ixm_tb;
     end
     if (clk_armed && cycle - last_progress > stall_limit) begin
       fail($sformatf("hang: no transfer on row_*, pri_*, idx_* or the register bus for %0d clk cycles", stall_limit));
+      note($sformatf("waiting with %0d beats queued (offered %b, row_ready %b), %0d rows not yet on pri, %0d entries and %0d filter beats of an unfinished run, %0d expected runs, %0d captured entries",
+                     source_queue.size(), source_busy, row_ready, pri_expect.size(), run_entries.size(), run_filter.size(),
+                     pred_counts.size(), capture_entries.size()));
       error_count = error_limit;
     end
   endfunction
@@ -1621,6 +1624,7 @@ module catfish_ixm_tb;
     int           boundary_seen [9];
     int           rows_at_start;
     int           rows_before_write;
+    int           flush_cycle;
     bit           matched;
     int           matched_at;
     int           got_first;
@@ -1679,9 +1683,17 @@ module catfish_ixm_tb;
         row_entries(rows[u], old_beat, u == 3, slot_a, slot_1);
         total += scratch.size();
       end
-      while (capture_entries.size() < total || run_entries.size() != 0 || run_filter.size() != 0) @(posedge clk);
+      flush_cycle = cycle;
+      while ((capture_entries.size() < total || run_entries.size() != 0 || run_filter.size() != 0) &&
+             cycle - flush_cycle < 2 * RUN_ENTRIES + lag + 4000)
+        @(posedge clk);
       wait_clk(50);
       capture_on = 1'b0;
+      if (capture_entries.size() != total) begin
+        fail($sformatf("configuration timing offset %0d: %0d of the %0d entries left by %0d clk cycles after the FLUSH",
+                       offset, capture_entries.size(), total, cycle - flush_cycle));
+        return;
+      end
 
       // Find the row boundary that explains the runs
       matched    = 1'b0;
