@@ -90,7 +90,7 @@ module ixm_merge_node
 
   // An end marker is never popped, so it stays at the head of a finished input
   assign a_pop = push & a_wins & !both_end;
-  assign b_pop = push & !a_wins;
+  assign b_pop = push & !a_wins & !both_end;
 
   // --------------------------------------------------------------------------
   // Output FIFO, two words
