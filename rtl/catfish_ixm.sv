@@ -271,7 +271,7 @@ module catfish_ixm
   logic [1:0][MERGE_FANIN-1:0]           request_valid;
   logic [1:0][MERGE_FANIN-1:0][7:0]      request_row;
   logic [1:0][MERGE_FANIN-1:0]           request_bank;
-  logic [MERGE_FANIN-1:0][2:0]           level;
+  logic [1:0][MERGE_FANIN-1:0][1:0]      request_rank;
   logic [1:0][MERGE_FANIN-1:0]           grant;
   logic [1:0]                                     return_valid;
   logic [1:0][$clog2(MERGE_FANIN)-1:0]   return_leaf;
@@ -305,7 +305,7 @@ module catfish_ixm
     .request_valid (request_valid),
     .request_row   (request_row),
     .request_bank  (request_bank),
-    .level         (level),
+    .request_rank  (request_rank),
     .grant         (grant),
     .return_valid  (return_valid),
     .return_leaf   (return_leaf),
@@ -326,7 +326,7 @@ module catfish_ixm
     .request_valid (request_valid),
     .request_row   (request_row),
     .request_bank  (request_bank),
-    .level         (level),
+    .request_rank  (request_rank),
     .grant         (grant),
     .return_valid  (return_valid),
     .return_leaf   (return_leaf),
