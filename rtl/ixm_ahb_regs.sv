@@ -114,10 +114,11 @@ module ixm_ahb_regs
 
   logic write_ok;
 
-  assign error_first  = data_active & (data_bad | (slot_write & slot_bad));
+  // A reset ends a response at once, so the port reads OKAY throughout it
+  assign error_first  = ahb_resetn & data_active & (data_bad | (slot_write & slot_bad));
   assign write_ok     = data_active & data_write & !error_first;
   assign ahb_readyout = !error_first;
-  assign ahb_resp     = error_first | error_second;
+  assign ahb_resp     = error_first | (error_second & ahb_resetn);
 
   // --------------------------------------------------------------------------
   // Configuration registers

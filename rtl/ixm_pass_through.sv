@@ -85,7 +85,9 @@ module ixm_pass_through (
   end
 
   assign chain_ready[STAGES] = out_ready;
-  assign out_valid           = chain_valid[STAGES] & !rst;
   assign out_data            = chain_data[STAGES];
+
+  // The reset reaches the port at once, because it is asserted asynchronously
+  assign out_valid = chain_valid[STAGES] & !rst;
 
 endmodule
