@@ -313,7 +313,6 @@ module catfish_ixm_tb;
 
   // a is newer than b in serial-number order
   function automatic bit serial_newer(logic [23:0] a, logic [23:0] b);
-    /* verilator no_inline_task */
     logic [23:0] distance;
     distance = a - b;
     return distance != 24'd0 && distance < SEQ_HALF;
@@ -332,7 +331,6 @@ module catfish_ixm_tb;
   // ---------------------------------------------------------------------------
 
   function automatic logic [63:0] column_key(logic [255:0] beat, logic [31:0] slot);
-    /* verilator no_inline_task */
     int          offset;
     int          length;
     logic [63:0] value;
@@ -373,7 +371,6 @@ module catfish_ixm_tb;
   endfunction
 
   function automatic logic [21:0] entry_hash(logic [127:0] entry);
-    /* verilator no_inline_task */
     logic [70:0] x;
     logic [21:0] hash;
     x = entry[127:57];
@@ -1325,6 +1322,8 @@ module catfish_ixm_tb;
     cycles = desc_cycles[last_full] - desc_cycles[0];
     rate   = entries * 1000 / cycles;
     note($sformatf("rate over runs 1 to %0d: %0d entries in %0d clk cycles, watermark lag %0d", last_full, entries, cycles, lag));
+    for (int r = 1; r <= last_full; r++)
+      note($sformatf("run %0d: descriptor %0d clk cycles after the one before", r, desc_cycles[r] - desc_cycles[r-1]));
     $display("FIGURE entries_per_kcycle %0d", rate);
     if (judge_rate && rate < 400) fail($sformatf("sustained rate %0d entries per 1,000 cycles is below 400", rate));
   endtask
@@ -1604,7 +1603,6 @@ module catfish_ixm_tb;
   endtask
 
   function automatic bit same_entries(logic [127:0] a[$], logic [127:0] b[$]);
-    /* verilator no_inline_task */
     if (a.size() != b.size()) return 1'b0;
     foreach (a[i]) if (a[i] !== b[i]) return 1'b0;
     return 1'b1;
@@ -1782,7 +1780,7 @@ module catfish_ixm_tb;
   initial begin
     test_name         = "workload";
     single_case       = "workload";
-    lag               = 2000;
+    lag               = (6 * FANIN * FANIN - 33) * 80 / 100;
     row_gap_percent   = 0;
     row_gap_max       = 3;
     pri_stall_percent = 0;
@@ -1798,7 +1796,8 @@ module catfish_ixm_tb;
     void'($value$plusargs("lag=%d", lag));
 
     // The lag that the regions absorb at the rated input is 6F^2 - 33 cycles
-    // (one fill less one pass); lag_pct scales it, so the runs follow F.
+    // (one fill less one pass). The default is 80% of it, and lag_pct scales
+    // it, so the runs follow F.
     if ($value$plusargs("lag_pct=%d", lag_percent)) lag = (6 * FANIN * FANIN - 33) * lag_percent / 100;
     void'($value$plusargs("row_gap=%d", row_gap_percent));
     void'($value$plusargs("row_gap_max=%d", row_gap_max));
