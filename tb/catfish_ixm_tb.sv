@@ -22,7 +22,6 @@ module catfish_ixm_tb;
 
   localparam logic [2:0] REASON_FULL   = 3'b001;
   localparam logic [2:0] REASON_CONFIG = 3'b010;
-  localparam logic [2:0] REASON_IDLE   = 3'b100;
 
   localparam logic [31:0] SLOT_FIELDS = 32'hFF1F_0307;
   localparam logic [31:0] IDLE_FIELDS = 32'h000F_FFFF;
@@ -126,7 +125,6 @@ module catfish_ixm_tb;
 
   // Timing
   event         clk_drive;
-  event         clk_sample;
   event         hclk_drive;
   event         hclk_sample;
   int           cycle;
@@ -143,7 +141,6 @@ module catfish_ixm_tb;
   bit           rst_low_at_edge;
   int           reset_edges;
   int           release_edges;
-  bit           ahb_low_at_edge;
   int           ahb_reset_edges;
 
   // Row source
@@ -852,7 +849,6 @@ module catfish_ixm_tb;
     -> clk_drive;
     #(clk_period * 0.5);
     clk_sample_outputs();
-    -> clk_sample;
   end
 
   // ---------------------------------------------------------------------------
@@ -862,13 +858,8 @@ module catfish_ixm_tb;
   always begin
     @(posedge hclk);
     hcycle++;
-    if (ahb_resetn === 1'b0) begin
-      ahb_low_at_edge = 1'b1;
-      ahb_reset_edges++;
-    end else begin
-      ahb_low_at_edge = 1'b0;
-      ahb_reset_edges = 0;
-    end
+    if (ahb_resetn === 1'b0) ahb_reset_edges++;
+    else ahb_reset_edges = 0;
     #(hclk_period * 0.25);
     -> hclk_drive;
     #(hclk_period * 0.5);
@@ -1301,7 +1292,6 @@ module catfish_ixm_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_workload(bit judge_rate);
-    int first;
     int last_full;
     longint entries;
     longint cycles;
@@ -1823,7 +1813,6 @@ module catfish_ixm_tb;
     rst_low_at_edge = 1'b0;
     reset_edges     = 0;
     release_edges   = 0;
-    ahb_low_at_edge = 1'b0;
     ahb_reset_edges = 0;
     source_busy     = 1'b0;
     gap_left        = 0;
