@@ -159,7 +159,7 @@ RESET_DIR := $(CHECKS_DIR)/reset
 # $(call reset_simulation,FILES,PLUSARGS,LOG)
 reset_simulation = $(call SIM_FOURSTATE,reset_xcheck_tb, \
   $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/reset_xcheck.sv,$(2),$(3)); status=$$?; \
-  grep -vE '^\s*$$' $(3) | tail -n 14; \
+  grep -E ' held | ns  |samples|reset_xcheck:' $(3) || tail -n 20 $(3); \
   test $$status -eq 0 && tail -n 1 $(3) | grep -q 'reset_xcheck: PASS'
 
 check-reset: check-reset-rtl check-reset-netlist

@@ -85,23 +85,32 @@ module reset_xcheck_tb;
   // Checks
   // ---------------------------------------------------------------------------
 
-  // A domain is checked from its first rising edge after its reset was first
-  // asserted, and on every falling edge from then on
+  // The valid, ready and response outputs are checked from the first rising
+  // edge after their domain's reset was first asserted, because their value
+  // in reset is specified. idx_kind and idx_last are checked from the first
+  // edge after rst_n was first released. Every check runs on the falling
+  // edges from then to the end.
   string phase = "both resets";
-  logic  clk_reset_seen  = 1'b0;
-  logic  hclk_reset_seen = 1'b0;
-  logic  clk_checking    = 1'b0;
-  logic  hclk_checking   = 1'b0;
+  logic  clk_reset_seen   = 1'b0;
+  logic  clk_release_seen = 1'b0;
+  logic  hclk_reset_seen  = 1'b0;
+  logic  clk_checking     = 1'b0;
+  logic  beat_checking    = 1'b0;
+  logic  hclk_checking    = 1'b0;
   int    clk_samples;
   int    hclk_samples;
   int    unknowns;
 
   always @(negedge rst_n) clk_reset_seen = 1'b1;
+  always @(posedge rst_n) clk_release_seen = clk_reset_seen;
   always @(negedge ahb_resetn) hclk_reset_seen = 1'b1;
 
   always @(posedge clk) begin
     if (clk_reset_seen) begin
       clk_checking <= 1'b1;
+    end
+    if (clk_release_seen) begin
+      beat_checking <= 1'b1;
     end
   end
 
@@ -124,6 +133,8 @@ module reset_xcheck_tb;
       if ($isunknown(row_ready)) report("row_ready", $sformatf("%b", row_ready));
       if ($isunknown(pri_valid)) report("pri_valid", $sformatf("%b", pri_valid));
       if ($isunknown(idx_valid)) report("idx_valid", $sformatf("%b", idx_valid));
+    end
+    if (beat_checking) begin
       if ($isunknown(idx_kind))  report("idx_kind", $sformatf("%b", idx_kind));
       if ($isunknown(idx_last))  report("idx_last", $sformatf("%b", idx_last));
     end
