@@ -98,7 +98,7 @@ module ixm_run_buffer
   region_state_t          run_state [RUNS];
   logic [REGIONS-1:0]     free_mask;
   logic [1:0]             free_total;
-  logic [1:0]             dest_choice;
+  logic [1:0]             full_total;
   logic [RUNS-1:0]        run_full;
   logic                   full_waiting;
   logic [1:0]             full_region;
@@ -106,14 +106,12 @@ module ixm_run_buffer
   logic [1:0]             full_oldest;
 
   always_comb begin
-    free_total  = 2'd0;
-    dest_choice = 2'd0;
-    for (int r = REGIONS - 1; r >= 0; r--) begin
+    free_total = 2'd0;
+    full_total = 2'd0;
+    for (int r = 0; r < REGIONS; r++) begin
       free_mask[r] = region_state[r] == REGION_FREE;
       free_total   = free_total + 2'(free_mask[r]);
-      if (free_mask[r]) begin
-        dest_choice = 2'(r);
-      end
+      full_total   = full_total + 2'(region_state[r] == REGION_FULL);
     end
   end
 
@@ -146,44 +144,70 @@ module ixm_run_buffer
   assign full_waiting = |run_full;
 
   // --------------------------------------------------------------------------
-  // Pass start
-  // --------------------------------------------------------------------------
-
-  logic head_merged;
-  logic start_pass2;
-  logic start_pass1;
-
-  assign head_merged = run_valid[0] & (run_state[0] == REGION_MERGED);
-
-  // A released run goes first, then pass 1 of the oldest full run
-  assign start_pass2 = !pass_active & head_merged & released;
-  assign start_pass1 = !pass_active & !start_pass2 & full_waiting & (free_total != 2'd0);
-
-  assign merged_valid = head_merged & !released;
-  assign merged_count = run_count[0];
-  assign merged_meta  = run_meta[0];
-
-  // --------------------------------------------------------------------------
   // Fill allocation
   // --------------------------------------------------------------------------
 
-  // The fill never takes the last free region while a full run waits for
-  // pass 1, because three unmerged runs would leave pass 1 no destination.
-  logic [REGIONS-1:0] fill_mask;
-  logic [1:0]         fill_choice;
-  logic               fill_allocate;
+  // The fill is served ahead of pass 1, so that a merged run waiting for the
+  // watermark does not stop the input. It leaves the last free region to
+  // pass 1 only when both other regions hold full runs, because a third
+  // unmerged run would leave pass 1 no destination.
+  logic [1:0] fill_choice;
+  logic       fill_held;
+  logic       fill_allocate;
 
   always_comb begin
     fill_choice = 2'd0;
     for (int r = REGIONS - 1; r >= 0; r--) begin
-      fill_mask[r] = free_mask[r] & !(start_pass1 & (dest_choice == 2'(r)));
-      if (fill_mask[r]) begin
+      if (free_mask[r]) begin
         fill_choice = 2'(r);
       end
     end
   end
 
-  assign fill_allocate = !fill_active & (|fill_mask) & !(full_waiting & (free_total == 2'd1));
+  assign fill_held     = (free_total == 2'd1) & (full_total == 2'd2);
+  assign fill_allocate = !fill_active & (free_total != 2'd0) & !fill_held;
+
+  // --------------------------------------------------------------------------
+  // Pass start
+  // --------------------------------------------------------------------------
+
+  logic [REGIONS-1:0] dest_mask;
+  logic [1:0]         dest_choice;
+  logic               head_merged;
+  logic               start_pass2;
+  logic               start_pass1;
+
+  always_comb begin
+    dest_choice = 2'd0;
+    for (int r = REGIONS - 1; r >= 0; r--) begin
+      dest_mask[r] = free_mask[r] & !(fill_allocate & (fill_choice == 2'(r)));
+      if (dest_mask[r]) begin
+        dest_choice = 2'(r);
+      end
+    end
+  end
+
+  assign head_merged = run_valid[0] & (run_state[0] == REGION_MERGED);
+
+  // A released run goes first, then pass 1 of the oldest full run
+  assign start_pass2 = !pass_active & head_merged & released;
+  assign start_pass1 = !pass_active & !start_pass2 & full_waiting & (|dest_mask);
+
+  assign merged_valid = head_merged & !released;
+  assign merged_count = run_count[0];
+  assign merged_meta  = run_meta[0];
+
+  // Unmerged runs never hold all three regions
+  logic [REGIONS-1:0] unmerged_mask;
+
+  always_comb begin
+    for (int r = 0; r < REGIONS; r++) begin
+      unmerged_mask[r] = (region_state[r] == REGION_FILLING) | (region_state[r] == REGION_FULL);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) unmerged_mask != 3'b111)
+    else $error("three regions hold runs waiting for pass 1");
 
   // --------------------------------------------------------------------------
   // Fill accept and close
