@@ -336,8 +336,9 @@ reset. Free regions are handed out by these rules, in this order:
 
 1. The fill takes a free region when it has none, unless that region is the
    last free one and the other two regions both hold full runs.
-2. Otherwise, when the tree is free and no pass 2 starts in that cycle, pass 1
-   of the oldest full run takes a free region as its destination.
+2. When the tree is free and no pass 2 starts in that cycle, pass 1 of the
+   oldest full run takes as its destination a free region that the fill does
+   not take in that cycle.
 
 When the tree is free it starts pass 2 of the oldest unsent run if that run is
 merged and released (section 7), and otherwise pass 1 under rule 2. Runs leave
@@ -346,10 +347,12 @@ of an earlier run that waits for the watermark, when a region is free for it.
 
 Rule 1 keeps the input moving while an older merged run waits for the
 watermark, and this is what lets three regions absorb the lag derived in
-section 8. If pass 1 were served first, the input would stop for a pass at
-every run once the lag passed one fill time less one pass (1,495 cycles at F =
-16). The exception in rule 1 prevents three unmerged runs, which would leave
-pass 1 without a destination and hang the block.
+section 8.2. If pass 1 were served first, the input would stop for up to one
+pass at every run once the lag passed one fill time less one pass, about half
+that limit. The exception in rule 1 prevents three unmerged (filling or full)
+runs, which would leave pass 1 without a destination and hang the block. An
+assertion in ``ixm_run_buffer`` checks in every simulation that unmerged runs
+never hold all three regions.
 
 5.4 Pass 1
 ----------
@@ -389,21 +392,28 @@ A leaf holds 4 slots. At the start of a pass it requests its first four
 entries (fewer for a shorter stream), and afterwards it requests the next entry
 of its stream in the cycle that its parent takes one. A request reserves a
 slot, and the returning word is written to that slot, so words may return out
-of order. The head is offered to the parent only when it is filled.
+of order. The head is offered to the parent only when it is filled, and in
+each pass only after all of the leaf's first requests have landed. A leaf
+drained before then could not be refilled in time, because every leaf loads at
+once. The wait delays the first entry of a pass by 8 cycles at F = 16 (the
+merge-engine unit testbench at seed 1, against the same leaf without it).
 
 A request goes to the group of its bank (west for banks 0 and 1, east for 2
-and 3), and each group returns one 128-bit word per cycle. Each group arbiter
-picks, among the leaves with a pending request to that group, the leaf with
-the fewest filled slots, with ties going to the lowest leaf number. It serves
-each leaf's requests to that group in the order in which they were made.
+and 3), and each group returns one 128-bit word per cycle. A leaf offers each
+group only its oldest pending request to that group, so the group serves the
+leaf's requests in the order in which they were made. The request carries a
+rank, the number of slots ahead of it in stream order that are filled or
+granted (0 to 3). Each group arbiter grants the request of lowest rank, with
+ties going to the lowest leaf number, so the leaf whose next need is nearest is
+served first.
 
 A refill without contention takes 4 cycles: the request register, the bank
 address register in the macro channel, the SRAM read (with the SRAM clock
 early, section 11) and the leaf write. With four slots a leaf can therefore
 stream one entry every cycle, which ascending keys demand, because the tree
 then drains one leaf at a time. At the start of a pass up to F/2 leaves may
-lose an entry in one cycle and requests queue, but the priority to the
-emptiest leaf still meets the refill rule below.
+lose an entry in one cycle and requests queue, but the arbitration by rank
+still meets the refill rule below.
 
 The refill rule is: a leaf that loses an entry at compare cycle t while its
 stream has further entries has a filled head again by cycle t + 5. An
@@ -558,10 +568,17 @@ newest sequence of the run in serial order, F and the close flags of section
 --------
 
 At two entries every five cycles a run of 4F² entries fills in 10F² cycles,
-and both passes must fit in that time. One pass takes P = 4F² + 2F + ceil(log2
-F) + 5 cycles: one entry a cycle, a leaf preload of 4F words at two a cycle,
-and the tree latency with the first refill. The budget at the planned F = 16
-and at F = 14, the likely choice after the first synthesis, is given below.
+and both passes must fit in that time. A pass first loads every leaf, 4F words
+at two a cycle, and no leaf offers its head before its first words have landed
+(section 5.7). The first entry then leaves the root 23, 33 and 44 cycles after
+the pass starts at F = 8, 12 and 16, and the others follow at one a cycle with
+a few bubbles. A pass of a full run takes 24 to 54 cycles more than its 4F²
+entries.
+
+The pass lengths P1 and P2 below are the longest pass 1 and pass 2 of a full
+run in the merge-engine unit testbench at seed 1, built at each F, with the
+pass-2 output taken in every cycle. The budget at the planned F = 16 and at F =
+14, the likely choice after the first synthesis, is given below.
 
 +-----------------------------------------------+---------+---------+----------------------------------+
 | Item                                          | F = 16  | F = 14  | Rule                             |
@@ -570,62 +587,82 @@ and at F = 14, the likely choice after the first synthesis, is given below.
 +-----------------------------------------------+---------+---------+----------------------------------+
 | Fill at the rated input (cycles)              | 2,560   | 1,960   | 10F²                             |
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Pass 1 and pass 2, one entry a cycle          | 2,048   | 1,568   | 8F²                              |
+| Pass 1, P1 (cycles)                           | 1,071   | 838     | measured                         |
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Leaf preload, 4F words at two a cycle, twice  | 64      | 56      | 4F                               |
+| Pass 2, P2 (cycles)                           | 1,072   | 826     | measured                         |
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Tree latency and first refill, twice          | 18      | 18      | 2(ceil(log2 F) + 5)              |
+| Merge total, 2P                               | 2,143   | 1,664   | P1 + P2                          |
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Merge total, 2P                               | 2,130   | 1,642   | 8F² + 4F + 2(ceil(log2 F) + 5)   |
-+-----------------------------------------------+---------+---------+----------------------------------+
-| Margin                                        | 16.8%   | 16.2%   | 1 - 2P / 10F²                    |
+| Margin                                        | 16.3%   | 15.1%   | 1 - 2P / 10F²                    |
 +-----------------------------------------------+---------+---------+----------------------------------+
 | Index output beats per run                    | 1,089   | 849     | 4F² + B/2 + 1                    |
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Watermark lag limit (cycles)                  | 2,990   | 2,278   | 20F² - 2P                        |
+| Watermark lag limit (cycles)                  | 2,977   | 2,256   | 20F² - 2P                        |
 +-----------------------------------------------+---------+---------+----------------------------------+
 
 The filter drain of a run (B reads, B/2 beats) and its descriptor overlap pass
-1 of the next run, which does not use the index output. The same rules give
-the figures for every legal F, listed below. The margin is smallest at F = 8
-(12.5%).
+1 of the next run, which does not use the index output. The same measurement
+gives the figures for every legal F, listed below. The margin is smallest at F
+= 8 (12.5%).
 
-==  =====  ==========  ========  ======  =========
-F   Fill   One pass P  Merge 2P  Margin  Lag limit
-==  =====  ==========  ========  ======  =========
-8   640    280         560       12.5%   720
-9   810    351         702       13.3%   918
-10  1,000  429         858       14.2%   1,142
-11  1,210  515         1,030     14.9%   1,390
-12  1,440  609         1,218     15.4%   1,662
-13  1,690  711         1,422     15.9%   1,958
-14  1,960  821         1,642     16.2%   2,278
-15  2,250  939         1,878     16.5%   2,622
-16  2,560  1,065       2,130     16.8%   2,990
-==  =====  ==========  ========  ======  =========
+==  =====  =====  =====  ========  ======  =========
+F   Fill   P1     P2     Merge 2P  Margin  Lag limit
+==  =====  =====  =====  ========  ======  =========
+8   640    280    280    560       12.5%   720
+9   810    350    351    701       13.5%   919
+10  1,000  429    429    858       14.2%   1,142
+11  1,210  532    517    1,049     13.3%   1,371
+12  1,440  622    612    1,234     14.3%   1,646
+13  1,690  714    715    1,429     15.4%   1,951
+14  1,960  838    826    1,664     15.1%   2,256
+15  2,250  954    945    1,899     15.6%   2,601
+16  2,560  1,071  1,072  2,143     16.3%   2,977
+==  =====  =====  =====  ========  ======  =========
 
 8.2 Watermark lag
 -----------------
 
 The lag L is the time from the acceptance of a row on ``row_*`` to the first
 cycle in which ``wm_seq`` covers its sequence. At the rated input a run holds
-one region while it fills (10F² cycles), two during pass 1 (P), one while it
-waits for coverage after pass 1 (W) and one during pass 2 (P). A run closes
+one region while it fills (10F² cycles), two during pass 1 (P1), one while it
+waits for coverage after pass 1 (W) and one during pass 2 (P2). A run closes
 every 10F² cycles and there are three regions, so in steady state
 
-    10F² + 2P + W + P ≤ 3 × 10F², that is W ≤ 20F² - 3P.
+    10F² + 2P1 + W + P2 ≤ 3 × 10F², that is W ≤ 20F² - 2P1 - P2.
 
 The newest row of a run is accepted no later than the run closes, and pass 1
-takes the first P cycles after the close, so the largest lag is L = P + W =
-20F² - 2P, twice the fill time less the merge total. This is 2,990 cycles at F
-= 16 and 2,278 cycles at F = 14. The allocation order of section 5.3 reaches
-this bound. The few cycles of the front-end pipeline only add slack and are
-left out.
+takes the first P1 cycles after the close, so the largest lag is L = P1 + W =
+20F² - 2P, twice the fill time less the merge total. The allocation order of
+section 5.3 reaches this bound. The few cycles of the front-end pipeline only
+add slack and are left out.
 
-This is the figure the write path must meet: at F = 16 it must cover every row
-within 2,990 cycles of the row's acceptance (within 2,278 at F = 14). A longer
-lag slows the row input through ``row_ready`` and never reorders or drops
-anything.
+The rate runs of the merge-engine unit testbench at seed 1 check the bound.
+There the fill is offered a group of four entries 10 cycles after it took the
+previous one, so a stall is never made up, and the watermark covers each run L
+cycles after the run closes. Entries are counted at the tree output from the
+start of pass 2 of the fourth run to that of the last run. Short runs hold 1 to
+64 entries each and close by a flush. The results are given below.
+
+==  =========  ==========  ========================  =====================
+F   Runs       L (cycles)  Entries per 1,000 cycles  Input stall (cycles)
+==  =========  ==========  ========================  =====================
+16  16 full    1,400       400.0                     0
+16  16 full    2,900       400.0                     0
+16  16 full    3,500       375.2                     2,020
+12  16 full    1,646       400.0                     0
+8   30 full    720         400.0                     0
+16  60 short   3,500       26.3                      58,897
+16  60 short   20,000      4.8                       339,397
+==  =========  ==========  ========================  =====================
+
+Every run left complete and in order. The rate held up to L = 2,986 at F = 16,
+1,655 at F = 12 and 727 at F = 8, a few cycles above the bound, because the
+first group of the next run arrives 10 cycles after the close.
+
+The bound is the figure the write path must meet. At F = 16 it must cover
+every row within 2,977 cycles of the row's acceptance (within 2,256 at F =
+14). A longer lag slows the row input through ``row_ready`` and never reorders
+or drops anything.
 
 9. Clocks, resets and modes
 ===========================
