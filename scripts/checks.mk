@@ -11,7 +11,7 @@ SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PLACED_DEF    ?= $(PNR_DIR)/$(TOP)_placed.def
 FINAL_DEF     ?= $(PNR_DIR)/$(TOP).def
 FINAL_NETLIST ?= $(PNR_DIR)/$(TOP).v
-MACRO_MODELS  ?= tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+SRAM_MODELS   := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
 
 CHECKS_DIR    := $(BUILD)/checks
 STA           ?= sta -no_init -exit
@@ -125,7 +125,7 @@ SCAN_DESIGN ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
 SCAN_DIR    := $(CHECKS_DIR)/scan
 
 scan_simulation = $(call SIM_FOURSTATE,scan_shift_tb, \
-  $(SIM_NETLIST_FLAGS) $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/scan_shift.sv, \
+  $(SIM_NETLIST_FLAGS) $(CELL_MODELS) $(SRAM_MODELS) $(1) scripts/scan_shift.sv, \
   +chains=$(SCAN_DIR)/chains.hex,$(2))
 
 check-scan: $(CELL_MODELS)
@@ -158,7 +158,7 @@ RESET_DIR := $(CHECKS_DIR)/reset
 
 # $(call reset_simulation,FILES,PLUSARGS,LOG)
 reset_simulation = $(call SIM_FOURSTATE,reset_xcheck_tb, \
-  $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/reset_xcheck.sv,$(2),$(3)); status=$$?; \
+  $(CELL_MODELS) $(SRAM_MODELS) $(1) scripts/reset_xcheck.sv,$(2),$(3)); status=$$?; \
   grep -E ' held | ns  |samples|reset_xcheck:' $(3) || tail -n 20 $(3); \
   test $$status -eq 0 && tail -n 1 $(3) | grep -q 'reset_xcheck: PASS'
 
