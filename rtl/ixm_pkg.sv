@@ -12,7 +12,7 @@ package ixm_pkg;
 `ifdef IXM_MERGE_FANIN
   localparam int MERGE_FANIN = `IXM_MERGE_FANIN;
 `else
-  localparam int MERGE_FANIN = 16;
+  localparam int MERGE_FANIN = 10;
 `endif
 
   localparam int RUN_ENTRIES   = 4 * MERGE_FANIN * MERGE_FANIN;
