@@ -85,8 +85,8 @@ report_checks -path_delay max -path_count 1 >> $out/timing.rpt
 report_wns -max >> $out/timing.rpt
 report_tns -max >> $out/timing.rpt
 
-# Cell counts. Logic cells leave out flops, latches, clock gates, buffers,
-# ties and macros.
+# Cell counts. Logic cells are all but buffers and ties, as sign-off counts
+# them; combinational cells also leave out flops, clock gates and macros.
 set total   0
 set flops   0
 set buffers 0
@@ -112,7 +112,8 @@ foreach cell [get_cells *] {
         incr buffers
     }
 }
-set logic [expr {$total - $flops - $buffers - $ties - $macros - $gates}]
+set logic [expr {$total - $buffers - $ties}]
+set combinational [expr {$logic - $flops - $macros - $gates}]
 set standard [expr {$total - $macros}]
 
 set counts [open $out/counts.txt w]
@@ -120,6 +121,7 @@ puts $counts [format "%-22s %8d" total_cells $total]
 puts $counts [format "%-22s %8d" standard_cells $standard]
 puts $counts [format "%-22s %8d" flops $flops]
 puts $counts [format "%-22s %8d" logic_cells $logic]
+puts $counts [format "%-22s %8d" combinational_cells $combinational]
 puts $counts [format "%-22s %8d" buffers $buffers]
 puts $counts [format "%-22s %8d" ties $ties]
 puts $counts [format "%-22s %8d" clock_gates $gates]

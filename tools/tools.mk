@@ -34,8 +34,13 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
-# One script in the layout tool: $(call place_and_route,SCRIPT,LOG)
-place_and_route = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+# One stage script in the layout tool: $(call pnr_stage,SCRIPT,LOG)
+pnr_stage = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
+            || { tail -n 30 $(2); exit 1; }
+
+# Verilog of a layout database: $(call layout_netlist,DATABASE,NETLIST)
+layout_netlist = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) \
+                 laypnr -exit -no_init -no_splash -log $(2).log tools/write_netlist.tcl > /dev/null
 
 # ----------------------------------------------------------------------------
 # Simulation
