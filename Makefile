@@ -9,6 +9,7 @@ BUILD   := build
 STAMPS  := $(BUILD)/stamps
 
 SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 BENCH_DIR := $(BUILD)/bench
 CHECK_DIR := $(BUILD)/check
 EQ_DIR     = $(realpath $(BUILD))/eq
@@ -21,8 +22,7 @@ DEFINES ?=
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE vectors bench synth eqcheck early check-floorplan signoff ci \
-        ci-signoff ci-eqcheck own-checks
+.PHONY: FORCE vectors bench synth eqcheck early signoff ci ci-signoff ci-eqcheck own-checks
 
 # ----------------------------------------------------------------------------
 # Design description
@@ -35,8 +35,8 @@ BENCH_TOP    := $(call design,[d["bench"]["top"]])
 BENCH_FILES  := $(call design,d["bench"]["files"])
 BENCH_DATA   := $(call design,d["bench"]["data"])
 CLOCK_PERIOD := $(call design,[str(d["clocks"][0]["period_ns"])])
-MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
-SIM_FILES     = $(RTL) $(MACRO_MODELS) $(BENCH_FILES)
+SIM_MODELS   := $(wildcard tb/models/*.sv)
+SIM_FILES     = $(RTL) $(SIM_MODELS) $(BENCH_FILES)
 
 # ----------------------------------------------------------------------------
 # Tools and layout stages
@@ -47,23 +47,32 @@ OWN_CHECKS := check-floorplan
 include tools/tools.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
-else
-floorplan place cts route final views:
-	@echo "$@: flow/flow.mk is missing"; exit 1
 endif
 
-PNR_DIR          ?= $(BUILD)/pnr
-PLACED_DEF       ?= $(PNR_DIR)/$(TOP)_placed.def
-PLACED_NETLIST   ?= $(PNR_DIR)/$(TOP)_placed.v
-FINAL_DEF        ?= $(PNR_DIR)/$(TOP).def
-FINAL_NETLIST    ?= $(PNR_DIR)/$(TOP).v
-FINAL_GDS        ?= $(PNR_DIR)/$(TOP).gds
-CI_PLACE_TARGET  ?= place
-CHECK_FLOORPLAN  ?= openroad -exit -no_init scripts/check_floorplan.tcl
+PNR_OUT         ?= $(BUILD)/pnr
+PLACED_DB       ?= $(PNR_OUT)/2_place.odb
+PLACED_DEF      ?= $(PNR_OUT)/2_place.def
+FINAL_DB        ?= $(PNR_OUT)/6_final.odb
+FINAL_DEF       ?= $(PNR_OUT)/$(TOP).def
+FINAL_GDS       ?= $(PNR_OUT)/$(TOP).gds
+CI_PLACE_TARGET ?= place
+
+# The stages themselves are the layout flow's
+.PHONY: floorplan place cts route final views
+floorplan place cts route final views: %: pnr-%
+
+# The floorplan starts from the synthesized netlist
+$(PNR_OUT)/floorplan.stamp: $(SYNTH_NETLIST)
+
+# Verilog of a layout database, for the equivalence check
+$(PNR_OUT)/%.v: $(PNR_OUT)/%.odb
+	$(call layout_netlist,$<,$@)
 
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
+
+FORCE:
 
 # A stamp holds the sha256 of a stage's inputs and settings and is rewritten
 # only when that sum changes, so that a stage is redone when the content of an
@@ -118,8 +127,6 @@ $(BENCH_DIR)/bench.done: $(STAMPS)/bench.sha256
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
@@ -129,7 +136,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 # Equivalence of the last layout netlist with the RTL
 # ----------------------------------------------------------------------------
 
-EQ_NETLIST ?= $(FINAL_NETLIST)
+EQ_NETLIST ?= $(FINAL_DB:.odb=.v)
 
 eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	$(equivalence)
@@ -138,11 +145,8 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 # Checks on the placed design
 # ----------------------------------------------------------------------------
 
-early: $(PLACED_DEF)
+early: $(PLACED_DB)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(CHECK_DIR)/early -j $(THREADS)
-
-check-floorplan: $(PLACED_DEF)
-	$(CHECK_FLOORPLAN)
 
 own-checks: $(OWN_CHECKS)
 
@@ -165,7 +169,7 @@ ci-signoff:
 	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(CHECK_DIR)/ci -j $(THREADS)
 
 ci-eqcheck:
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_DB:.odb=.v)
 
 # Each step runs even when an earlier one failed, but for the steps that need
 # the netlist or the placement, which are counted as failed without a run.
