@@ -34,13 +34,9 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
-# One stage script in the layout tool: $(call pnr_stage,SCRIPT,LOG)
-pnr_stage = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
-            || { tail -n 30 $(2); exit 1; }
-
-# Verilog of a layout database: $(call layout_netlist,DATABASE,NETLIST)
-layout_netlist = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) \
-                 laypnr -exit -no_init -no_splash -log $(2).log tools/write_netlist.tcl > /dev/null
+# One stage script: $(call place_and_route,SCRIPT,LOG)
+place_and_route = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
+                  || { tail -n 30 $(2); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -49,6 +45,14 @@ layout_netlist = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) \
 # One run of the testbench: $(call simulate,PLUSARGS,LOG)
 simulate = poppy sim --top $(BENCH_TOP) $(foreach define,$(DEFINES),-D $(define)) \
            $(SIM_FILES) --seed 1 $(1) > $(2) 2>&1
+
+# One four-state run of an own check: $(call SIM_FOURSTATE,TOP,FILES,PLUSARGS,LOG)
+SIM_FOURSTATE = poppy sim --top $(1) --seed 1 --threads $(THREADS) \
+                --timescale 1ns/1ps $(2) $(3) > $(4) 2>&1
+
+# A netlist with the kit's cell models runs without their timing checks and
+# path delays, which the kit leaves at zero
+SIM_NETLIST_FLAGS = -nospecify
 
 # ----------------------------------------------------------------------------
 # Equivalence
