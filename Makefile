@@ -22,7 +22,8 @@ DEFINES ?=
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE vectors bench synth eqcheck early signoff ci ci-signoff ci-eqcheck own-checks
+.PHONY: FORCE vectors bench synth eqcheck early check-floorplan signoff ci ci-signoff ci-eqcheck \
+        own-checks
 
 # ----------------------------------------------------------------------------
 # Design description
@@ -42,31 +43,22 @@ SIM_FILES     = $(RTL) $(SIM_MODELS) $(BENCH_FILES)
 # Tools and layout stages
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS := check-floorplan
-
 include tools/tools.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
+ifneq ($(wildcard scripts/checks.mk),)
+include scripts/checks.mk
+endif
 
-PNR_OUT         ?= $(BUILD)/pnr
-PLACED_DB       ?= $(PNR_OUT)/2_place.odb
-PLACED_DEF      ?= $(PNR_OUT)/2_place.def
-FINAL_DB        ?= $(PNR_OUT)/6_final.odb
-FINAL_DEF       ?= $(PNR_OUT)/$(TOP).def
-FINAL_GDS       ?= $(PNR_OUT)/$(TOP).gds
-CI_PLACE_TARGET ?= place
+PNR_DIR        ?= $(BUILD)/pnr
+PLACED_DEF     ?= $(PNR_DIR)/$(TOP)_placed.def
+PLACED_NETLIST ?= $(PNR_DIR)/$(TOP)_placed.v
+FINAL_NETLIST  ?= $(PNR_DIR)/$(TOP).v
+LAYOUT_VIEWER  ?= openroad -exit -no_init
 
-# The stages themselves are the layout flow's
-.PHONY: floorplan place cts route final views
-floorplan place cts route final views: %: pnr-%
-
-# The floorplan starts from the synthesized netlist
-$(PNR_OUT)/floorplan.stamp: $(SYNTH_NETLIST)
-
-# Verilog of a layout database, for the equivalence check
-$(PNR_OUT)/%.v: $(PNR_OUT)/%.odb
-	$(call layout_netlist,$<,$@)
+# The project's own checks, beside sign-off
+OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -136,7 +128,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 # Equivalence of the last layout netlist with the RTL
 # ----------------------------------------------------------------------------
 
-EQ_NETLIST ?= $(FINAL_DB:.odb=.v)
+EQ_NETLIST ?= $(FINAL_NETLIST)
 
 eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	$(equivalence)
@@ -145,8 +137,11 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 # Checks on the placed design
 # ----------------------------------------------------------------------------
 
-early: $(PLACED_DB)
+early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(CHECK_DIR)/early -j $(THREADS)
+
+check-floorplan: $(PLACED_DEF)
+	PLACED_DEF=$(PLACED_DEF) $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
 
 own-checks: $(OWN_CHECKS)
 
@@ -169,11 +164,11 @@ ci-signoff:
 	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(CHECK_DIR)/ci -j $(THREADS)
 
 ci-eqcheck:
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_DB:.odb=.v)
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
 
 # Each step runs even when an earlier one failed, but for the steps that need
 # the netlist or the placement, which are counted as failed without a run.
-CI_STEPS := ci-signoff synth $(CI_PLACE_TARGET) ci-eqcheck early check-floorplan
+CI_STEPS := ci-signoff synth place ci-eqcheck early check-floorplan
 
 ci:
 	@passed=0; failed=0; blocked=""; \
@@ -186,7 +181,7 @@ ci:
 	    echo "ci: $$step passed"; passed=$$((passed + 1)); \
 	  else \
 	    echo "ci: $$step FAILED"; failed=$$((failed + 1)); \
-	    case $$step in synth|$(CI_PLACE_TARGET)) blocked=$$step ;; esac; \
+	    case $$step in synth|place) blocked=$$step ;; esac; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
