@@ -74,6 +74,11 @@ reason = "word of ixm_cdc_handshake, held from the request until the acknowledge
 # Scan
 # ----------------------------------------------------------------------------
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from its hclk flops to clk flops, holding the shifted bit for the later clock"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
