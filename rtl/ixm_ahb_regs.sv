@@ -41,30 +41,21 @@ module ixm_ahb_regs
   // --------------------------------------------------------------------------
 
   logic        take;
-  logic        data_active;
+  logic        take_bad;
+  logic        take_slot;
   logic        data_write;
   logic [11:0] data_addr;
-  logic        data_bad;
-  logic        error_second;
+  logic        slot_commit;
+  logic        slot_check;
   logic        error_first;
 
-  assign take = ahb_sel & ahb_ready & ahb_trans[1];
-
-  always_ff @(posedge hclk) begin
-    if (rst) begin
-      data_active  <= 1'b0;
-      error_second <= 1'b0;
-    end else begin
-      error_second <= error_first;
-      data_active  <= take & !error_first;
-    end
-  end
+  assign take      = ahb_sel & ahb_ready & ahb_trans[1] & ahb_readyout;
+  assign take_bad  = (ahb_size != 3'b010) | (ahb_addr[1:0] != 2'b00);
+  assign take_slot = ahb_write & ((ahb_addr == REG_SLOT0) | (ahb_addr == REG_SLOT1));
 
   always_ff @(posedge hclk) begin
     if (take) begin
-      data_write <= ahb_write;
-      data_addr  <= ahb_addr;
-      data_bad   <= (ahb_size != 3'b010) | (ahb_addr[1:0] != 2'b00);
+      data_addr <= ahb_addr;
     end
   end
 
@@ -72,12 +63,14 @@ module ixm_ahb_regs
   // Slot write check
   // --------------------------------------------------------------------------
 
-  // The check reads HWDATA, so it is decided in the first data-phase cycle
+  // A slot write takes one wait state, in which HWDATA is checked and the
+  // result is registered as the response of the next cycle.
   slot_t       slot_new;
   slot_t       slot_other;
-  logic        slot_write;
+  slot_t       slot_data;
   logic [5:0]  slot_end;
   logic        slot_bad;
+  logic        slot_data_clk;
 
   assign slot_new.enable      = ahb_wdata[31];
   assign slot_new.index_id    = ahb_wdata[30:24];
@@ -85,7 +78,6 @@ module ixm_ahb_regs
   assign slot_new.length_code = ahb_wdata[9:8];
   assign slot_new.column_type = column_type_t'(ahb_wdata[2:0]);
 
-  assign slot_write = data_write & ((data_addr == REG_SLOT0) | (data_addr == REG_SLOT1));
   assign slot_other = (data_addr == REG_SLOT0) ? slot1 : slot0;
   assign slot_end   = {1'b0, slot_new.offset} + (6'd1 << slot_new.length_code);
 
@@ -108,17 +100,62 @@ module ixm_ahb_regs
     end
   end
 
+  ixm_clock_gate u_slot_data_gate (
+    .clk         (hclk),
+    .enable      (slot_check),
+    .test_enable (test_en),
+    .force_open  (rst),
+    .gclk        (slot_data_clk)
+  );
+
+  always_ff @(posedge slot_data_clk) begin
+    if (slot_check) begin
+      slot_data <= slot_new;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Response
   // --------------------------------------------------------------------------
 
-  logic write_ok;
+  // ahb_readyout and ahb_resp are flops that also hold the data-phase state.
+  // Both low marks the slot wait state, and ahb_resp high with ahb_readyout
+  // low the first ERROR cycle.
+  logic ready_next;
+  logic resp_next;
 
-  // A reset ends a response at once, so the port reads OKAY throughout it
-  assign error_first  = ahb_resetn & data_active & (data_bad | (slot_write & slot_bad));
-  assign write_ok     = data_active & data_write & !error_first;
-  assign ahb_readyout = !error_first;
-  assign ahb_resp     = error_first | (error_second & ahb_resetn);
+  assign slot_check  = !ahb_readyout & !ahb_resp;
+  assign error_first = !ahb_readyout & ahb_resp;
+
+  always_comb begin
+    ready_next = 1'b1;
+    resp_next  = 1'b0;
+    if (slot_check) begin
+      ready_next = !slot_bad;
+      resp_next  = slot_bad;
+    end else if (error_first) begin
+      resp_next = 1'b1;
+    end else if (take && take_bad) begin
+      ready_next = 1'b0;
+      resp_next  = 1'b1;
+    end else if (take && take_slot) begin
+      ready_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (rst) begin
+      ahb_readyout <= 1'b1;
+      ahb_resp     <= 1'b0;
+      data_write   <= 1'b0;
+      slot_commit  <= 1'b0;
+    end else begin
+      ahb_readyout <= ready_next;
+      ahb_resp     <= resp_next;
+      data_write   <= take & !take_bad & ahb_write & !take_slot;
+      slot_commit  <= slot_check & !slot_bad;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Configuration registers
@@ -132,10 +169,10 @@ module ixm_ahb_regs
   logic slot1_clk;
   logic idle_clk;
 
-  assign write_slot0 = write_ok & (data_addr == REG_SLOT0);
-  assign write_slot1 = write_ok & (data_addr == REG_SLOT1);
-  assign write_idle  = write_ok & (data_addr == REG_IDLE);
-  assign write_flush = write_ok & (data_addr == REG_CTRL) & ahb_wdata[0];
+  assign write_slot0 = slot_commit & (data_addr == REG_SLOT0);
+  assign write_slot1 = slot_commit & (data_addr == REG_SLOT1);
+  assign write_idle  = data_write & (data_addr == REG_IDLE);
+  assign write_flush = data_write & (data_addr == REG_CTRL) & ahb_wdata[0];
 
   ixm_clock_gate u_slot0_gate (
     .clk         (hclk),
@@ -165,7 +202,7 @@ module ixm_ahb_regs
     if (rst) begin
       slot0 <= '0;
     end else if (write_slot0) begin
-      slot0 <= slot_new;
+      slot0 <= slot_data;
     end
   end
 
@@ -173,7 +210,7 @@ module ixm_ahb_regs
     if (rst) begin
       slot1 <= '0;
     end else if (write_slot1) begin
-      slot1 <= slot_new;
+      slot1 <= slot_data;
     end
   end
 
@@ -191,20 +228,23 @@ module ixm_ahb_regs
 
   // The whole word is sent again after either domain leaves reset
   logic send_hold;
+  logic config_write;
   logic config_pending;
+  logic pending_next;
   logic flush_pending;
 
-  assign send_hold   = rst | clk_in_reset;
-  assign config_send = config_pending & !config_busy & !send_hold;
-  assign config_word = {slot0, slot1, idle_limit, flush_pending};
+  assign send_hold    = rst | clk_in_reset;
+  assign config_send  = config_pending & !config_busy & !send_hold;
+  assign config_word  = {slot0, slot1, idle_limit, flush_pending};
+  assign config_write = write_slot0 | write_slot1 | write_idle | write_flush;
+  assign pending_next = send_hold | (config_pending & !config_send) | config_write;
 
   always_ff @(posedge hclk) begin
+    config_pending <= pending_next;
     if (send_hold) begin
-      config_pending <= 1'b1;
-      flush_pending  <= 1'b0;
+      flush_pending <= 1'b0;
     end else begin
-      config_pending <= (config_pending & !config_send) | write_slot0 | write_slot1 | write_idle | write_flush;
-      flush_pending  <= (flush_pending & !config_send) | write_flush;
+      flush_pending <= (flush_pending & !config_send) | write_flush;
     end
   end
 
@@ -244,22 +284,49 @@ module ixm_ahb_regs
   // Read data
   // --------------------------------------------------------------------------
 
+  // ahb_rdata is loaded at the end of the address phase, so the word is built
+  // from the values that the registers take at that edge. A read directly
+  // after a write then returns what the write left. A word sent at this edge
+  // raises config_busy only in the next cycle, so config_send stands in for it.
+  logic [19:0] idle_read;
+  slot_t       slot0_read;
+  slot_t       slot1_read;
+  logic        busy_read;
+  logic [64:0] status_read;
   logic [31:0] read_word;
 
+  assign idle_read   = write_idle ? ahb_wdata[19:0] : idle_limit;
+  assign slot0_read  = write_slot0 ? slot_data : slot0;
+  assign slot1_read  = write_slot1 ? slot_data : slot1;
+  assign busy_read   = pending_next | config_send | config_busy;
+  assign status_read = send_hold    ? '0 :
+                       status_valid ? status_word :
+                                      {clear_done, entries, errors, runs};
+
   always_comb begin
-    case (data_addr)
+    case (ahb_addr)
       REG_ID:      read_word = ID_VALUE;
-      REG_IDLE:    read_word = {12'b0, idle_limit};
-      REG_SLOT0:   read_word = {slot0.enable, slot0.index_id, 3'b0, slot0.offset, 6'b0, slot0.length_code, 5'b0, slot0.column_type};
-      REG_SLOT1:   read_word = {slot1.enable, slot1.index_id, 3'b0, slot1.offset, 6'b0, slot1.length_code, 5'b0, slot1.column_type};
-      REG_STATUS:  read_word = {29'b0, clear_done, clk_in_reset, config_pending | config_busy};
-      REG_RUNS:    read_word = {16'b0, runs};
-      REG_ERRORS:  read_word = {16'b0, errors};
-      REG_ENTRIES: read_word = entries;
+      REG_IDLE:    read_word = {12'b0, idle_read};
+      REG_SLOT0:   read_word = {slot0_read.enable, slot0_read.index_id, 3'b0, slot0_read.offset, 6'b0,
+                                slot0_read.length_code, 5'b0, slot0_read.column_type};
+      REG_SLOT1:   read_word = {slot1_read.enable, slot1_read.index_id, 3'b0, slot1_read.offset, 6'b0,
+                                slot1_read.length_code, 5'b0, slot1_read.column_type};
+      REG_STATUS:  read_word = {29'b0, status_read[64], clk_in_reset, busy_read};
+      REG_RUNS:    read_word = {16'b0, status_read[15:0]};
+      REG_ERRORS:  read_word = {16'b0, status_read[31:16]};
+      REG_ENTRIES: read_word = status_read[63:32];
       default:     read_word = '0;
     endcase
   end
 
-  assign ahb_rdata = (data_active & !data_write & !data_bad) ? read_word : '0;
+  always_ff @(posedge hclk) begin
+    if (rst) begin
+      ahb_rdata <= '0;
+    end else if (take && !take_bad && !ahb_write) begin
+      ahb_rdata <= read_word;
+    end else begin
+      ahb_rdata <= '0;
+    end
+  end
 
 endmodule
