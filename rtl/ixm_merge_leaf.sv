@@ -220,14 +220,19 @@ module ixm_merge_leaf
   // --------------------------------------------------------------------------
 
   // A leaf that loses its head with more of its stream to come has a filled
-  // head again within five cycles
-  assert property (@(posedge clk) disable iff (rst)
-    !($past(head_pop & (slot_state[head + 2'd1] != SLOT_EMPTY), 5)
-      && !$past(head_filled, 4)
-      && !$past(head_filled, 3)
-      && !$past(head_filled, 2)
-      && !$past(head_filled, 1)
-      && !head_filled))
-    else $error("leaf %0d head not refilled within five cycles", INDEX);
+  // head again within five cycles. The check keeps its own history, because
+  // $past of a memory element does not parse in every tool.
+  always_ff @(posedge clk) begin : refill_deadline
+    logic [4:0] lost;
+    logic [3:0] filled;
+
+    if (!rst) begin
+      assert (!(lost[4] && (filled == 4'b0000) && !head_filled))
+        else $error("leaf %0d head not refilled within five cycles", INDEX);
+    end
+
+    lost   <= {lost[3:0], head_pop & (slot_state[head + 2'd1] != SLOT_EMPTY)};
+    filled <= {filled[2:0], head_filled};
+  end
 
 endmodule
