@@ -62,8 +62,8 @@ reason = "request and acknowledge of each ixm_cdc_handshake, each into an ixm_sy
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ahb_resetn", "*reset_sync.stage2_n"]
-reason = "each domain's reset into an ixm_sync of the other, which holds that end of each handshake in reset"
+from   = ["*reset_sync.stage2_n"]
+reason = "the synchronized clk reset into the ixm_sync that holds the hclk end of each handshake in reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -73,6 +73,11 @@ reason = "word of ixm_cdc_handshake, held from the request until the acknowledge
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_trans[0]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]"]
+reason = "NONSEQ and SEQ transfers are taken alike, and no register has a field in write-data bits 23 to 21"
 
 [[allow]]
 what   = "latch"
