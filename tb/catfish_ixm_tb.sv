@@ -893,6 +893,13 @@ module catfish_ixm_tb;
     ahb_addr  = 12'(random32());
     ahb_wdata = wdata;
     @(hclk_sample);
+    if (write && size == 3'b010 && (addr == REG_SLOT0 || addr == REG_SLOT1)) begin
+      if (ahb_readyout !== 1'b0 || ahb_resp !== 1'b0)
+        fail($sformatf("slot write to %h without its wait state: readyout %b resp %b", addr, ahb_readyout, ahb_resp));
+      @(hclk_drive);
+      ahb_wdata = random32();
+      @(hclk_sample);
+    end
     waits = 0;
     while (ahb_readyout !== 1'b1 && waits < 16) begin
       if (ahb_resp !== 1'b1) fail($sformatf("wait state without ERROR on a transfer to %h", addr));
@@ -1037,7 +1044,7 @@ module catfish_ixm_tb;
     register_expect(REG_SLOT1, shadow_slot[1], SLOT_FIELDS);
   endtask
 
-  // Status words cross with a lag of about 20 clk cycles
+  // Status words cross with a lag of at most 32 clk cycles
   task automatic check_counters();
     int errors_saturated;
     wait_clk(100);
@@ -1767,10 +1774,25 @@ module catfish_ixm_tb;
   // Main
   // ---------------------------------------------------------------------------
 
+  // Watermark lag limit of the specification's rate section, by fan-in
+  function automatic int lag_limit(int fanin);
+    case (fanin)
+      8:       return 720;
+      9:       return 919;
+      10:      return 1142;
+      11:      return 1371;
+      12:      return 1646;
+      13:      return 1951;
+      14:      return 2256;
+      15:      return 2601;
+      default: return 2977;
+    endcase
+  endfunction
+
   initial begin
     test_name         = "workload";
     single_case       = "workload";
-    lag               = (6 * FANIN * FANIN - 33) * 80 / 100;
+    lag               = lag_limit(FANIN);
     row_gap_percent   = 0;
     row_gap_max       = 3;
     pri_stall_percent = 0;
@@ -1785,10 +1807,9 @@ module catfish_ixm_tb;
     $timeformat(-9, 3, " ns", 12);
     void'($value$plusargs("lag=%d", lag));
 
-    // The lag that the regions absorb at the rated input is 6F^2 - 33 cycles
-    // (one fill less one pass). The default is 80% of it, and lag_pct scales
-    // it, so the runs follow F.
-    if ($value$plusargs("lag_pct=%d", lag_percent)) lag = (6 * FANIN * FANIN - 33) * lag_percent / 100;
+    // The workload runs at the lag limit itself, and lag_pct scales it so
+    // that the runs follow F.
+    if ($value$plusargs("lag_pct=%d", lag_percent)) lag = lag_limit(FANIN) * lag_percent / 100;
     void'($value$plusargs("row_gap=%d", row_gap_percent));
     void'($value$plusargs("row_gap_max=%d", row_gap_max));
     void'($value$plusargs("pri_stall=%d", pri_stall_percent));
