@@ -8,24 +8,39 @@ PNR_NETLIST    ?= build/synth/$(TOP).v
 PNR_SDC        ?= constraints/$(TOP).sdc
 PLACED_DEF     ?= $(PNR_DIR)/$(TOP)_placed.def
 PLACED_NETLIST ?= $(PNR_DIR)/$(TOP)_placed.v
+FINAL_DEF      ?= $(PNR_DIR)/$(TOP).def
+FINAL_NETLIST  ?= $(PNR_DIR)/$(TOP).v
+FINAL_GDS      ?= $(PNR_DIR)/$(TOP).gds
 LAYOUT_VIEWER  ?= openroad -exit -no_init
+PYTHON         ?= python3
 export FLOW_HOME PNR_DIR PNR_NETLIST PNR_SDC
 
 ifndef place_and_route
-include tools/pnr.mk
+$(error place_and_route, the layout tool's command line, comes from tools/; include it first)
 endif
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-pnr_common       := flow/settings.tcl flow/setup.tcl
-floorplan_inputs := $(pnr_common) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
-                    $(PNR_NETLIST) $(PNR_SDC) /opt/signoff/sdc.tcl
-place_inputs     := $(pnr_common) flow/place.tcl flow/scan_stitch.tcl $(PNR_SDC)
+pnr_common       := flow/settings.tcl flow/setup.tcl $(PNR_SDC) /opt/signoff/sdc.tcl
+floorplan_inputs := $(pnr_common) $(PNR_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+place_inputs     := $(pnr_common) flow/place.tcl flow/scan_stitch.tcl
+cts_inputs       := $(pnr_common) flow/cts.tcl flow/scan_reorder.tcl
+grt_inputs       := $(pnr_common) flow/global_route.tcl
+route_inputs     := $(pnr_common) flow/route.tcl
+final_inputs     := $(pnr_common) flow/finish.tcl
+gds_inputs       := flow/merge_gds.py
 
 floorplan_after  :=
 place_after      := floorplan
+cts_after        := place
+grt_after        := cts
+route_after      := grt
+final_after      := route
+gds_after        := final
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -41,7 +56,8 @@ $(PNR_DIR)/stamps/%.sha256: FORCE
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
 $(PNR_DIR)/stamps/floorplan.sha256: $(PNR_NETLIST)
-$(PNR_DIR)/stamps/place.sha256: $(PNR_DIR)/stamps/floorplan.sha256
+$(foreach stage,place cts grt route final gds, \
+  $(eval $(PNR_DIR)/stamps/$(stage).sha256: $(PNR_DIR)/stamps/$($(stage)_after).sha256))
 
 .PHONY: FORCE
 FORCE:
@@ -50,19 +66,47 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
+# $(call stage,SCRIPT,LOG) runs one stage script of the layout tool
+stage = @mkdir -p $(PNR_DIR)/logs && $(call place_and_route,$(1),$(PNR_DIR)/logs/$(2).log)
+
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/stamps/floorplan.sha256
-	@mkdir -p $(PNR_DIR)/logs
-	$(call place_and_route,flow/floorplan.tcl,$(PNR_DIR)/logs/1_floorplan.log)
+	$(call stage,flow/floorplan.tcl,1_floorplan)
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/stamps/place.sha256 $(PNR_DIR)/1_floorplan.odb
-	@mkdir -p $(PNR_DIR)/logs
-	$(call place_and_route,flow/place.tcl,$(PNR_DIR)/logs/2_place.log)
+	$(call stage,flow/place.tcl,2_place)
+
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/stamps/cts.sha256 $(PNR_DIR)/2_place.odb
+	$(call stage,flow/cts.tcl,3_cts)
+
+$(PNR_DIR)/4_grt.odb: $(PNR_DIR)/stamps/grt.sha256 $(PNR_DIR)/3_cts.odb
+	$(call stage,flow/global_route.tcl,4_grt)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/stamps/route.sha256 $(PNR_DIR)/4_grt.odb
+	$(call stage,flow/route.tcl,5_route)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/stamps/final.sha256 $(PNR_DIR)/5_route.odb
+	$(call stage,flow/finish.tcl,6_final)
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/2_place.odb
+$(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/6_final.odb
 
-.PHONY: floorplan place
+# The kit has no layout for either SRAM, so both stay empty cells
+$(FINAL_GDS): $(PNR_DIR)/stamps/gds.sha256 $(PNR_DIR)/6_final.odb
+	$(PYTHON) flow/merge_gds.py --def $(FINAL_DEF) --top $(TOP) --out $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	        $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	  --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty 'fakeram_*' 'fakeregfile_*'
+
+.PHONY: floorplan place cts grt route final
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place:     $(PNR_DIR)/2_place.odb
+cts:       $(PNR_DIR)/3_cts.odb
+grt:       $(PNR_DIR)/4_grt.odb
+route:     $(PNR_DIR)/5_route.odb
+final:     $(PNR_DIR)/6_final.odb $(FINAL_GDS)
 
 # ----------------------------------------------------------------------------
 # Failing floorplan check and picture

@@ -23,14 +23,19 @@ set macro_lefs    [list \
   $platform_dir/lef/fakeram_256x128.lef \
   $platform_dir/lef/fakeregfile_128x64.lef]
 
-# Slow corner views, every threshold voltage, macros last
-set slow_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+# Views by corner, every threshold voltage, macros last: the slow corner for
+# setup, and from the clock tree on the fast corner for hold
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach {corner tag} {slow SS fast FF} {
+  set ${corner}_libs {}
+  foreach vt {RVT LVT SLVT} {
+    dict for {group date} $lib_dates {
+      set file $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib
+      lappend ${corner}_libs [expr {[file exists $file.gz] ? "$file.gz" : $file}]
+    }
   }
+  lappend ${corner}_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_128x64.lib
 }
-lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_128x64.lib
 
 set site_name     asap7sc7p5t
 set tap_cell      TAPCELL_ASAP7_75t_R
@@ -119,6 +124,53 @@ set sync_first_stage   *sync*stage1*
 set place_density      0.60
 set port_buffer        BUFx2_ASAP7_75t_L
 
-# M1 holds the cells' own pins
+# M1 holds the cells' own pins. The clock layers hold the trunk and the
+# upper levels of the trees; the nets at the registers route as signals.
 set signal_layers      M2-M7
-set clock_layers       M4-M7
+set clock_layers       M6-M7
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Schedule at the slow corner with the late derate, from the clock port (ps)
+set clock_targets      {clk 290 macro 240 hclk 150}
+set clock_window       80
+set clock_insertion    350
+
+set clock_taps         8
+set clock_trunk_y      16.0
+set clock_trunk_layers M6:M7
+
+# Trunk cells from the root to the taps; an even count of inverters
+set clock_trunk_cells  {CKINVDCx20_ASAP7_75t_L CKINVDCx20_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L CKINVDCx12_ASAP7_75t_L}
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_hook_buffer  BUFx12f_ASAP7_75t_L
+set clock_hook_delay   35.0
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step   25.0
+set clock_wire_layer   M5
+set macro_clock_pins   {clk wclk rclk}
+
+# Repair margins after the tree (ps)
+set setup_margin       0
+set hold_margin        15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment   0.25
+set route_iterations   64
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Every threshold voltage, since a gap takes fill of its neighbours' implant
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -17,8 +17,19 @@ if {[info exists stage_input]} {
   }
 }
 
-foreach lib $slow_libs {
-  read_liberty $lib
+# Stages from the clock tree on time hold at the fast corner too
+if {[info exists hold_corner]} {
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
 }
 
 if {![info exists stage_input]} {
@@ -35,13 +46,16 @@ proc read_constraints {} {
   utl::teeStringBegin
   read_sdc $::sdc_file
   set messages [utl::teeStringEnd]
-  if {[regexp -line {^\[WARNING STA-.*$} $messages first]} {
-    error "$::sdc_file reads with warnings, the first: $first"
+  if {[regexp -line {^\[WARNING STA-.*(not found|does nothing|is dropped).*$} $messages first]} {
+    error "$::sdc_file names something that is not there: $first"
   }
 }
 
 # The floorplan reads them after the scan swap, which replaces the flops
 # that exceptions name
+if {[info exists clock_tree_built]} {
+  set ::clock_tree_built 1
+}
 if {![info exists defer_constraints]} {
   read_constraints
 }

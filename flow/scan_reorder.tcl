@@ -1,0 +1,192 @@
+# ============================================================================
+# scan_reorder.tcl   Scan chains reordered along the clock tree
+# ============================================================================
+
+# Each chain keeps its flops, its lockup latch and its ports. Within each
+# clock segment the flops are taken in the order of the clock tree, so that
+# neighbours on a chain share most of their clock path and the shift paths
+# need few hold buffers.
+
+proc load_of {net} {
+  set found {}
+  set nets [list $net]
+  while {$nets ne {}} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {($pin eq "SI" && [string match SDF* $master])
+          || ($pin eq "D" && [string match ${::scan_lockup_cell}* $master])} {
+        lappend found $inst
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock path of a register as the rank of each cell from the top of its
+# tree down, each rank taken among the cells that share its driver, by place
+proc clock_key {inst} {
+  set key {}
+  set iterm [$inst findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {![dict exists $::clock_ranks $net]} {
+      set places [lmap load [$net getITerms] {
+        expr {[$load isInputSignal] ? [list [$load getInst] {*}[[$load getInst] getLocation]] : [continue]}
+      }]
+      set rank 0
+      foreach place [lsort -integer -index 2 [lsort -integer -index 1 $places]] {
+        dict set ::clock_ranks $net [lindex $place 0] $rank
+        incr rank
+      }
+    }
+    set key [linsert $key 0 [format %05d [dict get $::clock_ranks $net [$iterm getInst]]]]
+    if {$driver eq {} || [regexp {^clock_trunk_} [$net getName]]} {
+      return [join $key .]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return [join $key .]
+    }
+  }
+}
+
+set clock_ranks {}
+set reordered 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set in_net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+
+  # Segments of the chain as it stands, split at the lockup latch
+  set segments {{}}
+  set latch {}
+  set net $in_net
+  while {1} {
+    set next [load_of $net]
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] != 1} {
+      error "chain $chain forks at [$net getName]"
+    }
+    set inst [lindex $next 0]
+    if {[string match ${scan_lockup_cell}* [[$inst getMaster] getName]]} {
+      set latch $inst
+      lappend segments {}
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      lset segments end [concat [lindex $segments end] [list $inst]]
+      set net [[$inst findITerm QN] getNet]
+    }
+  }
+  set out_net [[$block findBTerm "$scan_out_port\[$chain\]"] getNet]
+
+  # New order, a synchronizer's first stage kept off the end
+  set ordered {}
+  foreach segment $segments {
+    set keyed [lmap inst $segment {list [clock_key $inst] $inst}]
+    set order [lmap pair [lsort -index 0 $keyed] {lindex $pair 1}]
+    lappend ordered $order
+  }
+  set body [lindex $ordered end]
+  for {set index [expr {[llength $body] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match $sync_first_stage [[lindex $body $index] getName]]} {
+      break
+    }
+  }
+  lset ordered end [concat [lreplace $body $index $index] [list [lindex $body $index]]]
+
+  # Stitching again
+  set previous $in_net
+  foreach segment $ordered position [lsearch -all $ordered *] {
+    if {$position > 0} {
+      set input [$latch findITerm D]
+      $input disconnect
+      $input connect $previous
+      set previous [[$latch findITerm Q] getNet]
+    }
+    foreach inst $segment {
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+  }
+  # The last flop feeds the first of the repeaters that serve the scan
+  # output alone
+  set input {}
+  set net $out_net
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    set net [$input getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      break
+    }
+  }
+  if {$input eq {}} {
+    error "$scan_out_port\[$chain\] is not driven by a repeater"
+  }
+  $input disconnect
+  $input connect $previous
+  incr reordered [llength [concat {*}$ordered]]
+}
+
+# Buffers that served only the old order
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+          odb::dbInst_destroy $inst
+          if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+          }
+          incr removed
+          set found 1
+        }
+        break
+      }
+    }
+  }
+}
+puts "Scan reorder: $reordered flops in $scan_chains chains along the clock tree, $removed buffers removed"
