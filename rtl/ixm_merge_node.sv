@@ -26,49 +26,36 @@ module ixm_merge_node
 );
 
   // --------------------------------------------------------------------------
-  // Compare key
-  // --------------------------------------------------------------------------
-
-  // The key is {end, tag, entry[127:1]}. The delete bit rides along unsorted.
-  localparam int KEY_BITS    = WORD_BITS - 1;
-  localparam int CHUNK_BITS  = 4;
-  localparam int CHUNKS      = (KEY_BITS + CHUNK_BITS - 1) / CHUNK_BITS;
-  localparam int STAGES      = $clog2(CHUNKS);
-  localparam int SPAN        = 1 << STAGES;
-  localparam int PADDED_BITS = SPAN * CHUNK_BITS;
-
-  logic [PADDED_BITS-1:0] a_key;
-  logic [PADDED_BITS-1:0] b_key;
-
-  // Pad below the key so that empty chunks compare equal
-  assign a_key = {a_word[WORD_BITS-1:1], {(PADDED_BITS - KEY_BITS){1'b0}}};
-  assign b_key = {b_word[WORD_BITS-1:1], {(PADDED_BITS - KEY_BITS){1'b0}}};
-
-  // --------------------------------------------------------------------------
   // Greater-than tree
   // --------------------------------------------------------------------------
 
-  logic [SPAN-1:0] greater [STAGES+1];
-  logic [SPAN-1:0] equal   [STAGES+1];
+  // The key is {end, tag, entry[127:1]}. The delete bit rides along unsorted.
+  // Both inputs are registers, so the tree starts at a flop output.
+  localparam int KEY_BITS = WORD_BITS - 1;
+  localparam int STAGES   = $clog2(KEY_BITS);
 
-  // Chunk compares
-  for (genvar c = 0; c < SPAN; c++) begin : g_chunk
-    assign greater[0][c] = a_key[c*CHUNK_BITS +: CHUNK_BITS] > b_key[c*CHUNK_BITS +: CHUNK_BITS];
-    assign equal[0][c]   = a_key[c*CHUNK_BITS +: CHUNK_BITS] == b_key[c*CHUNK_BITS +: CHUNK_BITS];
-  end
+  logic [KEY_BITS-1:0] greater [STAGES+1];
+  logic [KEY_BITS-1:0] equal   [STAGES+1];
 
-  // Pairwise merge, upper chunk first
+  // Bit compares
+  assign greater[0] = a_word[WORD_BITS-1:1] & ~b_word[WORD_BITS-1:1];
+  assign equal[0]   = ~(a_word[WORD_BITS-1:1] ^ b_word[WORD_BITS-1:1]);
+
+  // Pairwise merge, upper half first, an odd top element passing up
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    localparam int WIDTH = SPAN >> (s + 1);
+    localparam int INPUTS = ((KEY_BITS - 1) >> s) + 1;
 
-    for (genvar p = 0; p < WIDTH; p++) begin : g_pair
-      assign greater[s+1][p] = greater[s][2*p+1] | (equal[s][2*p+1] & greater[s][2*p]);
-      assign equal[s+1][p]   = equal[s][2*p+1] & equal[s][2*p];
-    end
-
-    for (genvar p = WIDTH; p < SPAN; p++) begin : g_unused
-      assign greater[s+1][p] = 1'b0;
-      assign equal[s+1][p]   = 1'b1;
+    for (genvar p = 0; p < KEY_BITS; p++) begin : g_pair
+      if (2 * p + 1 < INPUTS) begin : g_merge
+        assign greater[s+1][p] = greater[s][2*p+1] | (equal[s][2*p+1] & greater[s][2*p]);
+        assign equal[s+1][p]   = equal[s][2*p+1] & equal[s][2*p];
+      end else if (2 * p < INPUTS) begin : g_carry
+        assign greater[s+1][p] = greater[s][2*p];
+        assign equal[s+1][p]   = equal[s][2*p];
+      end else begin : g_unused
+        assign greater[s+1][p] = 1'b0;
+        assign equal[s+1][p]   = 1'b1;
+      end
     end
   end
 
@@ -80,66 +67,85 @@ module ixm_merge_node
   logic both_end;
   logic push;
   logic done;
-  logic [1:0] count;
+  logic head_valid;
+  logic tail_valid;
 
   // Ties go to input a, the lower-numbered leaves
   assign a_wins   = !greater[STAGES][0];
   assign both_end = a_word[WORD_BITS-1] & b_word[WORD_BITS-1];
 
-  assign push = a_valid & b_valid & !count[1] & !done;
+  assign push = a_valid & b_valid & !tail_valid & !done;
 
   // An end marker is never popped, so it stays at the head of a finished input
   assign a_pop = push & a_wins & !both_end;
   assign b_pop = push & !a_wins & !both_end;
 
   // --------------------------------------------------------------------------
-  // Output FIFO, two words
+  // Output FIFO, head and tail registers
   // --------------------------------------------------------------------------
 
-  logic                 write_pointer;
-  logic                 read_pointer;
   logic [WORD_BITS-1:0] winner;
-  logic [WORD_BITS-1:0] slot_word [2];
+  logic [WORD_BITS-1:0] head_word;
+  logic [WORD_BITS-1:0] tail_word;
+  logic                 head_load;
+  logic                 tail_load;
+  logic                 head_clk;
+  logic                 tail_clk;
 
   assign winner = a_wins ? a_word : b_word;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      count         <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      done          <= 1'b0;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      done       <= 1'b0;
     end else begin
-      count         <= count + {1'b0, push} - {1'b0, out_pop};
-      write_pointer <= write_pointer ^ push;
-      read_pointer  <= read_pointer ^ out_pop;
-      done          <= done | (push & both_end);
+      head_valid <= tail_valid | push | (head_valid & !out_pop);
+      tail_valid <= (tail_valid | (push & head_valid)) & !out_pop;
+      done       <= done | (push & both_end);
     end
   end
 
-  for (genvar w = 0; w < 2; w++) begin : g_slot
-    logic                 slot_load;
-    logic                 slot_clk;
-    logic [WORD_BITS-1:0] data;
+  // The tail takes every winner that meets an occupied head. When the head
+  // pops in the same cycle, the winner goes to the head and the tail copy is
+  // left invalid, which keeps the pop off the tail enable.
+  assign head_load = (push | tail_valid) & (!head_valid | out_pop);
+  assign tail_load = push & head_valid;
 
-    assign slot_load = push & (write_pointer == 1'(w));
+  ixm_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_en),
+    .force_open  (rst),
+    .gclk        (head_clk)
+  );
 
-    ixm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (slot_load),
-      .test_enable (test_en),
-      .force_open  (rst),
-      .gclk        (slot_clk)
-    );
+  ixm_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (test_en),
+    .force_open  (rst),
+    .gclk        (tail_clk)
+  );
 
-    always_ff @(posedge slot_clk) begin
-      data <= winner;
-    end
+  // One AND-OR level after the compare, with the tail select settled early
+  logic take_a;
+  logic take_b;
 
-    assign slot_word[w] = data;
+  assign take_a = !tail_valid & a_wins;
+  assign take_b = !tail_valid & !a_wins;
+
+  always_ff @(posedge head_clk) begin
+    head_word <= ({WORD_BITS{tail_valid}} & tail_word)
+               | ({WORD_BITS{take_a}} & a_word)
+               | ({WORD_BITS{take_b}} & b_word);
   end
 
-  assign out_valid = count != 2'd0;
-  assign out_word  = slot_word[read_pointer];
+  always_ff @(posedge tail_clk) begin
+    tail_word <= winner;
+  end
+
+  assign out_valid = head_valid;
+  assign out_word  = head_word;
 
 endmodule
