@@ -223,8 +223,9 @@ module ixm_run_buffer
   assign fill_write  = fill_accept & (fill_count != 3'd0);
   assign fill_total  = fill_entries + COUNT_BITS'(fill_count);
 
-  // A close of a run with no entries does nothing
-  assign fill_closing = fill_accept & fill_close & (fill_total != '0);
+  // A close of a run with no entries does nothing. The entry count never
+  // reaches the width of the sum, so a zero total needs no adder.
+  assign fill_closing = fill_accept & fill_close & ((fill_entries != '0) | (fill_count != 3'd0));
 
   // --------------------------------------------------------------------------
   // Pass end
@@ -481,71 +482,62 @@ module ixm_run_buffer
 
   // Each group grants one request a cycle. The leaf whose oldest request to
   // the group has the fewest filled or granted slots ahead of it wins, and
-  // ties go to the lowest leaf.
-  localparam int ARB_STAGES = LEAF_BITS;
-  localparam int ARB_SPAN   = 1 << ARB_STAGES;
-
+  // ties go to the lowest leaf. Requests and ranks arrive from registers, so
+  // the pick is a flat one: the lowest rank present selects a mask of
+  // contenders, and the lowest leaf in that mask wins.
   logic [1:0]                 grant_valid;
   logic [1:0][LEAF_BITS-1:0]  grant_leaf;
   logic [1:0][7:0]            grant_row;
   logic [1:0]                 grant_bank;
 
   for (genvar g = 0; g < 2; g++) begin : g_arbiter
-    logic [ARB_SPAN-1:0]                contender [ARB_STAGES+1];
-    logic [ARB_SPAN-1:0][1:0]           rank      [ARB_STAGES+1];
-    logic [ARB_SPAN-1:0][LEAF_BITS-1:0] who       [ARB_STAGES+1];
-    logic [ARB_SPAN-1:0][7:0]           row       [ARB_STAGES+1];
-    logic [ARB_SPAN-1:0]                bank      [ARB_STAGES+1];
+    logic [3:0][FANIN-1:0] at_most;
+    logic [3:0]            present;
+    logic [FANIN-1:0]      contender;
+    logic [FANIN-1:0]      lower;
+    logic [FANIN-1:0]      winner;
 
-    for (genvar i = 0; i < ARB_SPAN; i++) begin : g_entry
-      if (i < FANIN) begin : g_used
-        assign contender[0][i] = request_valid[g][i];
-        assign rank[0][i]      = request_rank[g][i];
-        assign row[0][i]       = request_row[g][i];
-        assign bank[0][i]      = request_bank[g][i];
-      end else begin : g_absent
-        assign contender[0][i] = 1'b0;
-        assign rank[0][i]      = 2'd0;
-        assign row[0][i]       = 8'd0;
-        assign bank[0][i]      = 1'b0;
+    // Requests of rank v or less
+    for (genvar v = 0; v < 4; v++) begin : g_rank
+      for (genvar i = 0; i < FANIN; i++) begin : g_leaf
+        if (v < 3) begin : g_bounded
+          assign at_most[v][i] = request_valid[g][i] & (request_rank[g][i] <= 2'(v));
+        end else begin : g_any
+          assign at_most[v][i] = request_valid[g][i];
+        end
       end
-      assign who[0][i] = LEAF_BITS'(i);
+      assign present[v] = |at_most[v];
     end
 
-    // The address travels with the winner, so no wide select follows the tree
-    for (genvar s = 0; s < ARB_STAGES; s++) begin : g_stage
-      localparam int WIDTH = ARB_SPAN >> (s + 1);
+    // Lowest rank present
+    assign contender = at_most[0]
+                     | (at_most[1] & {FANIN{!present[0]}})
+                     | (at_most[2] & {FANIN{!present[1]}})
+                     | (at_most[3] & {FANIN{!present[2]}});
 
-      for (genvar p = 0; p < WIDTH; p++) begin : g_pair
-        logic upper;
-
-        assign upper = contender[s][2*p+1]
-                     & (!contender[s][2*p] | (rank[s][2*p+1] < rank[s][2*p]));
-
-        assign contender[s+1][p] = contender[s][2*p] | contender[s][2*p+1];
-        assign rank[s+1][p]      = upper ? rank[s][2*p+1] : rank[s][2*p];
-        assign who[s+1][p]       = upper ? who[s][2*p+1] : who[s][2*p];
-        assign row[s+1][p]       = upper ? row[s][2*p+1] : row[s][2*p];
-        assign bank[s+1][p]      = upper ? bank[s][2*p+1] : bank[s][2*p];
+    // Lowest leaf
+    for (genvar i = 0; i < FANIN; i++) begin : g_pick
+      if (i == 0) begin : g_first
+        assign lower[i] = 1'b0;
+      end else begin : g_later
+        assign lower[i] = |contender[i-1:0];
       end
+      assign winner[i] = contender[i] & !lower[i];
+    end
 
-      for (genvar p = WIDTH; p < ARB_SPAN; p++) begin : g_unused
-        assign contender[s+1][p] = 1'b0;
-        assign rank[s+1][p]      = 2'd0;
-        assign who[s+1][p]       = '0;
-        assign row[s+1][p]       = 8'd0;
-        assign bank[s+1][p]      = 1'b0;
+    always_comb begin
+      grant_leaf[g] = '0;
+      grant_row[g]  = 8'd0;
+      grant_bank[g] = 1'b0;
+      for (int i = 0; i < FANIN; i++) begin
+        grant_leaf[g] = grant_leaf[g] | (LEAF_BITS'(i) & {LEAF_BITS{winner[i]}});
+        grant_row[g]  = grant_row[g] | (request_row[g][i] & {8{winner[i]}});
+        grant_bank[g] = grant_bank[g] | (request_bank[g][i] & winner[i]);
       end
     end
 
-    assign grant_valid[g] = contender[ARB_STAGES][0];
-    assign grant_leaf[g]  = who[ARB_STAGES][0];
-    assign grant_row[g]   = row[ARB_STAGES][0];
-    assign grant_bank[g]  = bank[ARB_STAGES][0];
-
-    for (genvar i = 0; i < FANIN; i++) begin : g_grant
-      assign grant[g][i] = grant_valid[g] & (grant_leaf[g] == LEAF_BITS'(i));
-    end
+    assign grant_valid[g] = present[3];
+    assign grant[g]       = winner;
   end
 
   // ==========================================================================
