@@ -21,62 +21,111 @@ module ixm_filter_build
 );
 
   // --------------------------------------------------------------------------
-  // Stage 1, hash
+  // Stage 1, key
   // --------------------------------------------------------------------------
 
-  logic [70:0]          hash_input;
-  logic [HASH_BITS-1:0] hash;
-  logic [HASH_BITS-1:0] hash_reg;
-  logic                 hash_valid;
-  logic                 hash_last;
-  logic                 hash_bank;
-  logic                 build_bank;
-  logic                 hash_clk;
-
-  assign hash_input = entry_data[127:57];
-
-  always_comb begin
-    for (int j = 0; j < HASH_BITS; j++) begin
-      hash[j] = ^(hash_input & HASH_MASK[j]);
-    end
-  end
+  // The entry comes straight from the root of the merge tree, which also
+  // drives the run buffer's write-back across the macros, so only the key is
+  // registered here and the hash is taken in stage 2.
+  logic [70:0] key;
+  logic        key_valid;
+  logic        key_last;
+  logic        key_bank;
+  logic        build_bank;
+  logic        key_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hash_valid <= 1'b0;
-      hash_last  <= 1'b0;
+      key_valid  <= 1'b0;
+      key_last   <= 1'b0;
       build_bank <= 1'b0;
     end else begin
-      hash_valid <= entry_valid;
-      hash_last  <= entry_valid & entry_last;
+      key_valid  <= entry_valid;
+      key_last   <= entry_valid & entry_last;
       build_bank <= build_bank ^ (entry_valid & entry_last);
     end
   end
 
-  ixm_clock_gate u_hash_gate (
+  ixm_clock_gate u_key_gate (
     .clk         (clk),
     .enable      (entry_valid),
     .test_enable (test_en),
     .force_open  (rst),
-    .gclk        (hash_clk)
+    .gclk        (key_clk)
   );
 
-  always_ff @(posedge hash_clk) begin
-    hash_reg  <= hash;
-    hash_bank <= build_bank;
+  always_ff @(posedge key_clk) begin
+    key      <= entry_data[127:57];
+    key_bank <= build_bank;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2, block and bit positions
+  // Stage 2, hash, block and bit positions
   // --------------------------------------------------------------------------
 
+  logic [HASH_BITS-1:0] hash;
+
+  // Mask bit count and the place of its k-th set bit
+  function automatic int mask_ones(logic [70:0] mask);
+    int total = 0;
+    for (int b = 0; b < 71; b++) begin
+      total += int'(mask[b]);
+    end
+    return total;
+  endfunction
+
+  function automatic int mask_member(logic [70:0] mask, int k);
+    int seen = 0;
+    int place = 0;
+    for (int b = 0; b < 71; b++) begin
+      if (mask[b]) begin
+        if (seen == k) begin
+          place = b;
+        end
+        seen++;
+      end
+    end
+    return place;
+  endfunction
+
+  // Each hash bit is a balanced XOR tree over the bits its mask selects
+  for (genvar j = 0; j < HASH_BITS; j++) begin : g_hash
+    localparam int TERMS  = mask_ones(HASH_MASK[j]);
+    localparam int STAGES = $clog2(TERMS);
+
+    logic [TERMS-1:0] terms;
+
+    for (genvar k = 0; k < TERMS; k++) begin : g_term
+      assign terms[k] = key[mask_member(HASH_MASK[j], k)];
+    end
+
+    for (genvar s = 0; s < STAGES; s++) begin : g_stage
+      localparam int INPUTS  = ((TERMS - 1) >> s) + 1;
+      localparam int OUTPUTS = ((TERMS - 1) >> (s + 1)) + 1;
+
+      logic [INPUTS-1:0]  below;
+      logic [OUTPUTS-1:0] parity;
+
+      if (s == 0) begin : g_first
+        assign below = terms;
+      end else begin : g_later
+        assign below = g_stage[s-1].parity;
+      end
+
+      for (genvar p = 0; p < OUTPUTS; p++) begin : g_pair
+        if (2 * p + 1 < INPUTS) begin : g_merge
+          assign parity[p] = below[2*p] ^ below[2*p+1];
+        end else begin : g_carry
+          assign parity[p] = below[2*p];
+        end
+      end
+    end
+
+    assign hash[j] = g_stage[STAGES-1].parity[0];
+  end
+
   // Three disjoint fields of 21, 21 and 22 bits, one bit set in each
-  logic [9:0]  scaled0;
-  logic [9:0]  scaled1;
-  logic [9:0]  scaled2;
-  logic [5:0]  position0;
-  logic [5:0]  position1;
-  logic [5:0]  position2;
+  logic [63:0] set_bits;
   logic [63:0] set_mask;
   logic [6:0]  set_block;
   logic        set_valid;
@@ -84,35 +133,39 @@ module ixm_filter_build
   logic        set_bank;
   logic        set_clk;
 
-  assign scaled0   = {5'b0, hash_reg[11:7]} * 10'd21;
-  assign scaled1   = {5'b0, hash_reg[16:12]} * 10'd21;
-  assign scaled2   = {5'b0, hash_reg[21:17]} * 10'd22;
-  assign position0 = 6'(scaled0[9:5]);
-  assign position1 = 6'd21 + 6'(scaled1[9:5]);
-  assign position2 = 6'd42 + 6'(scaled2[9:5]);
+  // Each field value stands for one bit, so the fields decode straight into
+  // the mask without the scaling multiply in the path
+  always_comb begin
+    set_bits = '0;
+    for (int v = 0; v < 32; v++) begin
+      set_bits[(v * 21) >> 5]        |= hash[11:7] == 5'(v);
+      set_bits[21 + ((v * 21) >> 5)] |= hash[16:12] == 5'(v);
+      set_bits[42 + ((v * 22) >> 5)] |= hash[21:17] == 5'(v);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       set_valid <= 1'b0;
       set_last  <= 1'b0;
     end else begin
-      set_valid <= hash_valid;
-      set_last  <= hash_last;
+      set_valid <= key_valid;
+      set_last  <= key_last;
     end
   end
 
   ixm_clock_gate u_set_gate (
     .clk         (clk),
-    .enable      (hash_valid),
+    .enable      (key_valid),
     .test_enable (test_en),
     .force_open  (rst),
     .gclk        (set_clk)
   );
 
   always_ff @(posedge set_clk) begin
-    set_mask  <= (64'd1 << position0) | (64'd1 << position1) | (64'd1 << position2);
-    set_block <= 7'(hash_reg[BLOCK_BITS-1:0]);
-    set_bank  <= hash_bank;
+    set_mask  <= set_bits;
+    set_block <= 7'(hash[BLOCK_BITS-1:0]);
+    set_bank  <= key_bank;
   end
 
   // --------------------------------------------------------------------------
