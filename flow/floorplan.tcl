@@ -195,18 +195,33 @@ foreach group {west east} group_x [list $west_group_x $east_group_x] \
   }
 }
 
-# Filter macros stand flush with the east core edge, pins facing west
+# Filter macros stand at the east core edge, pins facing west. Their pins
+# lie three tracks apart, and the gap to the macro's own supply stripes
+# leaves no room for metal inside: an M5 track 8 nm outside each pin draws
+# the router's via and its minimum-area patch out of the macro.
+set m5_tracks [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch  [expr {[lindex $m5_tracks 1] - $m5_origin}]
+foreach mterm [$filter getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    break
+  }
+}
+set pin [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+
 set filter_insts [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq $filter_master ? [$inst getName] : [continue]}
 }]]
 set filter_w [um [$filter getWidth]]
 set filter_h [um [$filter getHeight]]
+set filter_x [dbu [expr {$core_x1 - $filter_w}]]
+set filter_x [expr {$filter_x - ($filter_x + [$pin xMin] - $m5_origin - 8) % $m5_pitch}]
+set filter_x [um $filter_x]
 set top $core_y1
 foreach name $filter_insts {
   set y [on_track_y $filter MX [expr {$top - $filter_h}]]
-  set x [expr {$core_x1 - $filter_w}]
-  place_macro -macro_name $name -location [list $x $y] -orientation MX -exact
-  puts [format "Macro %-40s filter  MX at (%.3f, %.3f)" $name $x $y]
+  place_macro -macro_name $name -location [list $filter_x $y] -orientation MX -exact
+  puts [format "Macro %-40s filter  MX at (%.3f, %.3f)" $name $filter_x $y]
   set top $y
 }
 set filter_bottom $top
@@ -221,6 +236,17 @@ tapcell \
   -endcap_master  $tap_cell \
   -halo_width_x   $macro_halo_x \
   -halo_width_y   $macro_halo_y
+
+# The filter macros' pins lie three tracks apart on M4, so the cells keep
+# further back from them than the halo, to leave the router room to reach
+# each pin. The end caps of the rows stay outside the blockage.
+set end_cap_w [um [$tap_master getWidth]]
+foreach name $filter_insts {
+  set box [[$block findInst $name] getBBox]
+  set edge [expr {[um [$box xMin]] - $macro_halo_x - 2 * $end_cap_w}]
+  create_blockage -region [list [expr {[um [$box xMin]] - $filter_pin_keepout}] [um [$box yMin]] \
+    $edge [um [$box yMax]]]
+}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -66,6 +66,7 @@ set ram_west_banks     {0 1}
 set ram_region_order   {C B A}
 set macro_halo_x       0.8
 set macro_halo_y       1.08
+set filter_pin_keepout 3.0
 
 set tap_distance       25.0
 

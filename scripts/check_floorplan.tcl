@@ -285,6 +285,11 @@ check keep_outs {
     list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
          [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
   }]
+  set keepout [expr {round($filter_pin_keepout * $dbu)}]
+  foreach inst $filters {
+    set box [$inst getBBox]
+    lappend zones [list [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]]
+  }
   set intruders {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -299,8 +304,8 @@ check keep_outs {
       }
     }
   }
-  report keep_outs [expr {$intruders eq {}}] [format "%d cells within %.2f x %.2f um of a macro%s" \
-    [llength $intruders] $macro_halo_x $macro_halo_y \
+  report keep_outs [expr {$intruders eq {}}] [format "%d cells within %.2f x %.2f um of a macro or %.1f um of a filter macro's pins%s" \
+    [llength $intruders] $macro_halo_x $macro_halo_y $filter_pin_keepout \
     [expr {$intruders eq {} ? "" : " ([join [lrange $intruders 0 4] {, }])"}]]
 }
 
