@@ -21,49 +21,8 @@ module ixm_filter_build
 );
 
   // --------------------------------------------------------------------------
-  // Stage 1, key
+  // Stage 1, half parities
   // --------------------------------------------------------------------------
-
-  // The entry comes straight from the root of the merge tree, which also
-  // drives the run buffer's write-back across the macros, so only the key is
-  // registered here and the hash is taken in stage 2.
-  logic [70:0] key;
-  logic        key_valid;
-  logic        key_last;
-  logic        key_bank;
-  logic        build_bank;
-  logic        key_clk;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      key_valid  <= 1'b0;
-      key_last   <= 1'b0;
-      build_bank <= 1'b0;
-    end else begin
-      key_valid  <= entry_valid;
-      key_last   <= entry_valid & entry_last;
-      build_bank <= build_bank ^ (entry_valid & entry_last);
-    end
-  end
-
-  ixm_clock_gate u_key_gate (
-    .clk         (clk),
-    .enable      (entry_valid),
-    .test_enable (test_en),
-    .force_open  (rst),
-    .gclk        (key_clk)
-  );
-
-  always_ff @(posedge key_clk) begin
-    key      <= entry_data[127:57];
-    key_bank <= build_bank;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 2, hash, block and bit positions
-  // --------------------------------------------------------------------------
-
-  logic [HASH_BITS-1:0] hash;
 
   // Mask bit count and the place of its k-th set bit
   function automatic int mask_ones(logic [70:0] mask);
@@ -88,41 +47,89 @@ module ixm_filter_build
     return place;
   endfunction
 
-  // Each hash bit is a balanced XOR tree over the bits its mask selects
+  // Each hash bit is split into two parities over halves of its mask, each a
+  // balanced XOR tree. Stage 1 takes the halves after the long wire from the
+  // root of the merge tree, and stage 2 joins them ahead of the decode.
+  logic [1:0][HASH_BITS-1:0] half_parity;
+  logic [1:0][HASH_BITS-1:0] half_reg;
+  logic                      half_valid;
+  logic                      half_last;
+  logic                      half_bank;
+  logic                      build_bank;
+  logic                      half_clk;
+
   for (genvar j = 0; j < HASH_BITS; j++) begin : g_hash
-    localparam int TERMS  = mask_ones(HASH_MASK[j]);
-    localparam int STAGES = $clog2(TERMS);
+    localparam int TERMS = mask_ones(HASH_MASK[j]);
 
-    logic [TERMS-1:0] terms;
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      localparam int FIRST  = h * (TERMS / 2);
+      localparam int COUNT  = (h == 0) ? TERMS / 2 : TERMS - TERMS / 2;
+      localparam int STAGES = $clog2(COUNT);
 
-    for (genvar k = 0; k < TERMS; k++) begin : g_term
-      assign terms[k] = key[mask_member(HASH_MASK[j], k)];
-    end
+      logic [COUNT-1:0] terms;
 
-    for (genvar s = 0; s < STAGES; s++) begin : g_stage
-      localparam int INPUTS  = ((TERMS - 1) >> s) + 1;
-      localparam int OUTPUTS = ((TERMS - 1) >> (s + 1)) + 1;
-
-      logic [INPUTS-1:0]  below;
-      logic [OUTPUTS-1:0] parity;
-
-      if (s == 0) begin : g_first
-        assign below = terms;
-      end else begin : g_later
-        assign below = g_stage[s-1].parity;
+      for (genvar k = 0; k < COUNT; k++) begin : g_term
+        assign terms[k] = entry_data[57 + mask_member(HASH_MASK[j], FIRST + k)];
       end
 
-      for (genvar p = 0; p < OUTPUTS; p++) begin : g_pair
-        if (2 * p + 1 < INPUTS) begin : g_merge
-          assign parity[p] = below[2*p] ^ below[2*p+1];
-        end else begin : g_carry
-          assign parity[p] = below[2*p];
+      for (genvar s = 0; s < STAGES; s++) begin : g_stage
+        localparam int INPUTS  = ((COUNT - 1) >> s) + 1;
+        localparam int OUTPUTS = ((COUNT - 1) >> (s + 1)) + 1;
+
+        logic [INPUTS-1:0]  below;
+        logic [OUTPUTS-1:0] parity;
+
+        if (s == 0) begin : g_first
+          assign below = terms;
+        end else begin : g_later
+          assign below = g_stage[s-1].parity;
+        end
+
+        for (genvar p = 0; p < OUTPUTS; p++) begin : g_pair
+          if (2 * p + 1 < INPUTS) begin : g_merge
+            assign parity[p] = below[2*p] ^ below[2*p+1];
+          end else begin : g_carry
+            assign parity[p] = below[2*p];
+          end
         end
       end
-    end
 
-    assign hash[j] = g_stage[STAGES-1].parity[0];
+      assign half_parity[h][j] = g_stage[STAGES-1].parity[0];
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_valid <= 1'b0;
+      half_last  <= 1'b0;
+      build_bank <= 1'b0;
+    end else begin
+      half_valid <= entry_valid;
+      half_last  <= entry_valid & entry_last;
+      build_bank <= build_bank ^ (entry_valid & entry_last);
+    end
+  end
+
+  ixm_clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (entry_valid),
+    .test_enable (test_en),
+    .force_open  (rst),
+    .gclk        (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    half_reg  <= half_parity;
+    half_bank <= build_bank;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2, hash, block and bit positions
+  // --------------------------------------------------------------------------
+
+  logic [HASH_BITS-1:0] hash;
+
+  assign hash = half_reg[0] ^ half_reg[1];
 
   // Three disjoint fields of 21, 21 and 22 bits, one bit set in each
   logic [63:0] set_bits;
@@ -149,14 +156,14 @@ module ixm_filter_build
       set_valid <= 1'b0;
       set_last  <= 1'b0;
     end else begin
-      set_valid <= key_valid;
-      set_last  <= key_last;
+      set_valid <= half_valid;
+      set_last  <= half_last;
     end
   end
 
   ixm_clock_gate u_set_gate (
     .clk         (clk),
-    .enable      (key_valid),
+    .enable      (half_valid),
     .test_enable (test_en),
     .force_open  (rst),
     .gclk        (set_clk)
@@ -165,7 +172,7 @@ module ixm_filter_build
   always_ff @(posedge set_clk) begin
     set_mask  <= set_bits;
     set_block <= 7'(hash[BLOCK_BITS-1:0]);
-    set_bank  <= key_bank;
+    set_bank  <= half_bank;
   end
 
   // --------------------------------------------------------------------------
