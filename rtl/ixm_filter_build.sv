@@ -69,7 +69,7 @@ module ixm_filter_build
       logic [COUNT-1:0] terms;
 
       for (genvar k = 0; k < COUNT; k++) begin : g_term
-        assign terms[k] = entry_data[57 + mask_member(HASH_MASK[j], FIRST + k)];
+        assign terms[k] = entry_data[ENT_KEY_LSB + mask_member(HASH_MASK[j], FIRST + k)];
       end
 
       for (genvar s = 0; s < STAGES; s++) begin : g_stage
