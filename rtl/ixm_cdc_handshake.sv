@@ -33,11 +33,20 @@ module ixm_cdc_handshake #(
   logic [WIDTH-1:0] data;
   logic             acknowledge;
 
+  // Each side's reset crosses from a register of its own domain, so that the
+  // far synchronizer sees one clean source and never a port or a mux
+  logic src_rst_flop;
+  logic dst_rst_flop;
+
+  always_ff @(posedge src_clk) begin
+    src_rst_flop <= src_rst;
+  end
+
   ixm_sync #(.WIDTH(1)) u_dst_reset_sync (
     .clk         (src_clk),
     .rst         (src_rst),
     .reset_value (1'b1),
-    .async_in    (dst_rst),
+    .async_in    (dst_rst_flop),
     .sync_out    (src_peer_reset)
   );
 
@@ -87,11 +96,15 @@ module ixm_cdc_handshake #(
   logic dst_hold;
   logic request_seen;
 
+  always_ff @(posedge dst_clk) begin
+    dst_rst_flop <= dst_rst;
+  end
+
   ixm_sync #(.WIDTH(1)) u_src_reset_sync (
     .clk         (dst_clk),
     .rst         (dst_rst),
     .reset_value (1'b1),
-    .async_in    (src_rst),
+    .async_in    (src_rst_flop),
     .sync_out    (dst_peer_reset)
   );
 

@@ -22,7 +22,34 @@ module ixm_reset_sync (
     end
   end
 
-  // Test mode hands the reset to the pin so that scan controls it directly
-  assign rst = test_mode ? !rst_n_async : !stage2_n;
+  // Test-mode bypass
+  // Built from kit cells so that test_mode = 0 blocks the pin in the netlist
+  // itself; a synthesized mux may keep a consensus term that reads the pin.
+  logic pin_reset;
+  logic sync_reset;
+  logic functional;
+
+  INVx1_ASAP7_75t_L u_pin_invert (
+    .A (rst_n_async),
+    .Y (pin_reset)
+  );
+
+  INVx1_ASAP7_75t_L u_sync_invert (
+    .A (stage2_n),
+    .Y (sync_reset)
+  );
+
+  INVx1_ASAP7_75t_L u_mode_invert (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_select (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (functional),
+    .B2 (sync_reset),
+    .Y  (rst)
+  );
 
 endmodule
