@@ -38,7 +38,21 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=lag +lag_pct=300 +seed=2",
+      "+test=orders +seed=3",
+      "+test=orders +seed=4 +pri_stall=30 +pri_hold=6",
+      "+test=orders +seed=5 +idx_stall=2 +idx_hold=300",
+      "+test=orders +seed=6 +pri_stall=10 +pri_hold=200 +idx_stall=25 +idx_hold=8 +row_gap=20",
+      "+test=short_runs +seed=7 +lag_pct=250",
+      "+test=close +seed=8",
+      "+test=errors +seed=9",
+      "+test=resets +seed=10",
+      "+test=config +seed=11 +pri_stall=40 +pri_hold=30",
+      "+test=smoke +seed=12 +pri_stall=20 +pri_hold=4 +idx_stall=20 +idx_hold=40 +row_gap=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ixm_model.py",

@@ -62,8 +62,8 @@ reason = "request and acknowledge of each ixm_cdc_handshake, each into an ixm_sy
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*reset_sync.stage2_n"]
-reason = "the synchronized clk reset into the ixm_sync that holds the hclk end of each handshake in reset"
+from   = ["*cdc*.src_rst_flop", "*cdc*.dst_rst_flop"]
+reason = "each domain's reset, registered in that domain, into the ixm_sync that holds the far end of each handshake in reset"
 
 [[crossing]]
 scheme = "qualified"
