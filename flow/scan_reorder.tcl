@@ -7,11 +7,19 @@
 # neighbours on a chain share most of their clock path and the shift paths
 # need few hold buffers.
 
+# Scan elements loaded by a net through repeaters, and the scan outputs
+# reached
 proc load_of {net} {
   set found {}
+  set ports {}
   set nets [list $net]
   while {$nets ne {}} {
     set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[string match $::scan_out_port* [$bterm getName]]} {
+        lappend ports [$bterm getName]
+      }
+    }
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -22,7 +30,7 @@ proc load_of {net} {
       if {($pin eq "SI" && [string match SDF* $master])
           || ($pin eq "D" && [string match ${::scan_lockup_cell}* $master])} {
         lappend found $inst
-      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -31,7 +39,7 @@ proc load_of {net} {
       }
     }
   }
-  return $found
+  return [list $found $ports]
 }
 
 # Clock path of a register as the rank of each cell from the top of its
@@ -64,7 +72,7 @@ proc clock_key {inst} {
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
       set iterm [$driver findITerm CLK]
-    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
       set iterm [$driver findITerm A]
     } else {
       return [join $key .]
@@ -82,8 +90,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set latch {}
   set net $in_net
   while {1} {
-    set next [load_of $net]
-    if {[llength $next] == 0} {
+    lassign [load_of $net] next ports
+    if {$next eq {}} {
+      if {[llength $ports] != 1 || [lindex $ports 0] ne "$scan_out_port\[$chain\]"} {
+        error "chain $chain breaks at [$net getName]"
+      }
       break
     }
     if {[llength $next] != 1} {
@@ -143,7 +154,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq {} || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    if {$driver eq {} || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
       break
     }
     foreach iterm [$driver getITerms] {
@@ -170,7 +181,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -188,5 +199,9 @@ while {$found} {
       }
     }
   }
+}
+set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDF*]]
+if {$reordered != $scan_flops} {
+  error "chains hold $reordered of $scan_flops scan flops"
 }
 puts "Scan reorder: $reordered flops in $scan_chains chains along the clock tree, $removed buffers removed"

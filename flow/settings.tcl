@@ -39,7 +39,7 @@ foreach {corner tag} {slow SS fast FF} {
 
 set site_name     asap7sc7p5t
 set tap_cell      TAPCELL_ASAP7_75t_R
-set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* CKINVDC*}
 
 # The platform leaves M8 and M9 without resistance, which stops the
 # power grid analysis. Values from the kit's extraction rules.

@@ -292,7 +292,7 @@ check keep_outs {
   }
   set intruders {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       continue
     }
     set box [$inst getBBox]
@@ -401,7 +401,7 @@ check routing_layers {
 # ----------------------------------------------------------------------------
 
 proc is_repeater {inst} {
-  return [matches_any [[$inst getMaster] getName] {BUF* INV* HB*}]
+  return [matches_any [[$inst getMaster] getName] {BUF* INV* CKINV* HB*}]
 }
 
 proc single_input {inst} {
