@@ -12,29 +12,31 @@ and power plans, and the design's own hazards. Each finding is listed below
 with its failing case, its severity, the fix now in the specification and the
 test or run that covers it. Section numbers refer to the specification unless
 another document is named, and testbench runs are named by their ``test=``
-plusarg.
+plusarg. CI and sign-off run them at the built F = 10. The testbench's second
+build, at F = 16, runs the same tests but is not part of CI or sign-off.
 
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
 | ID   | Failing case                       | Severity | Fix in the design                    | Covered by               |
 +======+====================================+==========+======================================+==========================+
-| R1   | rst_n pulses while a leaf FIFO is  | Serious  | Every clock gate is forced open      | test=resets from a       |
-|      | idle, or at power-up with the      |          | while its domain's reset is asserted | random start state and   |
-|      | clocks running. The clock gate's   |          | (section 9.2).                       | in mid-traffic,          |
-|      | enable comes from flops in reset,  |          |                                      | four-state reset         |
-|      | so the gate stays shut and the     |          |                                      | simulation               |
+| R1   | rst_n pulses while a leaf FIFO is  | Serious  | Every clock gate is forced open      | The power-up reset of    |
+|      | idle, or at power-up with the      |          | while its domain's reset is asserted | every bench run,         |
+|      | clocks running. The clock gate's   |          | (section 9.2).                       | test=resets in           |
+|      | enable comes from flops in reset,  |          |                                      | mid-traffic, four-state  |
+|      | so the gate stays shut and the     |          |                                      | reset simulation         |
 |      | leaf keeps a stale count that      |          |                                      |                          |
 |      | merges stale entries into the      |          |                                      |                          |
 |      | first run.                         |          |                                      |                          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
-| R2   | The first two runs after power-up, | Serious  | Both filter macros are zeroed after  | test=resets: filter of   |
-|      | or after rst_n cuts a filter build |          | every clk reset (128 cycles), and no | the first run after      |
-|      | or drain. Filter bits are only set |          | pass 2 starts before that ends       | reset, and of a          |
-|      | and cleared behind a drain, so     |          | (section 6.3).                       | one-entry run flushed    |
-|      | those filters carry old contents.  |          |                                      | right after reset        |
+| R2   | The first two runs after power-up, | Serious  | Both filter macros are zeroed after  | test=resets: the first   |
+|      | or after rst_n cuts a filter build |          | every clk reset (128 cycles), and no | runs after each clk      |
+|      | or drain. Filter bits are only set |          | pass 2 starts before that ends       | reset, some of one to    |
+|      | and cleared behind a drain, so     |          | (section 6.3).                       | three rows flushed just  |
+|      | those filters carry old contents.  |          |                                      | after it, with their     |
+|      |                                    |          |                                      | filters checked          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
-| R3   | HRESETn released on an hclk edge   | Serious  | ahb_resetn is used directly as a     | test=resets: an access   |
-|      | and a write in the first cycle. A  |          | synchronous reset, timed at the AHB  | in the first cycle after |
-|      | resynchronized reset held the      |          | budget (section 9.2).                | ahb_resetn               |
+| R3   | HRESETn released on an hclk edge   | Serious  | ahb_resetn is used directly as a     | test=resets: a read and  |
+|      | and a write in the first cycle. A  |          | synchronous reset, timed at the AHB  | a write in the first     |
+|      | resynchronized reset held the      |          | budget (section 9.2).                | cycle after ahb_resetn   |
 |      | slave two more cycles, so the      |          |                                      |                          |
 |      | transfer completed with OKAY and   |          |                                      |                          |
 |      | was lost.                          |          |                                      |                          |
@@ -42,33 +44,33 @@ plusarg.
 | R4   | rst_n alone returns the clk copy   | Serious  | The handshake data register is not   | test=resets: each reset  |
 |      | of a slot to disabled while the    |          | reset, each end is held in reset     | alone at its minimum     |
 |      | bus still reads it enabled, or     |          | while the other domain is, and the   | length, in mid-traffic   |
-|      | ahb_resetn during a configuration  |          | whole configuration is resent after  | and in each cycle of a   |
-|      | transfer loads a word never        |          | either reset with row_ready low      | configuration transfer,  |
-|      | written.                           |          | until it arrives (sections 9.3 and   | with readback and        |
-|      |                                    |          | 9.4).                                | traffic checked against  |
-|      |                                    |          |                                      | the model                |
+|      | ahb_resetn during a configuration  |          | whole configuration is resent after  | and at each cycle after  |
+|      | transfer loads a word never        |          | either reset with row_ready low      | a slot write, with       |
+|      | written.                           |          | until it arrives (sections 9.3 and   | readback and traffic     |
+|      |                                    |          | 9.4).                                | checked against the      |
+|      |                                    |          |                                      | model                    |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
-| R5   | A slot offset changes while rows   | Serious  | A new configuration applies at the   | test=config_offsets:     |
-|      | flow and the word lands between a  |          | next row boundary and closes the run | writes at every cycle    |
-|      | row and its old-version beat, so   |          | there (sections 3.1 and 5.8).        | offset of a two-beat row |
-|      | the old key is taken from another  |          |                                      |                          |
+| R5   | A slot offset changes while rows   | Serious  | A new configuration applies at the   | test=config: a slot      |
+|      | flow and the word lands between a  |          | next row boundary and closes the run | write at every clk cycle |
+|      | row and its old-version beat, so   |          | there (sections 3.1 and 5.8).        | offset around a row and  |
+|      | the old key is taken from another  |          |                                      | its old-version beat     |
 |      | column and the stale entry is      |          |                                      |                          |
 |      | never deleted. A type change       |          |                                      |                          |
 |      | inside a run mixes two encodings   |          |                                      |                          |
 |      | in one sorted run.                 |          |                                      |                          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
 | R6   | Pass 2 at F = 16 with ascending    | Serious  | Group arbiters serve each leaf's     | test=orders (ascending,  |
-|      | keys. Eight leaves request bank 0  |          | requests in order and favour the     | descending, random and   |
-|      | at once, a leaf's west request     |          | emptiest leaf, and the refill rule   | equal keys) at F = 16    |
-|      | waits while its east request       |          | is asserted. Case 4 of section 2     | and the chosen F, refill |
-|      | returns, and the run leaves        |          | showed this alone does not order     | assertion in             |
-|      | unsorted.                          |          | words across the two groups, so each | ixm_merge_leaf           |
-|      |                                    |          | request now reserves its leaf slot   |                          |
+|      | keys. Eight leaves request bank 0  |          | requests in order and favour the     | descending, equal and    |
+|      | at once, a leaf's west request     |          | emptiest leaf, and the refill rule   | random keys, four stall  |
+|      | waits while its east request       |          | is asserted. Case 4 of section 2     | patterns) at F = 10 and  |
+|      | returns, and the run leaves        |          | showed this alone does not order     | in the F = 16 build,     |
+|      | unsorted.                          |          | words across the two groups, so each | refill assertion in      |
+|      |                                    |          | request now reserves its leaf slot   | ixm_merge_leaf           |
 |      |                                    |          | (section 5.7).                       |                          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
 | R7   | At 54,000 cells the fan-in rule    | Serious  | B is the power of two at or above    | test=workload and the    |
-|      | picks F = 13 or 14, where F²/2     |          | F²/2, drained in B/2 beats, and the  | model at F = 16 and at   |
-|      | blocks (84.5 or 98) cannot be      |          | tree has ceil(log2 F) levels, so     | the chosen F             |
+|      | picks F = 13 or 14, where F²/2     |          | F²/2, drained in B/2 beats, and the  | model at F = 10 and at   |
+|      | blocks (84.5 or 98) cannot be      |          | tree has ceil(log2 F) levels, so     | F = 16                   |
 |      | addressed by an XOR hash and F²/4  |          | every F from 8 to 16 is legal        |                          |
 |      | drain beats is not a whole number. |          | (sections 5.6 and 6.1).              |                          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
@@ -77,18 +79,18 @@ plusarg.
 |      | which then set fewer than three    |          | (section 6.2).                       | test=workload            |
 |      | bits.                              |          |                                      |                          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
-| R9   | F = 8 with the watermark 500       | Minor    | Regions are given out as soon as     | test=lag inside the      |
-|      | cycles behind gives 362 entries    |          | they free, and the specification     | limit and beyond it      |
-|      | per 1,000 cycles.                  |          | states the lag limit for each F      |                          |
-|      |                                    |          | (sections 5.3 and 8.2). Case 5 of    |                          |
+| R9   | F = 8 with the watermark 500       | Minor    | Regions are given out as soon as     | test=workload at the lag |
+|      | cycles behind gives 362 entries    |          | they free, and the specification     | limit, test=lag at three |
+|      | per 1,000 cycles.                  |          | states the lag limit for each F      | times it,                |
+|      |                                    |          | (sections 5.3 and 8.2). Case 5 of    | test=short_runs          |
 |      |                                    |          | section 2 corrects the figure.       |                          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
-| R10  | rst_n falls after a flagged row    | Minor    | Header bit 57 marks an old-version   | test=resets with a reset |
-|      | was taken, and the trailing beat   |          | beat. An unpaired one is dropped,    | between the two beats of |
-|      | that follows would be indexed as a |          | and both pairing errors are counted  | a row, test=errors       |
+| R10  | rst_n falls after a flagged row    | Minor    | Header bit 57 marks an old-version   | test=errors, with a clk  |
+|      | was taken, and the trailing beat   |          | beat. An unpaired one is dropped,    | reset between the two    |
+|      | that follows would be indexed as a |          | and both pairing errors are counted  | beats of a row           |
 |      | new row.                           |          | (section 3.1).                       |                          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
-| R11  | Both enabled slots have index ID 5 | Minor    | Such slot writes get an ERROR        | test=errors: each        |
+| R11  | Both enabled slots have index ID 5 | Minor    | Such slot writes get an ERROR        | test=config: each        |
 |      | and a row swaps their values,      |          | response and change nothing          | refused write            |
 |      | giving an entry and a delete       |          | (interface description, section      |                          |
 |      | marker equal but for the delete    |          | 5.3).                                |                          |
@@ -124,40 +126,40 @@ specification.
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
 | Case | Failing case                       | Severity | What the design does                 | Covered by               |
 +======+====================================+==========+======================================+==========================+
-| 1    | Short flushed runs with a late     | Serious  | The fill never takes the last free   | test=lag with short      |
-|      | watermark. A merged run frees its  |          | region while the other two regions   | flushed runs and a late  |
-|      | region and the fill takes it while |          | hold full runs, and pass 1 takes it  | watermark                |
-|      | two full runs wait, so every       |          | instead (section 5.3).               |                          |
+| 1    | Short flushed runs with a late     | Serious  | The fill never takes the last free   | test=short_runs: short   |
+|      | watermark. A merged run frees its  |          | region while the other two regions   | flushed runs with the    |
+|      | region and the fill takes it while |          | hold full runs, and pass 1 takes it  | watermark at 2.5 times   |
+|      | two full runs wait, so every       |          | instead (section 5.3).               | the lag limit            |
 |      | region holds an unmerged run, pass |          |                                      |                          |
 |      | 1 has no destination and the block |          |                                      |                          |
 |      | hangs.                             |          |                                      |                          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
-| 2    | The plan left the locator and      | Serious  | A delete marker takes its key and    | The old_versions case:   |
-|      | sequence of a delete marker        |          | locator from the old-version beat    | an insert and its        |
-|      | undefined, so the model and the    |          | and its sequence from the new row    | deletion in one run      |
-|      | RTL could name different entries,  |          | (section 4.1).                       |                          |
+| 2    | The plan left the locator and      | Serious  | A delete marker takes its key and    | test=orders, whose       |
+|      | sequence of a delete marker        |          | locator from the old-version beat    | old_versions case holds  |
+|      | undefined, so the model and the    |          | and its sequence from the new row    | an insert and its        |
+|      | RTL could name different entries,  |          | (section 4.1).                       | deletion in one run      |
 |      | and a marker with the new row's    |          |                                      |                          |
 |      | locator deletes the wrong entry.   |          |                                      |                          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
-| 3    | Newer-first sorting on the raw     | Serious  | Sequences are ordered as serial      | test=orders with equal   |
+| 3    | Newer-first sorting on the raw     | Serious  | Sequences are ordered as serial      | test=orders, with equal  |
 |      | sequence fails across the 24-bit   |          | numbers relative to the run's base   | keys and locators across |
-|      | wrap, where 0x00_0004 is newer     |          | and stored in a form that an         | the wrap                 |
-|      | than 0xFF_FFF8 but sorts as older. |          | unsigned compare orders (sections    |                          |
+|      | wrap, where 0x00_0004 is newer     |          | and stored in a form that an         | the wrap in its          |
+|      | than 0xFF_FFF8 but sorts as older. |          | unsigned compare orders (sections    | old_versions case        |
 |      |                                    |          | 4.2 and 4.3).                        |                          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
 | 4    | At the start of pass 2 a leaf's    | Serious  | Each request reserves a leaf slot,   | test=orders, pass 2      |
-|      | request to one macro group waits   |          | and the returning word is written to | start at F = 16 with     |
-|      | while its later request to the     |          | that slot, so return order no longer | ascending keys, refill   |
-|      | other group returns first, so      |          | matters (section 5.7).               | assertion in             |
-|      | refill words reach the leaf out of |          |                                      | ixm_merge_leaf           |
-|      | order.                             |          |                                      |                          |
+|      | request to one macro group waits   |          | and the returning word is written to | start with ascending     |
+|      | while its later request to the     |          | that slot, so return order no longer | keys at F = 10 and in    |
+|      | other group returns first, so      |          | matters (section 5.7).               | the F = 16 build, refill |
+|      | refill words reach the leaf out of |          |                                      | assertion in             |
+|      | order.                             |          |                                      | ixm_merge_leaf           |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
-| 5    | Three regions absorb a watermark   | Minor    | The specification derives the limit  | test=workload at that    |
-|      | lag of about 3,000 cycles at F =   |          | as twice the fill time less the      | lag, and test=lag beyond |
-|      | 16, not the plan's 5,000, so a     |          | merge total (2,990 cycles at F = 16, | it                       |
-|      | write path lagging between the two |          | 2,278 at F = 14) as the figure the   |                          |
-|      | would see the rate fall. With pass |          | write path must meet, and the fill   |                          |
-|      | 1 served before the fill the limit |          | is served first so that three        |                          |
-|      | would be only 1,495 cycles.        |          | regions reach it (sections 5.3 and   |                          |
-|      |                                    |          | 8.2).                                |                          |
+| 5    | Three regions absorb a watermark   | Minor    | The specification derives the limit  | test=workload at the     |
+|      | lag of about 3,000 cycles at       |          | as twice the fill time less the      | limit (466 entries per   |
+|      | F = 16, not the plan's 5,000, so a |          | merge total (2,977 cycles at F = 16, | 1,000 cycles at F = 10), |
+|      | write path lagging between the two |          | 1,142 at the built F = 10) as the    | test=lag at three times  |
+|      | would see the rate fall. With pass |          | figure the write path must meet, and | it (308, exact)          |
+|      | 1 served before the fill the limit |          | the fill is served first so that     |                          |
+|      | would be only about 1,490 cycles.  |          | three regions reach it (sections 5.3 |                          |
+|      |                                    |          | and 8.2).                            |                          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+

@@ -13,8 +13,11 @@ Document                    Contents
 `Interface Description`_    ports, handshakes, beat layouts, registers and bus behaviour
 `Design Review`_            findings of the plan review, their fixes and the tests that cover
                             them
+`Integration Notes`_        hand-off views, outline and pins, supply, port budgets and what
+                            the block needs from its neighbours
 ==========================  ==================================================================
 
 .. _Specification: specification.html
 .. _Interface Description: interface.html
 .. _Design Review: design_review.html
+.. _Integration Notes: integration.html

@@ -95,11 +95,15 @@ output sees 10 fF.
 
 The "In reset" column gives the value while the logic behind the port is in
 reset: the ``clk`` domain for ``row_*``, ``pri_*``, ``idx_*`` and ``wm_seq``,
-and the ``hclk`` domain for ``ahb_*``. No port takes a transfer then. The AHB
-port names stand for the AHB-Lite signals HSEL, HADDR, HTRANS, HWRITE, HSIZE,
-HWDATA, HREADY, HREADYOUT, HRESP (one bit) and HRDATA. ``ahb_rdata`` is 0
-except in the data phase of a read that gets OKAY. No path runs from an input
-port to an output port.
+and the ``hclk`` domain for ``ahb_*``. No port takes a transfer then. The
+``ahb_*`` outputs take these values from the first ``hclk`` edge that samples
+``ahb_resetn`` low (section 6.2). The AHB port names stand for the AHB-Lite
+signals HSEL, HADDR, HTRANS, HWRITE, HSIZE, HWDATA, HREADY, HREADYOUT, HRESP
+(one bit) and HRDATA. ``ahb_readyout``, ``ahb_resp`` and ``ahb_rdata`` come
+from registers only, and ``ahb_rdata`` is 0 except in the data phase of a read
+that gets OKAY. No path runs from an input port to an output port, except that
+``rst_n`` lowers ``row_ready``, ``pri_valid`` and ``idx_valid`` at once
+through the reset.
 
 2.2 Handshakes
 --------------
@@ -120,8 +124,10 @@ cycle. Its meaning is given in the specification, section 7.
 --------------------
 
 ``rst_n`` is asserted asynchronously and released inside the block on a
-``clk`` edge. ``ahb_resetn`` is synchronous to ``hclk`` and is used directly,
-so a transfer in the first ``hclk`` cycle after it rises is taken. Both clocks
+``clk`` edge. ``ahb_resetn`` is synchronous to ``hclk`` and is used directly
+as a synchronous reset. The ``hclk`` domain is reset from the first ``hclk``
+edge that samples it low, and a transfer in the first ``hclk`` cycle after it
+rises is taken. Both clocks
 must run while either reset is asserted, and ``hclk`` must run for the ``clk``
 domain to take rows after its reset. The minimum lengths, and what a reset of
 one domain alone does, are derived in the specification, section 9.
@@ -170,8 +176,8 @@ idx_kind  idx_last  Beat
 A run of n entries leaves as n entry beats in sort order, then B/2 filter
 beats in block order, then its descriptor. Runs leave in the order in which
 they filled and never interleave. With F = ``MERGE_FANIN``, a run holds 1 to
-4F² entries and B is given in the specification, section 6.1 (128 for F from
-12 to 16).
+4F² entries and B is given in the specification, section 6.1. The built design
+has F = 10, so a run holds 1 to 400 entries and B is 64 (32 filter beats).
 
 4.2 Entry
 ---------
@@ -373,10 +379,14 @@ is not taken, because ``ahb_ready`` is then 0.
 6.2 Reset
 ---------
 
-While ``ahb_resetn`` is 0, ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY,
-``ahb_rdata`` is 0 and no transfer is taken. A transfer whose data phase is cut
-by the reset has no effect. The first transfer presented after ``ahb_resetn``
-rises is taken, and it sees the reset values. During a ``clk`` reset alone the
+The reset is synchronous. From the first ``hclk`` edge that samples
+``ahb_resetn`` low, ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY,
+``ahb_rdata`` is 0 and no transfer is taken. In the cycle in which
+``ahb_resetn`` falls the outputs still show the response of the previous edge.
+A transfer whose data phase is cut by the reset has no effect. The first
+transfer presented after ``ahb_resetn`` rises is taken, and it sees the reset
+values. ``STATUS.CLK_RESET`` reads 1 in the first two ``hclk`` cycles after
+the rise (section 7). During a ``clk`` reset alone the
 bus works normally: writes are stored and sent to the ``clk`` domain once its
 reset ends, ``STATUS.CLK_RESET`` reads 1, and the counters read 0.
 
@@ -389,7 +399,10 @@ one has been acknowledged. A value read on the bus is at most 32 ``clk``
 cycles old, and two registers read one after the other may come from
 different words. After an ``hclk`` reset alone these fields read 0 until the
 first status word arrives. ``STATUS.CLK_RESET`` follows the ``clk`` reset
-within three ``hclk`` cycles. ``STATUS.CONFIG_BUSY`` belongs to the ``hclk``
+within one ``clk`` cycle and three ``hclk`` cycles (7 ns), because the ``clk``
+domain registers its reset before it crosses. After an ``hclk`` reset it reads
+1 for two ``hclk`` cycles, until its synchronizer has seen the ``clk``
+domain. ``STATUS.CONFIG_BUSY`` belongs to the ``hclk``
 domain and has no lag, so a read right after a configuration write returns
 it as 1.
 
@@ -425,9 +438,12 @@ below. Where the order is free, the table says so.
 | FLUSH while a flagged row waits for  | The close waits for that beat or for the next row.               |
 | its old-version beat                 |                                                                  |
 +--------------------------------------+------------------------------------------------------------------+
-| A full close and a configuration     | One run closes, carrying every flag that applies. No empty run   |
-| word, FLUSH or idle close at the     | is made.                                                         |
-| same row boundary                    |                                                                  |
+| A full close and a configuration     | The run closes at its last entry with flag bit 0 alone. The      |
+| word, FLUSH or idle close at the     | word or idle close then finds an empty run and does nothing, so  |
+| same row boundary                    | no empty run and no second descriptor is made.                   |
++--------------------------------------+------------------------------------------------------------------+
+| A configuration word or FLUSH and an | One run closes. The flags it carries are not yet settled         |
+| idle close at the same row boundary  | (specification, section 5.8).                                    |
 +--------------------------------------+------------------------------------------------------------------+
 | wm_seq moves in the cycle a run      | No effect on that run, whose newest sequence is fixed at the     |
 | closes                               | close. Coverage is evaluated with the registered wm_seq of each  |
@@ -437,7 +453,9 @@ below. Where the order is free, the table says so.
 | wm_seq moves back after covering a   | A pass 2 that has started goes on. A run that has not started    |
 | run                                  | waits until it is covered again.                                 |
 +--------------------------------------+------------------------------------------------------------------+
-| AHB transfer during ahb_resetn       | Not taken. ahb_readyout is 1 and ahb_resp OKAY.                  |
+| AHB transfer during ahb_resetn       | Not taken. From the first hclk edge that samples ahb_resetn low, |
+|                                      | ahb_readyout is 1, ahb_resp OKAY and ahb_rdata 0. In the cycle   |
+|                                      | in which ahb_resetn falls the previous response still shows.     |
 +--------------------------------------+------------------------------------------------------------------+
 | AHB transfer in the first hclk cycle | Taken, with the reset values.                                    |
 | after ahb_resetn                     |                                                                  |

@@ -10,7 +10,7 @@ chip. It sits in one compaction lane, behind the compaction merge unit, and the
 chip holds four instances, one in each lane. Every row that the merge unit
 sends passes through unchanged. Up to two configured columns of each row are
 turned into index entries, sorted into runs of 4F² entries (F is the
-merge-tree fan-in, planned 16, so 1,024 entries), and sent on the index output
+merge-tree fan-in, built at 10, so 400 entries), and sent on the index output
 with a blocked Bloom filter and a descriptor for each run. A run leaves only
 after the write path's sequence watermark covers every row that it references.
 The sustained rate is two entries every five cycles.
@@ -31,13 +31,13 @@ Register clock ``hclk``       500 MHz, asynchronous to ``clk``
 Row input and primary output  256-bit valid/ready beats
 Index output                  128-bit valid/ready beats
 Index entry                   128 bits, two indexes per row at most
-Merge-tree fan-in F           8 to 16, planned 16
-Run length                    4F² entries (1,024 at F = 16)
+Merge-tree fan-in F           8 to 16, built at 10
+Run length                    4F² entries (400 at F = 10)
 Sustained rate                2 entries every 5 cycles
 Filter                        blocked Bloom filter, 3 bits per entry
 Register interface            AHB-Lite, 32 bits
 Macros                        12 × 256x128 single-port, 2 × 128x64 1R1W
-Standard cells                about 50,000 (plan estimate)
+Cells                         51,121 at F = 10, macros included (run 01)
 Outline                       about 463 × 116 µm (plan estimate)
 ============================  =========================================
 
@@ -103,7 +103,8 @@ Wrapper               Contains
 ``ixm_sram_128x64``   one ``fakeregfile_128x64``
 ``ixm_clock_gate``    ``ICGx1_ASAP7_75t_L``, forced open by the domain's reset, test enable ``scan_en``
 ``ixm_sync``          two flops, parameter ``WIDTH``
-``ixm_reset_sync``    asynchronous assert, synchronous release, bypassed by ``test_mode``
+``ixm_reset_sync``    two flops (asynchronous assert, synchronous release), and a ``test_mode`` bypass
+                      of ``AO22x1_ASAP7_75t_L`` and ``INVx1_ASAP7_75t_L``
 ====================  =================================================================================
 
 Every register group of 16 bits or more that loads under an enable is clocked
@@ -423,8 +424,7 @@ assertion in ``ixm_merge_leaf`` checks it in every simulation.
 ---------------
 
 A run closes for the reasons below. Each reason sets one flag in the
-descriptor (section 7), and a run carries every flag whose reason applies when
-it closes.
+descriptor (section 7).
 
 +-----------+----------------------------------------------------------+--------------------------------------+
 | Flag bit  | Reason                                                   | Where the run closes                 |
@@ -443,10 +443,19 @@ it closes.
 +-----------+----------------------------------------------------------+--------------------------------------+
 
 A run with no entries is never made, so a close of an empty run does nothing. A
-new configuration applies from the row boundary at which it closes the run, so
-each run, and both beats of each row, are built under one configuration. A
-partial run merges with short or empty streams, and its descriptor gives its
-entry count.
+full run therefore carries flag bit 0 alone. It closes at its last entry, and a
+configuration word or idle close that reaches the same row boundary finds an
+empty run and does nothing. A new configuration applies from the row boundary
+at which it is taken, so each run, and both beats of each row, are built under
+one configuration. A partial run merges with short or empty streams, and its
+descriptor gives its entry count.
+
+A configuration word and an idle close that wait for the same row boundary
+close the run once. The RTL then sets flag bits 1 and 2 together, while the
+reference model gives the run the flag of the earlier close alone and finds the
+run empty at the later one. The two are not reconciled yet. The testbench cases
+keep idle gaps clear of the threshold, so no testbench run reaches this
+case.
 
 6. Filter
 =========
@@ -577,32 +586,33 @@ entries.
 
 The pass lengths P1 and P2 below are the longest pass 1 and pass 2 of a full
 run in the merge-engine unit testbench at seed 1, built at each F, with the
-pass-2 output taken in every cycle. The budget at the planned F = 16 and at F =
-14, the likely choice after the first synthesis, is given below.
+pass-2 output taken in every cycle. The budget at the planned F = 16 and at the
+built F = 10 is given below.
 
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Item                                          | F = 16  | F = 14  | Rule                             |
+| Item                                          | F = 16  | F = 10  | Rule                             |
 +===============================================+=========+=========+==================================+
-| Run length (entries)                          | 1,024   | 784     | 4F²                              |
+| Run length (entries)                          | 1,024   | 400     | 4F²                              |
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Fill at the rated input (cycles)              | 2,560   | 1,960   | 10F²                             |
+| Fill at the rated input (cycles)              | 2,560   | 1,000   | 10F²                             |
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Pass 1, P1 (cycles)                           | 1,071   | 838     | measured                         |
+| Pass 1, P1 (cycles)                           | 1,071   | 429     | measured                         |
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Pass 2, P2 (cycles)                           | 1,072   | 826     | measured                         |
+| Pass 2, P2 (cycles)                           | 1,072   | 429     | measured                         |
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Merge total, 2P                               | 2,143   | 1,664   | P1 + P2                          |
+| Merge total, 2P                               | 2,143   | 858     | P1 + P2                          |
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Margin                                        | 16.3%   | 15.1%   | 1 - 2P / 10F²                    |
+| Margin                                        | 16.3%   | 14.2%   | 1 - 2P / 10F²                    |
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Index output beats per run                    | 1,089   | 849     | 4F² + B/2 + 1                    |
+| Index output beats per run                    | 1,089   | 433     | 4F² + B/2 + 1                    |
 +-----------------------------------------------+---------+---------+----------------------------------+
-| Watermark lag limit (cycles)                  | 2,977   | 2,256   | 20F² - 2P                        |
+| Watermark lag limit (cycles)                  | 2,977   | 1,142   | 20F² - 2P                        |
 +-----------------------------------------------+---------+---------+----------------------------------+
 
-The filter drain of a run (B reads, B/2 beats) and its descriptor overlap pass
-1 of the next run, which does not use the index output. The same measurement
-gives the figures for every legal F, listed below. The margin is smallest at F
+At F = 10 a run leaves as 400 entry beats, 32 filter beats (B = 64) and one
+descriptor. The filter drain of a run (B reads, B/2 beats) and its descriptor
+overlap pass 1 of the next run, which does not use the index output. The same
+measurement gives the figures for every legal F, listed below. The margin is smallest at F
 = 8 (12.5%).
 
 ==  =====  =====  =====  ========  ======  =========
@@ -659,10 +669,15 @@ Every run left complete and in order. The rate held up to L = 2,986 at F = 16,
 1,655 at F = 12 and 727 at F = 8, a few cycles above the bound, because the
 first group of the next run arrives 10 cycles after the close.
 
-The bound is the figure the write path must meet. At F = 16 it must cover
-every row within 2,977 cycles of the row's acceptance (within 2,256 at F =
-14). A longer lag slows the row input through ``row_ready`` and never reorders
-or drops anything.
+The block's testbench runs its workload at the lag limit of the built F, 1,142
+cycles at F = 10. In the sign-off bench run at commit 4142be8 the workload gave
+466 entries per 1,000 cycles, and the lag run, at three times the limit, gave
+308 with every beat still matching the reference model.
+
+The bound is the figure the write path must meet. At the built F = 10 it must
+cover every row within 1,142 cycles of the row's acceptance (2,977 at F = 16,
+the testbench's second build). A longer lag slows the row input through
+``row_ready`` and never reorders or drops anything.
 
 9. Clocks, resets and modes
 ===========================
@@ -699,10 +714,15 @@ Mode         test_mode  scan_en  clk     hclk
 released synchronously by ``ixm_reset_sync``, and every other ``clk`` flop
 uses the synchronized reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. In ``test_mode`` the synchronizer is bypassed and
-``rst_n`` drives the reset directly. ``ahb_resetn`` is the bus's HRESETn,
-which the fabric already releases on an ``hclk`` edge, so the ``hclk`` domain
-uses it directly as a synchronous reset and takes a transfer in the first
-cycle after it rises.
+``rst_n`` drives the reset directly. The bypass is built from kit cells (an
+AO22 and inverters) rather than left to synthesis, so that ``test_mode`` = 0
+blocks the ``rst_n`` path in the netlist itself. A synthesized multiplexer may
+keep a consensus term that reads ``rst_n`` in the functional mode.
+
+``ahb_resetn`` is the bus's HRESETn, which the fabric already releases on an
+``hclk`` edge, so the ``hclk`` domain uses it directly as a synchronous reset.
+The domain takes its reset values from the first ``hclk`` edge that samples
+``ahb_resetn`` low, and takes a transfer in the first cycle after it rises.
 
 Every ``ixm_clock_gate`` is forced open while its domain's reset is asserted,
 so that gated flops see the synchronous reset. Both clocks must run while
@@ -711,22 +731,35 @@ transfer: ``row_ready``, ``pri_valid`` and ``idx_valid`` are low in a ``clk``
 reset, and in an ``hclk`` reset ``ahb_readyout`` is high, ``ahb_resp`` is
 OKAY and no transfer is taken.
 
+Each end of a handshake registers its own domain's reset (``src_rst_flop``,
+``dst_rst_flop``), and the far end reads that register through an
+``ixm_sync`` (section 9.4). The register adds up to one cycle of the resetting
+domain's clock before the far end sees the reset, and the lengths below
+include it.
+
 The minimum lengths are derived as follows.
 
 * ``rst_n``, at least 16 ``clk`` cycles. With every gate open, one ``clk``
   edge clears every ``clk`` flop that has a reset, and the asynchronous
   assertion drops the output valids at once. The longer task is the ``hclk``
-  end of the two handshakes. The ``clk`` reset reaches it through a two-flop
-  synchronizer within three ``hclk`` cycles (6 ns), and it must be in reset,
-  with its request and acknowledge low, before the ``clk`` end leaves reset two
-  ``clk`` cycles after ``rst_n`` rises. That needs about 5 ns of ``rst_n``,
-  and 16 cycles (eight ``hclk`` cycles) give a margin of three.
-* ``ahb_resetn``, at least 4 ``hclk`` cycles. One ``hclk`` edge clears the
-  ``hclk`` domain. The ``clk`` end of the two handshakes sees the ``hclk``
-  reset through a two-flop synchronizer within three ``clk`` cycles and must be
+  end of the two handshakes. The ``clk`` reset is registered within one
+  ``clk`` cycle and then reaches the ``hclk`` end through a two-flop
+  synchronizer within three ``hclk`` cycles, 7 ns in all. That end must be in
+  reset, with its request and acknowledge low, before the ``clk`` end leaves
+  reset two ``clk`` cycles after ``rst_n`` rises. That needs 5 ns of
+  ``rst_n``, and 16 cycles leave a margin of 11 ns.
+* ``ahb_resetn``, at least 4 ``hclk`` cycles. The first ``hclk`` edge that
+  samples it low clears the ``hclk`` domain and registers the reset. The
+  ``clk`` end of the two handshakes sees that register through a two-flop
+  synchronizer within three ``clk`` cycles, 3 ns after that edge, and must be
   in reset, with its request and acknowledge low, before the ``hclk`` end
-  leaves reset in the first cycle after ``ahb_resetn`` rises. That needs under
+  leaves reset at the first edge that samples ``ahb_resetn`` high. That needs
   two ``hclk`` cycles, and four give a margin of two.
+
+Both minimum lengths therefore still hold with the registered reset crossings.
+After its own reset each end also reads the other domain as in reset for two
+more cycles of its own clock, because its synchronizer resets to that value.
+This only holds the end a little longer.
 
 9.3 Reset of one domain alone
 -----------------------------
@@ -780,16 +813,18 @@ Signals cross between the clocks only through ``ixm_cdc_handshake`` and
 +--------------------------------------------------+-------+-------+--------------------+------+
 | Status word {runs, errors, entries, clear done}  | clk   | hclk  | ixm_cdc_handshake  | 65   |
 +--------------------------------------------------+-------+-------+--------------------+------+
-| clk domain in reset                              | clk   | hclk  | ixm_sync           | 1    |
+| clk domain in reset, from a clk register         | clk   | hclk  | ixm_sync           | 1    |
 +--------------------------------------------------+-------+-------+--------------------+------+
-| hclk domain in reset                             | hclk  | clk   | ixm_sync           | 1    |
+| hclk domain in reset, from an hclk register      | hclk  | clk   | ixm_sync           | 1    |
 +--------------------------------------------------+-------+-------+--------------------+------+
 
 The handshake uses a request and an acknowledge, each through ``ixm_sync`` at
 its receiving end. Its data register is not reset and is held stable while the
 request is up. Each end of a handshake is held in reset while the other domain
-is in reset, and each crossing path is bounded at 1.0 ns with clock latency
-ignored and has no hold check.
+is in reset. A reset crosses from the register of its own domain
+(``src_rst_flop`` or ``dst_rst_flop``) and never from a port or a gate. Each
+crossing path is bounded at 1.0 ns with clock latency ignored and has no hold
+check.
 
 The whole configuration word is sent after every configuration write and after
 either reset ends. A word takes the registers' values when its transfer starts,
@@ -829,7 +864,10 @@ estimate at F = 16.
 At 52% the core needs 53,400 µm², which at 4:1 is 463 × 116 µm (53,708 µm²,
 51.7%). The height holds one 84 µm macro and a south band of 32 µm, above the
 26 µm that the clock spine, the pass-through and the bus crossings need. The
-outline is recomputed from the first synthesis and frozen at RTL freeze.
+floorplan keeps the height of 116 µm and sizes the width from the synthesized
+netlist at 52%, so the width follows the cell count at F = 10. The outline is
+frozen at RTL freeze. No layout run has been recorded yet, so the outline
+above remains the plan's estimate.
 
 10.2 Regions
 ------------
@@ -976,32 +1014,49 @@ the macros' timing rest on the abstract SRAM model.
 
 Every output port is driven from flops through little logic, every input port
 reaches flops through little logic, and no path runs from an input port to an
-output port, so that the port budgets hold. For this reason a write to a slot
-register, whose check needs the write data, takes one wait state (the
-interface description, section 6).
+output port, so that the port budgets hold. The one exception is ``rst_n``,
+which lowers the output valids and ``row_ready`` through the reset, bounded at
+1.0 ns. ``ahb_readyout``, ``ahb_resp`` and ``ahb_rdata`` come from registers
+only. For this reason a write to a slot register, whose check needs the write
+data, takes one wait state (the interface description, section 6).
 
 13. Size
 ========
 
 The fan-in F is the parameter ``MERGE_FANIN`` of the package ``ixm_pkg``, and
 every integer from 8 to 16 is legal. A build may set it through the macro
-``IXM_MERGE_FANIN``, and the default is 16. The sizes that follow from it are
-listed below.
+``IXM_MERGE_FANIN``, and the default is 10. The testbench's second build sets
+16 and runs the same tests, outside CI and sign-off. The sizes that follow from
+F are listed below.
 
-=================  ====================================
-Constant           Value
-=================  ====================================
-``RUN_ENTRIES``    4F²
-``TREE_LEVELS``    ceil(log2 F)
-``SEGMENT_BITS``   ceil(log2 F)
-``FILTER_BLOCKS``  B, the power of two at or above F²/2
-``BLOCK_BITS``     log2 B
-``COUNT_BITS``     11
-=================  ====================================
+=================  ====================================  =======
+Constant           Value                                 F = 10
+=================  ====================================  =======
+``RUN_ENTRIES``    4F²                                   400
+``TREE_LEVELS``    ceil(log2 F)                          4
+``SEGMENT_BITS``   ceil(log2 F)                          4
+``FILTER_BLOCKS``  B, the power of two at or above F²/2  64
+``BLOCK_BITS``     log2 B                                6
+``COUNT_BITS``     11                                    11
+=================  ====================================  =======
 
 F is set after the first synthesis to the value whose cell count comes nearest
-50,000, and the run record of that synthesis gives the count. Every unit and
-all 14 macros stay in the design at any F.
+50,000. Run 01 (fan-in selection) synthesized the complete RTL at F = 16 and
+then at the values next to 50,000 that the count pointed to. Its counts are
+total cells of the netlist, macros included, as listed below.
+
+==  ===========  ===========
+F   Cells        From 50,000
+==  ===========  ===========
+16  64,016       +14,016
+11  53,396       +3,396
+10  51,121       +1,121
+9   48,850       -1,150
+==  ===========  ===========
+
+F = 10 lies nearest 50,000 and is built. Later timing work on the RTL raised
+the count, and the count after that work is reported in the runs table. Every
+unit and all 14 macros stay in the design at any F.
 
 14. Test
 ========
@@ -1053,8 +1108,8 @@ at SS, 0.63 V and 100 C, with hold also at FF. No run has reached sign-off yet.
 | Static IR drop               | At most 2% per rail, macro power as in section     | Sign-off layout        |
 |                              | 10.4 (estimates)                                   |                        |
 +------------------------------+----------------------------------------------------+------------------------+
-| Sustained workload           | At least 400 entries per 1,000 cycles (FIGURE      | Testbench workload run |
-|                              | entries_per_kcycle), with runs and filters         |                        |
+| Sustained workload           | At least 400 entries per 1,000 cycles (figure      | Testbench workload run |
+|                              | bench_entries_per_kcycle), with runs and filters   |                        |
 |                              | matching the reference model                       |                        |
 +------------------------------+----------------------------------------------------+------------------------+
 | Utilization at the floorplan | 52%, flops at their scan equivalent's area         | Floorplan check in CI  |
@@ -1069,7 +1124,9 @@ at SS, 0.63 V and 100 C, with hold also at FF. No run has reached sign-off yet.
 
 The testbench is self-checking and compares every beat on ``pri_*`` and
 ``idx_*`` with the reference model. Its workload run measures the rate over
-whole runs in steady state and gives the activity for power. Figures that rest
+whole runs in steady state and gives the activity for power. It gave 466
+entries per 1,000 cycles at F = 10 in the sign-off bench run at commit 4142be8
+(section 8.2). Figures that rest
 on the abstract SRAM model (macro timing, the macro clock schedule and the
 macro power in the IR analysis) stay marked as estimates in the sign-off
 results.
