@@ -75,8 +75,11 @@ define stamp
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
+# Vectors at the planned fan-in of 16 and at the built one of the package
+FANIN := $(shell sed -n 's/^ *localparam int MERGE_FANIN = \([0-9]*\);/\1/p' rtl/ixm_pkg.sv)
+
 $(STAMPS)/vectors.sha256: FORCE
-	$(call stamp,$(wildcard model/*.py),)
+	$(call stamp,$(wildcard model/*.py) rtl/ixm_pkg.sv,$(FANIN))
 
 $(STAMPS)/bench.sha256: FORCE
 	$(call stamp,$(SIM_FILES) $(shell find $(BENCH_DATA) -type f | sort) design.json,$(DEFINES) $(TOOL_VERSIONS))
@@ -91,7 +94,8 @@ $(STAMPS)/synth.sha256: FORCE
 vectors: $(BUILD)/vectors.done
 
 $(BUILD)/vectors.done: $(STAMPS)/vectors.sha256
-	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py --fanin $(sort 16 $(FANIN)) --out tests/cases
+	$(PYTHON) model/gen_cases.py --fanin $(sort 16 $(FANIN)) --check
 	@touch $@
 
 # Every run of design.json's bench, each passing only on a last line of
