@@ -33,6 +33,7 @@ grt_inputs       := $(pnr_common) flow/global_route.tcl
 route_inputs     := $(pnr_common) flow/route.tcl
 final_inputs     := $(pnr_common) flow/finish.tcl
 gds_inputs       := flow/merge_gds.py
+views_inputs     := $(pnr_common) flow/views.tcl
 
 floorplan_after  :=
 place_after      := floorplan
@@ -41,6 +42,7 @@ grt_after        := cts
 route_after      := grt
 final_after      := route
 gds_after        := final
+views_after      := final
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -56,7 +58,7 @@ $(PNR_DIR)/stamps/%.sha256: FORCE
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
 $(PNR_DIR)/stamps/floorplan.sha256: $(PNR_NETLIST)
-$(foreach stage,place cts grt route final gds, \
+$(foreach stage,place cts grt route final gds views, \
   $(eval $(PNR_DIR)/stamps/$(stage).sha256: $(PNR_DIR)/stamps/$($(stage)_after).sha256))
 
 .PHONY: FORCE
@@ -100,13 +102,23 @@ $(FINAL_GDS): $(PNR_DIR)/stamps/gds.sha256 $(PNR_DIR)/6_final.odb
 	  --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --allow-empty 'fakeram_*' 'fakeregfile_*'
 
-.PHONY: floorplan place cts grt route final
+# Timing models one corner a session, since a second corner loaded beside
+# the first would lend it its clock-to-output times
+VIEWS := $(addprefix $(PNR_DIR)/views/$(TOP),.lef .sdc _slow.lib _fast.lib)
+
+$(VIEWS) &: $(PNR_DIR)/stamps/views.sha256 $(PNR_DIR)/6_final.odb
+	@mkdir -p $(PNR_DIR)/logs
+	VIEW_CORNER=slow $(call place_and_route,flow/views.tcl,$(PNR_DIR)/logs/7_views_slow.log)
+	VIEW_CORNER=fast $(call place_and_route,flow/views.tcl,$(PNR_DIR)/logs/7_views_fast.log)
+
+.PHONY: floorplan place cts grt route final views
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place:     $(PNR_DIR)/2_place.odb
 cts:       $(PNR_DIR)/3_cts.odb
 grt:       $(PNR_DIR)/4_grt.odb
 route:     $(PNR_DIR)/5_route.odb
 final:     $(PNR_DIR)/6_final.odb $(FINAL_GDS)
+views:     $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Failing floorplan check and picture

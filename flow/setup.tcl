@@ -17,7 +17,8 @@ if {[info exists stage_input]} {
   }
 }
 
-# Stages from the clock tree on time hold at the fast corner too
+# Stages from the clock tree on time hold at the fast corner too; the views
+# are written one corner at a time
 if {[info exists hold_corner]} {
   define_corners slow fast
   foreach lib $slow_libs {
@@ -27,7 +28,7 @@ if {[info exists hold_corner]} {
     read_liberty -corner fast $lib
   }
 } else {
-  foreach lib $slow_libs {
+  foreach lib [expr {[info exists view_corner] ? [set ${view_corner}_libs] : $slow_libs}] {
     read_liberty $lib
   }
 }
