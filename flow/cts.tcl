@@ -249,7 +249,8 @@ proc output_of {inst} {
 }
 
 # Hangs a macro's hook buffer on the tap of its column through a chain of
-# the given number of small buffers, laid from the tap towards the macro
+# the given number of small buffers. The chain stands beside the hook, so
+# that its delay is that of its cells and only the tap drives a long wire.
 proc hang_macro {hook stages} {
   set name [$hook getName]
   foreach inst [$::block getInsts] {
@@ -267,13 +268,10 @@ proc hang_macro {hook stages} {
   lassign [$hook getLocation] hook_x hook_y
   set column [expr {int(($hook_x / double($::dbu) - $::core_x0) / $::column_w)}]
   set tap [lindex $::taps [expr {min($::clock_taps - 1, max(0, $column))}]]
-  lassign [[[driver_of $tap] getInst] getLocation] tap_x tap_y
   set from $tap
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set share [expr {($stage + 1.0) / ($stages + 1)}]
-    set x [expr {($tap_x + $share * ($hook_x - $tap_x)) / double($::dbu)}]
-    set y [expr {($tap_y + $share * ($hook_y - $tap_y)) / double($::dbu)}]
-    set delay [new_cell $::clock_delay_buffer ${name}_delay_$stage $x $y]
+    set delay [new_cell $::clock_delay_buffer ${name}_delay_$stage [expr {$hook_x / double($::dbu)}] \
+      [expr {$hook_y / double($::dbu)}]]
     set net [new_clock_net ${name}_delay_$stage]
     [$delay findITerm A] connect $from
     [$delay findITerm Y] connect $net

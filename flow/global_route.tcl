@@ -8,7 +8,9 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+dict for {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_wire_rc -clock -layer $clock_wire_layer
 
 global_route \

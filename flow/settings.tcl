@@ -161,7 +161,10 @@ set hold_margin        15
 # Routing
 # ----------------------------------------------------------------------------
 
-set route_adjustment   0.25
+# Share of each layer's tracks kept from the global router. The horizontal
+# M4 and M6 carry the macro pins and the buses across the macro groups, and
+# keep less in reserve.
+set route_adjustment   {M2 0.20 M3 0.20 M4 0.10 M5 0.20 M6 0.10 M7 0.20}
 set route_iterations   64
 
 # ----------------------------------------------------------------------------
