@@ -17,7 +17,7 @@ check_placement -verbose
 # The extraction drops the router's patches, so the layout is written first
 write_db      $out_dir/6_final.odb
 write_def     $out_dir/$design_name.def
-write_verilog -remove_cells $fill_cells $out_dir/$design_name.v
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $out_dir/$design_name.v
 
 # ----------------------------------------------------------------------------
 # Extraction and timing at both corners

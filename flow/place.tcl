@@ -79,5 +79,5 @@ report_tns >> $report
 report_worst_slack -max >> $report
 
 write_def     $out_dir/${design_name}_placed.def
-write_verilog $out_dir/${design_name}_placed.v
+write_verilog -remove_cells $tap_cell $out_dir/${design_name}_placed.v
 write_db      $out_dir/2_place.odb
