@@ -43,6 +43,14 @@ proc driver_of {net} {
   return {}
 }
 
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
@@ -128,6 +136,7 @@ foreach net $taps {
   create_clock -name [$net getName] -period $period [get_pins [$net getName]/Y]
 }
 
+# The trunk carries its own rule; the local trees keep the default width
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end] \
@@ -240,14 +249,6 @@ foreach pin [all_registers -clock $pin_clock -clock_pins] {
 set flop_mean [expr {$sum / $count}]
 set macro_target [expr {$flop_mean - [dict get $clock_targets clk] + [dict get $clock_targets macro]}]
 
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-}
-
 # Hangs a macro's hook buffer on the tap of its column through a chain of
 # the given number of small buffers. The chain stands beside the hook, so
 # that its delay is that of its cells and only the tap drives a long wire.
@@ -283,6 +284,7 @@ proc hang_macro {hook stages} {
 # Chains first from assumed delays of the hook and of a stage, then from
 # each macro's measured miss
 set hooks {}
+set tap_latency [latency [[[driver_of [lindex $taps 0]] getInst] getName]/Y]
 dict for {inst pins} $macro_clocks {
   set name clock_macro_[dict size $hooks]
   set box [[lindex $pins 0] getBBox]
@@ -294,7 +296,6 @@ dict for {inst pins} $macro_clocks {
   foreach iterm $pins {
     $iterm connect $net
   }
-  set tap_latency [latency [[[driver_of [lindex $taps 0]] getInst] getName]/Y]
   set stages [expr {max(0, int(round(($macro_target - $tap_latency - $clock_hook_delay) / $clock_delay_step)))}]
   hang_macro $hook $stages
   dict set hooks $inst [list $hook $stages]
