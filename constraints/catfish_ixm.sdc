@@ -84,17 +84,17 @@ set_input_delay  {*}$fabric -min 0    $ahb_in
 set_output_delay {*}$fabric -max 1000 $ahb_out
 set_output_delay {*}$fabric -min 0    $ahb_out
 
-# Scan ports, 30% of the period of each clock whose flops the chains reach
+# Scan ports, 30% of the clk period
+# The chains start and end on clk flops but for the hclk segment at the head
+# of one chain, and the tester drives both clocks from one source in shift, so
+# the ports are timed against clk alone. A second delay against hclk would
+# time every port into the other clock's flops as well.
 set scan_in  [get_ports {scan_en scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 set_input_delay  {*}$core   -max 300 $scan_in
 set_input_delay  {*}$core   -min 0   $scan_in
-set_input_delay  {*}$fabric -max 600 $scan_in -add_delay
-set_input_delay  {*}$fabric -min 0   $scan_in -add_delay
 set_output_delay {*}$core   -max 300 $scan_out
 set_output_delay {*}$core   -min 0   $scan_out
-set_output_delay {*}$fabric -max 600 $scan_out -add_delay
-set_output_delay {*}$fabric -min 0   $scan_out -add_delay
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
