@@ -18,8 +18,10 @@ proc new_cell {master name x y} {
   return $inst
 }
 
+# Nets take a suffix, because a Verilog module can't hold a net and a cell
+# of one name
 proc new_clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -133,7 +135,7 @@ puts [format "Trunk: %d levels, %d taps %.1f um apart at y %.1f um" \
 set period [get_property [get_clocks $pin_clock] period]
 delete_clock [get_clocks $pin_clock]
 foreach net $taps {
-  create_clock -name [$net getName] -period $period [get_pins [$net getName]/Y]
+  create_clock -name [$net getName] -period $period [get_pins [[[driver_of $net] getInst] getName]/Y]
 }
 
 # The trunk carries its own rule; the local trees keep the default width
@@ -157,7 +159,7 @@ estimate_parasitics -placement
 proc tap_of {iterm} {
   while {1} {
     set net [$iterm getNet]
-    if {[regexp "^clock_trunk_${::levels}_\\d+\$" [$net getName]]} {
+    if {[regexp "^clock_trunk_${::levels}_\\d+_net\$" [$net getName]]} {
       return [$net getName]
     }
     set driver [driver_of $net]
@@ -222,7 +224,7 @@ while {$added < 4 * $clock_taps} {
   if {$behind eq {}} {
     break
   }
-  delay_tap [$block findNet $behind] ${behind}_delay_$added
+  delay_tap [$block findNet $behind] [regsub {_net$} $behind {}]_delay_$added
   incr added
   estimate_parasitics -placement
   set before [dict get $means $behind]
