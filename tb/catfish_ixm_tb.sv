@@ -15,6 +15,10 @@ module catfish_ixm_tb;
   localparam int FILTER_BEATS = FILTER_BLOCKS / 2;
   localparam int CASE_WORDS   = 1 << 16;
 
+  // Entry beats of a pass 2 that follow its first segment, after every
+  // leaf's first words have landed
+  localparam int STEADY_ENTRIES = 4 * FANIN;
+
   localparam int OP_ROW   = 1;
   localparam int OP_WRITE = 2;
   localparam int OP_FLUSH = 3;
@@ -206,6 +210,9 @@ module catfish_ixm_tb;
   int           last_idx_cycle;
   int           desc_cycles[$];
   int           desc_counts[$];
+  int           desc_gaps[$];
+  int           steady_cycle;
+  int           last_entry_cycle;
 
   // Pairing of row and old-version beats
   bit           pending_valid;
@@ -634,6 +641,7 @@ module catfish_ixm_tb;
 
     desc_cycles.push_back(cycle);
     desc_counts.push_back(n);
+    desc_gaps.push_back(n > STEADY_ENTRIES ? last_entry_cycle - steady_cycle + 1 - (n - STEADY_ENTRIES) : 0);
     run_number++;
     runs_out++;
     run_entries.delete();
@@ -668,6 +676,8 @@ module catfish_ixm_tb;
       KIND_ENTRY: begin
         if (last !== 1'b0) fail("idx_last set on an entry beat");
         if (run_filter.size() != 0) fail($sformatf("run %0d: entry beat after its filter beats", run_number));
+        if (run_entries.size() == STEADY_ENTRIES) steady_cycle = cycle;
+        last_entry_cycle = cycle;
         run_entries.push_back(data);
         entries_out++;
       end
@@ -1044,13 +1054,18 @@ module catfish_ixm_tb;
     register_expect(REG_SLOT1, shadow_slot[1], SLOT_FIELDS);
   endtask
 
-  // Status words cross with a lag of at most 32 clk cycles
+  // Status words cross with a lag of at most 32 clk cycles. Each counter is
+  // read twice in a row: a read in the cycle that a status word arrives
+  // returns the arriving word, and only the other read shows the held copy.
   task automatic check_counters();
     int errors_saturated;
     wait_clk(100);
     errors_saturated = errors_expected > 65535 ? 65535 : errors_expected;
     register_expect(REG_RUNS, 32'(runs_out), 32'h0000_FFFF);
+    register_expect(REG_RUNS, 32'(runs_out), 32'h0000_FFFF);
     register_expect(REG_ERRORS, 32'(errors_saturated), 32'h0000_FFFF);
+    register_expect(REG_ERRORS, 32'(errors_saturated), 32'h0000_FFFF);
+    register_expect(REG_ENTRIES, 32'(entries_out), '1);
     register_expect(REG_ENTRIES, 32'(entries_out), '1);
     register_expect(REG_STATUS, 32'h4, 32'h7);
   endtask
@@ -1325,10 +1340,67 @@ module catfish_ixm_tb;
     if (judge_rate && rate < 400) fail($sformatf("sustained rate %0d entries per 1,000 cycles is below 400", rate));
   endtask
 
+  // One full run of rows whose slot 0 column (bytes 8 to 15, unsigned)
+  // counts up, so that pass 2 drains one leaf at a time
+  task automatic ascending_run();
+    logic [255:0] row;
+    logic [63:0]  value;
+    int           gaps;
+    value = {random32(), random32()} >> 2;
+    config_write(REG_SLOT0, slot_word(21, 8, 3, 0));
+    desc_gaps.delete();
+    for (int i = 0; i < RUN_ENTRIES; i++) begin
+      row         = make_row(1'b0);
+      value       = value + 64'(random_range(1, 1000));
+      row[127:64] = value;
+      source_push_beat(row);
+    end
+    wait_quiet(200);
+    if (desc_gaps.size() != 1) begin
+      fail($sformatf("ascending keys: %0d runs, expected one full run", desc_gaps.size()));
+      return;
+    end
+    gaps = desc_gaps[0];
+    note($sformatf("ascending keys: %0d idle cycles among entry beats %0d to %0d", gaps, STEADY_ENTRIES, RUN_ENTRIES - 1));
+
+    // A leaf streams one entry a cycle once the pass start's loads are done,
+    // and ascending keys drain one leaf at a time, so these beats leave back
+    // to back unless the bench holds idx_ready low
+    if (idx_stall_percent == 0 && gaps != 0)
+      fail($sformatf("ascending keys: %0d idle cycles among entry beats %0d to %0d of a full run, expected none",
+                     gaps, STEADY_ENTRIES, RUN_ENTRIES - 1));
+  endtask
+
+  // Rows that repeat one locator and one key, so that the sequence alone
+  // orders the entries, newest first
+  task automatic same_row_run(int rows);
+    logic [255:0] pattern;
+    logic [255:0] row;
+    pattern = random256();
+    config_write(REG_SLOT0, slot_word(22, 16, 3, 4));
+    for (int i = 0; i < rows; i++) begin
+      row         = make_row(1'b0);
+      row[255:24] = pattern[255:24];
+      row[56]     = 1'b0;
+      row[57]     = 1'b0;
+      source_push_beat(row);
+    end
+    flush_and_check();
+  endtask
+
   task automatic test_orders();
     run_case("orders");
     run_case("old_versions");
     run_case("types");
+
+    // Own traffic with the bench's model
+    reset_both();
+    model_on = 1'b1;
+    model_clear();
+    ascending_run();
+    same_row_run(RUN_ENTRIES + RUN_ENTRIES / 2);
+    check_counters();
+    model_on = 1'b0;
   endtask
 
   // Own traffic with the bench's model, one full run and a flushed tail
@@ -1867,6 +1939,8 @@ module catfish_ixm_tb;
     runs_out        = 0;
     entries_out     = 0;
     last_idx_cycle  = 0;
+    steady_cycle    = 0;
+    last_entry_cycle = 0;
     pending_valid   = 1'b0;
     errors_expected = 0;
     shadow_slot[0]  = '0;
