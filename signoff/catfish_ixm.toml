@@ -5,10 +5,15 @@
 include = "signoff/catfish_ixm.limits.toml"
 design  = "design.json"
 
+# A frozen copy of a layout is judged with -D synth=... -D layout=...
+[vars]
+synth  = "build/synth/catfish_ixm.v"
+layout = "build/pnr"
+
 [files]
-synth = "build/synth/catfish_ixm.v"
-def   = "build/pnr/catfish_ixm.def"
-gds   = "build/pnr/catfish_ixm.gds"
+synth = "$synth"
+def   = "$layout/catfish_ixm.def"
+gds   = "$layout/catfish_ixm.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
