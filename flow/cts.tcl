@@ -73,20 +73,80 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates by column
+# ----------------------------------------------------------------------------
+
+set core     [$block getCoreArea]
+set core_x0  [expr {[$core xMin] / double($dbu)}]
+set core_w   [expr {[$core dx] / double($dbu)}]
+set column_w [expr {$core_w / $clock_taps}]
+
+proc column_of {inst} {
+  set column [expr {int(([inst_x $inst] - $::core_x0) / $::column_w)}]
+  return [expr {min($::clock_taps - 1, max(0, $column))}]
+}
+
+proc center_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
+}
+
+# A gate whose registers lie in several columns would pull its whole gated
+# tree under one tap. Each further column gets a copy of the gate, with the
+# same enable and test inputs, so that every local tree stays in its column.
+# Every gate then stands at the middle of its own registers.
+set clock_net [[$block findBTerm $pin_clock] getNet]
+set gate_copies 0
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set groups {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      dict lappend groups [column_of [$load getInst]] $load
+    }
+  }
+  set columns [lsort -integer -decreasing -stride 2 -index 1 \
+    [concat {*}[lmap {column loads} $groups {list $column [llength $loads]}]]]
+  set columns [lmap {column count} $columns {set column}]
+  foreach column [lrange $columns 1 end] {
+    set loads [dict get $groups $column]
+    set copy [new_cell [[$gate getMaster] getName] [$gate getName]_column_$column {*}[center_of $loads]]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [new_clock_net [$copy getName]]
+    [$copy findITerm GCLK] connect $net
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    incr gate_copies
+  }
+  lassign [center_of [dict get $groups [lindex $columns 0]]] x y
+  $gate setLocation [expr {round($x * $dbu) - [[$gate getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
+}
+puts "Clock gates: $gate_copies copies for registers in further columns"
+
+# ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
 
 # A binary tree along the south band: the root in the middle of the core,
 # each level halving the span, the last level one tap in the middle of each
 # column. Every tap lies the same wire length from the root.
-set core     [$block getCoreArea]
-set core_x0  [expr {[$core xMin] / double($dbu)}]
-set core_w   [expr {[$core dx] / double($dbu)}]
-set column_w [expr {$core_w / $clock_taps}]
 set trunk_y  [expr {[$core yMin] / double($dbu) + $clock_trunk_y}]
 set levels   [expr {int(round(log($clock_taps) / log(2)))}]
 
-set clock_net [[$block findBTerm $pin_clock] getNet]
 set sinks [$clock_net getITerms]
 
 set drivers [list $clock_net]
@@ -110,12 +170,12 @@ for {set level 0} {$level <= $levels} {incr level} {
 set taps $drivers
 
 foreach iterm $sinks {
-  set column [expr {int(([inst_x [$iterm getInst]] - $core_x0) / $column_w)}]
   $iterm disconnect
-  $iterm connect [lindex $taps [expr {min($clock_taps - 1, max(0, $column))}]]
+  $iterm connect [lindex $taps [column_of [$iterm getInst]]]
 }
 
-create_ndr -name clock_trunk -width [list $clock_trunk_layers *2] -spacing [list $clock_trunk_layers *2]
+create_ndr -name clock_trunk -width [list $clock_trunk_layers $clock_trunk_width] \
+  -spacing [list $clock_trunk_layers $clock_trunk_spacing]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -142,6 +202,8 @@ foreach net $taps {
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
   -apply_ndr none
 
 foreach net $taps {

@@ -143,6 +143,13 @@ set clock_taps         8
 set clock_trunk_y      16.0
 set clock_trunk_layers M6:M7
 
+# M6 and M7 take only the widths of their width table (0.032, 0.160 um and
+# up), so a double width was routed at the least width as taper. The trunk
+# keeps the least width with double spacing. The next width was routed clean
+# but gave the taps no earlier clock once extracted.
+set clock_trunk_width   *1
+set clock_trunk_spacing *2
+
 # Trunk cells from the root to the taps; an even count of inverters
 set clock_trunk_cells  {CKINVDCx20_ASAP7_75t_L CKINVDCx20_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L CKINVDCx12_ASAP7_75t_L}
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -152,6 +159,10 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step   25.0
 set clock_wire_layer   M5
 set macro_clock_pins   {clk wclk rclk}
+
+# Leaf clusters of the local trees; larger or wider clusters came out deeper
+set clock_cluster_size     30
+set clock_cluster_diameter 50.0
 
 # Repair margins after the tree (ps)
 set setup_margin       0
