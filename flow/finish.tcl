@@ -2,7 +2,7 @@
 # finish.tcl   Fill, extraction, final reports and hand-off files
 # ============================================================================
 
-set stage_input 5_route.odb
+set stage_input 5_1_eco.odb
 set hold_corner fast
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]

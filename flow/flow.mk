@@ -31,6 +31,7 @@ place_inputs     := $(pnr_common) flow/place.tcl flow/scan_stitch.tcl
 cts_inputs       := $(pnr_common) flow/cts.tcl flow/scan_reorder.tcl
 grt_inputs       := $(pnr_common) flow/global_route.tcl
 route_inputs     := $(pnr_common) flow/route.tcl
+eco_inputs       := $(pnr_common) flow/eco.tcl
 final_inputs     := $(pnr_common) flow/finish.tcl
 gds_inputs       := flow/merge_gds.py
 views_inputs     := $(pnr_common) flow/views.tcl
@@ -40,7 +41,8 @@ place_after      := floorplan
 cts_after        := place
 grt_after        := cts
 route_after      := grt
-final_after      := route
+eco_after        := route
+final_after      := eco
 gds_after        := final
 views_after      := final
 
@@ -58,7 +60,7 @@ $(PNR_DIR)/stamps/%.sha256: FORCE
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
 $(PNR_DIR)/stamps/floorplan.sha256: $(PNR_NETLIST)
-$(foreach stage,place cts grt route final gds views, \
+$(foreach stage,place cts grt route eco final gds views, \
   $(eval $(PNR_DIR)/stamps/$(stage).sha256: $(PNR_DIR)/stamps/$($(stage)_after).sha256))
 
 .PHONY: FORCE
@@ -86,7 +88,10 @@ $(PNR_DIR)/4_grt.odb: $(PNR_DIR)/stamps/grt.sha256 $(PNR_DIR)/3_cts.odb
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/stamps/route.sha256 $(PNR_DIR)/4_grt.odb
 	$(call stage,flow/route.tcl,5_route)
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/stamps/final.sha256 $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/5_1_eco.odb: $(PNR_DIR)/stamps/eco.sha256 $(PNR_DIR)/5_route.odb
+	$(call stage,flow/eco.tcl,5_1_eco)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/stamps/final.sha256 $(PNR_DIR)/5_1_eco.odb
 	$(call stage,flow/finish.tcl,6_final)
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/2_place.odb
@@ -111,12 +116,13 @@ $(VIEWS) &: $(PNR_DIR)/stamps/views.sha256 $(PNR_DIR)/6_final.odb
 	VIEW_CORNER=slow $(call place_and_route,flow/views.tcl,$(PNR_DIR)/logs/7_views_slow.log)
 	VIEW_CORNER=fast $(call place_and_route,flow/views.tcl,$(PNR_DIR)/logs/7_views_fast.log)
 
-.PHONY: floorplan place cts grt route final views
+.PHONY: floorplan place cts grt route eco final views
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place:     $(PNR_DIR)/2_place.odb
 cts:       $(PNR_DIR)/3_cts.odb
 grt:       $(PNR_DIR)/4_grt.odb
 route:     $(PNR_DIR)/5_route.odb
+eco:       $(PNR_DIR)/5_1_eco.odb
 final:     $(PNR_DIR)/6_final.odb $(FINAL_GDS)
 views:     $(VIEWS)
 

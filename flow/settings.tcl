@@ -167,6 +167,7 @@ set clock_cluster_diameter 50.0
 # Repair margins after the tree (ps)
 set setup_margin       0
 set hold_margin        15
+set eco_hold_margin    5
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -1,0 +1,100 @@
+# ============================================================================
+# eco.tcl   Hold repair on the routed and extracted design
+# ============================================================================
+
+set stage_input 5_route.odb
+set hold_corner fast
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Extraction at both corners
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_route.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Cells as they stand, to tell the new and resized ones afterwards
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only the new and resized cells may move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The wires of every net on a changed cell are routed again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_eco_congestion.rpt
+puts "Hold repair: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
+
+detailed_route \
+  -output_drc $out_dir/reports/5_eco_drc.rpt \
+  -droute_end_iter $route_iterations \
+  -verbose 1
+puts "Detailed route: [detailed_route_num_drvs] violations"
+global_connect
+check_supplies
+check_placement -verbose
+
+write_db $out_dir/5_1_eco.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_1_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_1_eco.spef
+}
+set report $out_dir/reports/5_eco.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} >> $report
+report_tns
+report_worst_slack -max
+report_worst_slack -min
