@@ -35,13 +35,27 @@ foreach {lower upper} {M1 M2 M2 M5 M5 M6 M6 M7 M7 M8 M8 M9} {
 
 # M5 and M6 over every macro reach its horizontal M4 supply stripes
 define_pdn_grid -name macros -macro -voltage_domains CORE \
-  -cells [list $ram_master $filter_master] \
+  -cells [list $ram_master] \
   -halo  [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 dict for {layer options} $pdn_macro_straps {
   add_pdn_stripe -grid macros -layer $layer {*}$options
 }
 foreach {lower upper} {M4 M5 M5 M6 M6 M7} {
   pdn_connect macros $lower $upper
+}
+
+# The filter macros stand at the east edge, where the core's M7 straps fall
+# beside them and not over them, so their grid gets M7 straps of its own that
+# reach the M8 straps directly.
+define_pdn_grid -name filter_macros -macro -voltage_domains CORE \
+  -cells [list $filter_master] \
+  -halo  [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+dict for {layer options} $pdn_macro_straps {
+  add_pdn_stripe -grid filter_macros -layer $layer {*}$options
+}
+add_pdn_stripe -grid filter_macros -layer M7 -width 0.544 -spacing 0.128 -pitch 2.70 -offset 0.600
+foreach {lower upper} {M4 M5 M5 M6 M6 M7 M7 M8} {
+  pdn_connect filter_macros $lower $upper
 }
 
 pdngen
