@@ -127,8 +127,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   lset ordered end [concat [lreplace $body $index $index] [list [lindex $body $index]]]
 
-  # Stitching again
+  # Stitching again, behind the scan input's port buffer, which would
+  # otherwise lose its load and be swept away with the old repeaters
   set previous $in_net
+  set port_loads [lmap iterm [$in_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $port_loads] == 1} {
+    set port_buffer_inst [[lindex $port_loads 0] getInst]
+    if {[regexp {^BUF} [[$port_buffer_inst getMaster] getName]]} {
+      set previous [[$port_buffer_inst findITerm Y] getNet]
+    }
+  }
   foreach segment $ordered position [lsearch -all $ordered *] {
     if {$position > 0} {
       set input [$latch findITerm D]
