@@ -945,13 +945,18 @@ inside it.
 11. Clock plan and schedule
 ===========================
 
-``clk`` enters mid-south. A root buffer drives a balanced H-tree laid along the
-south band on M6 and M7 with double width and double spacing, ending in eight
-taps 58 µm apart along x. Each tap drives a local tree for its column, with the
-clock gates inside the local trees. The macro clock pins are left off the tree
-during clock tree synthesis and hung afterwards on the tap of their column, at
-the point that gives their scheduled latency. ``hclk`` has its own small tree
-at mid-south. Clock buffers are LVT.
+``clk`` enters mid-south. A root inverter drives a balanced H-tree of four
+inverter levels laid along the south band on M6 and M7 with double spacing,
+ending in eight taps about 60 µm apart along x. The trunk keeps the minimum
+wire width, because M6 and M7 allow only widths of 0.032, 0.160 and 0.288 µm
+and up, and the router tapers a double-width rule back to the minimum at every
+pin. Each tap drives a local tree for its column, with the clock gates inside
+the local trees. A clock gate whose registers spread over several columns is
+copied into each of them, so that every tap drives its own column only. The
+macro clock pins are left off the tree during clock tree synthesis and hung
+afterwards on the tap of their column, through a chain of small buffers that
+gives their scheduled latency. ``hclk`` has its own small tree at mid-south.
+Clock buffers are LVT.
 
 The schedule below is at the slow corner with the late derate, measured from
 the clock port.
