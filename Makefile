@@ -162,7 +162,7 @@ signoff: vectors bench synth final views
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci-signoff:
 	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(CHECK_DIR)/ci -j $(THREADS)
