@@ -18,10 +18,10 @@ merge-tree fan-in F = 10. The first synthesis at F = 10 gave 51,121 cells,
 macros included (run 01, fan-in selection). The function is given in the
 specification and everything seen at the ports in the interface description.
 
-The block is not signed off yet. No run has reached sign-off, and the open
-items are kept in the project's README and in its list of pending sign-off
-items. Every figure that rests on the kit's abstract SRAM models is an
-estimate (section 7).
+The block is signed off: the whole sign-off gave SIGNOFF PASS on the layout
+of commit c78d08b (run 04), and the project's own checks pass on it (run 05).
+The README lists the narrow passes and the known weaknesses. Every figure that
+rests on the kit's abstract SRAM models is an estimate (section 7).
 
 2. Hand-off views
 =================
@@ -43,10 +43,10 @@ Makefile and the layout make include define them.
 | SPEF                 | ``build/pnr/catfish_ixm.spef``             | ``final``       | Written by the finishing stage beside  |
 |                      |                                            |                 | the netlist.                           |
 +----------------------+--------------------------------------------+-----------------+----------------------------------------+
-| LEF abstract         | none                                       | none            | Not built yet.                         |
+| LEF abstract         | ``build/pnr/views/catfish_ixm.lef``        | ``views``       | Pins, obstructions and M9 supply pins. |
 +----------------------+--------------------------------------------+-----------------+----------------------------------------+
-| Liberty timing model | none                                       | none            | Not built yet.                         |
-| of the ports         |                                            |                 |                                        |
+| Liberty timing model | ``build/pnr/views/catfish_ixm_slow.lib``,  | ``views``       | One session for each corner, from an   |
+| of the ports         | ``build/pnr/views/catfish_ixm_fast.lib``   |                 | SDC without the driving cells.         |
 +----------------------+--------------------------------------------+-----------------+----------------------------------------+
 | SDC per mode         | ``constraints/func.sdc``,                  | none            | Kept in the repository and used as     |
 |                      | ``constraints/capture.sdc``,               |                 | they stand by sign-off, one file for   |
@@ -61,8 +61,10 @@ The clock schedule is written by the project's clock-schedule script, which
 also lists every clock sink in ``build/checks/clock/clock_latency.tsv``. It
 measures the routed netlist with its SPEF once ``final`` has run, and the
 synthesized netlist with ideal clocks before that, so only a run after
-``final`` gives the hand-off figures. No layout run has been recorded yet, and
-no measured latency is given here.
+``final`` gives the hand-off figures. On the layout of run 04 the SRAM clock
+pins measured 263 to 281 ps against their 240 ps target and the clk flops 310
+to 348 ps against 290 ps, within the 80 ps window and under the 350 ps cap.
+Run 04's record lists the latency at each SRAM clock pin.
 
 3. Outline and pins
 ===================
@@ -71,8 +73,9 @@ The run-buffer macros stand along the north edge, and a band of logic with the
 clock spine runs along the south edge (the specification, section 10). The
 plan's estimate of the core is about 463 × 116 µm. The floorplan keeps the core
 height of 116 µm and sizes the width from the synthesized netlist at 52%
-utilization, so the outline at F = 10 follows from the first layout run. None
-has been recorded yet.
+utilization. The outline frozen at F = 10 is a die of 479.736 × 118.260 µm
+with a core of 477.576 × 116.100 µm, at 51.96% utilization at the floorplan
+(run 04).
 
 The pins stand on the edges listed below.
 
@@ -218,7 +221,6 @@ every result, sign-off included:
   as their 50 ps hold window,
 * the macro power in the IR analysis (section 4).
 
-The outline at F = 10 and the cell count after the timing work on the RTL are
-not yet given by a run. The LEF abstract and the Liberty timing model are not
-built yet. No run has reached sign-off, and the open items are kept in the
-project's README and in its list of pending sign-off items.
+The synthesized netlist after the timing work on the RTL holds 60,733 cells
+(run 04). The list of open sign-off items is empty, and the README lists the
+narrow passes.

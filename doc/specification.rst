@@ -866,8 +866,9 @@ At 52% the core needs 53,400 µm², which at 4:1 is 463 × 116 µm (53,708 µm²
 26 µm that the clock spine, the pass-through and the bus crossings need. The
 floorplan keeps the height of 116 µm and sizes the width from the synthesized
 netlist at 52%, so the width follows the cell count at F = 10. The outline is
-frozen at RTL freeze. No layout run has been recorded yet, so the outline
-above remains the plan's estimate.
+frozen at RTL freeze, at commit c78d08b: the core is 477.576 × 116.100 µm
+(55,447 µm², 4.11:1) and the die 479.736 × 118.260 µm, at 51.96% utilization
+at the floorplan (run 04).
 
 10.2 Regions
 ------------
