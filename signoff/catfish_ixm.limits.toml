@@ -109,3 +109,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_entries_per_kcycle"
 min    = 400
+
+# Frozen outline at RTL freeze: die 479.736 x 118.260 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 56733.6
