@@ -6,7 +6,8 @@ THREADS       ?= 4
 FLOW_HOME     ?= /opt/orfs/flow
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; poppy --version 2>&1; eqcheck --version 2>&1)
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+TOOL_VERSIONS := $(shell $(foreach command,$(TOOL_COMMANDS),$(command) --version 2>&1;))
 
 # ----------------------------------------------------------------------------
 # Synthesis
