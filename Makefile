@@ -22,8 +22,8 @@ DEFINES ?=
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE vectors bench synth eqcheck early check-floorplan signoff ci ci-signoff ci-eqcheck \
-        own-checks
+.PHONY: FORCE vectors bench synth equivalence early check-floorplan signoff ci ci-signoff ci-equivalence \
+        own-checks required-commands
 
 # ----------------------------------------------------------------------------
 # Design description
@@ -134,7 +134,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 
 EQ_NETLIST ?= $(FINAL_NETLIST)
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	$(equivalence)
 
 # ----------------------------------------------------------------------------
@@ -154,7 +154,7 @@ own-checks: $(OWN_CHECKS)
 # ----------------------------------------------------------------------------
 
 signoff: vectors bench synth final views
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) own-checks
 
@@ -162,17 +162,23 @@ signoff: vectors bench synth final views
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# Commands that the build calls, beside make, Python and the system's own
+REQUIRED_COMMANDS := $(TOOL_COMMANDS) openroad signoff
+
+required-commands:
+	@echo $(REQUIRED_COMMANDS)
+
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci-signoff:
 	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(CHECK_DIR)/ci -j $(THREADS)
 
-ci-eqcheck:
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+ci-equivalence:
+	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST)
 
 # Each step runs even when an earlier one failed, but for the steps that need
 # the netlist or the placement, which are counted as failed without a run.
-CI_STEPS := ci-signoff synth place ci-eqcheck early check-floorplan
+CI_STEPS := ci-signoff synth place ci-equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; blocked=""; \
