@@ -15,7 +15,7 @@ with a blocked Bloom filter and a descriptor for each run. A run leaves only
 after the write path's sequence watermark covers every row that it references.
 The sustained rate is two entries every five cycles.
 
-The block is implemented flat in ASAP7 at 1.0 GHz, with about 50,000 standard
+The block is implemented flat in ASAP7 at 1.0 GHz, with about 61,000 standard
 cells and 14 SRAM macros. The level, its top module and its sign-off
 configuration are all named ``catfish_ixm``.
 
@@ -37,7 +37,7 @@ Sustained rate                2 entries every 5 cycles
 Filter                        blocked Bloom filter, 3 bits per entry
 Register interface            AHB-Lite, 32 bits
 Macros                        12 × 256x128 single-port, 2 × 128x64 1R1W
-Cells                         51,121 at F = 10, macros included (run 01)
+Cells                         60,747 at F = 10 after synthesis, macros included
 Outline                       about 463 × 116 µm (plan estimate)
 ============================  =========================================
 
@@ -1060,9 +1060,16 @@ F   Cells        From 50,000
 9   48,850       -1,150
 ==  ===========  ===========
 
-F = 10 lies nearest 50,000 and is built. Later timing work on the RTL raised
-the count, and the count after that work is reported in the runs table. Every
-unit and all 14 macros stay in the design at any F.
+F = 10 lies nearest 50,000 and is built. The RTL was then retimed for
+1.0 GHz, each change named in its commit: the AHB response and read data are
+registered, each merge node has a head and a tail register and compares as a
+balanced tree, the leaf requests, ranks and head words are registered, and the
+filter hash takes a registered key and two registered half parities per bit.
+These registers raised F = 10 to 60,747 cells after synthesis (60,733
+standard cells and the 14 macros), so the block is planned at about 61,000
+cells, 21% above the requirements' 50,000. The
+count is what the logic needs at 1.0 GHz, and it was neither padded nor cut
+toward 50,000. Every unit and all 14 macros stay in the design at any F.
 
 14. Test
 ========
