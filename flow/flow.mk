@@ -34,7 +34,7 @@ route_inputs     := $(pnr_common) flow/route.tcl
 eco_inputs       := $(pnr_common) flow/eco.tcl
 final_inputs     := $(pnr_common) flow/finish.tcl
 gds_inputs       := flow/merge_gds.py
-views_inputs     := $(pnr_common) flow/views.tcl
+views_inputs      = $(pnr_common) flow/views.tcl $(CONFIG) $(foreach mode,$(MODES),$(call mode_sdc,$(mode)))
 
 floorplan_after  :=
 place_after      := floorplan
@@ -107,14 +107,66 @@ $(FINAL_GDS): $(PNR_DIR)/stamps/gds.sha256 $(PNR_DIR)/6_final.odb
 	  --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --allow-empty 'fakeram_*' 'fakeregfile_*'
 
-# Timing models one corner a session, since a second corner loaded beside
-# the first would lend it its clock-to-output times
-VIEWS := $(addprefix $(PNR_DIR)/views/$(TOP),.lef .sdc _slow.lib _fast.lib)
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
 
-$(VIEWS) &: $(PNR_DIR)/stamps/views.sha256 $(PNR_DIR)/6_final.odb
-	@mkdir -p $(PNR_DIR)/logs
-	VIEW_CORNER=slow $(call place_and_route,flow/views.tcl,$(PNR_DIR)/logs/7_views_slow.log)
-	VIEW_CORNER=fast $(call place_and_route,flow/views.tcl,$(PNR_DIR)/logs/7_views_fast.log)
+HANDOFF_DIR ?= build/handoff
+CONFIG      ?= signoff/$(TOP).toml
+RUN         ?= unrecorded
+
+# Modes and their constraint files as sign-off reads them, in order
+config    = $(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("$(CONFIG)", "rb")); print(" ".join($(1)))')
+MODES    := $(call config,m["name"] for m in c["mode"])
+MAIN_MODE = $(firstword $(MODES))
+mode_sdc  = $(call config,next(m["sdc"] for m in c["mode"] if m["name"] == "$(1)"))
+mode_vars = $(call config,k + "=" + str(m["vars"][k]) for m in c["mode"] if m["name"] == "$(1)" \
+              for k in (m.get("vars") or dict()))
+
+# $(call view,KIND,CORNER,MODE,LOG) runs one session of the views script
+view = @mkdir -p $(PNR_DIR)/logs $(HANDOFF_DIR) && \
+       VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_SDC='$(call mode_sdc,$(3))' \
+       VIEW_DIR=$(HANDOFF_DIR) SIGNOFF_MODE=$(3) $(call mode_vars,$(3)) \
+       $(call place_and_route,flow/views.tcl,$(PNR_DIR)/logs/$(4).log)
+
+VIEW_MODELS := $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+VIEW_SDCS    = $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+VIEWS        = $(HANDOFF_DIR)/$(TOP).lef $(VIEW_MODELS) $(VIEW_SDCS)
+
+# Timing models of the main mode one corner a session, since a second corner
+# loaded beside the first would lend it its clock-to-output times
+$(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef &: $(PNR_DIR)/stamps/views.sha256 $(PNR_DIR)/6_final.odb
+	$(call view,model,slow,$(MAIN_MODE),7_views_slow)
+
+$(HANDOFF_DIR)/$(TOP)_fast.lib: $(PNR_DIR)/stamps/views.sha256 $(PNR_DIR)/6_final.odb
+	$(call view,model,fast,$(MAIN_MODE),7_views_fast)
+
+# Each mode's constraints as the timer applied them at the slow corner
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/stamps/views.sha256 $(PNR_DIR)/6_final.odb
+	$(call view,sdc,slow,$*,7_views_sdc_$*)
+
+# Layout files as the final stage wrote them
+$(PNR_DIR)/$(TOP).spef: $(PNR_DIR)/6_final.odb
+
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .def .v .spef)
+
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(PNR_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The clock schedule is measured again at every hand-off, because it names
+# the run and the commit
+HANDOFF_SCHEDULE := $(HANDOFF_DIR)/$(TOP)_clock_schedule.rpt
+
+$(HANDOFF_SCHEDULE): $(FINAL_NETLIST) $(PNR_DIR)/$(TOP).spef FORCE
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory check-clock RUN='$(RUN)' \
+	  CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SPEF=$(PNR_DIR)/$(TOP).spef
+	cp $(CLOCK_DIR)/clock_schedule.rpt $@
+
+.PHONY: handoff
+handoff: $(VIEWS) $(HANDOFF_COPIES) $(HANDOFF_SCHEDULE)
+	@ls -l $(HANDOFF_DIR)
 
 .PHONY: floorplan place cts grt route eco final views
 floorplan: $(PNR_DIR)/1_floorplan.odb

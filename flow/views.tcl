@@ -1,32 +1,121 @@
 # ============================================================================
-# views.tcl   Hand-off views of the final layout, one corner a run
+# views.tcl   Hand-off views of the final layout
 # ============================================================================
 
+# VIEW_KIND model writes the timing model of VIEW_CORNER, and the abstract at
+# the slow corner. VIEW_KIND sdc writes the constraints of one mode as the
+# timer applied them. Each runs in a session of its own.
+set view_kind   $::env(VIEW_KIND)
 set view_corner $::env(VIEW_CORNER)
+set view_mode   $::env(VIEW_MODE)
+set view_sdc    $::env(VIEW_SDC)
+set view_dir    $::env(VIEW_DIR)
+
 set stage_input 6_final.odb
 set clock_tree_built 1
 set defer_constraints 1
 source [file join [file dirname [info script]] setup.tcl]
 
-set view_dir $out_dir/views
 file mkdir $view_dir
+set scratch_dir $out_dir/views/$view_mode
+file mkdir $scratch_dir
+
+if {$view_sdc eq ""} {
+  error "no constraints for mode $view_mode"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
 
 # The port drivers of the constraints would count into every arc of the
-# timing model, so the model is written from a copy without them
-set input [open $sdc_file]
-set text [read $input]
-close $input
-set sdc_file $view_dir/${design_name}_views.sdc
-set output [open $sdc_file w]
-puts $output [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}] \n]
-close $output
-read_constraints
+# timing model, so the model reads copies of the mode's files without them
+foreach file $view_sdc {
+  if {$view_kind eq "model"} {
+    set input [open $file]
+    set text [read $input]
+    close $input
+    set copy $scratch_dir/[file tail $file]
+    set output [open $copy w]
+    puts $output [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}] \n]
+    close $output
+    set sdc_file $copy
+  } else {
+    set sdc_file $file
+  }
+  read_constraints
+}
 read_spef $out_dir/$design_name.spef
 
-write_timing_model -library_name ${design_name}_$view_corner -cell_name $design_name \
-  $view_dir/${design_name}_$view_corner.lib
+# ----------------------------------------------------------------------------
+# Constraints as applied
+# ----------------------------------------------------------------------------
 
-if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
-  write_sdc $view_dir/$design_name.sdc
+if {$view_kind eq "sdc"} {
+  write_sdc $view_dir/${design_name}_${view_mode}.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+
+if {$view_kind eq "model"} {
+  write_timing_model -library_name ${design_name}_$view_corner -cell_name $design_name \
+    $view_dir/${design_name}_$view_corner.lib
+}
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+if {$view_kind eq "model" && $view_corner eq "slow"} {
+  set lef_file $view_dir/$design_name.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  set input [open $lef_file]
+  set lef [read $input]
+  close $input
+
+  # Supply pins on M9
+  # The top connects to the block only on its M9 straps. Where the writer left
+  # a supply pin out, or gave it no M9 shape, the pin is written here from the
+  # straps of the final layout.
+  foreach {net use} {VDD POWER VSS GROUND} {
+    set body ""
+    regexp "\n  PIN $net\n(.*?)\n  END $net\n" $lef -> body
+    if {[regexp {LAYER M9 ;} $body]} {
+      puts "abstract: $net has M9 pin shapes"
+      continue
+    }
+
+    set rects {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          lappend rects [format "        RECT  %.3f %.3f %.3f %.3f ;" \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        }
+      }
+    }
+    if {$rects eq {}} {
+      error "abstract: $net has no M9 straps in the layout to make its pin from"
+    }
+
+    set pin [join [concat [list "  PIN $net" "    DIRECTION INOUT ;" "    USE $use ;" "    PORT" \
+      "      LAYER M9 ;"] $rects [list "    END" "  END $net"]] \n]
+    if {$body ne ""} {
+      set placed [regsub "\n  PIN $net\n.*?\n  END $net\n" $lef "\n$pin\n" lef]
+    } else {
+      set placed [regsub "\n(  OBS|END $design_name)\n" $lef "\n$pin\n\\1\n" lef]
+    }
+    if {!$placed} {
+      error "abstract: no place for the $net pin in $lef_file"
+    }
+    puts "abstract: $net pin written from [llength $rects] M9 straps"
+  }
+
+  set output [open $lef_file w]
+  puts -nonewline $output $lef
+  close $output
 }
