@@ -93,12 +93,23 @@ check-cells-bad:
 CLOCK_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(SYNTH_NETLIST))
 CLOCK_SPEF    ?= $(wildcard $(PNR_DIR)/$(TOP).spef)
 CLOCK_DEF     ?=
-CLOCK_SDC     ?= constraints/func.sdc
 CLOCK_DIR     := $(CHECKS_DIR)/clock
+CONFIG        ?= signoff/$(TOP).toml
+PYTHON        ?= python3
+RUN           ?= unrecorded
+
+# The main mode's constraint files, the first [[mode]] of the sign-off
+# configuration
+CLOCK_SDC ?= $(shell $(PYTHON) -c 'import tomllib; print(" ".join(tomllib.load(open("$(CONFIG)", "rb"))["mode"][0]["sdc"]))')
+
+# The commit of the sources, marked when tracked files differ from it
+CLOCK_COMMIT ?= $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(shell git status --porcelain \
+                  --untracked-files=no 2> /dev/null),-modified)
 
 clock_env = CLOCK_NETLIST='$(CLOCK_NETLIST)' CLOCK_SPEF='$(CLOCK_SPEF)' CLOCK_DEF='$(CLOCK_DEF)' \
             CLOCK_SDC='$(CLOCK_SDC)' CLOCK_LIBS='$(CHECK_LIBS)' CLOCK_LEFS='$(CHECK_LEFS)' \
-            CLOCK_TOP='$(TOP)' PLATFORM_DIR='$(ASAP7_DIR)'
+            CLOCK_TOP='$(TOP)' PLATFORM_DIR='$(ASAP7_DIR)' CLOCK_SETTINGS=flow/settings.tcl \
+            CLOCK_RUN='$(RUN)' CLOCK_COMMIT='$(CLOCK_COMMIT)'
 
 check-clock:
 	@mkdir -p $(CLOCK_DIR)
@@ -112,7 +123,7 @@ check-clock-bad:
 	awk -F '\t' -v OFS='\t' 'NR > 1 && !done && $$4 ~ /_macro$$/ { $$6 += 120; done = 1 } { print }' \
 	  $(CLOCK_DIR)/clock_latency.tsv > $(CHECKS_DIR)/bad/clock/skewed_latency.tsv
 	@! ( $(call run_logged,CLOCK_LATENCY_LIST=$(CHECKS_DIR)/bad/clock/skewed_latency.tsv \
-	  CLOCK_OUT=$(CHECKS_DIR)/bad/clock $(STA) scripts/clock_schedule.tcl, \
+	  CLOCK_SETTINGS=flow/settings.tcl CLOCK_OUT=$(CHECKS_DIR)/bad/clock $(STA) scripts/clock_schedule.tcl, \
 	  $(CHECKS_DIR)/bad/clock/clock_schedule.log) )
 
 # ----------------------------------------------------------------------------

@@ -5,25 +5,6 @@
 # Runs in sta on a netlist, or in openroad on a placed DEF (CLOCK_DEF). With
 # CLOCK_LATENCY_LIST set it judges that list and reads no design.
 
-# ----------------------------------------------------------------------------
-# Schedule
-# ----------------------------------------------------------------------------
-
-# Target latency in ps by sink class, at the slow corner with the late derate
-array set target {
-  clk_flop   290
-  clk_macro  240
-  hclk_flop  150
-}
-set window_ps    80.0
-set insertion_ps 350.0
-
-set macro_cells {fakeram_* fakeregfile_*}
-set late_derate 1.05
-
-# Held off the port-register list: clocks, resets, mode pins and scan ports
-set control_ports {clk hclk rst_n ahb_resetn test_mode scan_en scan_in* scan_out*}
-
 proc fail {message} {
   puts "clock_schedule: FAIL: $message"
   exit 1
@@ -39,8 +20,48 @@ proc setting {name {default ""}} {
   return $default
 }
 
+# ----------------------------------------------------------------------------
+# Schedule
+# ----------------------------------------------------------------------------
+
+# Target latency in ps by sink class, at the slow corner with the late
+# derate, from the clock-tree settings of the layout
+set settings_file [setting CLOCK_SETTINGS flow/settings.tcl]
+if {![file readable $settings_file]} {
+  fail "cannot read $settings_file"
+}
+set channel [open $settings_file]
+set settings [interp create]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set\s+(clock_targets|clock_window|clock_insertion)\s} $line]} {
+    $settings eval $line
+  }
+}
+close $channel
+foreach name {clock_targets clock_window clock_insertion} {
+  if {![$settings eval [list info exists $name]]} {
+    fail "$settings_file sets no $name"
+  }
+}
+set clock_targets [$settings eval {set clock_targets}]
+array set target [list \
+  clk_flop  [dict get $clock_targets clk] \
+  clk_macro [dict get $clock_targets macro] \
+  hclk_flop [dict get $clock_targets hclk]]
+set window_ps    [expr {double([$settings eval {set clock_window}])}]
+set insertion_ps [expr {double([$settings eval {set clock_insertion}])}]
+interp delete $settings
+
+set macro_cells {fakeram_* fakeregfile_*}
+set late_derate 1.05
+
+# Held off the port-register list: clocks, resets, mode pins and scan ports
+set control_ports {clk hclk rst_n ahb_resetn test_mode scan_en scan_in* scan_out*}
+
 set out_dir [setting CLOCK_OUT]
 file mkdir $out_dir
+
+set list_header "pin\tcell\tclock\tclass\tport_register\tlatency_ps\tport_groups"
 
 # ----------------------------------------------------------------------------
 # Measure
@@ -55,28 +76,36 @@ proc class_of {cell clock} {
   return ${clock}_flop
 }
 
-proc port_pins {direction} {
-  set pins {}
-  set ports [expr {$direction eq "in" ? [all_inputs] : [all_outputs]}]
-  foreach port $ports {
-    set skip 0
-    foreach pattern $::control_ports {
-      if {[string match $pattern [get_name $port]]} {
-        set skip 1
+# Data ports by group, such as row_in for the row inputs
+proc port_groups {} {
+  set groups [dict create]
+  foreach direction {in out} {
+    set ports [expr {$direction eq "in" ? [all_inputs] : [all_outputs]}]
+    foreach port $ports {
+      set name [get_name $port]
+      set skip 0
+      foreach pattern $::control_ports {
+        if {[string match $pattern $name]} {
+          set skip 1
+        }
       }
-    }
-    if {!$skip} {
-      lappend pins [sta::get_port_pin $port]
+      if {$skip} {
+        continue
+      }
+      if {![regexp {^([a-z]+)_} $name -> prefix]} {
+        fail "port $name has no group prefix"
+      }
+      dict lappend groups ${prefix}_$direction [sta::get_port_pin $port]
     }
   }
-  return $pins
+  return $groups
 }
 
 proc measure {} {
   set sdc [setting CLOCK_SDC]
   set top [setting CLOCK_TOP catfish_ixm]
 
-  foreach file [concat [setting CLOCK_LIBS] [list $sdc]] {
+  foreach file [concat [setting CLOCK_LIBS] $sdc] {
     if {![file readable $file]} {
       fail "cannot read $file"
     }
@@ -98,7 +127,9 @@ proc measure {} {
       read_liberty $lib
     }
     read_def $design
-    read_sdc $sdc
+    foreach file $sdc {
+      read_sdc $file
+    }
     source [file join [setting PLATFORM_DIR] setRC.tcl]
     estimate_parasitics -placement
     set ::wires "estimated from the placement"
@@ -115,7 +146,9 @@ proc measure {} {
   }
   read_verilog $design
   link_design $top
-  read_sdc $sdc
+  foreach file $sdc {
+    read_sdc $file
+  }
 
   if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     if {![file readable $::env(CLOCK_SPEF)]} {
@@ -148,21 +181,21 @@ proc measure_sinks {design} {
 
   # Port registers: the first registers behind data inputs, and the last
   # ones ahead of outputs
-  set port_cells {}
-  foreach pin [sta::find_fanout_pins [port_pins in] 1 1 0 0 0 0] {
-    set inst [sta::Pin_instance $pin]
-    if {$inst ne "NULL"} {
-      lappend port_cells [get_full_name $inst]
+  dict for {group pins} [port_groups] {
+    if {[string match *_in $group]} {
+      set found [sta::find_fanout_pins $pins 1 1 0 0 0 0]
+    } else {
+      set found [sta::find_fanin_pins $pins 1 1 0 0 0 0]
     }
-  }
-  foreach pin [sta::find_fanin_pins [port_pins out] 1 1 0 0 0 0] {
-    set inst [sta::Pin_instance $pin]
-    if {$inst ne "NULL"} {
-      lappend port_cells [get_full_name $inst]
+    foreach pin $found {
+      set inst [sta::Pin_instance $pin]
+      if {$inst ne "NULL"} {
+        set name [get_full_name $inst]
+        if {![info exists port_group($name)] || $group ni $port_group($name)} {
+          lappend port_group($name) $group
+        }
+      }
     }
-  }
-  foreach name $port_cells {
-    set is_port($name) 1
   }
 
   # Latency counts from the clock edge at the port, so a source latency is
@@ -189,8 +222,14 @@ proc measure_sinks {design} {
     set latency [expr {max($rise, $fall) * $ps_per_unit}]
     set inst [get_full_name [get_cells -of_objects $pin]]
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    set port [expr {[info exists is_port($inst)] ? "yes" : "no"}]
-    lappend rows [list $name $cell $clock [class_of $cell $clock] $port [format %.1f $latency]]
+    if {[info exists port_group($inst)]} {
+      set port yes
+      set groups [join [lsort $port_group($inst)] ,]
+    } else {
+      set port no
+      set groups -
+    }
+    lappend rows [list $name $cell $clock [class_of $cell $clock] $port [format %.1f $latency] $groups]
   }
   if {[llength $unclocked] > 0} {
     fail "[llength $unclocked] sinks carry no single clock, such as [lindex $unclocked 0]"
@@ -201,7 +240,7 @@ proc measure_sinks {design} {
 
   set list_file [file join $::out_dir clock_latency.tsv]
   set channel [open $list_file w]
-  puts $channel "pin\tcell\tclock\tclass\tport_register\tlatency_ps"
+  puts $channel $::list_header
   foreach row $rows {
     puts $channel [join $row \t]
   }
@@ -222,7 +261,7 @@ proc read_list {file} {
   }
   set channel [open $file]
   gets $channel header
-  if {$header ne "pin\tcell\tclock\tclass\tport_register\tlatency_ps"} {
+  if {$header ne $::list_header} {
     fail "$file does not start with the latency list header"
   }
   set rows {}
@@ -230,7 +269,7 @@ proc read_list {file} {
   while {[gets $channel line] >= 0} {
     incr number
     set row [split $line \t]
-    if {[llength $row] != 6 || ![string is double -strict [lindex $row 5]]} {
+    if {[llength $row] != 7 || ![string is double -strict [lindex $row 5]]} {
       fail "$file line $number cannot be read: $line"
     }
     lappend rows $row
@@ -239,6 +278,7 @@ proc read_list {file} {
   if {[llength $rows] == 0} {
     fail "$file holds no sinks"
   }
+  set ::wires "as measured for $file"
   puts "judged             [llength $rows] sinks of $file"
   return $rows
 }
@@ -257,7 +297,7 @@ set verdict PASS
 set worst_insertion -1e9
 set worst_pin ""
 foreach row $rows {
-  lassign $row pin cell clock class port latency
+  lassign $row pin cell clock class port latency groups
   if {![info exists target($class)]} {
     fail "$pin is of class $class, which the schedule does not hold"
   }
@@ -319,22 +359,77 @@ foreach clock [lsort [array names count]] {
 # Hand-off table
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin and each port register, with its measured latency
-set table_file [file join $out_dir clock_schedule.rpt]
-set channel [open $table_file w]
-puts $channel [format "%-56s %-22s %-6s %-10s %8s %8s %10s" \
-  sink cell clock class target_ps latency_ps deviation_ps]
-set handed 0
+# Each SRAM clock pin and each port register, with its measured latency and
+# the run and commit that it comes from
+set run    [setting CLOCK_RUN unrecorded]
+set commit [setting CLOCK_COMMIT unknown]
+set sram_note "estimate, kit's abstract SRAM model"
+
+proc summary_line {channel label clock count target values note} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  puts $channel [string trimright [format "%-12s %-6s %6d %8.1f %8.1f %8.1f %8.1f  %s" $label $clock $count $target \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$sum / [llength $values]}] $note]]
+}
+
+set handed {}
 foreach row [lsort -index 0 $rows] {
-  lassign $row pin cell clock class port latency
+  lassign $row pin cell clock class port latency groups
   if {[string match *_macro $class] || $port eq "yes"} {
-    puts $channel [format "%-56s %-22s %-6s %-10s %8.1f %8.1f %+10.1f" \
-      $pin $cell $clock $class $target($class) $latency [expr {$latency - $target($class)}]]
-    incr handed
+    lappend handed $row
+    if {$port eq "yes"} {
+      foreach group [split $groups ,] {
+        lappend group_latency([list $group $class]) $latency
+      }
+    }
   }
 }
+
+set table_file [file join $out_dir clock_schedule.rpt]
+set channel [open $table_file w]
+puts $channel "Clock schedule of the SRAM clock pins and port registers"
+puts $channel ""
+puts $channel "run          $run"
+puts $channel "commit       $commit"
+puts $channel "corner       slow, late derate $late_derate"
+puts $channel "parasitics   $wires"
+puts $channel "latency      from the clock port, later of both edges (ps)"
+puts $channel ""
+
+puts $channel "Summary by sink class"
+puts $channel ""
+puts $channel [format "%-12s %-6s %6s %8s %8s %8s %8s  %s" class clock sinks target min max mean note]
+foreach class [lsort [array names by_class]] {
+  set note [expr {[string match *_macro $class] ? $sram_note : ""}]
+  summary_line $channel $class [lindex [split $class _] 0] [llength $by_class($class)] $target($class) \
+    $by_class($class) $note
+}
+puts $channel ""
+
+puts $channel "Summary by port group, port registers only"
+puts $channel ""
+puts $channel [format "%-12s %-6s %6s %8s %8s %8s %8s  %s" group clock sinks target min max mean note]
+foreach key [lsort [array names group_latency]] {
+  lassign $key group class
+  set note [expr {[string match *_macro $class] ? "SRAM pins, $sram_note" : ""}]
+  summary_line $channel $group [lindex [split $class _] 0] [llength $group_latency($key)] $target($class) \
+    $group_latency($key) $note
+}
+puts $channel ""
+
+puts $channel "Sinks"
+puts $channel ""
+puts $channel [format "%-64s %-22s %-5s %-10s %-16s %7s %8s %9s  %-10s %s" \
+  sink cell clock class port_groups target latency deviation run commit]
+foreach row $handed {
+  lassign $row pin cell clock class port latency groups
+  puts $channel [format "%-64s %-22s %-5s %-10s %-16s %7.1f %8.1f %+9.1f  %-10s %s" \
+    $pin $cell $clock $class $groups $target($class) $latency [expr {$latency - $target($class)}] $run $commit]
+}
 close $channel
-puts "hand-off table     $handed SRAM pins and port registers in $table_file"
+puts "hand-off table     [llength $handed] SRAM pins and port registers in $table_file"
 
 puts "clock_schedule: $verdict"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
