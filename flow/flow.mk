@@ -168,6 +168,41 @@ $(HANDOFF_SCHEDULE): $(FINAL_NETLIST) $(PNR_DIR)/$(TOP).spef FORCE
 handoff: $(VIEWS) $(HANDOFF_COPIES) $(HANDOFF_SCHEDULE)
 	@ls -l $(HANDOFF_DIR)
 
+# ----------------------------------------------------------------------------
+# Timing model against flat timing
+# ----------------------------------------------------------------------------
+
+MODEL_DIR := $(PNR_DIR)/model_check
+
+# $(call model_session,SIDE,CORNER,VIEW_DIR,OUT_DIR) times the main mode
+model_session = MODEL_SIDE=$(1) MODEL_CORNER=$(2) MODEL_VIEWS=$(3) MODEL_OUT=$(4) \
+                MODEL_SDC='$(call mode_sdc,$(MAIN_MODE))' PNR_NETLIST=$(FINAL_NETLIST) \
+                SIGNOFF_MODE=$(MAIN_MODE) $(call mode_vars,$(MAIN_MODE)) \
+                $(call place_and_route,flow/model_check.tcl,$(4)/$(1)_$(2).log)
+
+.PHONY: model-check model-check-bad
+
+model-check: $(VIEW_MODELS) $(HANDOFF_DIR)/$(TOP).lef $(FINAL_NETLIST) $(PNR_DIR)/$(TOP).spef
+	@rm -rf $(MODEL_DIR) && mkdir -p $(MODEL_DIR)
+	@$(call model_session,flat,slow,$(HANDOFF_DIR),$(MODEL_DIR))
+	@$(call model_session,flat,fast,$(HANDOFF_DIR),$(MODEL_DIR))
+	@status=0; for corner in slow fast; do \
+	  ( $(call model_session,model,$$corner,$(HANDOFF_DIR),$(MODEL_DIR)) ) || status=1; \
+	  echo "model-check: $$corner corner, slack in ps"; cat $(MODEL_DIR)/compare_$$corner.rpt; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "model-check: PASS"; else echo "model-check: FAIL"; fi; exit $$status
+
+# The slow corner judged with the fast model in place of the slow one
+model-check-bad:
+	@test -f $(MODEL_DIR)/budgets_slow.sdc || { echo "model-check-bad: run model-check first"; exit 1; }
+	@rm -rf $(MODEL_DIR)/bad && mkdir -p $(MODEL_DIR)/bad/views
+	cp $(HANDOFF_DIR)/$(TOP).lef $(MODEL_DIR)/bad/views/
+	cp $(HANDOFF_DIR)/$(TOP)_fast.lib $(MODEL_DIR)/bad/views/$(TOP)_slow.lib
+	cp $(addprefix $(MODEL_DIR)/,budgets_slow.sdc flat_slow.tsv flat_plain_slow.tsv) $(MODEL_DIR)/bad/
+	@! ( $(call model_session,model,slow,$(MODEL_DIR)/bad/views,$(MODEL_DIR)/bad) ) > /dev/null
+	@cat $(MODEL_DIR)/bad/compare_slow.rpt
+	@grep -q ' FAIL ' $(MODEL_DIR)/bad/compare_slow.rpt
+
 .PHONY: floorplan place cts grt route eco final views
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place:     $(PNR_DIR)/2_place.odb
