@@ -2,9 +2,6 @@
 # model_check.tcl   Timing model against flat timing by port group
 # ============================================================================
 
-# MODEL_SIDE flat times the routed netlist with its SPEF and writes the port
-# budgets as numbers; MODEL_SIDE model times the abstract and the timing model
-# under a small top with those budgets and compares. One corner a session.
 set model_side   $::env(MODEL_SIDE)
 set model_corner $::env(MODEL_CORNER)
 set model_sdc    $::env(MODEL_SDC)

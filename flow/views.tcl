@@ -2,9 +2,6 @@
 # views.tcl   Hand-off views of the final layout
 # ============================================================================
 
-# VIEW_KIND model writes the timing model of VIEW_CORNER, and the abstract at
-# the slow corner. VIEW_KIND sdc writes the constraints of one mode as the
-# timer applied them. Each runs in a session of its own.
 set view_kind   $::env(VIEW_KIND)
 set view_corner $::env(VIEW_CORNER)
 set view_mode   $::env(VIEW_MODE)
