@@ -153,10 +153,10 @@ own-checks: $(OWN_CHECKS)
 # Sign-off, from a clean checkout to GDS
 # ----------------------------------------------------------------------------
 
-signoff: vectors bench synth final views
+signoff: vectors bench synth final handoff
 	$(MAKE) equivalence
 	signoff run $(CONFIG) -j $(THREADS)
-	$(MAKE) own-checks
+	$(MAKE) own-checks model-check
 
 # ----------------------------------------------------------------------------
 # Continuous integration
