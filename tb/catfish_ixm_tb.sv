@@ -211,7 +211,9 @@ module catfish_ixm_tb;
   int           desc_cycles[$];
   int           desc_counts[$];
   int           desc_gaps[$];
+  int           desc_idle[$];
   int           steady_cycle;
+  int           first_entry_cycle;
   int           last_entry_cycle;
 
   // Pairing of row and old-version beats
@@ -642,6 +644,7 @@ module catfish_ixm_tb;
     desc_cycles.push_back(cycle);
     desc_counts.push_back(n);
     desc_gaps.push_back(n > STEADY_ENTRIES ? last_entry_cycle - steady_cycle + 1 - (n - STEADY_ENTRIES) : 0);
+    desc_idle.push_back(n > 0 ? last_entry_cycle - first_entry_cycle + 1 - n : 0);
     run_number++;
     runs_out++;
     run_entries.delete();
@@ -676,6 +679,7 @@ module catfish_ixm_tb;
       KIND_ENTRY: begin
         if (last !== 1'b0) fail("idx_last set on an entry beat");
         if (run_filter.size() != 0) fail($sformatf("run %0d: entry beat after its filter beats", run_number));
+        if (run_entries.size() == 0) first_entry_cycle = cycle;
         if (run_entries.size() == STEADY_ENTRIES) steady_cycle = cycle;
         last_entry_cycle = cycle;
         run_entries.push_back(data);
@@ -1371,6 +1375,34 @@ module catfish_ixm_tb;
                      gaps, STEADY_ENTRIES, RUN_ENTRIES - 1));
   endtask
 
+  // Ascending runs that fill 3 to F - 1 leaves. Pass 2 then drains one leaf at
+  // a time while the later leaves fill their node FIFOs, and the group
+  // arbiters' rank order decides whose refill waits. Measured on the design,
+  // every entry beat follows the one before as long as the last leaf is
+  // empty; a full run has one idle cycle at its pass start.
+  task automatic ascending_partial_runs();
+    logic [255:0] row;
+    logic [63:0]  value;
+    int           entries;
+    for (int leaves = 3; leaves < FANIN; leaves++) begin
+      entries = 4 * FANIN * leaves;
+      value   = {random32(), random32()} >> 2;
+      desc_idle.delete();
+      for (int i = 0; i < entries; i++) begin
+        row         = make_row(1'b0);
+        value       = value + 64'(random_range(1, 1000));
+        row[127:64] = value;
+        source_push_beat(row);
+      end
+      flush_and_check();
+      if (desc_idle.size() != 1)
+        fail($sformatf("ascending keys over %0d leaves: %0d runs, expected one", leaves, desc_idle.size()));
+      else if (idx_stall_percent == 0 && desc_idle[0] != 0)
+        fail($sformatf("ascending keys over %0d leaves: %0d idle cycles among the %0d entry beats of pass 2, expected none",
+                       leaves, desc_idle[0], entries));
+    end
+  endtask
+
   // Rows that repeat one locator and one key, so that the sequence alone
   // orders the entries, newest first
   task automatic same_row_run(int rows);
@@ -1398,6 +1430,7 @@ module catfish_ixm_tb;
     model_on = 1'b1;
     model_clear();
     ascending_run();
+    ascending_partial_runs();
     same_row_run(RUN_ENTRIES + RUN_ENTRIES / 2);
     check_counters();
     model_on = 1'b0;
@@ -1940,6 +1973,7 @@ module catfish_ixm_tb;
     entries_out     = 0;
     last_idx_cycle  = 0;
     steady_cycle    = 0;
+    first_entry_cycle = 0;
     last_entry_cycle = 0;
     pending_valid   = 1'b0;
     errors_expected = 0;
