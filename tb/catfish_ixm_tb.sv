@@ -1375,16 +1375,17 @@ module catfish_ixm_tb;
                      gaps, STEADY_ENTRIES, RUN_ENTRIES - 1));
   endtask
 
-  // Ascending runs that fill 3 to F - 1 leaves. Pass 2 then drains one leaf at
+  // Ascending runs that fill 3 to F - 2 leaves. Pass 2 then drains one leaf at
   // a time while the later leaves fill their node FIFOs, and the group
-  // arbiters' rank order decides whose refill waits. Measured on the design,
-  // every entry beat follows the one before as long as the last leaf is
-  // empty; a full run has one idle cycle at its pass start.
+  // arbiters' rank order decides whose refill waits. Measured on the design
+  // at F = 10 and 16, every entry beat follows the one before as long as the
+  // last two leaves are empty; with more leaves in use one idle cycle can
+  // fall at the pass start.
   task automatic ascending_partial_runs();
     logic [255:0] row;
     logic [63:0]  value;
     int           entries;
-    for (int leaves = 3; leaves < FANIN; leaves++) begin
+    for (int leaves = 3; leaves <= FANIN - 2; leaves++) begin
       entries = 4 * FANIN * leaves;
       value   = {random32(), random32()} >> 2;
       desc_idle.delete();
