@@ -228,6 +228,9 @@ Bits     Field   Meaning
 0        full    closed because it held 4F² entries
 =======  ======  ================================================================
 
+Bit 0 is never set with another flag. Bits 1 and 2 are set together when a
+configuration word and an idle close reach the same close (section 8).
+
 5. Registers
 ============
 
@@ -442,8 +445,12 @@ below. Where the order is free, the table says so.
 | word, FLUSH or idle close at the     | word or idle close then finds an empty run and does nothing, so  |
 | same row boundary                    | no empty run and no second descriptor is made.                   |
 +--------------------------------------+------------------------------------------------------------------+
-| A configuration word or FLUSH and an | One run closes. The flags it carries are not yet settled         |
-| idle close at the same row boundary  | (specification, section 5.8).                                    |
+| A configuration word or FLUSH and an | One run closes, with flag bits 1 and 2 set, when both requests   |
+| idle close at the same row boundary  | arrive in one cycle or one arrives while the other waits behind  |
+|                                      | beats in the skid buffer (``pri_ready`` low or the entry path    |
+|                                      | full). A request that arrives after the close has taken effect   |
+|                                      | finds an empty run and does nothing (specification, section      |
+|                                      | 5.8).                                                            |
 +--------------------------------------+------------------------------------------------------------------+
 | wm_seq moves in the cycle a run      | No effect on that run, whose newest sequence is fixed at the     |
 | closes                               | close. Coverage is evaluated with the registered wm_seq of each  |

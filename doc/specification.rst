@@ -450,12 +450,23 @@ at which it is taken, so each run, and both beats of each row, are built under
 one configuration. A partial run merges with short or empty streams, and its
 descriptor gives its entry count.
 
-A configuration word and an idle close that wait for the same row boundary
-close the run once. The RTL then sets flag bits 1 and 2 together, while the
-reference model gives the run the flag of the earlier close alone and finds the
-run empty at the later one. The two are not reconciled yet. The testbench cases
-keep idle gaps clear of the threshold, so no testbench run reaches this
-case.
+A close takes effect at the row input at the row boundary, once every beat
+that the port took before the latest request has left the skid buffer and the
+entry path has room. Without backpressure that takes at most two cycles. A
+request that arrives while a close waits joins it, so the run closes once and
+its descriptor carries the flag of each request. A configuration word or FLUSH
+and an idle close therefore set flag bits 1 and 2 together when they arrive in
+one cycle, or when one arrives while the other waits. A request that arrives
+after the close has taken effect finds an empty run and does nothing, so when
+the requests arrive apart in time the run carries the flag of the earlier one
+alone. Software reads the flags as a set of causes.
+
+A close waits longest while the pass-through or the entry path holds the row
+input back. With ``pri_ready`` low the pass-through holds six rows, two in each
+stage, and the skid buffer two more beats. A SLOT write that arrives then waits
+behind those two beats, an idle close that follows joins it, and the run
+closes with flag bits 1 and 2 once ``pri_ready`` rises. The two beats belong
+to the closing run and are extracted under the old configuration.
 
 6. Filter
 =========
