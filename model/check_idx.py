@@ -10,7 +10,7 @@ from pathlib import Path
 from ixm_model import KIND_DESCRIPTOR, KIND_ENTRY, KIND_FILTER, Descriptor, Entry, check_run
 from ixm_vectors import IDX_BITS, IDX_FILE, idx_record, read_hex
 
-REASON_NAMES = {1: "full", 2: "config", 4: "idle"}
+REASON_NAMES = {1: "full", 2: "config", 4: "idle", 6: "both"}
 
 
 def split_runs(beats):

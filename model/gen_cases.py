@@ -9,8 +9,8 @@ import struct
 import sys
 from pathlib import Path
 
-from ixm_model import (CLOSE_CONFIG, CLOSE_FULL, CLOSE_IDLE, OP_FLUSH, OP_GAP, OP_ROW,
-                       OP_WRITE, REG_ID, REG_IDLE, REG_SLOT0, REG_SLOT1, SEQ_MASK,
+from ixm_model import (CLOSE_CONFIG, CLOSE_FULL, CLOSE_IDLE, OP_FLUSH, OP_GAP, OP_HOLD,
+                       OP_ROW, OP_WRITE, PASS_THROUGH_ROWS, REG_ID, REG_IDLE, REG_SLOT0, REG_SLOT1, SEQ_MASK,
                        TYPE_BINARY32, TYPE_BINARY64, TYPE_BYTES, TYPE_SIGNED, TYPE_UNSIGNED,
                        Engine, Slot, check_run, entries_per_kcycle_pass1_first, extract_key,
                        lag_limit_pass1_first, lag_table, make_header, run_entries,
@@ -23,6 +23,9 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 # and the 64-cycle wait of the bench. Counting it as 128 cycles keeps the idle
 # margin check on the safe side.
 WRITE_WINDOW = 128
+
+# A hold of pri_* starts once every accepted row has left the pass-through
+HOLD_WINDOW = 16
 
 
 def slot_register(index):
@@ -59,6 +62,9 @@ class CaseBuilder:
 
     def gap(self, cycles):
         self.records.append((OP_GAP, cycles))
+
+    def hold(self, on):
+        self.records.append((OP_HOLD, int(on)))
 
     # header fields
 
@@ -477,6 +483,20 @@ def case_close(fanin):
             builder.gap(generator.randint(0, short_gap))
         builder.gap(long_gap)
 
+    # a SLOT write and an idle close that both wait behind the rows held in
+    # the skid buffer close the run once, with both flags, and the held rows
+    # keep the old configuration
+    builder.hold(True)
+    for _ in range(PASS_THROUGH_ROWS + 2):
+        builder.row((key(), None))
+    builder.set_slot(1, value_slot)
+    builder.gap(long_gap)
+    builder.hold(False)
+    for _ in range(4):
+        builder.row((key(), random_value(generator, value_slot)))
+    builder.gap(long_gap)
+    builder.set_slot(1, Slot(False, 31, 16, 2, TYPE_SIGNED))
+
     # a row waiting for its old-version beat stops the idle counter
     sequence = builder.next_sequence()
     builder.row((key(), None), sequence, old_follows=True)
@@ -498,9 +518,10 @@ def case_close(fanin):
     engine = builder.model()
     counts = [len(run.entries) for run in engine.runs]
     reasons = [run.reason for run in engine.runs]
-    assert counts == [1, 3, size - 1, size, 11, 5, 17, 2, 5, 8], counts
-    assert reasons == ([CLOSE_CONFIG] * 3 + [CLOSE_FULL, CLOSE_CONFIG] + [CLOSE_IDLE] * 4
-                       + [CLOSE_CONFIG]), reasons
+    assert counts == [1, 3, size - 1, size, 11, 5, 17, 2, PASS_THROUGH_ROWS + 2, 8, 5, 8], counts
+    assert reasons == ([CLOSE_CONFIG] * 3 + [CLOSE_FULL, CLOSE_CONFIG] + [CLOSE_IDLE] * 3
+                       + [CLOSE_CONFIG | CLOSE_IDLE] + [CLOSE_IDLE] * 2 + [CLOSE_CONFIG]), reasons
+    assert all(entry.index_id == 30 for entry in engine.runs[8].arrival)
     split = engine.runs[4].arrival[0]
     assert engine.runs[3].arrival[-1].sequence == split.sequence and split.index_id == 31
     return builder.records, engine
@@ -666,6 +687,8 @@ def check_idle_margins(records, fanin):
             elapsed = 0
         elif op == OP_GAP:
             elapsed += payload
+        elif op == OP_HOLD:
+            elapsed += HOLD_WINDOW
         else:
             elapsed += WRITE_WINDOW
         engine.apply(op, payload)

@@ -480,7 +480,7 @@ def check_run(entries, beats, descriptor_word, fanin):
         problems.append(f"B {descriptor.blocks}, expected {blocks}")
     if descriptor.fanin != fanin:
         problems.append(f"fan-in {descriptor.fanin}, expected {fanin}")
-    if descriptor.reason not in (CLOSE_FULL, CLOSE_CONFIG, CLOSE_IDLE):
+    if descriptor.reason not in (CLOSE_FULL, CLOSE_CONFIG, CLOSE_IDLE, CLOSE_CONFIG | CLOSE_IDLE):
         problems.append(f"close reason {descriptor.reason}")
     if descriptor.reason == CLOSE_FULL and len(entries) != run_entries(fanin):
         problems.append(f"closed full with {len(entries)} entries")
@@ -526,6 +526,12 @@ OP_ROW   = 1
 OP_WRITE = 2
 OP_FLUSH = 3
 OP_GAP   = 4
+OP_HOLD  = 5
+
+# Beats that the row input takes while pri_ready is low: the pass-through
+# holds two rows in each of its three stages, and the skid buffer two more
+PASS_THROUGH_ROWS = 6
+SKID_BEATS        = 2
 
 
 class Engine:
@@ -546,6 +552,12 @@ class Engine:
         self.idle_cycles = 0
         self.open_entries = []
 
+        # pri_ready held low, and a close that waits behind the skid buffer
+        self.held = False
+        self.held_beats = 0
+        self.held_reason = 0
+        self.held_config = False
+
         self.primary = []
         self.runs = []
         self.errors = 0
@@ -562,6 +574,8 @@ class Engine:
             self.write(REG_CTRL, 1)
         elif op == OP_GAP:
             self.gap(payload & 0xFFFFFFFF)
+        elif op == OP_HOLD:
+            self.hold(bool(payload & 1))
         else:
             raise ValueError(f"unknown op {op}")
 
@@ -576,6 +590,9 @@ class Engine:
     def beat(self, row_data):
         header = read_header(row_data)
         self.idle_cycles = 0
+
+        if self.held:
+            self.held_beat(header)
 
         if header.is_old:
             if self.waiting_row is None:
@@ -619,6 +636,9 @@ class Engine:
                 self.close(CLOSE_FULL)
 
     def close(self, reason):
+        if self.close_waits():
+            self.held_reason |= reason
+            return
         if not self.open_entries:
             return
         self.runs.append(Run(len(self.runs), self.fanin, reason, self.open_entries))
@@ -633,9 +653,48 @@ class Engine:
             self.config_pending = True
 
     def take_config(self):
+        if self.close_waits():
+            self.held_reason |= CLOSE_CONFIG
+            self.held_config = True
+            return
         self.close(CLOSE_CONFIG)
         self.slots = tuple(self.slot_registers)
         self.idle = self.idle_register
+
+    # held primary output
+
+    # A close waits at the row input until the beats taken before it have
+    # left the skid buffer, and every close requested meanwhile joins it. Only
+    # plain rows are modelled under a hold, because the bench fills the row
+    # input exactly.
+    def close_waits(self):
+        return self.held and self.held_beats > PASS_THROUGH_ROWS
+
+    def held_beat(self, header):
+        if header.is_old or header.old_follows:
+            raise ValueError("old-version beats and flagged rows are not modelled while pri_* is held")
+        if self.held_reason:
+            raise ValueError("a beat after a waiting close is not modelled while pri_* is held")
+        if self.held_beats == PASS_THROUGH_ROWS + SKID_BEATS:
+            raise ValueError("the row input is full while pri_* is held, so the bench would hang")
+        self.held_beats += 1
+
+    def hold(self, on):
+        if on == self.held:
+            raise ValueError(f"pri_* hold set to {on} twice")
+        self.held = on
+        self.held_beats = 0
+        if on:
+            return
+
+        reason, config = self.held_reason, self.held_config
+        self.held_reason = 0
+        self.held_config = False
+        if reason:
+            self.close(reason)
+        if config:
+            self.slots = tuple(self.slot_registers)
+            self.idle = self.idle_register
 
     # register interface
 
@@ -671,6 +730,9 @@ class Engine:
             self.close(CLOSE_IDLE)
 
     def finish(self):
+        if self.held:
+            raise ValueError("the stimulus ends with pri_* held")
+
         # the bench leaves row_valid low after the last record
         if self.waiting_row is None and self.idle:
             self.close(CLOSE_IDLE)

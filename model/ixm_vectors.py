@@ -5,7 +5,7 @@
 import re
 from pathlib import Path
 
-from ixm_model import OP_FLUSH, OP_GAP, OP_ROW, OP_WRITE
+from ixm_model import OP_FLUSH, OP_GAP, OP_HOLD, OP_ROW, OP_WRITE
 
 STIM_BITS = 272
 PRI_BITS  = 256
@@ -95,6 +95,6 @@ def read_case(folder):
     primary = read_hex(folder / PRI_FILE, PRI_BITS)
     index_beats = [idx_record(word) for word in read_hex(folder / IDX_FILE, IDX_BITS)]
     for op, _ in records:
-        if op not in (OP_ROW, OP_WRITE, OP_FLUSH, OP_GAP):
+        if op not in (OP_ROW, OP_WRITE, OP_FLUSH, OP_GAP, OP_HOLD):
             raise ValueError(f"{folder / STIM_FILE}: unknown op {op}")
     return records, primary, index_beats

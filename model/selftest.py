@@ -8,7 +8,7 @@ import sys
 
 from ixm_model import (CLOSE_CONFIG, CLOSE_FULL, CLOSE_IDLE, ENT_DELETE, ENT_ID_LSB,
                        ENT_KEY_LSB, ENT_LOC_LSB, ENT_SEQ_LSB, HASH_MASKS, OP_FLUSH, OP_GAP,
-                       OP_ROW, OP_WRITE, PACKAGE_PATH, REG_IDLE, REG_SLOT0, REG_SLOT1,
+                       OP_HOLD, OP_ROW, OP_WRITE, PACKAGE_PATH, REG_IDLE, REG_SLOT0, REG_SLOT1,
                        TYPE_BINARY32, TYPE_BINARY64, TYPE_BYTES, TYPE_SIGNED, TYPE_UNSIGNED,
                        Descriptor, Engine, Entry, Run, Slot, check_run, covered, encode_key,
                        filter_blocks, filter_position, make_header, restored_sequence,
@@ -245,6 +245,36 @@ def idle_close():
     for record in [(OP_ROW, beat(0, 3, b"\x01", is_old=True)), (OP_GAP, 4), (OP_GAP, 6)]:
         engine.apply(*record)
     assert [(run.reason, len(run.entries)) for run in engine.runs] == [(CLOSE_IDLE, 3)]
+
+
+@check
+def held_closes_join():
+    def held(rows, flush_first):
+        records = [slot_write(0, Slot(True, 5, 8, 2, TYPE_UNSIGNED)),
+                   (OP_WRITE, write_payload(REG_IDLE, 10)), (OP_HOLD, 1)]
+        records += [(OP_ROW, beat(position, position, bytes([position]))) for position in range(rows)]
+        closes = [(OP_FLUSH, 0), (OP_GAP, 20)]
+        records += closes if flush_first else closes[::-1]
+        records += [(OP_HOLD, 0), (OP_ROW, beat(99, 99, b"\x09")), (OP_FLUSH, 0)]
+        return Engine(16).run_all(records)
+
+    # two rows wait in the skid buffer, so both closes meet in either order
+    for flush_first in (True, False):
+        engine = held(8, flush_first)
+        assert [run.reason for run in engine.runs] == [CLOSE_CONFIG | CLOSE_IDLE, CLOSE_CONFIG]
+        assert [len(run.entries) for run in engine.runs] == [8, 1]
+
+    # six rows fit in the pass-through, so the earlier close goes alone
+    engine = held(6, True)
+    assert [run.reason for run in engine.runs] == [CLOSE_CONFIG, CLOSE_CONFIG]
+    engine = held(6, False)
+    assert [run.reason for run in engine.runs] == [CLOSE_IDLE, CLOSE_CONFIG]
+
+    try:
+        held(9, True)
+    except ValueError:
+        return
+    raise AssertionError("accepted a ninth beat under a hold")
 
 
 # ----------------------------------------------------------------------------

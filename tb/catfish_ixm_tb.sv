@@ -23,6 +23,7 @@ module catfish_ixm_tb;
   localparam int OP_WRITE = 2;
   localparam int OP_FLUSH = 3;
   localparam int OP_GAP   = 4;
+  localparam int OP_HOLD  = 5;
 
   localparam logic [2:0] REASON_FULL   = 3'b001;
   localparam logic [2:0] REASON_CONFIG = 3'b010;
@@ -169,6 +170,7 @@ module catfish_ixm_tb;
   logic [130:0] held_idx_beat;
 
   // Output backpressure
+  bit           pri_hold;
   int           pri_stall_left;
   int           idx_stall_left;
 
@@ -566,6 +568,8 @@ module catfish_ixm_tb;
     if (reason == 3'b000) fail($sformatf("run %0d: descriptor gives no close reason", run_number));
     if (reason[0] && n != RUN_ENTRIES)
       fail($sformatf("run %0d: closed as full with %0d entries", run_number, n));
+    if (reason[0] && reason[2:1] != 2'b00)
+      fail($sformatf("run %0d: full close with other flags %b", run_number, reason));
     if (run_filter.size() != FILTER_BEATS)
       fail($sformatf("run %0d: %0d filter beats, expected %0d", run_number, run_filter.size(), FILTER_BEATS));
 
@@ -793,7 +797,9 @@ module catfish_ixm_tb;
 
     // Output backpressure
     pri_ready = 1'b1;
-    if (pri_stall_left > 0) begin
+    if (pri_hold) begin
+      pri_ready = 1'b0;
+    end else if (pri_stall_left > 0) begin
       pri_stall_left--;
       pri_ready = 1'b0;
     end else if (pri_stall_percent > 0 && random_percent(pri_stall_percent)) begin
@@ -1101,6 +1107,7 @@ module catfish_ixm_tb;
     abort_play = 1'b1;
     while (player_running) @(posedge clk);
     abort_play = 1'b0;
+    pri_hold   = 1'b0;
     fork
       begin
         clk_reset(RESET_CLK_CYCLES);
@@ -1137,6 +1144,16 @@ module catfish_ixm_tb;
     if (abort_play) return;
     register_write(addr, data);
     wait_clk(64);
+  endtask
+
+  // A hold starts on an empty pass-through, so that the case knows which of
+  // its rows wait in the row input's skid buffer
+  task automatic primary_hold(input bit on);
+    wait_source_idle();
+    if (on)
+      while (pri_expect.size() != 0 && !abort_play) @(posedge clk);
+    if (abort_play) return;
+    pri_hold = on;
   endtask
 
   function automatic bit read_vectors(string path, int which);
@@ -1226,6 +1243,7 @@ module catfish_ixm_tb;
         OP_GAP:   source_push_gap(int'(word[31:0]));
         OP_WRITE: config_write(word[43:32], word[31:0]);
         OP_FLUSH: config_write(REG_CTRL, 32'h1);
+        OP_HOLD:  primary_hold(word[0]);
         default:  fail($sformatf("case %s: stimulus record %0d has unknown op %h", case_name, i, word[271:256]));
       endcase
     end
@@ -1950,6 +1968,7 @@ module catfish_ixm_tb;
     take_idx        = 1'b0;
     hold_pri        = 1'b0;
     hold_idx        = 1'b0;
+    pri_hold        = 1'b0;
     pri_stall_left  = 0;
     idx_stall_left  = 0;
     seen_row        = 1'b0;
