@@ -163,3 +163,43 @@ specification.
 |      | would be only about 1,490 cycles.  |          | three regions reach it (sections 5.3 |                          |
 |      |                                    |          | and 8.2).                            |                          |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
+
+3. Mutants
+==========
+
+Sign-off draws 50 mutants of the RTL and replaces those that a proof shows to
+change no output. The survivors of the draw at the RTL freeze are listed below
+with what now covers them. Mutant numbers are those of sign-off's mutants
+table, in its default draw.
+
++--------+------------------------------------+-------------+--------------------------------------+--------------------------+
+| Mutant | Change                             | Verdict     | How it was settled                   | Covered by               |
++========+====================================+=============+======================================+==========================+
+| 20     | ixm_run_buffer: bit 0 of the run   | No          | By argument and by simulation, not   | The twelve bench runs    |
+|        | region inverted at one place of    | observable  | by proof (sign-off's proof stayed    | pass with the change at  |
+|        | the oldest-full-run select.        | output      | undecided). Pass 1 can start from    | place 1 and at place 2,  |
+|        | Sign-off does not name the place.  |             | place 1 or 2 of the run queue only   | each on a copy of the    |
+|        |                                    |             | while every older run is merged and  | RTL. At place 0 the      |
+|        |                                    |             | waits for release. The fill then     | change fails             |
+|        |                                    |             | takes the one free region in the     | test=short_runs.         |
+|        |                                    |             | same cycle (section 5.3 of the       |                          |
+|        |                                    |             | specification), so pass 1 never      |                          |
+|        |                                    |             | starts there and the select is never |                          |
+|        |                                    |             | used.                                |                          |
++--------+------------------------------------+-------------+--------------------------------------+--------------------------+
+| 23     | ixm_merge_leaf, leaf 2: bit 1 of a | Caught      | The change leaves every entry in     | test=orders (seeds 3 and |
+|        | request's place stuck at 0 in the  |             | place and meets the refill rule, but | 4): ascending runs over  |
+|        | rank count, so the leaf reports    |             | leaf 2 then wins grants that belong  | 3 to F - 2 leaves must   |
+|        | fewer filled slots ahead of its    |             | to the draining leaf at the pass     | leave pass 2 with no     |
+|        | oldest request than it holds.      |             | start, and the run shows one or two  | idle cycle.              |
+|        |                                    |             | idle cycles.                         |                          |
++--------+------------------------------------+-------------+--------------------------------------+--------------------------+
+| 97     | ixm_sort4: gather_close resets to  | No          | By argument and by simulation, not   | The twelve bench runs    |
+|        | 1 instead of 0.                    | observable  | by proof (sign-off's proof stayed    | pass with the change.    |
+|        |                                    | output      | undecided). The flag is read only    |                          |
+|        |                                    |             | when a gathered group moves to the   |                          |
+|        |                                    |             | first compare stage, which needs     |                          |
+|        |                                    |             | gather_full. Reset clears            |                          |
+|        |                                    |             | gather_full, and the beat that sets  |                          |
+|        |                                    |             | it loads gather_close as well.       |                          |
++--------+------------------------------------+-------------+--------------------------------------+--------------------------+
