@@ -10,9 +10,9 @@ import sys
 from pathlib import Path
 
 from ixm_model import (CLOSE_CONFIG, CLOSE_FULL, CLOSE_IDLE, OP_FLUSH, OP_GAP, OP_HOLD,
-                       OP_ROW, OP_WRITE, PASS_THROUGH_ROWS, REG_ID, REG_IDLE, REG_SLOT0, REG_SLOT1, SEQ_MASK,
-                       TYPE_BINARY32, TYPE_BINARY64, TYPE_BYTES, TYPE_SIGNED, TYPE_UNSIGNED,
-                       Engine, Slot, check_run, entries_per_kcycle_pass1_first, extract_key,
+                       OP_ROW, OP_WRITE, PASS_THROUGH_ROWS, REG_ID, REG_IDLE, REG_SLOT0,
+                       REG_SLOT1, SEQ_MASK, TYPE_BINARY32, TYPE_BINARY64, TYPE_BYTES,
+                       TYPE_SIGNED, TYPE_UNSIGNED, Engine, Slot, check_run, entries_per_kcycle_pass1_first, extract_key,
                        lag_limit_pass1_first, lag_table, make_header, run_entries,
                        serial_offset, stored_word)
 from ixm_vectors import case_texts, write_payload

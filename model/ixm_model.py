@@ -636,7 +636,7 @@ class Engine:
                 self.close(CLOSE_FULL)
 
     def close(self, reason):
-        if self.close_waits():
+        if reason != CLOSE_FULL and self.close_waits():
             self.held_reason |= reason
             return
         if not self.open_entries:
