@@ -169,7 +169,7 @@ specification.
 
 Sign-off draws 50 mutants of the RTL and replaces those that a proof shows to
 change no output. The survivors of the draw at the RTL freeze are listed below
-with what now covers them. Mutant numbers are those of sign-off's mutants
+with what covers them. Mutant numbers are those of sign-off's mutants
 table, in its default draw.
 
 +--------+------------------------------------+-------------+--------------------------------------+--------------------------+
@@ -187,12 +187,17 @@ table, in its default draw.
 |        |                                    |             | starts there and the select is never |                          |
 |        |                                    |             | used.                                |                          |
 +--------+------------------------------------+-------------+--------------------------------------+--------------------------+
-| 23     | ixm_merge_leaf, leaf 2: bit 1 of a | Caught      | The change leaves every entry in     | test=orders (seeds 3 and |
-|        | request's place stuck at 0 in the  |             | place and meets the refill rule, but | 4): ascending runs over  |
-|        | rank count, so the leaf reports    |             | leaf 2 then wins grants that belong  | 3 to F - 2 leaves must   |
-|        | fewer filled slots ahead of its    |             | to the draining leaf at the pass     | leave pass 2 with no     |
-|        | oldest request than it holds.      |             | start, and the run shows one or two  | idle cycle.              |
-|        |                                    |             | idle cycles.                         |                          |
+| 23     | ixm_merge_leaf, leaf 2: bit 1 of a | Survives    | Not settled, by simulation only. A   | No test catches it.      |
+|        | request's place stuck at 0 in one  |             | probe on the unchanged RTL shows     | test=orders (seeds 3 and |
+|        | term of the rank count. In the     |             | that the change would reorder 66     | 4) holds ascending runs  |
+|        | mutated netlist the term is the    |             | west grants in 60 crafted runs. No   | over 3 to F - 2 leaves   |
+|        | second slot ahead, for the next    |             | port beat moves by a cycle, in the   | to a pass 2 with no idle |
+|        | west request after a west grant in |             | twelve bench runs or in about 970    | cycle. That catches the  |
+|        | a cycle without a pop, so the leaf |             | crafted ascending, interleaved,      | same fault in every rank |
+|        | reports one filled slot less for   |             | bursty and random-prefix orders, so  | term of leaf 2 (one or   |
+|        | one cycle.                         |             | each leaf that loses a grant there   | two idle cycles) on a    |
+|        |                                    |             | has slack left.                      | copy of the RTL, but not |
+|        |                                    |             |                                      | the drawn change.        |
 +--------+------------------------------------+-------------+--------------------------------------+--------------------------+
 | 97     | ixm_sort4: gather_close resets to  | No          | By argument and by simulation, not   | The twelve bench runs    |
 |        | 1 instead of 0.                    | observable  | by proof (sign-off's proof stayed    | pass with the change.    |
