@@ -192,12 +192,12 @@ table, in its default draw.
 |        | term of the rank count. In the     |             | that the change would reorder 66     | 4) holds ascending runs  |
 |        | mutated netlist the term is the    |             | west grants in 60 crafted runs. No   | over 3 to F - 2 leaves   |
 |        | second slot ahead, for the next    |             | port beat moves by a cycle, in the   | to a pass 2 with no idle |
-|        | west request after a west grant in |             | twelve bench runs or in about 970    | cycle. That catches the  |
-|        | a cycle without a pop, so the leaf |             | crafted ascending, interleaved,      | same fault in every rank |
-|        | reports one filled slot less for   |             | bursty and random-prefix orders, so  | term of leaf 2 (one or   |
-|        | one cycle.                         |             | each leaf that loses a grant there   | two idle cycles) on a    |
-|        |                                    |             | has slack left.                      | copy of the RTL, but not |
-|        |                                    |             |                                      | the drawn change.        |
+|        | west request after a west grant in |             | twelve bench runs or in about 1,400  | cycle. That catches the  |
+|        | a cycle without a pop, so the leaf |             | crafted orders (ascending,           | same fault in every rank |
+|        | reports one filled slot less for   |             | interleaved, bursty, random          | term of leaf 2 (one or   |
+|        | one cycle.                         |             | prefixes, every pair of leaves       | two idle cycles) on a    |
+|        |                                    |             | leading the pass), so each leaf that | copy of the RTL, but not |
+|        |                                    |             | loses a grant there has slack left.  | the drawn change.        |
 +--------+------------------------------------+-------------+--------------------------------------+--------------------------+
 | 97     | ixm_sort4: gather_close resets to  | No          | By argument and by simulation, not   | The twelve bench runs    |
 |        | 1 instead of 0.                    | observable  | by proof (sign-off's proof stayed    | pass with the change.    |

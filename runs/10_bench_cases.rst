@@ -22,9 +22,10 @@ next west request after a west grant in a cycle without a pop, so the leaf
 reports one filled slot less for one cycle. A probe on the unchanged RTL
 shows that this would reorder 66 west grants in 60 crafted runs. Sign-off's
 own bench binary with the mutant on gives the same port beats, cycle for
-cycle, as with it off in all twelve runs and in about 970 crafted orders
-(ascending, interleaved with bursts of leaf 2, random two-leaf bursts and
-random prefixes at the pass start). No test that catches it was found, and it
+cycle, as with it off in all twelve runs and in about 1,400 crafted orders
+(ascending, interleaved with bursts of leaf 2, random two-leaf bursts, random
+prefixes at the pass start, and every ordered pair of leaves leading the
+pass). No test that catches it was found, and it
 stays open.
 
 The second item was the close flags where a configuration word and an idle
