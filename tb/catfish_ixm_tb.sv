@@ -23,6 +23,7 @@ module catfish_ixm_tb;
   localparam int OP_WRITE = 2;
   localparam int OP_FLUSH = 3;
   localparam int OP_GAP   = 4;
+  localparam int OP_HOLD  = 5;
 
   localparam logic [2:0] REASON_FULL   = 3'b001;
   localparam logic [2:0] REASON_CONFIG = 3'b010;
@@ -169,6 +170,7 @@ module catfish_ixm_tb;
   logic [130:0] held_idx_beat;
 
   // Output backpressure
+  bit           pri_hold;
   int           pri_stall_left;
   int           idx_stall_left;
 
@@ -211,7 +213,9 @@ module catfish_ixm_tb;
   int           desc_cycles[$];
   int           desc_counts[$];
   int           desc_gaps[$];
+  int           desc_idle[$];
   int           steady_cycle;
+  int           first_entry_cycle;
   int           last_entry_cycle;
 
   // Pairing of row and old-version beats
@@ -564,6 +568,8 @@ module catfish_ixm_tb;
     if (reason == 3'b000) fail($sformatf("run %0d: descriptor gives no close reason", run_number));
     if (reason[0] && n != RUN_ENTRIES)
       fail($sformatf("run %0d: closed as full with %0d entries", run_number, n));
+    if (reason[0] && reason[2:1] != 2'b00)
+      fail($sformatf("run %0d: full close with other flags %b", run_number, reason));
     if (run_filter.size() != FILTER_BEATS)
       fail($sformatf("run %0d: %0d filter beats, expected %0d", run_number, run_filter.size(), FILTER_BEATS));
 
@@ -642,6 +648,7 @@ module catfish_ixm_tb;
     desc_cycles.push_back(cycle);
     desc_counts.push_back(n);
     desc_gaps.push_back(n > STEADY_ENTRIES ? last_entry_cycle - steady_cycle + 1 - (n - STEADY_ENTRIES) : 0);
+    desc_idle.push_back(n > 0 ? last_entry_cycle - first_entry_cycle + 1 - n : 0);
     run_number++;
     runs_out++;
     run_entries.delete();
@@ -676,6 +683,7 @@ module catfish_ixm_tb;
       KIND_ENTRY: begin
         if (last !== 1'b0) fail("idx_last set on an entry beat");
         if (run_filter.size() != 0) fail($sformatf("run %0d: entry beat after its filter beats", run_number));
+        if (run_entries.size() == 0) first_entry_cycle = cycle;
         if (run_entries.size() == STEADY_ENTRIES) steady_cycle = cycle;
         last_entry_cycle = cycle;
         run_entries.push_back(data);
@@ -789,7 +797,9 @@ module catfish_ixm_tb;
 
     // Output backpressure
     pri_ready = 1'b1;
-    if (pri_stall_left > 0) begin
+    if (pri_hold) begin
+      pri_ready = 1'b0;
+    end else if (pri_stall_left > 0) begin
       pri_stall_left--;
       pri_ready = 1'b0;
     end else if (pri_stall_percent > 0 && random_percent(pri_stall_percent)) begin
@@ -1097,6 +1107,7 @@ module catfish_ixm_tb;
     abort_play = 1'b1;
     while (player_running) @(posedge clk);
     abort_play = 1'b0;
+    pri_hold   = 1'b0;
     fork
       begin
         clk_reset(RESET_CLK_CYCLES);
@@ -1133,6 +1144,16 @@ module catfish_ixm_tb;
     if (abort_play) return;
     register_write(addr, data);
     wait_clk(64);
+  endtask
+
+  // A hold starts on an empty pass-through, so that the case knows which of
+  // its rows wait in the row input's skid buffer
+  task automatic primary_hold(input bit on);
+    wait_source_idle();
+    if (on)
+      while (pri_expect.size() != 0 && !abort_play) @(posedge clk);
+    if (abort_play) return;
+    pri_hold = on;
   endtask
 
   function automatic bit read_vectors(string path, int which);
@@ -1222,6 +1243,7 @@ module catfish_ixm_tb;
         OP_GAP:   source_push_gap(int'(word[31:0]));
         OP_WRITE: config_write(word[43:32], word[31:0]);
         OP_FLUSH: config_write(REG_CTRL, 32'h1);
+        OP_HOLD:  primary_hold(word[0]);
         default:  fail($sformatf("case %s: stimulus record %0d has unknown op %h", case_name, i, word[271:256]));
       endcase
     end
@@ -1371,6 +1393,35 @@ module catfish_ixm_tb;
                      gaps, STEADY_ENTRIES, RUN_ENTRIES - 1));
   endtask
 
+  // Ascending runs that fill 3 to F - 2 leaves. Pass 2 then drains one leaf at
+  // a time while the later leaves fill their node FIFOs, and the group
+  // arbiters' rank order decides whose refill waits. Measured on the design
+  // at F = 10 and 16, every entry beat follows the one before as long as the
+  // last two leaves are empty; with more leaves in use one idle cycle can
+  // fall at the pass start.
+  task automatic ascending_partial_runs();
+    logic [255:0] row;
+    logic [63:0]  value;
+    int           entries;
+    for (int leaves = 3; leaves <= FANIN - 2; leaves++) begin
+      entries = 4 * FANIN * leaves;
+      value   = {random32(), random32()} >> 2;
+      desc_idle.delete();
+      for (int i = 0; i < entries; i++) begin
+        row         = make_row(1'b0);
+        value       = value + 64'(random_range(1, 1000));
+        row[127:64] = value;
+        source_push_beat(row);
+      end
+      flush_and_check();
+      if (desc_idle.size() != 1)
+        fail($sformatf("ascending keys over %0d leaves: %0d runs, expected one", leaves, desc_idle.size()));
+      else if (idx_stall_percent == 0 && desc_idle[0] != 0)
+        fail($sformatf("ascending keys over %0d leaves: %0d idle cycles among the %0d entry beats of pass 2, expected none",
+                       leaves, desc_idle[0], entries));
+    end
+  endtask
+
   // Rows that repeat one locator and one key, so that the sequence alone
   // orders the entries, newest first
   task automatic same_row_run(int rows);
@@ -1398,6 +1449,7 @@ module catfish_ixm_tb;
     model_on = 1'b1;
     model_clear();
     ascending_run();
+    ascending_partial_runs();
     same_row_run(RUN_ENTRIES + RUN_ENTRIES / 2);
     check_counters();
     model_on = 1'b0;
@@ -1916,6 +1968,7 @@ module catfish_ixm_tb;
     take_idx        = 1'b0;
     hold_pri        = 1'b0;
     hold_idx        = 1'b0;
+    pri_hold        = 1'b0;
     pri_stall_left  = 0;
     idx_stall_left  = 0;
     seen_row        = 1'b0;
@@ -1940,6 +1993,7 @@ module catfish_ixm_tb;
     entries_out     = 0;
     last_idx_cycle  = 0;
     steady_cycle    = 0;
+    first_entry_cycle = 0;
     last_entry_cycle = 0;
     pending_valid   = 1'b0;
     errors_expected = 0;
