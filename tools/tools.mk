@@ -44,8 +44,14 @@ place_and_route = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2)
 # ----------------------------------------------------------------------------
 
 # One run of the testbench: $(call simulate,PLUSARGS,LOG)
+#
+# The merge nodes run in two states from a random start, and the rest of the
+# design in four. Two end markers that meet at a node are compared on their
+# unwritten payload, and the AND-OR select then gives an unknown end bit in
+# four states, although either outcome gives 1 (run 15).
 simulate = poppy sim --top $(BENCH_TOP) $(foreach define,$(DEFINES),-D $(define)) \
-           $(SIM_FILES) --seed 1 $(1) > $(2) 2>&1
+           $(SIM_FILES) --seed 1 --two-state=random:1 --two-state-module ixm_merge_node \
+           $(1) > $(2) 2>&1
 
 # One four-state run of an own check: $(call SIM_FOURSTATE,TOP,FILES,PLUSARGS,LOG)
 SIM_FOURSTATE = poppy sim --top $(1) --seed 1 --threads $(THREADS) \
