@@ -82,7 +82,7 @@ $(STAMPS)/vectors.sha256: FORCE
 	$(call stamp,$(wildcard model/*.py) rtl/ixm_pkg.sv,$(FANIN))
 
 $(STAMPS)/bench.sha256: FORCE
-	$(call stamp,$(SIM_FILES) $(shell find $(BENCH_DATA) -type f | sort) design.json,$(DEFINES) $(TOOL_VERSIONS))
+	$(call stamp,$(SIM_FILES) $(shell find $(BENCH_DATA) -type f | sort) design.json tools/tools.mk,$(DEFINES) $(TOOL_VERSIONS))
 
 $(STAMPS)/synth.sha256: FORCE
 	$(call stamp,$(RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk /opt/signoff/sdc.tcl,$(DEFINES) $(TOOL_VERSIONS))
