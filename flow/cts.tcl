@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Clock gates by column
+# Columns
 # ----------------------------------------------------------------------------
 
 set core     [$block getCoreArea]
@@ -81,9 +81,30 @@ set core_x0  [expr {[$core xMin] / double($dbu)}]
 set core_w   [expr {[$core dx] / double($dbu)}]
 set column_w [expr {$core_w / $clock_taps}]
 
-proc column_of {inst} {
-  set column [expr {int(([inst_x $inst] - $::core_x0) / $::column_w)}]
+proc column_at {x} {
+  set column [expr {int(($x - $::core_x0) / $::column_w)}]
   return [expr {min($::clock_taps - 1, max(0, $column))}]
+}
+
+proc column_of {inst} {
+  return [column_at [inst_x $inst]]
+}
+
+# Each tap stands at the middle of its column's registers, or of the
+# column where it has none
+set column_x {}
+foreach pin [all_registers -clock $pin_clock -clock_pins] {
+  set x [inst_x [sta::sta_to_db_inst [$pin instance]]]
+  dict lappend column_x [column_at $x] $x
+}
+set tap_x {}
+for {set column 0} {$column < $clock_taps} {incr column} {
+  if {[dict exists $column_x $column]} {
+    set members [dict get $column_x $column]
+    lappend tap_x [expr {[tcl::mathop::+ {*}$members] / [llength $members]}]
+  } else {
+    lappend tap_x [expr {$core_x0 + ($column + 0.5) * $column_w}]
+  }
 }
 
 proc center_of {iterms} {
@@ -97,6 +118,10 @@ proc center_of {iterms} {
   set count [llength $iterms]
   return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates by column
+# ----------------------------------------------------------------------------
 
 # A gate whose registers lie in several columns would pull its whole gated
 # tree under one tap. Each further column gets a copy of the gate, with the
@@ -141,31 +166,103 @@ puts "Clock gates: $gate_copies copies for registers in further columns"
 # Trunk
 # ----------------------------------------------------------------------------
 
-# A binary tree along the south band: the root in the middle of the core,
-# each level halving the span, the last level one tap in the middle of each
-# column. Every tap lies the same wire length from the root.
-set trunk_y  [expr {[$core yMin] / double($dbu) + $clock_trunk_y}]
-set levels   [expr {int(round(log($clock_taps) / log(2)))}]
+# A binary tree along the south band, its root beside the clock port, whose
+# driver then sees only the root's input. Each node stands at the middle of
+# the registers below it, so that the trunk is shortest to the dense middle
+# columns, whose local trees are the deepest, and longest to the sparse
+# ends. Columns are evened out once the local trees stand.
+set trunk_y [expr {[$core yMin] / double($dbu) + $clock_trunk_y}]
+set levels  [expr {int(round(log($clock_taps) / log(2)))}]
+set port_box [[$block findBTerm $pin_clock] getBBox]
+set root_x  [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 
-set sinks [$clock_net getITerms]
+set node_x [dict create $levels $tap_x]
+for {set level [expr {$levels - 1}]} {$level > 0} {incr level -1} {
+  set span [expr {$clock_taps >> $level}]
+  set positions {}
+  set index 0
+  foreach {left right} [dict get $node_x [expr {$level + 1}]] {
+    set members {}
+    for {set column [expr {$index * $span}]} {$column < ($index + 1) * $span} {incr column} {
+      if {[dict exists $column_x $column]} {
+        lappend members {*}[dict get $column_x $column]
+      }
+    }
+    if {$members eq {}} {
+      lappend positions [expr {($left + $right) / 2.0}]
+    } else {
+      lappend positions [expr {[tcl::mathop::+ {*}$members] / [llength $members]}]
+    }
+    incr index
+  }
+  dict set node_x $level $positions
+}
+dict set node_x 0 [list $root_x]
 
-set drivers [list $clock_net]
-set trunk_nets [list $clock_net]
-for {set level 0} {$level <= $levels} {incr level} {
-  set count [expr {1 << $level}]
+# Repeaters split every edge that is longer than the repeater distance. They
+# come in pairs, so that every path from the root holds as many inverters
+# as every other.
+set repeats {}
+for {set level 1} {$level <= $levels} {incr level} {
+  set counts {}
+  set index 0
+  foreach x [dict get $node_x $level] {
+    set parent [lindex [dict get $node_x [expr {$level - 1}]] [expr {$index / 2}]]
+    set needed [expr {max(0, int(ceil(abs($x - $parent) / $clock_trunk_repeat_distance)) - 1)}]
+    lappend counts [expr {2 * (($needed + 1) / 2)}]
+    incr index
+  }
+  dict set repeats $level $counts
+}
+
+set inverter_sizes $clock_trunk_inverters
+set root_sizes [expr {$levels % 2 ? $clock_trunk_inverters : $clock_trunk_buffers}]
+set root [new_cell [lindex $root_sizes end] clock_trunk_0_0 $root_x $trunk_y]
+[$root findITerm A] connect $clock_net
+set root_net [new_clock_net clock_trunk_0_0]
+[$root findITerm Y] connect $root_net
+
+set sinks [lmap iterm [$clock_net getITerms] {expr {[$iterm getInst] eq $root ? [continue] : $iterm}}]
+
+# Stages from the root down, each the cells that drive one span of wire
+set trunk_stages [list [list $root]]
+set drivers [list $root_net]
+set trunk_nets [list $root_net]
+for {set level 1} {$level <= $levels} {incr level} {
+  set counts [dict get $repeats $level]
+  set most [tcl::mathfunc::max {*}$counts]
+  set parents [dict get $node_x [expr {$level - 1}]]
+  set level_stages [lrepeat [expr {$most + 1}] {}]
   set outputs {}
-  for {set index 0} {$index < $count} {incr index} {
-    set x [expr {$core_x0 + (2 * $index + 1) * $core_w / (2 * $count)}]
-    set buffer [new_cell [lindex $clock_trunk_cells $level] clock_trunk_${level}_$index $x $trunk_y]
-    set net [new_clock_net clock_trunk_${level}_$index]
-    [$buffer findITerm A] connect [lindex $drivers [expr {$index / 2}]]
-    [$buffer findITerm Y] connect $net
-    lappend outputs $net
+  set index 0
+  foreach x [dict get $node_x $level] count $counts {
+    set parent_x [lindex $parents [expr {$index / 2}]]
+    set from [lindex $drivers [expr {$index / 2}]]
+    for {set step 0} {$step <= $count} {incr step} {
+      if {$step < $count} {
+        set name clock_trunk_${level}_${index}_repeat_$step
+        set cell_x [expr {$parent_x + ($x - $parent_x) * ($step + 1) / ($count + 1)}]
+        set slot $step
+      } else {
+        set name clock_trunk_${level}_$index
+        set cell_x $x
+        set slot $most
+      }
+      set cell [new_cell [lindex $inverter_sizes end] $name $cell_x $trunk_y]
+      set net [new_clock_net $name]
+      [$cell findITerm A] connect $from
+      [$cell findITerm Y] connect $net
+      lset level_stages $slot [concat [lindex $level_stages $slot] [list $cell]]
+      if {$level < $levels || $step < $count} {
+        lappend trunk_nets $net
+      }
+      set from $net
+    }
+    lappend outputs $from
+    incr index
   }
+  lappend trunk_stages {*}[lmap stage $level_stages {expr {$stage eq {} ? [continue] : $stage}}]
   set drivers $outputs
-  if {$level < $levels} {
-    lappend trunk_nets {*}$outputs
-  }
 }
 set taps $drivers
 
@@ -174,16 +271,17 @@ foreach iterm $sinks {
   $iterm connect [lindex $taps [column_of [$iterm getInst]]]
 }
 
-create_ndr -name clock_trunk -width [list $clock_trunk_layers $clock_trunk_width] \
-  -spacing [list $clock_trunk_layers $clock_trunk_spacing]
+create_ndr -name clock_trunk -width [list $clock_trunk_layers $clock_trunk_wire_width] \
+  -spacing [list $clock_trunk_layers $clock_trunk_wire_spacing]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_dont_touch [get_cells clock_trunk_*]
+set trunk_cells [get_cells clock_trunk_*]
+set_dont_touch $trunk_cells
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 
-puts [format "Trunk: %d levels, %d taps %.1f um apart at y %.1f um" \
-  [expr {$levels + 1}] [llength $taps] $column_w $trunk_y]
+puts [format "Trunk: %d stages at y %.1f um, nodes at x %s um" [llength $trunk_stages] $trunk_y \
+  [join [lmap level [lsort -integer [dict keys $node_x]] {join [lmap x [dict get $node_x $level] {format %.0f $x}] " "}] ", "]]
 
 # ----------------------------------------------------------------------------
 # Local trees
@@ -214,6 +312,142 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Macro clocks
+# ----------------------------------------------------------------------------
+
+# Flop clock pins of clk, macros left out
+proc flop_clock_pins {} {
+  return [lmap pin [all_registers -clock $::pin_clock -clock_pins] {
+    expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? [continue] : $pin}
+  }]
+}
+
+# The macros' scheduled lead on the flops of their clock, taken from the
+# flops' mean latency as built
+proc macro_target {} {
+  set sum 0.0
+  set pins [flop_clock_pins]
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set ::flop_mean [expr {$sum / [llength $pins]}]
+  return [expr {$::flop_mean - [dict get $::clock_targets clk] + [dict get $::clock_targets macro]}]
+}
+
+# Hangs a macro's hook buffer on the tap of its column through a chain of
+# the given number of small buffers. The chain stands beside the hook, so
+# that its delay is that of its cells and only the tap drives a long wire.
+proc hang_macro {hook stages} {
+  set name [$hook getName]
+  foreach inst [$::block getInsts] {
+    if {[string match ${name}_delay_* [$inst getName]]} {
+      set net [[output_of $inst] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  set input [$hook findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+
+  lassign [$hook getLocation] hook_x hook_y
+  set tap [lindex $::taps [column_at [expr {$hook_x / double($::dbu)}]]]
+  set from $tap
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set delay [new_cell $::clock_delay_buffer ${name}_delay_$stage [expr {$hook_x / double($::dbu)}] \
+      [expr {$hook_y / double($::dbu)}]]
+    set net [new_clock_net ${name}_delay_$stage]
+    [$delay findITerm A] connect $from
+    [$delay findITerm Y] connect $net
+    set from $net
+  }
+  $input connect $from
+}
+
+# Chains first from assumed delays of the hook and of a stage. They go on
+# before the trunk is sized and the columns are evened out, because they
+# load the taps.
+estimate_parasitics -placement
+set macro_target [macro_target]
+set hooks {}
+set tap_latency [latency [[[driver_of [lindex $taps 0]] getInst] getName]/Y]
+dict for {inst pins} $macro_clocks {
+  set name clock_macro_[dict size $hooks]
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[[$inst getBBox] yMin] / double($dbu) - 2.0}]
+  set hook [new_cell $clock_hook_buffer $name $x $y]
+  set net [new_clock_net $name]
+  [$hook findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set stages [expr {max(0, int(round(($macro_target - $tap_latency - $clock_hook_delay) / $clock_delay_step)))}]
+  hang_macro $hook $stages
+  dict set hooks $inst [list $hook $stages]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk sized to its slew
+# ----------------------------------------------------------------------------
+
+# The trunk is built of its largest cells. From the taps up, each stage
+# then takes the smallest cell that holds the slew at every input that it
+# drives to the trunk's limit, so that no stage loads the one above it more
+# than it must.
+proc worst_load_slew {cell} {
+  set worst 0.0
+  foreach iterm [[[output_of $cell] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+# Each cell one size up at a time until it holds the slew or is the largest
+proc upsize_to_slew {cells} {
+  while {$cells ne {}} {
+    estimate_parasitics -placement
+    set still {}
+    foreach cell $cells {
+      set sizes [expr {$cell eq $::root ? $::root_sizes : $::inverter_sizes}]
+      set size [lsearch $sizes [[$cell getMaster] getName]]
+      if {[worst_load_slew $cell] > $::clock_trunk_slew && $size < [llength $sizes] - 1} {
+        $cell swapMaster [$::db findMaster [lindex $sizes [expr {$size + 1}]]]
+        lappend still $cell
+      }
+    }
+    set cells $still
+  }
+}
+
+unset_dont_touch $trunk_cells
+foreach stage [lreverse $trunk_stages] {
+  foreach cell $stage {
+    set sizes [expr {$cell eq $root ? $root_sizes : $inverter_sizes}]
+    $cell swapMaster [$db findMaster [lindex $sizes 0]]
+  }
+  upsize_to_slew $stage
+}
+
+# A stage sized under the largest cells above it can see a slower edge
+# once those are sized down
+upsize_to_slew [concat {*}$trunk_stages]
+set_dont_touch $trunk_cells
+estimate_parasitics -placement
+
+set trunk_report {}
+foreach stage $trunk_stages {
+  set slews [lmap cell $stage {worst_load_slew $cell}]
+  set masters [lsort -unique [lmap cell $stage {regsub {_ASAP7_75t_.*} [[$cell getMaster] getName] {}}]]
+  lappend trunk_report [format "%s %.0f" [join $masters /] [tcl::mathfunc::max {*}$slews]]
+}
+puts "Trunk cells and worst slew they drive (ps): [join $trunk_report {, }]"
+
+# ----------------------------------------------------------------------------
 # Columns evened out
 # ----------------------------------------------------------------------------
 
@@ -236,27 +470,32 @@ proc tap_of {iterm} {
   }
 }
 
-proc column_means {} {
-  set sums {}
-  foreach pin [all_registers -clock $::pin_clock -clock_pins] {
+# Mean and latest flop latency of each column, by its tap
+proc column_latency {} {
+  set values {}
+  foreach pin [flop_clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set tap [tap_of [$inst findITerm [get_property $pin name]]]
     if {$tap ne {}} {
-      dict lappend sums $tap [get_property $pin arrival_max_rise]
+      dict lappend values $tap [get_property $pin arrival_max_rise]
     }
   }
-  set means {}
-  dict for {tap values} $sums {
-    dict set means $tap [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set latency {}
+  dict for {tap list} $values {
+    dict set latency $tap [list [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] [tcl::mathfunc::max {*}$list]]
   }
-  return $means
+  return $latency
 }
 
 # A column whose tree is shallower than the deepest gets small buffers
-# ahead of its tree's root, one at a time to the one furthest behind, until
-# every column ends within about half a buffer of the deepest
+# ahead of its tree's root, one at a time to the one furthest behind. A
+# column only gets one where its mean stays no later than the deepest's and
+# its latest flop no later than the latest of all, so that the evening out
+# never adds to the insertion delay.
 proc delay_tap {tap_net name} {
-  set loads [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set loads [lmap iterm [$tap_net getITerms] {
+    expr {[$iterm isInputSignal] && ![string match clock_macro_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+  }]
   lassign [[[lindex $loads 0] getInst] getLocation] x y
   set delay [new_cell $::clock_delay_buffer $name [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
   set net [new_clock_net $name]
@@ -268,17 +507,19 @@ proc delay_tap {tap_net name} {
   [$delay findITerm Y] connect $net
 }
 
-set means [column_means]
-set deepest [tcl::mathfunc::max {*}[dict values $means]]
+set latency [column_latency]
+set deepest [tcl::mathfunc::max {*}[lmap entry [dict values $latency] {lindex $entry 0}]]
+set latest  [tcl::mathfunc::max {*}[lmap entry [dict values $latency] {lindex $entry 1}]]
 set steps {}
 set added 0
 while {$added < 4 * $clock_taps} {
   set behind {}
   set behind_gap 0.0
-  dict for {tap mean} $means {
+  dict for {tap entry} $latency {
+    lassign $entry mean last
     set step [expr {[dict exists $steps $tap] ? [dict get $steps $tap] : $clock_delay_step}]
     set gap [expr {$deepest - $mean}]
-    if {$gap > 0.6 * $step && $gap > $behind_gap} {
+    if {$gap >= $step && $last + $step <= $latest && $gap > $behind_gap} {
       set behind $tap
       set behind_gap $gap
     }
@@ -289,83 +530,20 @@ while {$added < 4 * $clock_taps} {
   delay_tap [$block findNet $behind] [regsub {_net$} $behind {}]_delay_$added
   incr added
   estimate_parasitics -placement
-  set before [dict get $means $behind]
-  set means [column_means]
-  dict set steps $behind [expr {max(5.0, [dict get $means $behind] - $before)}]
+  set before [lindex [dict get $latency $behind] 0]
+  set latency [column_latency]
+  dict set steps $behind [expr {max(5.0, [lindex [dict get $latency $behind] 0] - $before)}]
 }
-puts [format "Columns: %d delay buffers, column means %s ps" $added \
-  [join [lmap tap [lsort [dict keys $means]] {format %.1f [dict get $means $tap]}] " "]]
+puts [format "Columns: %d delay buffers, mean and latest flop of each %s ps" $added \
+  [join [lmap tap [lsort -dictionary [dict keys $latency]] {format %.1f/%.1f {*}[dict get $latency $tap]}] " "]]
 
 # ----------------------------------------------------------------------------
-# Macro clocks
+# Macro chains tuned
 # ----------------------------------------------------------------------------
 
-# The macros' scheduled lead on the flops of their clock, taken from the
-# flops' mean latency as built
-set sum 0.0
-set count 0
-foreach pin [all_registers -clock $pin_clock -clock_pins] {
-  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-}
-set flop_mean [expr {$sum / $count}]
-set macro_target [expr {$flop_mean - [dict get $clock_targets clk] + [dict get $clock_targets macro]}]
-
-# Hangs a macro's hook buffer on the tap of its column through a chain of
-# the given number of small buffers. The chain stands beside the hook, so
-# that its delay is that of its cells and only the tap drives a long wire.
-proc hang_macro {hook stages} {
-  set name [$hook getName]
-  foreach inst [$::block getInsts] {
-    if {[string match ${name}_delay_* [$inst getName]]} {
-      set net [[output_of $inst] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-    }
-  }
-  set input [$hook findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-
-  lassign [$hook getLocation] hook_x hook_y
-  set column [expr {int(($hook_x / double($::dbu) - $::core_x0) / $::column_w)}]
-  set tap [lindex $::taps [expr {min($::clock_taps - 1, max(0, $column))}]]
-  set from $tap
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set delay [new_cell $::clock_delay_buffer ${name}_delay_$stage [expr {$hook_x / double($::dbu)}] \
-      [expr {$hook_y / double($::dbu)}]]
-    set net [new_clock_net ${name}_delay_$stage]
-    [$delay findITerm A] connect $from
-    [$delay findITerm Y] connect $net
-    set from $net
-  }
-  $input connect $from
-}
-
-# Chains first from assumed delays of the hook and of a stage, then from
-# each macro's measured miss
-set hooks {}
-set tap_latency [latency [[[driver_of [lindex $taps 0]] getInst] getName]/Y]
-dict for {inst pins} $macro_clocks {
-  set name clock_macro_[dict size $hooks]
-  set box [[lindex $pins 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {[[$inst getBBox] yMin] / double($dbu) - 2.0}]
-  set hook [new_cell $clock_hook_buffer $name $x $y]
-  set net [new_clock_net $name]
-  [$hook findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  set stages [expr {max(0, int(round(($macro_target - $tap_latency - $clock_hook_delay) / $clock_delay_step)))}]
-  hang_macro $hook $stages
-  dict set hooks $inst [list $hook $stages]
-}
-estimate_parasitics -placement
-
+# Each chain from its macro's measured miss against the flops as they now
+# stand
+set macro_target [macro_target]
 for {set pass 0} {$pass < 2} {incr pass} {
   dict for {inst hook} $hooks {
     lassign $hook hook stages
@@ -430,6 +608,42 @@ check_supplies
 estimate_parasitics -placement
 set report $out_dir/reports/3_cts.rpt
 report_clock_latency > $report
+
+# Latency by sink class at the slow corner with the late derate, from the
+# clock edge at the port, the later of the two edges
+proc sink_latency {pin source} {
+  set rise [expr {[get_property $pin arrival_max_rise] - [get_property $source arrival_max_rise]}]
+  set fall [expr {[get_property $pin arrival_max_fall] - [get_property $source arrival_max_fall]}]
+  return [expr {max($rise, $fall)}]
+}
+
+set classes {}
+foreach clock [all_clocks] {
+  set source [lindex [get_property $clock sources] 0]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      dict lappend classes "[get_name $clock] flop" [sink_latency $pin $source]
+    }
+  }
+}
+set source [get_ports $pin_clock]
+dict for {inst pins} $macro_clocks {
+  foreach iterm $pins {
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    dict lappend classes "$pin_clock macro" [sink_latency $pin $source]
+  }
+}
+set channel [open $report a]
+puts $channel "\nClock latency by sink class, slow corner, late derate (ps)\n"
+puts $channel [format "%-12s %6s %8s %8s %8s" class sinks min max mean]
+dict for {class values} $classes {
+  puts $channel [format "%-12s %6d %8.1f %8.1f %8.1f" [join $class _] [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+puts $channel ""
+close $channel
+
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} >> $report
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -147,11 +147,23 @@ set clock_trunk_layers M6:M7
 # up), so a double width was routed at the least width as taper. The trunk
 # keeps the least width with double spacing. The next width was routed clean
 # but gave the taps no earlier clock once extracted.
-set clock_trunk_width   *1
-set clock_trunk_spacing *2
+set clock_trunk_wire_width   *1
+set clock_trunk_wire_spacing *2
 
-# Trunk cells from the root to the taps; an even count of inverters
-set clock_trunk_cells  {CKINVDCx20_ASAP7_75t_L CKINVDCx20_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L CKINVDCx12_ASAP7_75t_L}
+# Trunk cells, smallest first. The root is an inverter where the levels
+# below it hold an odd count of inverters, and a buffer otherwise.
+set clock_trunk_inverters {CKINVDCx8_ASAP7_75t_L CKINVDCx10_ASAP7_75t_L CKINVDCx12_ASAP7_75t_L
+                           CKINVDCx14_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L CKINVDCx20_ASAP7_75t_L}
+set clock_trunk_buffers   {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Repeaters come in pairs to keep the clock's sense, and a pair costs two
+# stages of about 20 ps. On the 104 um edge to the east columns a pair came
+# out later than the bare wire, so only an edge over 150 um gets one.
+set clock_trunk_repeat_distance 150.0
+
+# Slew at every input that a trunk stage drives, slow corner (ps)
+set clock_trunk_slew   55.0
+
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_hook_buffer  BUFx12f_ASAP7_75t_L
 set clock_hook_delay   35.0
