@@ -946,18 +946,30 @@ inside it.
 11. Clock plan and schedule
 ===========================
 
-``clk`` enters mid-south. A root inverter drives a balanced H-tree of four
-inverter levels laid along the south band on M6 and M7 with double spacing,
-ending in eight taps about 60 µm apart along x. The trunk keeps the minimum
-wire width, because M6 and M7 allow only widths of 0.032, 0.160 and 0.288 µm
-and up, and the router tapers a double-width rule back to the minimum at every
-pin. Each tap drives a local tree for its column, with the clock gates inside
-the local trees. A clock gate whose registers spread over several columns is
-copied into each of them, so that every tap drives its own column only. The
-macro clock pins are left off the tree during clock tree synthesis and hung
-afterwards on the tap of their column, through a chain of small buffers that
-gives their scheduled latency. ``hclk`` has its own small tree at mid-south.
-Clock buffers are LVT.
+``clk`` enters mid-south. A root inverter beside the clock port drives a
+binary trunk of four inverter levels laid along the south band on M6 and M7
+with double spacing, ending in eight taps, one for each 60 µm column of the
+core. Each tap stands at the middle of its column's registers, and each node
+above it at the middle of the registers below that node. The trunk is then
+shortest to the two middle columns, which hold about 60% of the registers and
+have the deepest local trees, and longest to the sparse ends. Each trunk stage
+takes the smallest inverter that holds the slew at the inputs it drives to
+55 ps at the slow corner, or the largest where none does. An edge longer than
+150 µm gets a pair of repeaters, which keeps the clock's sense on every path.
+The trunk keeps the minimum wire width, because M6 and M7 allow only widths
+of 0.032, 0.160 and 0.288 µm and up, and the router tapers a double-width rule
+back to the minimum at every pin.
+
+Each tap drives a local tree for its column, with the clock gates inside the
+local trees. A clock gate whose registers spread over several columns is
+copied into each of them, so that every tap drives its own column only. A
+column whose flops end earlier than the deepest column gets small buffers
+ahead of its local tree, as long as its latest flop stays no later than the
+latest flop of the block, so that evening out the columns never adds to the
+insertion delay. The macro clock pins are left off the tree during clock tree
+synthesis and hung afterwards on the tap of their column, through a chain of
+small buffers that gives their scheduled latency. ``hclk`` has its own small
+tree at mid-south. Clock buffers are LVT.
 
 The schedule below is at the slow corner with the late derate, measured from
 the clock port.
