@@ -129,7 +129,10 @@ All three checks passed (slack 63 of 63 items, clocks 24 of 24, electrical
 19 of 19, ``SIGNOFF PARTIAL`` as ``--only`` leaves the rest out). In the
 clocks check the clk port registers lie within 13.4 to 19.4 ps of the mean
 arrival in the func and capture modes (at most 50 ps), and the worst
-clock-pin slew at the typical corner is 28.2 ps (at most 60 ps).
+clock-pin slew at the typical corner is 28.2 ps (at most 60 ps). The
+project's cell check (``make check-cells``) counts 1,821 hold buffers of
+145.6 µm², 1.16% of the cell area, where run 05 counted 1.55%, and 5.88% SLVT
+cells.
 
 The worst setup path is now from ``idx_ready`` into the enable of the clock
 gate ``u_index_out.u_main_gate.u_icg`` at the east end. The gate's clock pin
@@ -140,8 +143,8 @@ Unchecked
 =========
 
 - The whole sign-off was not run. Equivalence, DRC, LVS, IR drop and the
-  testbench on the netlist were not run on this layout, and neither were the
-  project's other checks.
+  testbench on the netlist were not run on this layout, and of the project's
+  own checks only the clock and cell checks were.
 - The root and the east level-1 inverter miss the 55 ps trunk slew at the
   largest inverter. The root is an inverter of 11.5 fF input, so the port's
   driver still takes 29 ps, and a root buffer would need one repeater on every
