@@ -193,3 +193,40 @@ check-reset-bad: $(CELL_MODELS)
 	    rtl/ixm_reset_sync.sv > $(CHECKS_DIR)/bad/reset/ixm_reset_sync.sv
 	! cmp -s rtl/ixm_reset_sync.sv $(CHECKS_DIR)/bad/reset/ixm_reset_sync.sv
 	@! { $(call reset_simulation,$(patsubst rtl/ixm_reset_sync.sv,$(CHECKS_DIR)/bad/reset/ixm_reset_sync.sv,$(RTL)),,$(CHECKS_DIR)/bad/reset/rtl.log); }
+
+# ----------------------------------------------------------------------------
+# Merge-node end markers
+# ----------------------------------------------------------------------------
+
+.PHONY: check-node check-node-bad
+
+SBY          ?= sby
+NODE_DIR     := $(CHECKS_DIR)/node
+NODE_BAD_DIR := $(CHECKS_DIR)/bad/node
+
+# $(call node_proof,JOB,PREFIX,TASKS) keeps the whole log and shows its
+# summary, and leaves the exit status of the proof in $$status
+node_proof = rm -rf $(2)_*; $(SBY) -f -j $(THREADS) --prefix $(2) $(1) $(3) > $(2).log 2>&1; status=$$?; \
+  grep -E 'summary: (successful|engine_0 .* returned|  (failed|reached))|DONE' $(2).log || tail -n 20 $(2).log
+
+# Passes only on a proof by induction and every cover reached. A failed or
+# undecided proof, a time-out or a missing tool gives a status other than 0.
+check-node:
+	@mkdir -p $(NODE_DIR)
+	@$(call node_proof,scripts/node_end_marker.sby,$(NODE_DIR)/node_end_marker,proof cover); \
+	  test $$status -eq 0 && test -f $(NODE_DIR)/node_end_marker_proof/PASS \
+	    && test -f $(NODE_DIR)/node_end_marker_cover/PASS \
+	    && grep -q 'successful proof by k-induction' $(NODE_DIR)/node_end_marker_proof/logfile.txt
+
+# A copy of the node whose a_pop no longer waits for both_end, so that two
+# end markers that meet pop input a. Only a failed proof (status 2) passes.
+check-node-bad:
+	@mkdir -p $(NODE_BAD_DIR)
+	sed 's/^\(  assign a_pop = push & a_wins\) & !both_end;/\1;/' rtl/ixm_merge_node.sv \
+	  > $(NODE_BAD_DIR)/ixm_merge_node.sv
+	! cmp -s rtl/ixm_merge_node.sv $(NODE_BAD_DIR)/ixm_merge_node.sv
+	sed 's|^rtl/ixm_merge_node.sv$$|$(NODE_BAD_DIR)/ixm_merge_node.sv|' scripts/node_end_marker.sby \
+	  > $(NODE_BAD_DIR)/node_end_marker.sby
+	! cmp -s scripts/node_end_marker.sby $(NODE_BAD_DIR)/node_end_marker.sby
+	@$(call node_proof,$(NODE_BAD_DIR)/node_end_marker.sby,$(NODE_BAD_DIR)/node_end_marker,proof); \
+	  test $$status -eq 2 && test -f $(NODE_BAD_DIR)/node_end_marker_proof/FAIL
