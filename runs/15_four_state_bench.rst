@@ -80,13 +80,44 @@ valid bits, end bits and entries, and the same ports. The simulator cannot
 see that ``take_a`` and ``take_b`` are complements, so it gives the end bit
 as unknown.
 
-This was proved for the node with a miter of two copies under k-induction
-(depth 12, 4 s). The copies start from any two states, take a reset over
-the first edge, and get the same inputs except the payload of valid end
-markers. They were proved to give the same pops, valid bits, ``done`` and
-``tail_valid``, and words that differ only in the payload of an end marker.
-A copy of the node with ``!both_end`` taken off ``a_pop`` fails the miter
-at step 3. The tree follows by composition of the nodes.
+This is proved for the node with a miter of two copies
+(``scripts/node_end_marker.sv``), which ``make check-node`` runs. The copies
+start from any two states, are held in reset over the first two rising
+edges, and get the same inputs except the payload of valid end markers. A
+proof by k-induction (depth 12 solver steps, six clk cycles) shows that they
+give the same pops, valid bits, ``done`` and ``tail_valid``, and words that
+differ only in the payload of an end marker. Induction needs the tail word
+and the latches of both clock gates in the assertions as well. Three covers
+show that the copies reach a head of two joined end markers with different
+payloads, a pop of an entry with the tail full, and ``done`` on end markers
+whose payloads differ. ``make check-node-bad`` writes a copy of the node
+with ``!both_end`` taken off ``a_pop`` and passes only when the proof fails
+on it. The tree follows by composition of the nodes.
+
+The two checks gave the results below (``make THREADS=2 check-node
+check-node-bad``, F = 10). The times are the elapsed times of the proof's
+summary, and of the whole make target in parentheses.
+
+==================  ===========================================  ================
+Check               Result                                       Time
+==================  ===========================================  ================
+``check-node``      proved by induction, 3 of 3 covers reached   3 s, covers 2 s
+                                                                 (4.4 s)
+``check-node-bad``  failed, ``a_pop`` assertion at step 3        1 s (2.2 s)
+==================  ===========================================  ================
+
+.. code-block:: text
+
+   [build/checks/node/node_end_marker_proof] summary: successful proof by k-induction.
+   [build/checks/node/node_end_marker_proof] DONE (PASS, rc=0)
+   [build/checks/bad/node/node_end_marker_proof] summary:   failed assertion node_end_marker._witness_.check_5265 at node_end_marker.sv:107.7-107.37 step 3
+   [build/checks/bad/node/node_end_marker_proof] DONE (FAIL, rc=2)
+
+The check was also seen to fail on a missing proof tool, on a time-out (the
+proof at depth 40 with a 1 s limit) and on an undecided proof (the miter
+without the tail word and latch assertions, which leaves induction
+failing while the base case passes). A copy of the job file with
+``IXM_MERGE_FANIN=16`` defined was proved in 3 s.
 
 The unknown payload is not a fault of a macro model. The Liberty of
 fakeram_256x128 declares the memory and its read timing but gives no value
@@ -156,8 +187,11 @@ and still passes (``signoff run signoff/catfish_ixm.toml --only design,bench
   covers the nodes only as far as the control ports within its 200 cycles.
 - The simulator gives two-state parts as a trial in its present release.
   Its results were compared with four-state runs as above, and not beyond.
-- The miter was run beside the project and is not kept in the repository.
-  The leaf and run-buffer halves of the argument rest on the RTL as read,
+- The proof covers one node in the functional mode (``test_en`` low), and
+  ``check-node`` runs it at F = 10 only. The leaf and run-buffer halves of
+  the argument and the composition of the nodes rest on the RTL as read,
   not on a proof.
+- ``check-node`` is not yet among the project's own checks, so ``make
+  signoff`` does not run it.
 - The bench stamp does not hold the tool include, so a change of the
   simulate line alone does not rerun a bench that has passed.
