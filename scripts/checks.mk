@@ -204,8 +204,8 @@ SBY          ?= sby
 NODE_DIR     := $(CHECKS_DIR)/node
 NODE_BAD_DIR := $(CHECKS_DIR)/bad/node
 
-# $(call node_proof,JOB,PREFIX,TASKS) keeps the whole log and shows its
-# summary, and leaves the exit status of the proof in $$status
+# $(call node_proof,JOB,PREFIX,TASKS) keeps the whole log, shows its summary
+# and leaves the exit status of the proof in the shell variable status
 node_proof = rm -rf $(2)_*; $(SBY) -f -j $(THREADS) --prefix $(2) $(1) $(3) > $(2).log 2>&1; status=$$?; \
   grep -E 'summary: (successful|engine_0 .* returned|  (failed|reached))|DONE' $(2).log || tail -n 20 $(2).log
 
