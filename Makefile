@@ -58,7 +58,7 @@ FINAL_NETLIST  ?= $(PNR_DIR)/$(TOP).v
 LAYOUT_VIEWER  ?= openroad -exit -no_init
 
 # The project's own checks, beside sign-off
-OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset
+OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset check-node
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -163,7 +163,7 @@ signoff: vectors bench synth final handoff
 # ----------------------------------------------------------------------------
 
 # Commands that the build calls, beside make, Python and the system's own
-REQUIRED_COMMANDS := $(TOOL_COMMANDS) openroad signoff
+REQUIRED_COMMANDS := $(TOOL_COMMANDS) openroad signoff sby yosys yosys-smtbmc yices-smt2
 
 required-commands:
 	@echo $(REQUIRED_COMMANDS)

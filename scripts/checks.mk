@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk   Own checks of cells, clock schedule, scan and reset
+# checks.mk   Own checks of cells, clock, scan, reset and merge node
 # ============================================================================
 
 TOP           ?= catfish_ixm
