@@ -178,7 +178,7 @@ ci-equivalence:
 
 # Each step runs even when an earlier one failed, but for the steps that need
 # the netlist or the placement, which are counted as failed without a run.
-CI_STEPS := ci-signoff bench synth place ci-equivalence early check-floorplan
+CI_STEPS := ci-signoff bench check-node synth place ci-equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; blocked=""; \
