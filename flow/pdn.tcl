@@ -45,17 +45,56 @@ foreach {lower upper} {M4 M5 M5 M6 M6 M7} {
 }
 
 # The filter macros stand at the east edge, where the core's M7 straps fall
-# beside them and not over them, so their grid gets M7 straps of its own that
-# reach the M8 straps directly.
+# beside them and its M8 straps cross each macro once or twice. Their grid
+# carries its own M7 and M8 straps up to the core's M9 straps.
 define_pdn_grid -name filter_macros -macro -voltage_domains CORE \
   -cells [list $filter_master] \
   -halo  [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
-dict for {layer options} $pdn_macro_straps {
+dict for {layer options} [dict merge $pdn_macro_straps $pdn_filter_straps] {
   add_pdn_stripe -grid filter_macros -layer $layer {*}$options
 }
-add_pdn_stripe -grid filter_macros -layer M7 -width 0.544 -spacing 0.128 -pitch 2.70 -offset 0.600
-foreach {lower upper} {M4 M5 M5 M6 M6 M7 M7 M8} {
+foreach {lower upper} {M4 M5 M5 M6 M6 M7 M7 M8 M8 M9} {
   pdn_connect filter_macros $lower $upper
 }
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Filter macro feed
+# ----------------------------------------------------------------------------
+
+# The core's M8 straps stop short of the filter macros, so a macro is fed
+# only where an M9 strap of each rail crosses its own M8 straps. Whether one
+# does follows from the M9 offset and the macro's place, so the run stops if
+# a macro has no M8-to-M9 via on either rail.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $filter_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set feeds 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {[[$via getBottomLayer] getName] eq "M8"
+            && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          incr feeds
+        }
+      }
+    }
+    if {$feeds == 0} {
+      error "filter macro [$inst getName] has no M8-to-M9 via on $net_name"
+    }
+    puts "Filter macro [$inst getName]: $feeds M8-to-M9 vias on $net_name"
+  }
+}

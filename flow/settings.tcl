@@ -101,6 +101,13 @@ set pdn_macro_straps {
   M6 {-width 0.288 -spacing 0.096 -pitch  5.40 -offset 1.000}
 }
 
+# Each filter macro draws about 10 mA on either rail, so it gets six pairs of
+# M8 straps of its own that join the core's M9 straps over it directly.
+set pdn_filter_straps {
+  M7 {-width 0.544 -spacing 0.128 -pitch  2.70 -offset 0.600}
+  M8 {-width 1.600 -spacing 1.000 -pitch  5.40 -offset 1.000}
+}
+
 # The default via arrays break the deck's cut spacing on V6 and V8
 set pdn_cut_pitch      {M6 0.078 M8 0.114}
 
