@@ -943,6 +943,91 @@ Static IR drop is at most 2% per rail. The analysis adds 3.5 mW for each
 45 mW in all. The block is one level, so the 2% is not shared out further
 inside it.
 
+10.5 Power grid
+---------------
+
+The grid is sized from the block's power at the workload, 105.3 mW (run 04,
+an estimate, because 45 mW of it are the macro estimates of section 10.4).
+At 0.7 V this is 150 mA on each rail. Sign-off feeds each rail over its M9
+pins, so the whole budget of 2% (14 mV) lies between the M9 straps and the
+supply pins of the cells and macros. The grid is sized for 1.8% (12.6 mV),
+which leaves 1.4 mV for power added later.
+
+The load is given below by kind. A filter macro draws more current than a
+run-buffer macro from a fifth of its area, so the straps over the filter
+macros are sized for them alone.
+
+====================  =====  ===============  ============  =================
+Load                  Count  Power each (mW)  Current (mA)  Density (µA/µm²)
+====================  =====  ===============  ============  =================
+Standard cells        all    15.4 in all      22 in all     0.6
+fakeram_256x128       12     6.3              9.0 each      6.4
+fakeregfile_128x64    2      7.0              10.0 each     35.6
+====================  =====  ===============  ============  =================
+
+The macro power is the Liberty figure at the workload (2.8 mW for a
+run-buffer macro, 5.5 mW for a filter macro) with the estimate of section
+10.4 added.
+
+The straps are listed below. Each layer carries pairs of a ``VDD`` and a
+``VSS`` strap, and the pitch is that of the pairs. Over a macro and its halo
+the core's straps give way on the layers that the macro's own grid uses.
+
+======  ===========  ============  ===========  ===========================================
+Layer   Width (µm)   Spacing (µm)  Pitch (µm)   Placed
+======  ===========  ============  ===========  ===========================================
+M1, M2  0.018        n/a           0.54         rails along every standard-cell row
+M5      0.120        0.072         5.40         over the core
+M5      0.120        0.072         2.70         over every macro, across its M4 stripes
+M6      0.288        0.096         5.40         over the core and over every macro
+M7      0.544        0.128         10.80        over the core
+M7      0.544        0.128         2.70         over the filter macros
+M8      1.600        1.000         21.60        over the core, stopping short of the filter
+                                                macros
+M8      1.600        1.000         5.40         over the filter macros, six pairs on each
+M9      1.600        1.000         10.80        over the whole block, as supply pins
+======  ===========  ============  ===========  ===========================================
+
+The M9 straps put every point of the block within 5.4 µm of a strap of each
+rail. M8 over the core keeps a pitch of 21.6 µm, because M8 straps every
+10.8 µm over the whole core slowed the clock tree by about 40 ps (run 03).
+Over a filter macro that pitch gives one or two straps of each rail across
+its 33.6 µm height, and the southern macro's 10 mA then ran along a single
+M8 strap and three M7 straps to 13.5 mV (run 04). Six pairs of M8 straps on each
+filter macro take that current in short paths to the M9 straps along the
+macro's west edge (``VDD``) and east edge (``VSS``). Whether an M9 strap of
+each rail crosses a filter macro follows from the M9 offset and the macro's
+place, so the floorplan stops if a filter macro has no M8-to-M9 via on
+either rail.
+
+The share of the budget that each part of the grid takes is given below at
+the worst point of each kind of load (run 08). Each share was found by
+setting the resistance of that part and of every part above it to nearly
+zero in the analysis, in turn from the top, so the shares add up to the
+drop.
+
+===========================  ==============  ==============  ===============  ===============
+Part of the grid             Filter macro,   Filter macro,   Run-buffer       Cells at a
+                             VDD (mV)        VSS (mV)        macro, VDD (mV)  channel edge,
+                                                                              VDD (mV)
+===========================  ==============  ==============  ===============  ===============
+M8 and M9, vias down to M7   1.14            1.19            1.24             0.03
+M5 to M7, vias down to M4    3.02            2.26            3.58             0.33
+Macro M4 stripes             0.62            0.70            0.18             n/a
+Rails and their via stacks   n/a             n/a             n/a              5.11
+Total                        4.78            4.15            5.00             5.47
+Share of the 14 mV budget    34%             30%             36%              39%
+===========================  ==============  ==============  ===============  ===============
+
+The cells at a channel edge are clock buffers at the west edge of the channel
+between banks 2 and 3 of region C, where the core's M5 strap falls inside the
+macro halo and the nearest M5 strap of each rail stands about 4.5 µm away on
+one side only. Their drop lies in the M1 and M2 rails.
+
+Sign-off gives 0.78% (5.47 mV) on ``VDD`` and 0.62% (4.32 mV) on ``VSS`` at
+those clock buffers, and 4.8 mV and 4.2 mV at the filter macros (run 08,
+estimates, since they rest on the macro power of section 10.4).
+
 11. Clock plan and schedule
 ===========================
 
