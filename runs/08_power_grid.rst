@@ -57,6 +57,10 @@ passed every item::
     PASS  electrical   19 of 19 items passed, 980 s
     PASS  drc          3 of 3 items passed, 1926 s
 
+Of the project's own checks, the floorplan check passed 11 of 11 and the
+cell check gave 6.17% SLVT cells and hold buffers at 1.75% of cell area, both
+within their limits. The clock schedule check failed, as listed at the end.
+
 The figures before and after are given below. Run 04's layout was judged
 again for the drop figures of the filter macros and gave exactly the figures
 of run 04.
@@ -107,8 +111,8 @@ Open and unchecked items:
   +13.4 ps of setup slack in the flow, so six pairs were kept. The tree needs
   margin of its own against placement noise.
 - Only the checks listed above ran on this layout. The whole sign-off, the
-  power check as an item, LVS, the clock checks of sign-off and the other own
-  checks did not.
+  power check as an item, LVS, the clock checks of sign-off and the scan and
+  reset checks did not.
 - The DRC deck ran on 116 of the die's 576 windows, as sign-off draws them,
   and the macros have no layout.
 - The drop rests on the macro power estimates of the specification, section
