@@ -157,11 +157,15 @@ set clock_trunk_layers M6:M7
 set clock_trunk_wire_width   *1
 set clock_trunk_wire_spacing *2
 
+# The tree is built of SLVT cells. In LVT the local trees came out 20 to 40 ps
+# deeper or shallower as placement moved (run 11), which took the insertion
+# over its cap; SLVT takes about 30 ps off every sink for some 1,500 cells.
+
 # Trunk cells, smallest first. The root is an inverter where the levels
 # below it hold an odd count of inverters, and a buffer otherwise.
-set clock_trunk_inverters {CKINVDCx8_ASAP7_75t_L CKINVDCx10_ASAP7_75t_L CKINVDCx12_ASAP7_75t_L
-                           CKINVDCx14_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L CKINVDCx20_ASAP7_75t_L}
-set clock_trunk_buffers   {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_trunk_inverters {CKINVDCx8_ASAP7_75t_SL CKINVDCx10_ASAP7_75t_SL CKINVDCx12_ASAP7_75t_SL
+                           CKINVDCx14_ASAP7_75t_SL CKINVDCx16_ASAP7_75t_SL CKINVDCx20_ASAP7_75t_SL}
+set clock_trunk_buffers   {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Repeaters come in pairs to keep the clock's sense, and a pair costs two
 # stages of about 20 ps. On the 104 um edge to the east columns a pair came
@@ -171,8 +175,8 @@ set clock_trunk_repeat_distance 150.0
 # Slew at every input that a trunk stage drives, slow corner (ps)
 set clock_trunk_slew   55.0
 
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_hook_buffer  BUFx12f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_hook_buffer  BUFx12f_ASAP7_75t_SL
 set clock_hook_delay   35.0
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step   25.0
