@@ -125,6 +125,12 @@ set sync_first_stage   *sync*stage1*
 set place_density      0.60
 set port_buffer        BUFx2_ASAP7_75t_L
 
+# Port registers stand in strips along their pins' edge, as wide as their
+# cells need at this density. A register whose output reaches more than
+# this share of all registers serves the whole block and is placed freely.
+set port_density       0.40
+set port_shared_share  0.10
+
 # M1 holds the cells' own pins. The clock layers hold the trunk and the
 # upper levels of the trees; the nets at the registers route as signals.
 set signal_layers      M2-M7

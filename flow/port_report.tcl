@@ -1,0 +1,117 @@
+# ============================================================================
+# port_report.tcl   Port slack and register distance, one corner a run
+# ============================================================================
+
+# Run in the layout tool on the final layout, with PORT_CORNER slow or fast
+# and the mode's constraints in PNR_SDC. The table goes to the log and to
+# reports/port_CORNER.rpt.
+
+set view_corner [expr {[info exists ::env(PORT_CORNER)] ? $::env(PORT_CORNER) : "slow"}]
+set stage_input 6_final.odb
+set clock_tree_built 1
+set defer_constraints 1
+source [file join [file dirname [info script]] setup.tcl]
+
+# The mean clock arrival that the port delays count from is taken with the
+# wires extracted, and the loads of the constraints only hold once the
+# parasitics are read after them
+read_spef $out_dir/$design_name.spef
+read_constraints
+read_spef $out_dir/$design_name.spef
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers behind an input or ahead of an output, as the placement finds
+# them, without the shared ones
+set shared_limit [expr {[llength [all_registers -cells]] * $port_shared_share}]
+set shared {}
+
+proc registers_of {port} {
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  set names {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name [get_property $pin instance]]
+    if {![dict exists $::shared $name]} {
+      set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      dict set ::shared $name [expr {[llength [get_fanout -from $outputs -endpoints_only -flat]] > $::shared_limit}]
+    }
+    if {![dict get $::shared $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc pin_center {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc inst_center {name} {
+  set box [[$::block findInst $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc worst_slack_of {direction ports delay} {
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  set worst {}
+  foreach path [find_timing_paths $option $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# ----------------------------------------------------------------------------
+# Figures by port group
+# ----------------------------------------------------------------------------
+
+set report $out_dir/reports/port_$view_corner.rpt
+set channel [open $report w]
+set header [format "%-8s %-7s %5s %9s %10s %9s %9s %9s" \
+  group dir ports registers setup_ps hold_ps max_um mean_um]
+puts $channel "Port groups at the $view_corner corner, [file tail $sdc_file]"
+puts $channel $header
+puts $header
+
+foreach pattern [concat $pins_west $pins_east] {
+  set group [string trimright $pattern _*]
+  foreach direction {input output} {
+    set ports [get_ports -quiet -filter "direction == $direction" $pattern]
+    if {$ports eq {}} {
+      continue
+    }
+    set counted {}
+    set distances {}
+    foreach port $ports {
+      lassign [pin_center [get_full_name $port]] pin_x pin_y
+      foreach name [registers_of $port] {
+        lassign [inst_center $name] x y
+        lappend distances [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        dict set counted $name 1
+      }
+    }
+    if {$distances eq {}} {
+      error "no register found for the $direction ports of $pattern"
+    }
+    set setup [worst_slack_of $direction $ports max]
+    set hold  [worst_slack_of $direction $ports min]
+    set line [format "%-8s %-7s %5d %9d %10s %9s %9.1f %9.1f" $group $direction [llength $ports] [dict size $counted] \
+      [expr {$setup eq {} ? "none" : [format %.1f $setup]}] [expr {$hold eq {} ? "none" : [format %.1f $hold]}] \
+      [tcl::mathfunc::max {*}$distances] [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]]
+    puts $channel $line
+    puts $line
+  }
+}
+close $channel
