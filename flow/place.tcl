@@ -9,6 +9,163 @@ set db [ord::get_db]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The first registers behind each input of an edge and the last ones ahead
+# of each output, from the timing graph. A clock gate joins them only when
+# it clocks nothing else; the others are left to the clock tree, which puts
+# each gate among its own registers.
+set register_names {}
+foreach cell [all_registers -cells] {
+  dict set register_names [get_full_name $cell] 1
+}
+set shared_limit [expr {[dict size $register_names] * $port_shared_share}]
+
+proc edge_registers {patterns} {
+  set inputs  [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  set pins {}
+  if {$inputs ne {}} {
+    lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat]
+  }
+  if {$outputs ne {}} {
+    lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat]
+  }
+  set names {}
+  foreach pin $pins {
+    if {![get_property $pin is_port]} {
+      set name [get_full_name [get_property $pin instance]]
+      if {[dict exists $::register_names $name]} {
+        dict set names $name 1
+      }
+    }
+  }
+  set registers {}
+  foreach name [dict keys $names] {
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {[llength [get_fanout -from $outputs -endpoints_only -flat]] > $::shared_limit} {
+      dict unset names $name
+    } else {
+      lappend registers [$::block findInst $name]
+    }
+  }
+
+  set gates {}
+  foreach name [dict keys $names] {
+    foreach iterm [[$::block findInst $name] getITerms] {
+      if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && ![dict exists $::register_names [string map {\\ {}} [[$driver getInst] getName]]]} {
+          dict set gates [$driver getInst] [$driver getNet]
+        }
+      }
+    }
+  }
+  dict for {gate net} $gates {
+    set own 1
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![dict exists $names [string map {\\ {}} [[$load getInst] getName]]]} {
+        set own 0
+      }
+    }
+    if {$own} {
+      lappend registers $gate
+    }
+  }
+  return $registers
+}
+
+# Boxes of a strip along the core edge, set back behind every macro (with
+# its halo) and placement blockage that it would meet
+proc edge_strip {edge width} {
+  set core [$::block getCoreArea]
+  set halo_x [expr {round($::macro_halo_x * $::dbu)}]
+  set halo_y [expr {round($::macro_halo_y * $::dbu)}]
+  set obstacles {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend obstacles [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+    }
+  }
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  set cuts [list [$core yMin] [$core yMax]]
+  foreach obstacle $obstacles {
+    lassign $obstacle x0 y0 x1 y1
+    foreach y [list $y0 $y1] {
+      if {$y > [$core yMin] && $y < [$core yMax]} {
+        lappend cuts $y
+      }
+    }
+  }
+  set cuts [lsort -integer -unique $cuts]
+
+  set boxes {}
+  foreach low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
+    set front [expr {$edge eq "west" ? [$core xMin] : [$core xMax]}]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      set inner [expr {$edge eq "west" ? $front + $width : $front - $width}]
+      foreach obstacle $obstacles {
+        lassign $obstacle x0 y0 x1 y1
+        if {$y0 >= $high || $y1 <= $low} {
+          continue
+        }
+        if {$edge eq "west" && $x0 < $inner && $x1 > $front} {
+          set front $x1
+          set moved 1
+        } elseif {$edge eq "east" && $x1 > $inner && $x0 < $front} {
+          set front $x0
+          set moved 1
+        }
+      }
+    }
+    lappend boxes [expr {$edge eq "west" ? [list $front $low $inner $high] : [list $inner $low $front $high]}]
+  }
+  return $boxes
+}
+
+# The legalizer keeps every other cell out of a region, so the strips are
+# no wider than their cells need, and the port buffers join them once they
+# are inserted
+set buffer_area [expr {[[$db findMaster $port_buffer] getWidth] * [[$db findMaster $port_buffer] getHeight]}]
+set port_groups {}
+foreach {edge patterns} [list west $pins_west east $pins_east] {
+  set registers [edge_registers $patterns]
+  if {$registers eq {}} {
+    error "no port register found for $patterns"
+  }
+  set area [expr {[llength [get_ports $patterns]] * $buffer_area}]
+  foreach inst $registers {
+    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+  set core [$block getCoreArea]
+  set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
+  set width [expr {int(ceil($area / ($port_density * [$core dy]) / $site_w)) * $site_w}]
+
+  set region [odb::dbRegion_create $block port_$edge]
+  foreach box [edge_strip $edge $width] {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region port_$edge]
+  foreach inst $registers {
+    $group addInst $inst
+  }
+  dict set port_groups $edge [list $group $patterns]
+  puts [format "Port registers, %s edge: %d registers and gates in a strip %.2f um wide" $edge [llength $registers] \
+    [expr {$width / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
@@ -46,6 +203,18 @@ foreach bterm [$block getBTerms] {
 if {$unbuffered ne {}} {
   puts "Outputs without a port buffer: [llength $unbuffered]"
   buffer_ports -outputs -buffer_cell $port_buffer
+}
+
+# The port buffers join the registers of their edge
+dict for {edge entry} $port_groups {
+  lassign $entry group patterns
+  foreach port [get_ports $patterns] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+      if {[[$iterm getInst] getGroup] eq "NULL"} {
+        $group addInst [$iterm getInst]
+      }
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
