@@ -24,9 +24,12 @@ read_spef $out_dir/$design_name.spef
 # ----------------------------------------------------------------------------
 
 # Registers behind an input or ahead of an output, as the placement finds
-# them, without the shared ones
-set shared_limit [expr {[llength [all_registers -cells]] * $port_shared_share}]
+# them, without clock gates and shared registers
 set shared {}
+foreach cell [all_registers -cells] {
+  dict set shared [get_full_name $cell] unknown
+}
+set shared_limit [expr {[dict size $shared] * $port_shared_share}]
 
 proc registers_of {port} {
   if {[get_property $port direction] eq "input"} {
@@ -41,6 +44,9 @@ proc registers_of {port} {
     }
     set name [get_full_name [get_property $pin instance]]
     if {![dict exists $::shared $name]} {
+      continue
+    }
+    if {[dict get $::shared $name] eq "unknown"} {
       set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
       dict set ::shared $name [expr {[llength [get_fanout -from $outputs -endpoints_only -flat]] > $::shared_limit}]
     }
