@@ -140,14 +140,17 @@ Hold WNS, SS (ps)           +28.1        +36.5
 Hold WNS, FF (ps)           +14.2        +13.7
 slack                       63 of 63     63 of 63
 electrical                  19 of 19     19 of 19
-clocks                      24 of 24     not finished
-Port skew (ps)              23.3         not finished
+clocks                      24 of 24     24 of 24
+Port skew (ps)              23.3         21.7
+Clock latency (ps)          295.0        316.8
+Clock skew (ps)             35.8         39.7
 ==========================  ===========  ===========
 
-The ``clocks`` check on the new layout had not ended when this record was
-written, so its verdict is open. The project's clock schedule script puts
-the port registers within 11.7 ps of the mean clk flop latency at the slow
-corner, against 19.2 ps before.
+The port registers stay near the mean clock arrival, so the ``clocks`` check
+passes. The project's clock schedule script likewise puts them within
+11.7 ps of the mean clk flop latency at the slow corner, against 19.2 ps
+before. Sign-off does not hold the tree to the 350 ps cap, which only the
+project's script measures.
 
 At the slow corner the worst setup path after the change lies inside the
 merge tree, from a leaf head register to a leaf clock gate. At the typical
@@ -159,8 +162,7 @@ and gained 47 ps at the fast corner.
 
 The testbench and equivalence were not run on the new netlist, nor were the
 scan shift and four-state checks, IR drop, DRC and LVS, or the whole
-sign-off. The ``clocks`` check of sign-off on the new layout did not finish
-in time. The floorplan check passed (11 of 11) on the new placement. The
+sign-off. The floorplan check passed (11 of 11) on the new placement. The
 capture and shift modes were judged by sign-off only, not by the port report.
 The layout was built again from commit b43a9a1 and came out identical to
 the one measured.
