@@ -3,27 +3,20 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Clocks
+# Periods and port budgets
 # ----------------------------------------------------------------------------
 
 # The tester drives both clock ports at 100 MHz while shifting
-create_clock -name clk  -period 10000 [get_ports clk]
-create_clock -name hclk -period 10000 [get_ports hclk]
+set clk_period  10000
+set hclk_period 10000
 
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold  8  [all_clocks]
-
-# On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late  1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late  1.05 -net_delay
-
-# The SRAM Liberty is one typical view used at every corner, so the macros'
-# own arcs carry a 10% derate in place of the 5% of characterized cells.
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late  1.10 -cell_delay $sram_cells
+# Every port at 30% of the shift period
+set row_budget  3000
+set pri_budget  3000
+set idx_budget  3000
+set wm_budget   3000
+set ahb_budget  3000
+set scan_budget 3000
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -35,122 +28,9 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
-# Drive and load
+# Clocks, ports and crossings
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
-
-# ----------------------------------------------------------------------------
-# Port budgets, 30% of the shift period, from the mean clock arrival
-# ----------------------------------------------------------------------------
-
-source /opt/signoff/sdc.tcl
-set core   [at_mean_arrival clk]
-set fabric [at_mean_arrival hclk]
-
-# Row input, west edge
-set row_in  [get_ports {row_valid row_data[*]}]
-set row_out [get_ports row_ready]
-set_input_delay  {*}$core -max 3000 $row_in
-set_input_delay  {*}$core -min 0   $row_in
-set_output_delay {*}$core -max 3000 $row_out
-set_output_delay {*}$core -min 0   $row_out
-
-# Primary output, east edge
-set pri_in  [get_ports pri_ready]
-set pri_out [get_ports {pri_valid pri_data[*]}]
-set_input_delay  {*}$core -max 3000 $pri_in
-set_input_delay  {*}$core -min 0   $pri_in
-set_output_delay {*}$core -max 3000 $pri_out
-set_output_delay {*}$core -min 0   $pri_out
-
-# Index output, east edge
-set idx_in  [get_ports idx_ready]
-set idx_out [get_ports {idx_valid idx_data[*] idx_kind[*] idx_last}]
-set_input_delay  {*}$core -max 3000 $idx_in
-set_input_delay  {*}$core -min 0   $idx_in
-set_output_delay {*}$core -max 3000 $idx_out
-set_output_delay {*}$core -min 0   $idx_out
-
-# Sequence watermark, east edge
-set wm_in [get_ports {wm_seq[*]}]
-set_input_delay  {*}$core -max 3000 $wm_in
-set_input_delay  {*}$core -min 0   $wm_in
-
-# AHB-Lite slave, mid-south
-set ahb_in  [get_ports {ahb_resetn ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}]
-set ahb_out [get_ports {ahb_readyout ahb_resp ahb_rdata[*]}]
-set_input_delay  {*}$fabric -max 3000 $ahb_in
-set_input_delay  {*}$fabric -min 0    $ahb_in
-set_output_delay {*}$fabric -max 3000 $ahb_out
-set_output_delay {*}$fabric -min 0    $ahb_out
-
-# Scan ports, 30% of the clk period
-# The tester drives both clocks from one source, and the chains start and end
-# on clk flops but for the hclk segment at the head of one chain, so the ports
-# are timed against clk alone.
-set scan_in  [get_ports {scan_en scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
-set_input_delay  {*}$core   -max 3000 $scan_in
-set_input_delay  {*}$core   -min 0   $scan_in
-set_output_delay {*}$core   -max 3000 $scan_out
-set_output_delay {*}$core   -min 0   $scan_out
-
-# ----------------------------------------------------------------------------
-# Asynchronous inputs
-# ----------------------------------------------------------------------------
-
-# With test_mode high, rst_n reaches the clk flops' synchronous reset directly.
-# The tester holds it still around every capture edge, so it has no input
-# delay, is held to one shift period without the tree's latency, and carries no
-# hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-
-# ----------------------------------------------------------------------------
-# Crossings between clk and hclk
-# ----------------------------------------------------------------------------
-
-# Signals cross only into the first stage of an ixm_sync, and words only from
-# the data register of ixm_cdc_handshake, which holds still from the request
-# until the acknowledge returns.
-proc clocked_by {clock pattern} {
-    set captured {}
-    foreach cell [all_registers -clock $clock -cells] {
-        dict set captured [get_full_name $cell] 1
-    }
-    set cells {}
-    foreach cell [get_cells $pattern] {
-        if {[dict exists $captured [get_full_name $cell]]} {
-            lappend cells $cell
-        }
-    }
-    return $cells
-}
-set core_stages   [get_pins -of_objects [clocked_by clk  *sync*.stage1*] -filter "name == D"]
-set fabric_stages [get_pins -of_objects [clocked_by hclk *sync*.stage1*] -filter "name == D"]
-set config_words  [clocked_by hclk *cdc*.data*]
-set status_words  [clocked_by clk  *cdc*.data*]
-
-# Requests, acknowledges and resets into clk: held to one shift period
-# without the trees' latency, and no hold check, because the clocks keep no
-# phase.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to $core_stages
-set_false_path -hold -from [get_clocks hclk] -to $core_stages
-
-# Requests, acknowledges and resets into hclk: held to one shift period
-# without the trees' latency, and no hold check, because the clocks keep no
-# phase.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $fabric_stages
-set_false_path -hold -from [get_clocks clk] -to $fabric_stages
-
-# Configuration words into clk, read only after their request has passed
-# its synchronizer: held to one shift period, with no hold check.
-set_max_delay 10000 -ignore_clock_latency -from $config_words -to [get_clocks clk]
-set_false_path -hold -from $config_words -to [get_clocks clk]
-
-# Status words into hclk, read only after their request has passed its
-# synchronizer: held to one shift period, with no hold check.
-set_max_delay 10000 -ignore_clock_latency -from $status_words -to [get_clocks hclk]
-set_false_path -hold -from $status_words -to [get_clocks hclk]
+# The path counts from the project's root, where synthesis, the layout and
+# sign-off all read the constraints.
+source constraints/common.sdc
