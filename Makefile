@@ -85,7 +85,7 @@ $(STAMPS)/bench.sha256: FORCE
 	$(call stamp,$(SIM_FILES) $(shell find $(BENCH_DATA) -type f | sort) design.json,$(DEFINES) $(TOOL_VERSIONS))
 
 $(STAMPS)/synth.sha256: FORCE
-	$(call stamp,$(RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk /opt/signoff/sdc.tcl,$(DEFINES) $(TOOL_VERSIONS))
+	$(call stamp,$(RTL) $(FLOW_SDC) constraints/common.sdc $(SYNTH_SCRIPT) tools/tools.mk /opt/signoff/sdc.tcl,$(DEFINES) $(TOOL_VERSIONS))
 
 # ----------------------------------------------------------------------------
 # Vectors and testbench

@@ -25,7 +25,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-pnr_common       := flow/settings.tcl flow/setup.tcl $(PNR_SDC) /opt/signoff/sdc.tcl
+pnr_common       := flow/settings.tcl flow/setup.tcl $(PNR_SDC) constraints/common.sdc /opt/signoff/sdc.tcl
 floorplan_inputs := $(pnr_common) $(PNR_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 place_inputs     := $(pnr_common) flow/place.tcl flow/scan_stitch.tcl
 cts_inputs       := $(pnr_common) flow/cts.tcl flow/scan_reorder.tcl
