@@ -217,7 +217,7 @@ views:     $(VIEWS)
 # Failing floorplan check and picture
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan-bad layout-picture
+.PHONY: check-floorplan-bad layout-picture final-picture
 
 # The floorplan check must fail on a copy of the placed design with one
 # run-buffer macro turned to R0 (N in DEF)
@@ -228,4 +228,8 @@ check-floorplan-bad: $(PLACED_DEF)
 
 layout-picture: $(PLACED_DEF)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(PNR_DIR)/$(TOP)_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) scripts/layout_picture.tcl
+
+final-picture: $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PNR_DIR)/$(TOP).png PICTURE_NETS=clock PICTURE_PIXELS=800 QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) scripts/layout_picture.tcl
