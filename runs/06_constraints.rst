@@ -101,6 +101,25 @@ another, about half an hour each. The audit of ``func`` had finished, and
 its findings were the same as before line for line, apart from the file and
 line that each constraint now stands at.
 
+An early run on the new files (``signoff run signoff/catfish_ixm.toml
+--early build/snap3/catfish_ixm.def --out build/so_early -j 1``), which reads
+the SDC of every mode with ideal clocks, passed the same three checks:
+
+.. code-block:: text
+
+    PASS  exceptions   3 of 3 items passed, 780 s
+    PASS  constrained  26 of 26 items passed, 780 s
+    PASS  sdc          30 of 30 items passed, 781 s
+    figures: timed_endpoints=1.4638e+05 exceptions=15 excepted_endpoints=13552 max_delays_ns=13
+
+The timed and excepted endpoints and the longest bound are those of the
+old files. The ``exceptions`` figure fell from 35 to 15, because sign-off
+counts each exception where it is written, and the ten shared ones now stand
+in one file instead of three (10 in each mode's file and 5 case analyses
+before, 10 and 5 now). ``runs/signoff.csv`` still holds 35, so the ``record``
+check of the next whole sign-off will fail until that file is recorded
+again.
+
 Synthesis (``make THREADS=2 synth``) read the new files with no new warning
 and wrote a netlist equal to the old one, byte for byte, with the same
 timing and estimate reports. The floorplan (``make THREADS=2 floorplan``)
