@@ -97,9 +97,10 @@ Sign-off passed every check of the run on the old files:
 On the new files ``slack`` passed again (63 of 63 items). The ``sdc``,
 ``constrained`` and ``exceptions`` verdicts of that run were not in when
 this record was written, because sign-off audits the modes one after
-another, about half an hour each. The audit of ``func`` had finished, and
-its findings were the same as before line for line, apart from the file and
-line that each constraint now stands at.
+another, about half an hour each. The audits of ``func`` and ``capture``
+had finished, and their findings were the same as before line for line,
+apart from the file and line that each constraint now stands at. The audit
+of ``shift`` was still running.
 
 An early run on the new files (``signoff run signoff/catfish_ixm.toml
 --early build/snap3/catfish_ixm.def --out build/so_early -j 1``), which reads
