@@ -28,6 +28,7 @@ define synthesize
 	$(SYNTH_ENV) gatesyn $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-04[0-4]' $(SYNTH_DIR)/synth.log || true
+	@! grep -h 'SDC-002' $(SYNTH_DIR)/synth.log || { echo "synthesis: a constraint line was not applied"; exit 1; }
 	@cat $(SYNTH_DIR)/counts.txt
 endef
 
