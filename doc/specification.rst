@@ -1065,7 +1065,11 @@ latest flop of the block, so that evening out the columns never adds to the
 insertion delay. The macro clock pins are left off the tree during clock tree
 synthesis and hung afterwards on the tap of their column, through a chain of
 small buffers that gives their scheduled latency. ``hclk`` has its own small
-tree at mid-south. Clock buffers are LVT.
+tree at mid-south. The trunk inverters, the tree buffers and the macros'
+hook buffers are SLVT, and only the delay cells that even out the columns and
+the macro chains are LVT. An LVT tree came out 20 to 40 ps deeper or
+shallower in a column as the placement moved, which took the insertion over
+its cap, and SLVT takes about 30 ps off every sink (run 11).
 
 The schedule below is at the slow corner with the late derate, measured from
 the clock port.
