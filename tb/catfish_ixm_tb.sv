@@ -1422,6 +1422,44 @@ module catfish_ixm_tb;
     end
   endtask
 
+  // One full run whose keys come in bursts from random leaves among the
+  // first few, so that pass 2 drains several leaves at once and their
+  // refills meet at the group arbiters at every rank. The bursts come from
+  // a generator of their own, so that a pattern keeps its place whatever
+  // the bench did before.
+  task automatic burst_run(logic [31:0] pattern, int longest, int span);
+    logic [255:0] row;
+    logic [63:0]  keys [FANIN][$];
+    int           order [$];
+    int           left [FANIN];
+    int           leaf;
+    int           burst;
+
+    for (int i = 0; i < FANIN; i++) left[i] = 4 * FANIN;
+    while (order.size() < RUN_ENTRIES) begin
+      pattern = pattern ^ (pattern << 13);
+      pattern = pattern ^ (pattern >> 17);
+      pattern = pattern ^ (pattern << 5);
+      leaf    = int'(pattern % 32'(span));
+      burst   = 1 + int'((pattern >> 8) % 32'(longest));
+      while (left[leaf] == 0) leaf = (leaf + 1) % FANIN;
+      for (int i = 0; i < burst && left[leaf] > 0; i++) begin
+        order.push_back(leaf);
+        left[leaf]--;
+      end
+    end
+
+    foreach (order[position]) keys[order[position]].push_back(64'(position) * 64'd1000 + 64'(random_range(0, 999)));
+    for (int i = 0; i < FANIN; i++) begin
+      foreach (keys[i][k]) begin
+        row         = make_row(1'b0);
+        row[127:64] = keys[i][k];
+        source_push_beat(row);
+      end
+    end
+    wait_quiet(200);
+  endtask
+
   // Rows that repeat one locator and one key, so that the sequence alone
   // orders the entries, newest first
   task automatic same_row_run(int rows);
@@ -1450,6 +1488,9 @@ module catfish_ixm_tb;
     model_clear();
     ascending_run();
     ascending_partial_runs();
+    // Bursts of one or two keys over leaves 0 to 2 give leaf 2 both grants
+    // of one cycle and then a west tie with leaf 0 at rank 2
+    burst_run(32'd7919, 2, 3);
     same_row_run(RUN_ENTRIES + RUN_ENTRIES / 2);
     check_counters();
     model_on = 1'b0;
