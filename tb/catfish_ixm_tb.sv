@@ -1429,7 +1429,6 @@ module catfish_ixm_tb;
   // the bench did before.
   task automatic burst_run(logic [31:0] pattern, int longest, int span);
     logic [255:0] row;
-    logic [63:0]  keys [FANIN][$];
     int           order [$];
     int           left [FANIN];
     int           leaf;
@@ -1449,12 +1448,16 @@ module catfish_ixm_tb;
       end
     end
 
-    foreach (order[position]) keys[order[position]].push_back(64'(position) * 64'd1000 + 64'(random_range(0, 999)));
+    // Rows leaf by leaf, each key placed by its position in the order. A
+    // queue for each leaf would be simpler, but the bench's Verilator build
+    // mixes up the queues of an unpacked array in an automatic task.
     for (int i = 0; i < FANIN; i++) begin
-      foreach (keys[i][k]) begin
-        row         = make_row(1'b0);
-        row[127:64] = keys[i][k];
-        source_push_beat(row);
+      foreach (order[position]) begin
+        if (order[position] == i) begin
+          row         = make_row(1'b0);
+          row[127:64] = 64'(position) * 64'd1000 + 64'(random_range(0, 999));
+          source_push_beat(row);
+        end
       end
     end
     wait_quiet(200);
@@ -1490,7 +1493,7 @@ module catfish_ixm_tb;
     ascending_partial_runs();
     // Bursts of one or two keys over leaves 0 to 2 give leaf 2 both grants
     // of one cycle and then a west tie with leaf 0 at rank 2
-    burst_run(32'd7919, 2, 3);
+    burst_run(32'd237570, 2, 3);
     same_row_run(RUN_ENTRIES + RUN_ENTRIES / 2);
     check_counters();
     model_on = 1'b0;
