@@ -418,7 +418,10 @@ still meets the refill rule below.
 
 The refill rule is: a leaf that loses an entry at compare cycle t while its
 stream has further entries has a filled head again by cycle t + 5. An
-assertion in ``ixm_merge_leaf`` checks it in every simulation.
+assertion in ``ixm_merge_leaf`` checks it in every simulation. The testbench
+checker ``ixm_refill_check`` checks the arbitration above. It rebuilds each
+leaf's slot states over a pass from the leaves' clock gates and checks every
+group grant against the oldest-request, lowest-rank and lowest-leaf order.
 
 5.8 Run closing
 ---------------
