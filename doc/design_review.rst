@@ -187,17 +187,16 @@ table, in its default draw.
 |        |                                    |             | starts there and the select is never |                          |
 |        |                                    |             | used.                                |                          |
 +--------+------------------------------------+-------------+--------------------------------------+--------------------------+
-| 23     | ixm_merge_leaf, leaf 2: bit 1 of a | Survives    | Not settled, by simulation only. A   | No test catches it.      |
-|        | request's place stuck at 0 in one  |             | probe on the unchanged RTL shows     | test=orders (seeds 3 and |
-|        | term of the rank count. In the     |             | that the change would reorder 66     | 4) holds ascending runs  |
-|        | mutated netlist the term is the    |             | west grants in 60 crafted runs. No   | over 3 to F - 2 leaves   |
-|        | second slot ahead, for the next    |             | port beat moves by a cycle, in the   | to a pass 2 with no idle |
-|        | west request after a west grant in |             | twelve bench runs or in about 1,400  | cycle. That catches the  |
-|        | a cycle without a pop, so the leaf |             | crafted orders (ascending,           | same fault in every rank |
-|        | reports one filled slot less for   |             | interleaved, bursty, random          | term of leaf 2 (one or   |
-|        | one cycle.                         |             | prefixes, every pair of leaves       | two idle cycles) on a    |
-|        |                                    |             | leading the pass), so each leaf that | copy of the RTL, but not |
-|        |                                    |             | loses a grant there has slack left.  | the drawn change.        |
+| 23     | ixm_merge_leaf, leaf 2: bit 1 of a | Caught by   | By the refill arbitration checker,   | test=orders seed 3 with  |
+|        | request's place stuck at 0 in one  | the         | which rebuilds the leaves' slot      | ixm_refill_check, a      |
+|        | term of the rank count. In the     | arbitration | states from their clock gates and    | second bench that the    |
+|        | mutated netlist it drops the slot  | bench       | checks every group grant against the | sign-off configuration   |
+|        | one place ahead of the west        |             | rank order (section 5.7 of the       | must list. The bench of  |
+|        | request that follows a cycle in    |             | specification). The burst run of     | design.json keeps to the |
+|        | which leaf 2 took a west and an    |             | test=orders makes leaf 2 win a west  | ports and still lets it  |
+|        | east grant without a pop, so the   |             | tie with leaf 0 at rank 2. No port   | survive.                 |
+|        | rank is one too low for one cycle. |             | beat moves, so only the checker sees |                          |
+|        |                                    |             | it.                                  |                          |
 +--------+------------------------------------+-------------+--------------------------------------+--------------------------+
 | 97     | ixm_sort4: gather_close resets to  | No          | By argument and by simulation, not   | The twelve bench runs    |
 |        | 1 instead of 0.                    | observable  | by proof (sign-off's proof stayed    | pass with the change.    |
