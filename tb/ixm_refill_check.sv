@@ -2,7 +2,7 @@
 // ixm_refill_check.sv   Leaf refill arbitration checker by clock gates
 // ============================================================================
 
-// The leaves' slot and head clock gates are the only leaf nets that keep
+// The leaves' slot and head clock gates are the only leaf cells that keep
 // their names in the RTL, the flat mutant netlist and the synthesized
 // netlist, so the checker reads the leaves through them. Because it binds
 // into the design, it runs as a bench of its own beside the port-level one.
@@ -253,7 +253,8 @@ module ixm_refill_check
   endfunction
 
   // Every leaf's head gate opens at a pass start and in reset, and otherwise
-  // at most three open in one cycle (one pop, two returns).
+  // at most three open in one cycle (one pop, two returns), which keeps the
+  // two apart for any F of 4 or more.
   always @(posedge clk) begin
     gates_t now;
     bit     restart;
