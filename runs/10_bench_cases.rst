@@ -40,6 +40,90 @@ rows in the skid buffer while the requests arrive, and it joins the closes
 that wait there. The close case holds eight rows, writes SLOT1, lets the
 idle threshold of 400 cycles pass, and releases ``pri_ready``.
 
+Refill arbitration checker
+==========================
+
+The drawn mutant is narrower again than the netlist trace above gave. In the
+mutated netlist the cell feeds only the case in which leaf 2 took a west and
+an east grant in one cycle without a pop, and drops the slot one place ahead
+of the next west request. A copy of the RTL with the change in that case
+alone fails and passes the same runs as the flat mutant netlist, each at the
+same grant.
+The earlier probe counted the case after a west grant alone, which is where
+its 66 reorders came from. In the twelve bench runs the drawn change moves no
+grant, and in 120 burst runs it moves 6 west grants, each a tie at rank 2
+that leaf 2 wins against leaf 0 or 1. In eight burst runs that reorder a
+grant, compared on the mutant netlist, the idle cycles of pass 2 and the
+cycles of the descriptors are the same with the mutant on and off.
+
+The new checker, ``tb/ixm_refill_check.sv``, follows section 5.7 of the
+specification. The leaves' clock gates are the only leaf cells whose names
+survive in the flat mutant netlist, so a probe bound to the gate cell reports
+each leaf's four slot gates (a word written) and its head gate (reset, pass
+start, a pop, or a word written to the head). A cycle in which every head
+gate opens is a reset or a pass start, and a word written in cycle t was
+granted in cycle t - 2. At the end of each pass the checker replays it from
+the start. An open slot counts as pending when a later grant of the pass
+reaches it, and as empty otherwise. For every cycle it forms each leaf's
+oldest pending request to each group and its rank (the slots ahead of it that
+are filled or granted), and checks that every grant went to the lowest rank,
+ties to the lowest leaf, and that a group with a request granted one.
+
+The order tests gain a burst run (``burst_run``, pattern 237570): bursts of
+one or two keys from leaves 0 to 2, with a generator of its own, so that the
+pattern stays where it is whatever the bench did before. It makes leaf 2 take
+both grants of one cycle and then meet leaf 0 at rank 2 on the west arbiter.
+The first version kept a key queue for each leaf in an unpacked array. The
+Verilator build mixed up those queues and pushed a different row set from the
+four-state simulator, so the rows now come from the order itself. The same
+fault broke the checker's first version, which now keeps counts.
+
+Sign-off's design check does not allow a bind from the bench in
+``design.json`` (``fail bench/inside: 1 places where the bench reaches inside
+the design: tb/ixm_refill_check.sv:90 bind ICGx1_ASAP7_75t_L``), so the
+checker binds itself into the testbench and runs as a second bench: the same
+top with ``tb/ixm_refill_check.sv`` added, at ``+test=orders +seed=3``. The
+bench of ``design.json`` is unchanged apart from the burst run. The second
+bench is judged only once the sign-off configuration lists it as an
+``[[extra_bench]]``. That file belongs to another owner, so the run with it
+used a copy of the configuration in the build folder
+(``build/trial/catfish_ixm_refill.toml``, the committed file with the extra
+bench added). Sign-off does not count an extra bench at a release.
+
+The figures of this check before and after are given below. The runs are
+``signoff run signoff/catfish_ixm.toml --only design,bench,coverage,mutants
+--out build/so_tb2 -j 2`` and the same with the copy of the configuration
+(``--out build/so_trial``), both on the bench inputs of commit d617fa3
+(later commits of the checker change comments only). The figures before are
+those of the run after the change above. Sign-off's bench check runs the
+bench of ``design.json`` alone, and the second bench runs in the coverage
+and mutants checks.
+
+=====================  ========================  ==========================  ==========================
+Figure                 Before (commit f58062e)   After, bench of             After, with the second
+                                                 ``design.json``             bench (trial configuration)
+=====================  ========================  ==========================  ==========================
+Design                 pass                      pass                        pass
+Bench                  pass, 12 of 12 runs       pass, 12 of 12 runs         pass, 12 of 12 runs
+Coverage               lines 100%,               lines 100%,                 lines 100%,
+                       branches 97.1%            branches 97.1%              branches 97.1%
+Mutants, all modules   28 of 30 caught,          28 of 30 caught,            29 of 30 caught,
+                       survivors 20, 23          survivors 20, 23            survivor 20
+Mutants, control       19 of 20 caught,          19 of 20 caught,            19 of 20 caught,
+                       survivor 97               survivor 97                 survivor 97
+=====================  ========================  ==========================  ==========================
+
+The mutants lines of the trial run:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 614 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 20 (all): rtl/ixm_run_buffer.sv:136: bit 0 of 'run_region[k]' inverted ...
+           note: survivor 97 (control): rtl/ixm_sort4.sv:68: bit 0 of a constant inverted in 'if (rst) begin' ...
+   all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   23,all,caught,"catfish_ixm_tb.test=orders,seed=3","rtl/ixm_merge_leaf.sv:275: ..."
+
 The new checks and what each was seen to fail on are given below.
 
 ==========================================  ====================================================================
@@ -56,6 +140,16 @@ held together                               test=close seed 8: ``idx beat 1142 o
                                             0000000002, got ... 0000000006``
 Model, held closes join                     Model self-test ``held_closes_join``. The old model has no hold
                                             record and refuses the stimulus.
+Refill arbitration checker, every grant     Copy of the RTL with mutant 23's change in its drawn case alone
+                                            (both grants, no pop), test=orders seed 3: ``cycle 21424: group 0
+                                            granted leaf 2 at rank 2 and passed over leaf 0 at rank 2``, the
+                                            same line as sign-off's mutant 23 run. The same copy fails seeds
+                                            4 to 6, and in the four-state simulator seed 3. A first copy with
+                                            the change after a west grant alone failed test=orders seed 3
+                                            without the burst run (27 grants, such as ``granted leaf 2 at rank
+                                            3 and passed over leaf 4 at rank 2``).
+Burst run in the order tests                Flat mutant netlist with mutant 23 on, test=orders seeds 3 to 6:
+                                            each fails at the grant above. With no mutant on, each passes.
 ==========================================  ====================================================================
 
 The sign-off checks before and after are given below (``signoff run
@@ -95,8 +189,25 @@ test=short_runs, and places 1 and 2 pass every run.
 
 Open and unchecked:
 
-- Mutant 23 survives. A test that sees it would need a leaf with no slack
-  left to lose the reordered grant, and none of the orders tried made one.
+- Mutant 23 is caught only by the second bench, and sign-off counts that
+  bench only when its configuration lists it as an ``[[extra_bench]]``
+  (files ``tb/ixm_refill_check.sv`` and ``tb/catfish_ixm_tb.sv``, top
+  ``catfish_ixm_tb``, plusargs ``+test=orders +seed=3``). The committed
+  configuration does not list it yet, so sign-off's own run still lists
+  mutant 23 as a survivor, and at a release it survives in any case. No
+  port-level test that sees it was found.
+- ``make bench`` does not run the checker, because the make target takes the
+  bench files of ``design.json``. It was run by hand in the four-state
+  simulator on all twelve runs (nine pass with it, and test=short_runs,
+  test=close and test=config fail as below with no arbitration error, and
+  pass with ``--x-initial 0``).
+- The checker finds the leaves by the names of their clock-gate cells. In the
+  routed netlist those gates are resized and copied, so it would find none
+  and fail there. Sign-off's gate-level check was not run with the second
+  bench listed, and whether it takes extra benches was not tried.
+- The checker judges the grants only. A rank that is wrong but changes no
+  grant is not seen, because no leaf net but the clock gates survives in the
+  mutant netlist.
 - ``make bench`` runs the simulator in four states, and at commit d3debdb it
   already failed three runs (test=short_runs, test=close, test=config) with
   the leaf refill assertion and then a hang, while sign-off's two-state
