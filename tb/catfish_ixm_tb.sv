@@ -1422,6 +1422,47 @@ module catfish_ixm_tb;
     end
   endtask
 
+  // One full run whose keys come in bursts from random leaves among the
+  // first few, so that pass 2 drains several leaves at once and their
+  // refills meet at the group arbiters at every rank. The bursts come from
+  // a generator of their own, so that a pattern keeps its place whatever
+  // the bench did before.
+  task automatic burst_run(logic [31:0] pattern, int longest, int span);
+    logic [255:0] row;
+    int           order [$];
+    int           left [FANIN];
+    int           leaf;
+    int           burst;
+
+    for (int i = 0; i < FANIN; i++) left[i] = 4 * FANIN;
+    while (order.size() < RUN_ENTRIES) begin
+      pattern = pattern ^ (pattern << 13);
+      pattern = pattern ^ (pattern >> 17);
+      pattern = pattern ^ (pattern << 5);
+      leaf    = int'(pattern % 32'(span));
+      burst   = 1 + int'((pattern >> 8) % 32'(longest));
+      while (left[leaf] == 0) leaf = (leaf + 1) % FANIN;
+      for (int i = 0; i < burst && left[leaf] > 0; i++) begin
+        order.push_back(leaf);
+        left[leaf]--;
+      end
+    end
+
+    // Rows leaf by leaf, each key placed by its position in the order. A
+    // queue for each leaf would be simpler, but the bench's Verilator build
+    // mixes up the queues of an unpacked array in an automatic task.
+    for (int i = 0; i < FANIN; i++) begin
+      foreach (order[position]) begin
+        if (order[position] == i) begin
+          row         = make_row(1'b0);
+          row[127:64] = 64'(position) * 64'd1000 + 64'(random_range(0, 999));
+          source_push_beat(row);
+        end
+      end
+    end
+    wait_quiet(200);
+  endtask
+
   // Rows that repeat one locator and one key, so that the sequence alone
   // orders the entries, newest first
   task automatic same_row_run(int rows);
@@ -1450,6 +1491,9 @@ module catfish_ixm_tb;
     model_clear();
     ascending_run();
     ascending_partial_runs();
+    // Bursts of one or two keys over leaves 0 to 2 give leaf 2 both grants
+    // of one cycle and then a west tie with leaf 0 at rank 2
+    burst_run(32'd237570, 2, 3);
     same_row_run(RUN_ENTRIES + RUN_ENTRIES / 2);
     check_counters();
     model_on = 1'b0;
