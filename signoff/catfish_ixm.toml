@@ -101,3 +101,15 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Second bench
+# ----------------------------------------------------------------------------
+
+# The same bench with the refill arbitration checker of the specification,
+# section 5.7, bound into the leaves' clock gates. It counts for coverage and
+# mutants only.
+[[extra_bench]]
+top      = "catfish_ixm_tb"
+files    = ["tb/ixm_refill_check.sv", "tb/catfish_ixm_tb.sv"]
+plusargs = ["+test=orders +seed=3"]
