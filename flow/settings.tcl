@@ -165,7 +165,7 @@ set clock_trunk_wire_spacing *2
 
 # The tree is built of SLVT cells. In LVT the local trees came out 20 to 40 ps
 # deeper or shallower as placement moved (run 11), which took the insertion
-# over its cap; SLVT takes about 30 ps off every sink for some 1,500 cells.
+# over its cap; SLVT takes about 30 ps off every sink for 1,748 cells.
 
 # Trunk cells, smallest first. The root is an inverter where the levels
 # below it hold an odd count of inverters, and a buffer otherwise.
