@@ -168,6 +168,26 @@ Every clk group lies within 19.2 ps of the clk flops' mean of 324.5 ps,
 against the 30 ps of the specification's clock schedule, and every hclk
 group within 3.2 ps of the hclk flops' mean of 110.7 ps.
 
+On the layout of run 11
+=======================
+
+``make model-check`` ran again on the layout of run 11 (commit 8655238),
+whose port registers stand in strips along their edges. The largest
+differences, model less flat timing, are given below in ps.
+
+=========================  ============  ============  ============  ============
+Groups                     SS setup      SS hold       FF setup      FF hold
+=========================  ============  ============  ============  ============
+Inputs, every group        0.0           0.0           0.0           0.0
+Outputs, with CRPR         -5.5          -19.0         -3.4          -16.8
+Outputs, without CRPR      -0.7          -0.3          -0.5          -0.2
+=========================  ============  ============  ============  ============
+
+Every group agrees within 0.7 ps of flat timing without CRPR, against 3.8 ps
+on the layout of run 04, and the inputs agree exactly. The model stays
+pessimistic on outputs by the CRPR credit, up to 19.0 ps for hold, and is
+never optimistic. ``make model-check-bad`` failed as before (run 12).
+
 Unchecked
 =========
 
