@@ -9,162 +9,195 @@ Catfish-IXM is the secondary-index maintenance engine of the storage offload
 chip. One instance sits in each of the four compaction lanes, between the
 compaction merge unit at its west edge and the write path at its east edge.
 The fabric's AHB-Lite port, the clocks, the resets and the scan ports enter at
-the middle of the south edge.
+the middle of the south edge. The function is given in the specification and
+everything seen at the ports in the interface description.
 
-The block is one flat level in ASAP7 at 1.0 GHz. The level, its top module and
-its sign-off configuration are all named ``catfish_ixm``. It contains 12
-``fakeram_256x128`` and 2 ``fakeregfile_128x64`` macros and is built at
-merge-tree fan-in F = 10. The first synthesis at F = 10 gave 51,121 cells,
-macros included (run 01, fan-in selection). The function is given in the
-specification and everything seen at the ports in the interface description.
+The block is one flat hard macro in ASAP7 at 1.0 GHz, named ``catfish_ixm``
+as level, top module and sign-off configuration. It holds 12
+``fakeram_256x128`` and 2 ``fakeregfile_128x64`` macros and 60,733 standard
+cells after synthesis, at merge-tree fan-in F = 10.
 
-The block is signed off: the whole sign-off gave SIGNOFF PASS on the layout
-of commit c78d08b (run 04), and the project's own checks pass on it (run 05).
-The README lists the narrow passes and the known weaknesses. Every figure that
-rests on the kit's abstract SRAM models is an estimate (section 7).
+Every figure below comes from the layout that the whole sign-off judged in
+run 11 (commit 8655238), which release 1.0 (commit 3a19001) rebuilds
+unchanged from a clean checkout in run 14. Figures that rest on the kit's
+abstract SRAM models are estimates (section 9).
 
-2. Hand-off views
+2. Outline, pins and supplies
+=============================
+
+The outline is listed below.
+
+====================  ====================================  ======
+Item                  Value                                 Run
+====================  ====================================  ======
+Die                   479.736 × 118.260 µm (56,733.6 µm²)   11
+Core                  477.576 × 116.100 µm, 1.08 µm margin  11
+Utilization           51.96% at the floorplan               11
+Signal layers         M1 to M7                              11
+Supply layers         M8 and M9, pins on M9                 11
+====================  ====================================  ======
+
+The pins stand on three edges, at the die's edge, as listed below by
+interface. Spans are along the edge, in µm from the die's south-west corner.
+
+===============================  ======  =====  ============  =======
+Pins                             Edge    Count  Layers        Span
+===============================  ======  =====  ============  =======
+``row_data``, ``row_valid``,     west    258    M4, M6        y 1.3 to
+``row_ready``                                                 116.9
+``pri_data``, ``pri_valid``,     east    258    M4, M6        y 1.2 to
+``pri_ready``                                                 73.1
+``idx_data``, ``idx_kind``,      east    133    M6            y 73.4 to
+``idx_last``, ``idx_valid``,                                  110.4
+``idx_ready``
+``wm_seq``                       east    24     M6            y 110.6 to
+                                                              117.1
+``ahb_*``                        south   87     M5, M7        x 207.6 to
+                                                              239.3
+``hclk``, ``clk``                south   2      M7            x 239.7,
+                                                              240.9
+``rst_n``, ``test_mode``         south   2      M5, M7        x 242.4,
+                                                              243.3
+``scan_en``, ``scan_in``,        south   33     M5, M7        x 244.2 to
+``scan_out``                                                  274.0
+===============================  ======  =====  ============  =======
+
+The north edge has no pins, so that the run-buffer macros can stand on it.
+The LEF abstract covers the whole die with obstructions on M1 to M9, so the
+chip routes nothing across the block and joins it only at its pins.
+
+``VDD`` and ``VSS`` are on M9, as the block's own vertical straps of 1.6 µm,
+each rail at a 10.8 µm pitch, over the full core height (y 1.07 to
+117.19 µm). Sign-off counts 44 ``VDD`` and 45 ``VSS`` pin shapes (run 11). The chip's grid must join every strap of
+both rails, from bumps or its own straps, because the block's drop figure
+takes each strap as a source. The grid inside the block is sized in the
+specification, section 10.5.
+
+3. Hand-off views
 =================
 
-The views are written by the make targets of the project, with the layout
-stages in ``build/pnr``. They are listed below with their paths as the
-Makefile and the layout make include define them.
+One make target, ``make handoff``, builds every view from a clean checkout
+into ``build/handoff``, and ``make handoff RUN=N`` names the run in the clock
+schedule. Nothing generated is committed. The views are listed below.
 
-+----------------------+--------------------------------------------+-----------------+----------------------------------------+
-| View                 | Path                                       | Make target     | Notes                                  |
-+======================+============================================+=================+========================================+
-| GDS                  | ``build/pnr/catfish_ixm.gds``              | ``final``       | The two SRAM cells are empty, because  |
-|                      |                                            |                 | the kit has no layout for them.        |
-+----------------------+--------------------------------------------+-----------------+----------------------------------------+
-| Netlist              | ``build/pnr/catfish_ixm.v``                | ``final``       | Routed netlist without fill cells.     |
-+----------------------+--------------------------------------------+-----------------+----------------------------------------+
-| DEF                  | ``build/pnr/catfish_ixm.def``              | ``final``       | Routed layout.                         |
-+----------------------+--------------------------------------------+-----------------+----------------------------------------+
-| SPEF                 | ``build/pnr/catfish_ixm.spef``             | ``final``       | Written by the finishing stage beside  |
-|                      |                                            |                 | the netlist.                           |
-+----------------------+--------------------------------------------+-----------------+----------------------------------------+
-| LEF abstract         | ``build/pnr/views/catfish_ixm.lef``        | ``views``       | Pins, obstructions and M9 supply pins. |
-+----------------------+--------------------------------------------+-----------------+----------------------------------------+
-| Liberty timing model | ``build/pnr/views/catfish_ixm_slow.lib``,  | ``views``       | One session for each corner, from an   |
-| of the ports         | ``build/pnr/views/catfish_ixm_fast.lib``   |                 | SDC without the driving cells.         |
-+----------------------+--------------------------------------------+-----------------+----------------------------------------+
-| SDC per mode         | ``constraints/func.sdc``,                  | none            | Kept in the repository and used as     |
-|                      | ``constraints/capture.sdc``,               |                 | they stand by sign-off, one file for   |
-|                      | ``constraints/shift.sdc``                  |                 | each mode.                             |
-+----------------------+--------------------------------------------+-----------------+----------------------------------------+
-| Clock schedule       | ``build/checks/clock/clock_schedule.rpt``  | ``check-clock`` | Measured latency, target and deviation |
-|                      |                                            |                 | at each SRAM clock pin and port        |
-|                      |                                            |                 | register.                              |
-+----------------------+--------------------------------------------+-----------------+----------------------------------------+
+==========================================  ==================================================
+File in ``build/handoff``                   Content
+==========================================  ==================================================
+``catfish_ixm.gds``                         GDS of the routed layout. The two SRAM cells stay
+                                            empty, because the kit has no layout for them.
+``catfish_ixm.lef``                         LEF abstract: pins, obstructions, M9 supply pins
+``catfish_ixm_slow.lib``                    Liberty timing model of the ports at SS
+``catfish_ixm_fast.lib``                    Liberty timing model of the ports at FF
+``catfish_ixm.v``                           Routed netlist, without fill cells
+``catfish_ixm.def``                         Routed layout
+``catfish_ixm.spef``                        Parasitics extracted from the routed layout
+``catfish_ixm_func.sdc``,                   Constraints of each mode as the timer applies
+``catfish_ixm_capture.sdc``,                them
+``catfish_ixm_shift.sdc``
+``catfish_ixm_clock_schedule.rpt``          Clock schedule: target, measured latency and
+                                            deviation at each SRAM clock pin and port
+                                            register, with run and commit
+==========================================  ==================================================
 
-The clock schedule is written by the project's clock-schedule script, which
-also lists every clock sink in ``build/checks/clock/clock_latency.tsv``. It
-measures the routed netlist with its SPEF once ``final`` has run, and the
-synthesized netlist with ideal clocks before that, so only a run after
-``final`` gives the hand-off figures. On the layout of run 04 the SRAM clock
-pins measured 263 to 281 ps against their 240 ps target and the clk flops 310
-to 348 ps against 290 ps, within the 80 ps window and under the 350 ps cap.
-Run 04's record lists the latency at each SRAM clock pin.
+Each timing model is written in a session of its own, with only its corner
+loaded, so that the fast model carries fast clock-to-output times. They are
+written from the constraints without the port drivers, which would otherwise
+count into every arc, and for the ``func`` mode only. ``capture`` and
+``shift`` are handed off as SDC.
 
-3. Outline and pins
-===================
+4. Clocks and schedule
+======================
 
-The run-buffer macros stand along the north edge, and a band of logic with the
-clock spine runs along the south edge (the specification, section 10). The
-plan's estimate of the core is about 463 × 116 µm. The floorplan keeps the core
-height of 116 µm and sizes the width from the synthesized netlist at 52%
-utilization. The outline frozen at F = 10 is a die of 479.736 × 118.260 µm
-with a core of 477.576 × 116.100 µm, at 51.96% utilization at the floorplan
-(run 04).
+The clocks are listed below. Both enter mid-south on M7.
 
-The pins stand on the edges listed below.
+==========  ========  ==========================  ======================================
+Clock       Period    Modes                       Use
+==========  ========  ==========================  ======================================
+``clk``     1.0 ns    ``func``, ``capture``       core clock, every unit but the bus
+``hclk``    2.0 ns    ``func``, ``capture``       AHB-Lite register slave, asynchronous
+``clk``,    10 ns     ``shift``                   scan shift, one source for both
+``hclk``
+==========  ========  ==========================  ======================================
 
-===================  ======================================================  ======
-Edge                 Pins                                                    Layers
-===================  ======================================================  ======
-West                 ``row_*``, over the full height                         M4, M6
-East                 ``pri_*``, ``idx_*``, ``wm_seq``                        M4, M6
-South, x 200 to 265  clocks, resets, ``test_mode``, ``ahb_*``, ``scan_*``    M5, M7
-North                none
-===================  ======================================================  ======
+The schedule gives each sink class a target latency from the clock port at SS
+with the late derate (the specification, section 11). The SRAM clock pins are
+scheduled 50 ps ahead of the flops, so that the read data leaves the macro
+early in the cycle. The measured latencies of run 11 are summarized below by
+sink class and by port group. The SRAM figures rest on the kit's abstract
+SRAM model and are estimates.
 
-The south span is given at a core width of 463 µm and scales with the width.
-Signals route on M1 to M7, and M8 and M9 carry power only.
+=========================  =====  =====  ===========  ===========  ===========  ===========
+Sink class or port group   Clock  Sinks  Target (ps)  Min (ps)     Max (ps)     Mean (ps)
+=========================  =====  =====  ===========  ===========  ===========  ===========
+clk flops                  clk    19488  290          268.1        307.9        290.4
+SRAM clock pins            clk    16     240          220.8        248.1        233.5
+hclk flops                 hclk   257    150          110.6        114.3        112.1
+``row_*`` inputs           clk    517    290          279.8        291.7        282.0
+``row_*`` outputs          clk    3      290          291.0        302.4        295.0
+``pri_*`` inputs           clk    2      290          294.3        295.5        294.9
+``pri_*`` outputs          clk    258    290          292.5        302.4        293.6
+``idx_*`` inputs           clk    51     290          295.0        297.5        296.5
+``idx_*`` outputs          clk    132    290          294.9        302.4        297.3
+``wm_seq``                 clk    24     290          294.8        296.0        295.5
+``ahb_*`` inputs           hclk   87     150          110.8        114.3        112.8
+``ahb_*`` outputs          hclk   34     150          111.8        114.3        113.5
+=========================  =====  =====  ===========  ===========  ===========  ===========
 
-4. Power
-========
-
-The supply pins ``VDD`` and ``VSS`` are on M9, along the block's vertical M9
-straps. The grid runs from the M1 and M2 rails up through straps on M5 to M9
-(the specification, section 10.4). Static IR drop is at most 2% per rail, and
-the whole 2% is spent inside the block.
-
-The IR analysis adds the macro power below. The kit's SRAM models give no
-power, so these figures are estimates.
-
-==========================  =====  ===================  ==========
-Macro                       Count  Each (mW, estimate)  Total (mW)
-==========================  =====  ===================  ==========
-``fakeram_256x128``         12     3.5                  42.0
-``fakeregfile_128x64``      2      1.5                  3.0
-Total                                                   45.0
-==========================  =====  ===================  ==========
-
-The activity for the standard-cell power comes from the testbench's workload
-run. No power figure of a run is recorded yet.
+Insertion is at most 307.9 ps against the 350 ps cap, and every sink lies
+within 39.8 ps (``clk``) and 3.7 ps (``hclk``) of one offset from its target,
+against a window of 80 ps (run 11). The ``hclk`` flops run early of their
+target, because the ``hclk`` tree is short. The schedule view lists every
+SRAM clock pin and port register.
 
 5. Port timing
 ==============
 
-``clk`` runs at 1.0 GHz and ``hclk`` at 500 MHz, asynchronous to each other,
-and both at 100 MHz in the shift mode. The port budgets below are the external
-delay, counted from the mean clock arrival at the port registers, and apply in
-the ``func`` and ``capture`` modes. Every input is driven by
-``BUFx4_ASAP7_75t_R`` and every output sees 10 fF.
+The port budgets below are the external delay on each side of the port,
+counted from the mean clock arrival at the block's port registers. They apply
+in the ``func`` and ``capture`` modes. In the ``shift`` mode every port is
+held to 30% of the 10 ns period. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output sees 10 fF in the block's own
+constraints.
 
-===========  =====  =====  ============
-Ports        Edge   Clock  Budget
-===========  =====  =====  ============
-``row_*``    west   clk    400 ps
-``pri_*``    east   clk    500 ps
-``idx_*``    east   clk    500 ps
-``wm_seq``   east   clk    450 ps
-``ahb_*``    south  hclk   1.0 ns
-``scan_*``   south  both   30% of 10 ns
-===========  =====  =====  ============
+===========  =====  =====  ============  ===========  ==========
+Ports        Edge   Clock  Budget (ps)   Setup slack  Hold slack
+                                         at SS (ps)   at FF (ps)
+===========  =====  =====  ============  ===========  ==========
+``row_*``    west   clk    400           +82.8        +25.9
+``pri_*``    east   clk    500           +88.6        +23.9
+``idx_*``    east   clk    500           +82.5        +18.4
+``wm_seq``   east   clk    450           +261.1       +21.0
+``ahb_*``    south  hclk   1,000         +432.6       +8.3
+===========  =====  =====  ============  ===========  ==========
 
-In the shift mode every port is held to 30% of the 10 ns period. Every output
-is driven from a register through little logic and every input reaches a
-register through little logic. The one path from an input to an output is the
-reset, because ``rst_n`` lowers ``row_ready``, ``pri_valid`` and ``idx_valid``
-at once, and it is bounded at 1.0 ns. The scheduled latency of the port
-registers is 290 ps (the specification, section 11).
+The slacks are the worst of each group's inputs and outputs in the layout
+tool's flat timing of run 11, with the parasitics that the flow extracts. The first and last register of every ``row_*``, ``pri_*``,
+``idx_*`` and ``wm_seq`` port stands in a strip along the port's edge, so
+this timing does not depend on the inside of the block. The mean distance
+from pin to register is 12 to 23 µm for the buses and ``wm_seq``; the few
+registers behind the single ready and valid pins sit along the strip up to
+113 µm away (run 11).
 
-6. Requirements on the neighbours
-=================================
+The Liberty models give the same slack as the flat timing within 0.7 ps on
+every group at both corners, once clock reconvergence pessimism is left out of
+the flat timing (run 13, on the layout of run 11). With it, the flat timing
+of outputs is up to 19 ps better, because it credits the clock trunk shared by
+the launching register and the reference of the budgets, which lies inside
+the block. The model is pessimistic by that amount and never optimistic.
 
-6.1 Write path
---------------
+At the chip's level the budgets become plain delays. An input delay is the
+budget plus the mean clock arrival of the port registers (late for setup,
+early for hold), and an output delay is the budget less it (early for setup,
+late for hold). At SS these arrivals are listed in the record of run 13. The
+model's arcs carry no on-chip derate, so the chip must put its own cell
+derate (5% in the block's constraints) on the instance.
 
-The write path must cover every row with ``wm_seq`` within 1,142 ``clk``
-cycles of the row's acceptance on ``row_*``. This is the watermark lag limit at
-the built F = 10 (the specification, section 8.2). A longer lag slows the row
-input through ``row_ready`` and never reorders or drops anything. ``wm_seq`` is
-sampled on every ``clk`` edge and may move by any amount in any cycle. At this
-lag the testbench's workload gave 466 entries per 1,000 cycles in the sign-off
-bench run at commit 4142be8, against the rated 400.
+The one path from an input to an output is the reset, because ``rst_n``
+lowers ``row_ready``, ``pri_valid`` and ``idx_valid`` at once, and it is
+bounded at 1.0 ns.
 
-6.2 Row input and outputs
--------------------------
-
-``row_*``, ``pri_*`` and ``idx_*`` are valid/ready interfaces. Once valid is 1
-it stays 1 with its data until the beat is transferred, and the merge unit must
-keep this rule on ``row_*``. A ready may fall at any time and only delays
-beats. After a ``clk`` reset ``row_ready`` stays low until the first
-configuration word has arrived from the register side.
-
-6.3 Resets
-----------
+6. Resets
+=========
 
 Both resets are active low. Both clocks must run while either reset is
 asserted, and ``hclk`` must run for the ``clk`` domain to take rows after its
@@ -187,12 +220,31 @@ reset. The two resets are listed below with what each does alone.
 |                |                    |                                | slots and closes the run in progress.    |
 +----------------+--------------------+--------------------------------+------------------------------------------+
 
-The minimum lengths are derived in the specification, section 9.2, and
-include the register that each domain puts on its own reset before it crosses
-to the other clock.
+The minimum lengths are derived in the specification, section 9.2. While
+``rst_n`` is asserted no ``clk`` port takes a transfer: ``row_ready``,
+``pri_valid`` and ``idx_valid`` are low, so a beat of the merge unit waits on
+``row_*`` and the write path sees no beat on ``pri_*`` or ``idx_*``. The rows
+of a run in progress may already have left on ``pri_*``, and their index
+entries are lost, so the write path must not wait for them after a ``clk``
+reset. While ``ahb_resetn`` is asserted ``ahb_readyout`` is high with OKAY and
+no transfer is taken.
 
-6.4 Register bus
-----------------
+7. Write path and neighbours
+============================
+
+The write path must cover every row with ``wm_seq`` within 1,142 ``clk``
+cycles of the row's acceptance on ``row_*``. This is the watermark lag limit
+at the built F = 10 (the specification, section 8.2). A longer lag slows the
+row input through ``row_ready`` and never reorders or drops anything.
+``wm_seq`` is sampled on every ``clk`` edge and may move by any amount in any
+cycle. At this lag the testbench's workload gave 466 entries per 1,000
+cycles in the sign-off bench of run 11, against the rated 400.
+
+``row_*``, ``pri_*`` and ``idx_*`` are valid/ready interfaces. Once valid is 1
+it stays 1 with its data until the beat is transferred, and the merge unit must
+keep this rule on ``row_*``. A ready may fall at any time and only delays
+beats. After a ``clk`` reset ``row_ready`` stays low until the first
+configuration word has arrived from the register side.
 
 A write to ``SLOT0`` or ``SLOT1`` takes one wait state, in which
 ``ahb_readyout`` is low, ``ahb_resp`` is OKAY and the write data is sampled.
@@ -203,24 +255,43 @@ or alignment gets the two-cycle ERROR. ``ahb_readyout``, ``ahb_resp`` and
 ``clk`` domain at most 40 ``clk`` cycles after its data phase ends, which
 ``STATUS.CONFIG_BUSY`` shows.
 
-6.5 Test
---------
-
 ``test_mode`` is static, 0 in the functional mode and 1 in the capture and
-shift modes. ``scan_en`` selects the shift. The 16 scan chains are stitched in
-layout, so ``scan_in`` is unused and ``scan_out`` tied to zero in the RTL.
+shift modes. ``scan_en`` selects the shift. The 16 scan chains of 1,233 or
+1,234 flops are stitched in layout, so ``scan_in`` is unused and ``scan_out``
+tied to zero in the RTL. One chain starts with the ``hclk`` flops and passes
+to ``clk`` flops through a lockup latch, and the tester drives both clocks
+from one source in shift.
 
-7. Estimates and open items
+8. Power and IR drop
+====================
+
+The block's power at the testbench's workload, at the signed-off period and
+with the extracted parasitics, is 105.9 mW (run 11), an estimate because
+the macros' share is taken from the requirements. The IR analysis adds the
+macro power below, as the kit's SRAM models give none.
+
+==========================  =====  ===================  ==========
+Macro                       Count  Each (mW, estimate)  Total (mW)
+==========================  =====  ===================  ==========
+``fakeram_256x128``         12     3.5                  42.0
+``fakeregfile_128x64``      2      1.5                  3.0
+Total                                                   45.0
+==========================  =====  ===================  ==========
+
+The static drop inside the block, from its M9 straps to the cell rails, is
+0.73% on ``VDD`` and 0.68% on ``VSS`` of the 0.7 V supply (run 11),
+against the block's limit of 2% per rail. This is the share of the chip's
+drop budget that the block uses. The chip's own grid and bumps come on top,
+up to the M9 straps.
+
+9. Estimates and open items
 ===========================
 
 The figures below rest on the kit's abstract SRAM models and stay estimates in
 every result, sign-off included:
 
-* the macros' timing, and with it the estimate of the refill read return,
-* the macros' clock target of 240 ps, which takes their internal clock delay
-  as their 50 ps hold window,
-* the macro power in the IR analysis (section 4).
+* the macros' timing, and with it the refill read return and the SRAM clock
+  pins' schedule,
+* the power of the block and the macro power in the IR analysis (section 8).
 
-The synthesized netlist after the timing work on the RTL holds 60,733 cells
-(run 04). The list of open sign-off items is empty, and the README lists the
-narrow passes.
+The open items and narrow passes of the release are listed in the README.

@@ -684,8 +684,8 @@ Every run left complete and in order. The rate held up to L = 2,986 at F = 16,
 first group of the next run arrives 10 cycles after the close.
 
 The block's testbench runs its workload at the lag limit of the built F, 1,142
-cycles at F = 10. In the sign-off bench run at commit 4142be8 the workload gave
-466 entries per 1,000 cycles, and the lag run, at three times the limit, gave
+cycles at F = 10. In the sign-off bench of run 11 the workload gave 466
+entries per 1,000 cycles, and the lag run, at three times the limit, gave
 308 with every beat still matching the reference model.
 
 The bound is the figure the write path must meet. At the built F = 10 it must
@@ -882,7 +882,7 @@ floorplan keeps the height of 116 µm and sizes the width from the synthesized
 netlist at 52%, so the width follows the cell count at F = 10. The outline is
 frozen at RTL freeze, at commit c78d08b: the core is 477.576 × 116.100 µm
 (55,447 µm², 4.11:1) and the die 479.736 × 118.260 µm, at 51.96% utilization
-at the floorplan (run 04).
+at the floorplan (runs 04 and 11).
 
 10.2 Regions
 ------------
@@ -1040,7 +1040,9 @@ one side only. Their drop lies in the M1 and M2 rails.
 
 Sign-off gives 0.78% (5.47 mV) on ``VDD`` and 0.62% (4.32 mV) on ``VSS`` at
 those clock buffers, and 4.8 mV and 4.2 mV at the filter macros (run 08,
-estimates, since they rest on the macro power of section 10.4).
+estimates, since they rest on the macro power of section 10.4). On the final
+layout, at 105.9 mW, it gives 0.73% (5.13 mV) on ``VDD`` and 0.68% (4.79 mV)
+on ``VSS``, both at the root buffer of the east column's clock tree (run 11).
 
 11. Clock plan and schedule
 ===========================
@@ -1215,7 +1217,9 @@ The design is signed off as one level, ``catfish_ixm``, by the sign-off
 command, in the three modes of section 9.1 at the SS, TT and FF corners with
 extracted parasitics and 5% OCV. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps. The exit criteria of the requirements are the targets below,
-at SS, 0.63 V and 100 C, with hold also at FF. No run has reached sign-off yet.
+at SS, 0.63 V and 100 C, with hold also at FF. The whole sign-off gave
+SIGNOFF PASS on the layout of commit 8655238 (run 11), which release 1.0
+rebuilds unchanged (run 14).
 
 +------------------------------+----------------------------------------------------+------------------------+
 | Target                       | Limit                                              | Measured by            |
@@ -1253,7 +1257,7 @@ at SS, 0.63 V and 100 C, with hold also at FF. No run has reached sign-off yet.
 The testbench is self-checking and compares every beat on ``pri_*`` and
 ``idx_*`` with the reference model. Its workload run measures the rate over
 whole runs in steady state and gives the activity for power. It gave 466
-entries per 1,000 cycles at F = 10 in the sign-off bench run at commit 4142be8
+entries per 1,000 cycles at F = 10 in the sign-off bench of run 11
 (section 8.2). Figures that rest
 on the abstract SRAM model (macro timing, the macro clock schedule and the
 macro power in the IR analysis) stay marked as estimates in the sign-off
