@@ -188,13 +188,13 @@ table, in its default draw.
 |        |                                    |             | used.                                |                          |
 +--------+------------------------------------+-------------+--------------------------------------+--------------------------+
 | 23     | ixm_merge_leaf, leaf 2: bit 1 of a | Caught by   | By the refill arbitration checker,   | test=orders seed 3 with  |
-|        | request's place stuck at 0 in one  | the         | which rebuilds the leaves' slot      | ixm_refill_check, a      |
-|        | term of the rank count. In the     | arbitration | states from their clock gates and    | second bench that the    |
-|        | mutated netlist it drops the slot  | bench       | checks every group grant against the | sign-off configuration   |
-|        | one place ahead of the west        |             | rank order (section 5.7 of the       | must list. The bench of  |
-|        | request that follows a cycle in    |             | specification). The burst run of     | design.json keeps to the |
-|        | which leaf 2 took a west and an    |             | test=orders makes leaf 2 win a west  | ports and still lets it  |
-|        | east grant without a pop, so the   |             | tie with leaf 0 at rank 2. No port   | survive.                 |
+|        | request's place stuck at 0 in one  | the         | which rebuilds the leaves' slot      | ixm_refill_check, the    |
+|        | term of the rank count. In the     | arbitration | states from their clock gates and    | second bench of the      |
+|        | mutated netlist it drops the slot  | bench       | checks every group grant against the | sign-off configuration,  |
+|        | one place ahead of the west        |             | rank order (section 5.7 of the       | not counted at a         |
+|        | request that follows a cycle in    |             | specification). The burst run of     | release. The bench of    |
+|        | which leaf 2 took a west and an    |             | test=orders makes leaf 2 win a west  | design.json keeps to the |
+|        | east grant without a pop, so the   |             | tie with leaf 0 at rank 2. No port   | ports and lets it live.  |
 |        | rank is one too low for one cycle. |             | beat moves, so only the checker sees |                          |
 |        |                                    |             | it.                                  |                          |
 +--------+------------------------------------+-------------+--------------------------------------+--------------------------+
