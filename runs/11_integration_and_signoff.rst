@@ -123,3 +123,6 @@ Unchecked
 - ``pri_valid``, ``idx_valid`` and ``row_ready`` are gated with the
   synchronized reset after their last register (the specification, section
   9.2), so their worst path starts at the reset synchronizer at mid-south.
+- The project's equivalence check of the routed netlist (``make
+  equivalence``) ended INCONCLUSIVE at 2,650 s of its 3,600 s budget. Sign-off's
+  equiv and rtl checks passed on it (run 14 gives the detail).

@@ -10,21 +10,45 @@ over the adjusted capacity (all with free tracks left). DRC counts the
 router's markers after detailed routing, and area is the standard-cell area
 without fill, taps or macros.
 
-====  ========  =================  ===========  =========  =========  ========  ===  ==========  ======================
-Run   Commit    Stage reached      Setup WNS    TNS (ns)   Hold WNS   Overflow  DRC  Area (µm²)  Outcome
-                                   (ps)                    (ps)
-====  ========  =================  ===========  =========  =========  ========  ===  ==========  ======================
-01    3715234   synthesis          -200.7       n/a        n/a        n/a       n/a  n/a         F = 10 chosen
-                                   (estimate)
-02    5bf6ffd   GDS, sign-off      -86.4        -0.931     +10.2      not kept  0    13,007      FAIL: name clash,
-                                                                                                   scan-port delays
-03    414784a   GDS, sign-off      +43.7        0          -12.7      not kept  0    12,553      FAIL: hold, IR drop,
-                                                                                                   scan port buffer
-04    c78d08b   GDS, sign-off      +57.2        0          +14.3      7 edges   0    12,548      SIGNOFF PASS
-05    c78d08b   own checks         n/a          n/a        n/a        n/a       n/a  n/a         all pass, each seen
-                                                                                                   to fail once
-====  ========  =================  ===========  =========  =========  ========  ===  ==========  ======================
+====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
+Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflow   DRC   Area (µm²)  Outcome
+                                      (ps)                   (ps)
+====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
+01    3715234   synthesis             -200.7       n/a       n/a         n/a        n/a   n/a         F = 10 chosen
+                                      (estimate)
+02    5bf6ffd   GDS, sign-off         -86.4        -0.931    +10.2       not kept   0     13,007      FAIL: name clash,
+                                                                                                      scan-port delays
+03    414784a   GDS, sign-off         +43.7        0         -12.7       not kept   0     12,553      FAIL: hold, IR drop, scan
+                                                                                                      port buffer
+04    c78d08b   GDS, sign-off         +57.2        0         +14.3       7 edges    0     12,548      SIGNOFF PASS
+05    c78d08b   own checks            n/a          n/a       n/a         n/a        n/a   n/a         all pass, each seen to
+                                                                                                      fail once
+06    e9cfc01   sign-off timing on    +57.2        0         +14.3       n/a        n/a   12,548      shared constraints,
+                run 04's layout                                                                       neutral
+07    685f607   GDS, sign-off timing  +44.0        0         +13.3       not kept   0     n/a         insertion 307.4 ps on run
+                                                                                                      04's placement
+08    578ad42   GDS, sign-off grid,   +49.9        0         +14.2       2 edges    0     n/a         IR 0.78% and 0.62%,
+                IR, DRC, timing                                                                       insertion 362.1 ps (LVT
+                                                                                                      tree)
+09    60ab608   GDS, sign-off timing  +36.9        0         +13.7       not kept   0     n/a         port registers at edges,
+                                                                                                      insertion 379.2 ps (LVT
+                                                                                                      tree)
+10    edb0b26   bench, coverage,      n/a          n/a       n/a         n/a        n/a   n/a         close case, refill checker
+                mutants
+11    8655238   GDS, sign-off         +52.1        0         +13.7       10 edges   0     12,678      SIGNOFF PASS
+12    8655238   own checks            n/a          n/a       n/a         n/a        n/a   n/a         all pass, each seen to
+                                                                                                      fail once
+13    8655238   hand-off views,       n/a          n/a       n/a         n/a        n/a   n/a         model within 0.7 ps of
+                model check                                                                           flat, CRPR aside
+14    3a19001   clean rebuild,        +52.1        0         +13.7       n/a        n/a   12,678      SIGNOFF PASS, own checks
+                sign-off                                                                              pass, equivalence step
+                                                                                                      inconclusive
+15    b4d9d1e   bench in four states  n/a          n/a       n/a         n/a        n/a   n/a         merge node proved, 12 of
+                                                                                                      12 runs
+====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
-``signoff.csv`` holds the figures of run 04, written by ``signoff run
---record``. ``04_signoff_report_excerpt.txt`` holds the verdict lines of that
-run. ``layout.png`` is the placed layout of run 04.
+``signoff.csv`` holds the figures of run 11, written by ``signoff run
+--record``, and the record check of later runs compares with it.
+``04_signoff_report_excerpt.txt`` and ``11_signoff_report_excerpt.txt`` hold
+the verdict lines of runs 04 and 11. ``layout.png`` is the routed layout of
+run 11 with its clock wires (``make final-picture``).
