@@ -103,7 +103,9 @@ signals HSEL, HADDR, HTRANS, HWRITE, HSIZE, HWDATA, HREADY, HREADYOUT, HRESP
 from registers only, and ``ahb_rdata`` is 0 except in the data phase of a read
 that gets OKAY. No path runs from an input port to an output port, except that
 ``rst_n`` lowers ``row_ready``, ``pri_valid`` and ``idx_valid`` at once
-through the reset.
+through the reset. Each of these three outputs is the AND of a register and
+a reset copy of its own, both placed beside its pin, so its clock-to-output
+path stays at its edge (specification, section 9.2).
 
 2.2 Handshakes
 --------------
@@ -124,7 +126,10 @@ cycle. Its meaning is given in the specification, section 7.
 --------------------
 
 ``rst_n`` is asserted asynchronously and released inside the block on a
-``clk`` edge. ``ahb_resetn`` is synchronous to ``hclk`` and is used directly
+``clk`` edge. ``row_ready``, ``pri_valid`` and ``idx_valid`` fall in the
+cycle in which ``rst_n`` falls, and open no earlier than the cycle after the
+logic behind them leaves reset, at the fourth ``clk`` edge after ``rst_n``
+rises in the usual case. ``ahb_resetn`` is synchronous to ``hclk`` and is used directly
 as a synchronous reset. The ``hclk`` domain is reset from the first ``hclk``
 edge that samples it low, and a transfer in the first ``hclk`` cycle after it
 rises is taken. Both clocks

@@ -745,6 +745,36 @@ transfer: ``row_ready``, ``pri_valid`` and ``idx_valid`` are low in a ``clk``
 reset, and in an ``hclk`` reset ``ahb_readyout`` is high, ``ahb_resp`` is
 OKAY and no transfer is taken.
 
+Each of ``row_ready``, ``pri_valid`` and ``idx_valid`` is the AND of a
+register and a reset of its own, and both stand beside the port's pin, so
+that no output path crosses the block. The register of ``pri_valid`` and
+``idx_valid`` is the valid of the last output stage. ``row_ready`` has a
+register of its own, loaded with the next value of
+``config_seen & !spare_valid`` and cleared by the synchronized reset, so it
+reads the same as that term in every cycle after the first reset edge.
+
+The reset of each port comes from a copy of ``ixm_reset_sync`` with four
+stages (``u_reset_sync_row``, ``u_reset_sync_pri`` and ``u_reset_sync_idx``),
+with the same ``test_mode`` bypass. The copies and ``u_reset_sync`` are
+cleared by ``rst_n`` itself, so each port closes in the cycle in which
+``rst_n`` falls, as before.
+
+A copy is never released before ``u_reset_sync``. Let ``rst_n`` reach the
+first stage of ``u_reset_sync`` at time t and the first stage of a copy at
+time t + d, each against its own clock arrival. Every ``rst_n`` path is
+bounded to one ``clk`` period, so |d| is below one period. Let E be the
+first ``clk`` edge after t. A first stage samples 1 at the first edge after
+its own arrival, or at the next one if that edge falls within its recovery
+window. ``u_reset_sync`` therefore releases its reset at edge E + 1 or
+E + 2. The copy's first stage samples 1 at E − 1 at the earliest, and with
+two stages more the copy releases at E + 2 at the earliest. A copy can
+therefore release in the same cycle as ``u_reset_sync`` only in the worst
+case, and releases two cycles after it when both first stages sample 1 at
+E, as in simulation. The register that a copy gates is still low from the
+reset when the copy releases, so each port opens no earlier than the cycle
+after the logic behind it leaves reset. In ``test_mode`` each copy passes
+``rst_n`` straight to its port, as ``u_reset_sync`` passes it to the logic.
+
 Each end of a handshake registers its own domain's reset (``src_rst_flop``,
 ``dst_rst_flop``), and the far end reads that register through an
 ``ixm_sync`` (section 9.4). The register adds up to one cycle of the resetting

@@ -62,6 +62,34 @@ module catfish_ixm
 
   assign ahb_rst = !ahb_resetn;
 
+  // Each valid and ready output is gated by a reset copy of its own beside its
+  // pin. A copy has two stages more than u_reset_sync, so it is asserted with
+  // rst and is never released before it.
+  logic row_port_rst;
+  logic pri_port_rst;
+  logic idx_port_rst;
+
+  ixm_reset_sync #(.STAGES(4)) u_reset_sync_row (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst         (row_port_rst)
+  );
+
+  ixm_reset_sync #(.STAGES(4)) u_reset_sync_pri (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst         (pri_port_rst)
+  );
+
+  ixm_reset_sync #(.STAGES(4)) u_reset_sync_idx (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst         (idx_port_rst)
+  );
+
   // --------------------------------------------------------------------------
   // Register interface and crossings
   // --------------------------------------------------------------------------
@@ -146,6 +174,7 @@ module catfish_ixm
   ixm_row_input u_row_input (
     .clk           (clk),
     .rst           (rst),
+    .port_rst      (row_port_rst),
     .test_en       (scan_en),
     .row_valid     (row_valid),
     .row_ready     (row_ready),
@@ -166,6 +195,7 @@ module catfish_ixm
   ixm_pass_through u_pass_through (
     .clk       (clk),
     .rst       (rst),
+    .port_rst  (pri_port_rst),
     .test_en   (scan_en),
     .in_valid  (pass_valid),
     .in_ready  (pass_ready),
@@ -382,6 +412,7 @@ module catfish_ixm
   ixm_index_out u_index_out (
     .clk             (clk),
     .rst             (rst),
+    .port_rst        (idx_port_rst),
     .test_en         (scan_en),
     .entry_valid     (out_valid),
     .entry_ready     (out_ready),

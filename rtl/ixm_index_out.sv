@@ -7,6 +7,7 @@ module ixm_index_out
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         test_en,
 
   input  logic         entry_valid,
@@ -146,8 +147,9 @@ module ixm_index_out
   assign main_load  = spare_valid ? give : take & (!main_valid | idx_ready);
   assign spare_load = !spare_valid & take & main_valid & !idx_ready;
 
-  // The reset reaches the port at once, because it is asserted asynchronously
-  assign idx_valid = main_valid & !rst;
+  // The port's own reset copy stands beside the pin, and is asserted
+  // asynchronously with rst and released no earlier
+  assign idx_valid = main_valid & !port_rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

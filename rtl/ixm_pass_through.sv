@@ -5,6 +5,7 @@
 module ixm_pass_through (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         test_en,
 
   input  logic         in_valid,
@@ -87,7 +88,8 @@ module ixm_pass_through (
   assign chain_ready[STAGES] = out_ready;
   assign out_data            = chain_data[STAGES];
 
-  // The reset reaches the port at once, because it is asserted asynchronously
-  assign out_valid = chain_valid[STAGES] & !rst;
+  // The port's own reset copy stands beside the pin, and is asserted
+  // asynchronously with rst and released no earlier
+  assign out_valid = chain_valid[STAGES] & !port_rst;
 
 endmodule

@@ -2,23 +2,22 @@
 // ixm_reset_sync.sv   Asynchronous-assert, synchronous-release reset
 // ============================================================================
 
-module ixm_reset_sync (
+module ixm_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n_async,
   input  logic test_mode,
   output logic rst
 );
 
-  logic stage1_n;
-  logic stage2_n;
+  logic [STAGES-1:0] stage_n;
 
   always_ff @(posedge clk or negedge rst_n_async) begin
     if (!rst_n_async) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
+      stage_n <= '0;
     end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
+      stage_n <= {stage_n[STAGES-2:0], 1'b1};
     end
   end
 
@@ -35,7 +34,7 @@ module ixm_reset_sync (
   );
 
   INVx1_ASAP7_75t_L u_sync_invert (
-    .A (stage2_n),
+    .A (stage_n[STAGES-1]),
     .Y (sync_reset)
   );
 

@@ -9,6 +9,7 @@ module ixm_row_input
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         test_en,
 
   input  logic         row_valid,
@@ -50,8 +51,11 @@ module ixm_row_input
   logic         spare_load;
   logic         head_clk;
   logic         spare_clk;
+  logic         ready_register;
 
-  assign row_ready  = config_seen & !spare_valid & !rst;
+  // The ready is a register of its own beside the pin, loaded with the next
+  // value of config_seen & !spare_valid, and the port's own reset copy gates it
+  assign row_ready  = ready_register & !port_rst;
   assign port_take  = row_valid & row_ready;
   assign head_load  = spare_valid ? head_take : port_take & (!head_valid | head_take);
   assign spare_load = !spare_valid & port_take & head_valid & !head_take;
@@ -63,6 +67,14 @@ module ixm_row_input
     end else begin
       head_valid  <= spare_valid | port_take | (head_valid & !head_take);
       spare_valid <= spare_valid ? !head_take : spare_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_register <= 1'b0;
+    end else begin
+      ready_register <= (config_seen | config_valid) & (spare_valid ? head_take : !spare_load);
     end
   end
 
