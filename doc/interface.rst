@@ -55,9 +55,9 @@ output sees 10 fF.
 +--------------+-----+-------+-------+-------+---------------+------------------------------------------+
 | idx_data     | out | 128   | clk   | east  | 500 ps        | Meaningful only with idx_valid.          |
 +--------------+-----+-------+-------+-------+---------------+------------------------------------------+
-| idx_kind     | out | 2     | clk   | east  | 500 ps        | All zero.                                |
+| idx_kind     | out | 2     | clk   | east  | 500 ps        | Meaningful only with idx_valid.          |
 +--------------+-----+-------+-------+-------+---------------+------------------------------------------+
-| idx_last     | out | 1     | clk   | east  | 500 ps        | Low.                                     |
+| idx_last     | out | 1     | clk   | east  | 500 ps        | Meaningful only with idx_valid.          |
 +--------------+-----+-------+-------+-------+---------------+------------------------------------------+
 | idx_ready    | in  | 1     | clk   | east  | 500 ps        | Ignored.                                 |
 +--------------+-----+-------+-------+-------+---------------+------------------------------------------+
@@ -127,9 +127,11 @@ cycle. Its meaning is given in the specification, section 7.
 
 ``rst_n`` is asserted asynchronously and released inside the block on a
 ``clk`` edge. ``row_ready``, ``pri_valid`` and ``idx_valid`` fall in the
-cycle in which ``rst_n`` falls, and open no earlier than the cycle after the
-logic behind them leaves reset, at the fourth ``clk`` edge after ``rst_n``
-rises in the usual case. ``ahb_resetn`` is synchronous to ``hclk`` and is used directly
+cycle in which ``rst_n`` falls, one ``clk`` edge or more before the logic
+behind them takes its reset. Their reset copies release at the fifth ``clk``
+edge after ``rst_n`` rises in the usual case, never before the logic behind
+them. ``row_ready`` then stays low until the first configuration word has
+arrived, and each valid until its first beat. ``ahb_resetn`` is synchronous to ``hclk`` and is used directly
 as a synchronous reset. The ``hclk`` domain is reset from the first ``hclk``
 edge that samples it low, and a transfer in the first ``hclk`` cycle after it
 rises is taken. Both clocks
@@ -407,7 +409,7 @@ one has been acknowledged. A value read on the bus is at most 32 ``clk``
 cycles old, and two registers read one after the other may come from
 different words. After an ``hclk`` reset alone these fields read 0 until the
 first status word arrives. ``STATUS.CLK_RESET`` follows the ``clk`` reset
-within one ``clk`` cycle and three ``hclk`` cycles (7 ns), because the ``clk``
+within three ``clk`` cycles and three ``hclk`` cycles (9 ns), because the ``clk``
 domain registers its reset before it crosses. After an ``hclk`` reset it reads
 1 for two ``hclk`` cycles, until its synchronizer has seen the ``clk``
 domain. ``STATUS.CONFIG_BUSY`` belongs to the ``hclk``

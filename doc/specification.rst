@@ -103,7 +103,7 @@ Wrapper               Contains
 ``ixm_sram_128x64``   one ``fakeregfile_128x64``
 ``ixm_clock_gate``    ``ICGx1_ASAP7_75t_L``, forced open by the domain's reset, test enable ``scan_en``
 ``ixm_sync``          two flops, parameter ``WIDTH``
-``ixm_reset_sync``    two flops (asynchronous assert, synchronous release), and a ``test_mode`` bypass
+``ixm_reset_sync``    ``STAGES`` flops (asynchronous assert, synchronous release), with ``LATE`` one more flop that delays the assertion, and a ``test_mode`` bypass
                       of ``AO22x1_ASAP7_75t_L`` and ``INVx1_ASAP7_75t_L``
 ====================  =================================================================================
 
@@ -724,14 +724,18 @@ Mode         test_mode  scan_en  clk     hclk
 9.2 Resets
 ----------
 
-``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
-released synchronously by ``ixm_reset_sync``, and every other ``clk`` flop
-uses the synchronized reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. In ``test_mode`` the synchronizer is bypassed and
-``rst_n`` drives the reset directly. The bypass is built from kit cells (an
-AO22 and inverters) rather than left to synthesis, so that ``test_mode`` = 0
-blocks the ``rst_n`` path in the netlist itself. A synthesized multiplexer may
-keep a consensus term that reads ``rst_n`` in the functional mode.
+``rst_n`` resets the ``clk`` domain. It is released synchronously by
+``ixm_reset_sync`` (``u_reset_sync``), and every other ``clk`` flop uses the
+synchronized reset ``rst`` synchronously, because no ASAP7 scan flop has an
+asynchronous reset. ``rst_n`` clears the two synchronizer stages at once, and
+a third register (``late_reset``, without a reset) passes the synchronized
+reset to ``rst`` one ``clk`` edge later, so that the logic takes its reset at
+the second edge after ``rst_n`` falls at the earliest. In ``test_mode`` the
+synchronizer is bypassed and ``rst_n`` drives ``rst`` directly. The bypass is
+built from kit cells (an AO22 and inverters) rather than left to synthesis,
+so that ``test_mode`` = 0 blocks the ``rst_n`` path in the netlist itself. A
+synthesized multiplexer may keep a consensus term that reads ``rst_n`` in the
+functional mode.
 
 ``ahb_resetn`` is the bus's HRESETn, which the fabric already releases on an
 ``hclk`` edge, so the ``hclk`` domain uses it directly as a synchronous reset.
@@ -746,34 +750,49 @@ reset, and in an ``hclk`` reset ``ahb_readyout`` is high, ``ahb_resp`` is
 OKAY and no transfer is taken.
 
 Each of ``row_ready``, ``pri_valid`` and ``idx_valid`` is the AND of a
-register and a reset of its own, and both stand beside the port's pin, so
-that no output path crosses the block. The register of ``pri_valid`` and
+register and a reset of its own, and both are placed beside the port's pin,
+so that no output path crosses the block. The register of ``pri_valid`` and
 ``idx_valid`` is the valid of the last output stage. ``row_ready`` has a
 register of its own, loaded with the next value of
-``config_seen & !spare_valid`` and cleared by the synchronized reset, so it
-reads the same as that term in every cycle after the first reset edge.
+``config_seen & !spare_valid`` and cleared by ``rst``, so it reads the same as
+that term in every cycle after the first edge. The reset of each port comes
+from a copy of ``ixm_reset_sync`` with five stages and no late register
+(``u_reset_sync_row``, ``u_reset_sync_pri`` and ``u_reset_sync_idx``), with the
+same ``test_mode`` bypass. The copies, the two stages of ``u_reset_sync`` and
+``late_reset`` are the 18 flops of the block that are not scan flops.
 
-The reset of each port comes from a copy of ``ixm_reset_sync`` with four
-stages (``u_reset_sync_row``, ``u_reset_sync_pri`` and ``u_reset_sync_idx``),
-with the same ``test_mode`` bypass. The copies and ``u_reset_sync`` are
-cleared by ``rst_n`` itself, so each port closes in the cycle in which
-``rst_n`` falls, as before.
+The assertion is ordered as follows. ``rst_n`` clears each copy at once, and
+every path from ``rst_n`` is bounded to one ``clk`` period, the port's budget
+included, so each port is seen low by its neighbour at the first edge that
+follows the fall of ``rst_n`` by a whole period. The logic takes its reset at
+the edge after the one at which ``late_reset`` first holds it, so no port can
+be seen open at an edge that resets the logic behind it. At the first edge
+after the fall, a row that the merge unit sees taken may or may not be taken
+by the row input, and a beat that a neighbour takes on ``pri_*`` or
+``idx_*`` may stay in its stage. The logic is reset one edge later in either
+case, and the row or beat is lost with the rest of the pipelines, as for any
+row in flight at a reset (section 9.3). A pulse on ``rst_n`` shorter than the
+minimum length below can clear some of the synchronizers and not others, and
+its outcome is not specified.
 
-A copy is never released before ``u_reset_sync``. Let ``rst_n`` reach the
-first stage of ``u_reset_sync`` at time t and the first stage of a copy at
-time t + d, each against its own clock arrival. Every ``rst_n`` path is
-bounded to one ``clk`` period, so |d| is below one period. Let E be the
-first ``clk`` edge after t. A first stage samples 1 at the first edge after
-its own arrival, or at the next one if that edge falls within its recovery
-window. ``u_reset_sync`` therefore releases its reset at edge E + 1 or
-E + 2. The copy's first stage samples 1 at E − 1 at the earliest, and with
-two stages more the copy releases at E + 2 at the earliest. A copy can
-therefore release in the same cycle as ``u_reset_sync`` only in the worst
-case, and releases two cycles after it when both first stages sample 1 at
-E, as in simulation. The register that a copy gates is still low from the
-reset when the copy releases, so each port opens no earlier than the cycle
-after the logic behind it leaves reset. In ``test_mode`` each copy passes
-``rst_n`` straight to its port, as ``u_reset_sync`` passes it to the logic.
+The release is ordered as follows. Let ``rst_n`` reach the first stage of
+``u_reset_sync`` at time t and the first stage of a copy at time t + d, each
+against its own clock arrival, and let E be the first ``clk`` edge after t.
+The bound of one period on every ``rst_n`` path ignores clock latency, so d
+also carries the clock skew between the two first stages, and it lies within
+one period plus that skew either way. A first stage samples 1 at the first
+edge after its own arrival, or at the next one if that edge falls within its
+recovery window. ``rst`` therefore falls after edge E + 2, or E + 3 when the
+first stage misses recovery. A copy's first stage samples 1 at E − 1 at the
+earliest, and with five stages the copy releases after E + 3 at the
+earliest. A copy thus releases in the same cycle as ``rst`` at the worst, and
+two cycles after it when both first stages sample 1 at E, as in simulation.
+A copy may also release some cycles after ``rst``. The last stages of the
+pass-through and of the index output then give a beat only while the port
+shows it (their ready is ANDed with the port's reset), and ``port_take`` in
+the row input uses the gated ``row_ready``, so a late copy only delays the
+port. After a reset ``row_ready`` stays low until the first configuration
+word has arrived, and each valid until its first beat.
 
 Each end of a handshake registers its own domain's reset (``src_rst_flop``,
 ``dst_rst_flop``), and the far end reads that register through an
@@ -783,15 +802,15 @@ include it.
 
 The minimum lengths are derived as follows.
 
-* ``rst_n``, at least 16 ``clk`` cycles. With every gate open, one ``clk``
-  edge clears every ``clk`` flop that has a reset, and the asynchronous
-  assertion drops the output valids at once. The longer task is the ``hclk``
-  end of the two handshakes. The ``clk`` reset is registered within one
-  ``clk`` cycle and then reaches the ``hclk`` end through a two-flop
-  synchronizer within three ``hclk`` cycles, 7 ns in all. That end must be in
-  reset, with its request and acknowledge low, before the ``clk`` end leaves
-  reset two ``clk`` cycles after ``rst_n`` rises. That needs 5 ns of
-  ``rst_n``, and 16 cycles leave a margin of 11 ns.
+* ``rst_n``, at least 16 ``clk`` cycles. With every gate open, the third
+  ``clk`` edge after the fall at the latest clears every ``clk`` flop that has
+  a reset, and the copies drop the output valids and the ready at once. The
+  longer task is the ``hclk`` end of the two handshakes. The ``clk`` reset is
+  registered within three ``clk`` cycles and then reaches the ``hclk`` end
+  through a two-flop synchronizer within three ``hclk`` cycles, 9 ns in all.
+  That end must be in reset, with its request and acknowledge low, before the
+  ``clk`` end leaves reset three ``clk`` cycles after ``rst_n`` rises. That
+  needs 6 ns of ``rst_n``, and 16 cycles leave a margin of 10 ns.
 * ``ahb_resetn``, at least 4 ``hclk`` cycles. The first ``hclk`` edge that
   samples it low clears the ``hclk`` domain and registers the reset. The
   ``clk`` end of the two handshakes sees that register through a two-flop
@@ -1222,8 +1241,9 @@ toward 50,000. Every unit and all 14 macros stay in the design at any F.
 ========
 
 The design has full scan in 16 chains balanced within one flop. Every flop is a
-scan flop except the two flops of ``ixm_reset_sync``, which need an
-asynchronous reset. Flops are swapped after the floorplan and stitched by
+scan flop except the 18 flops of the four copies of ``ixm_reset_sync``
+(section 9.2). They need an asynchronous reset, or, for ``late_reset``, hold
+the reset in functional mode only and are bypassed in test mode. Flops are swapped after the floorplan and stitched by
 location after the first global placement, and the chains start and end
 mid-south at ``scan_in`` and ``scan_out``. In the RTL ``scan_in`` is unused and
 ``scan_out`` is tied to zero.

@@ -53,7 +53,7 @@ module catfish_ixm
   logic rst;
   logic ahb_rst;
 
-  ixm_reset_sync u_reset_sync (
+  ixm_reset_sync #(.STAGES(2), .LATE(1'b1)) u_reset_sync (
     .clk         (clk),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),
@@ -63,27 +63,28 @@ module catfish_ixm
   assign ahb_rst = !ahb_resetn;
 
   // Each valid and ready output is gated by a reset copy of its own beside its
-  // pin. A copy has two stages more than u_reset_sync, so it is asserted with
-  // rst and is never released before it.
+  // pin. A copy is cleared by rst_n at once, one edge before rst reaches the
+  // logic, and has two stages more than u_reset_sync with its late stage, so
+  // it is never released before rst.
   logic row_port_rst;
   logic pri_port_rst;
   logic idx_port_rst;
 
-  ixm_reset_sync #(.STAGES(4)) u_reset_sync_row (
+  ixm_reset_sync #(.STAGES(5)) u_reset_sync_row (
     .clk         (clk),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),
     .rst         (row_port_rst)
   );
 
-  ixm_reset_sync #(.STAGES(4)) u_reset_sync_pri (
+  ixm_reset_sync #(.STAGES(5)) u_reset_sync_pri (
     .clk         (clk),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),
     .rst         (pri_port_rst)
   );
 
-  ixm_reset_sync #(.STAGES(4)) u_reset_sync_idx (
+  ixm_reset_sync #(.STAGES(5)) u_reset_sync_idx (
     .clk         (clk),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),

@@ -135,6 +135,7 @@ module ixm_index_out
   logic [129:0] spare_word;
   logic [129:0] main_word;
   logic         take;
+  logic         port_ready;
   logic         give;
   logic         main_load;
   logic         spare_load;
@@ -143,9 +144,12 @@ module ixm_index_out
 
   assign edge_ready = !spare_valid;
   assign take       = stage_valid & edge_ready;
-  assign give       = main_valid & idx_ready;
-  assign main_load  = spare_valid ? give : take & (!main_valid | idx_ready);
-  assign spare_load = !spare_valid & take & main_valid & !idx_ready;
+  // A beat leaves only while the port shows it, so that a reset copy released
+  // after the logic never hides a beat that the logic counts as given
+  assign port_ready = idx_ready & !port_rst;
+  assign give       = main_valid & port_ready;
+  assign main_load  = spare_valid ? give : take & (!main_valid | port_ready);
+  assign spare_load = !spare_valid & take & main_valid & !port_ready;
 
   // The port's own reset copy stands beside the pin, and is asserted
   // asynchronously with rst and released no earlier
@@ -156,7 +160,7 @@ module ixm_index_out
       main_valid  <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      main_valid  <= spare_valid | take | (main_valid & !idx_ready);
+      main_valid  <= spare_valid | take | (main_valid & !port_ready);
       spare_valid <= spare_valid ? !give : spare_load;
     end
   end

@@ -85,7 +85,9 @@ module ixm_pass_through (
     assign chain_data[s+1]  = main_data;
   end
 
-  assign chain_ready[STAGES] = out_ready;
+  // A beat leaves only while the port shows it, so that a reset copy released
+  // after the logic never hides a beat that the logic counts as given
+  assign chain_ready[STAGES] = out_ready & !port_rst;
   assign out_data            = chain_data[STAGES];
 
   // The port's own reset copy stands beside the pin, and is asserted

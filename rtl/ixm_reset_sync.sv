@@ -3,7 +3,8 @@
 // ============================================================================
 
 module ixm_reset_sync #(
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter bit LATE   = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n_async,
@@ -38,6 +39,23 @@ module ixm_reset_sync #(
     .Y (sync_reset)
   );
 
+  // The logic's copy asserts one edge after the ports' copies, which are
+  // cleared at once by the pin, so that no port is seen open at the edge
+  // that resets the logic behind it
+  logic held_reset;
+
+  if (LATE) begin : g_late
+    logic late_reset;
+
+    always_ff @(posedge clk) begin
+      late_reset <= sync_reset;
+    end
+
+    assign held_reset = late_reset;
+  end else begin : g_early
+    assign held_reset = sync_reset;
+  end
+
   INVx1_ASAP7_75t_L u_mode_invert (
     .A (test_mode),
     .Y (functional)
@@ -47,7 +65,7 @@ module ixm_reset_sync #(
     .A1 (test_mode),
     .A2 (pin_reset),
     .B1 (functional),
-    .B2 (sync_reset),
+    .B2 (held_reset),
     .Y  (rst)
   );
 
