@@ -233,3 +233,17 @@ layout-picture: $(PLACED_DEF)
 final-picture: $(FINAL_DEF)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PNR_DIR)/$(TOP).png PICTURE_NETS=clock PICTURE_PIXELS=800 QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Port report
+# ----------------------------------------------------------------------------
+
+# Port groups and the valid and ready outputs of the routed layout in the
+# main mode, one corner a session
+.PHONY: port-report
+port-report: $(PNR_DIR)/6_final.odb
+	@for corner in slow fast; do \
+	  PORT_CORNER=$$corner PNR_SDC=$(call mode_sdc,$(MAIN_MODE)) \
+	    $(call place_and_route,flow/port_report.tcl,$(PNR_DIR)/logs/port_$$corner.log) || exit 1; \
+	  cat $(PNR_DIR)/reports/port_$$corner.rpt $(PNR_DIR)/reports/port_outputs_$$corner.rpt; \
+	done

@@ -222,6 +222,116 @@ dict for {edge entry} $port_groups {
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Valid and ready outputs
+# ----------------------------------------------------------------------------
+
+# The registers of each output's cone, less those that serve the whole
+# block, the output's buffer and gate, the gates that drive only the cone,
+# and the flops that feed only the set (the earlier stages of a reset copy).
+# The legalizer then puts them next to the pin.
+proc pinned_cells {name} {
+  set cone {}
+  foreach cell [get_fanin -to [get_ports $name] -flat -only_cells] {
+    set inst [$::block findInst [get_full_name $cell]]
+    if {$inst ne "NULL"} {
+      dict set cone [$inst getName] $cell
+    }
+  }
+
+  set buffer [[lindex [[[$::block findBTerm $name] getNet] getITerms] 0] getInst]
+  set gate {}
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set gate [$driver getInst]
+        }
+      }
+    }
+  }
+
+  set cells {}
+  dict for {key cell} $cone {
+    set inst [$::block findInst [get_full_name $cell]]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[dict exists $::register_names [get_full_name $cell]]} {
+      if {[llength [get_fanout -from $outputs -endpoints_only -flat]] <= $::shared_limit} {
+        dict set cells $key $inst
+      }
+      continue
+    }
+    set own [expr {$inst eq $buffer || $inst eq $gate}]
+    if {!$own} {
+      set own 1
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[[$output getNet] getBTerms] ne {}} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $cone [[$load getInst] getName]]} {
+            set own 0
+          }
+        }
+      }
+    }
+    if {$own} {
+      dict set cells $key $inst
+    }
+  }
+
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [dict values $cells] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+          set source [$driver getInst]
+          if {![$driver isOutputSignal] || [dict exists $cells [$source getName]]
+              || ![dict exists $::register_names [string map {\\ {}} [$source getName]]]} {
+            continue
+          }
+          set own 1
+          foreach output [$source getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+              continue
+            }
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $cells [[$load getInst] getName]]} {
+                set own 0
+              }
+            }
+          }
+          if {$own} {
+            dict set cells [$source getName] $source
+            set grown 1
+          }
+        }
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+set core [$block getCoreArea]
+foreach name $pinned_outputs {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {[$box xMin] < [$core xCenter] ? [$core xMin] : [$core xMax]}]
+  set cells [pinned_cells $name]
+  foreach inst $cells {
+    $inst setLocation [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}] $y
+  }
+  puts [format "Output %s: %d cells moved to its pin at y = %.2f um" $name [llength $cells] [expr {$y / double($dbu)}]]
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

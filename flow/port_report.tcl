@@ -121,3 +121,41 @@ foreach pattern [concat $pins_west $pins_east] {
   }
 }
 close $channel
+
+# ----------------------------------------------------------------------------
+# Valid and ready outputs
+# ----------------------------------------------------------------------------
+
+# Every register behind each one, the synchronized reset included, and the
+# start of its worst setup path
+set report $out_dir/reports/port_outputs_$view_corner.rpt
+set channel [open $report w]
+set header [format "%-10s %10s %9s %-52s %9s %9s" port setup_ps hold_ps worst_startpoint start_um max_um]
+puts $channel "Valid and ready outputs at the $view_corner corner, [file tail $sdc_file]"
+puts $channel $header
+puts $header
+
+foreach name {row_ready pri_valid idx_valid} {
+  set port [get_ports $name]
+  lassign [pin_center $name] pin_x pin_y
+  set distances {}
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    lassign [inst_center [get_full_name [get_property $pin instance]]] x y
+    lappend distances [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  }
+  set path [lindex [find_timing_paths -to $port -path_delay max -group_path_count 1] 0]
+  set start [get_property [get_property $path startpoint] full_name]
+  set start_distance none
+  if {![get_property [get_property $path startpoint] is_port]} {
+    lassign [inst_center [get_full_name [get_property [get_property $path startpoint] instance]]] x y
+    set start_distance [format %.1f [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  }
+  set line [format "%-10s %10.1f %9.1f %-52s %9s %9.1f" $name [get_property $path slack] \
+    [worst_slack_of output $port min] $start $start_distance [tcl::mathfunc::max {*}$distances]]
+  puts $channel $line
+  puts $line
+}
+close $channel

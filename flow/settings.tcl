@@ -138,6 +138,10 @@ set port_buffer        BUFx2_ASAP7_75t_L
 set port_density       0.40
 set port_shared_share  0.10
 
+# Each of these outputs is a register and a reset copy ANDed, and the cells
+# that make it are moved to its pin after the timing-driven placement
+set pinned_outputs     {row_ready pri_valid idx_valid}
+
 # M1 holds the cells' own pins. The clock layers hold the trunk and the
 # upper levels of the trees; the nets at the registers route as signals.
 set signal_layers      M2-M7
