@@ -133,7 +133,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 # ----------------------------------------------------------------------------
 
 # The placed netlist, which CI proves. On the routed netlist the search ends
-# without an answer at its budget (run 19).
+# without an answer at its budget (run 16).
 EQ_NETLIST ?= $(PLACED_NETLIST)
 
 equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)

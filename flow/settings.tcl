@@ -151,8 +151,10 @@ set clock_layers       M6-M7
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Schedule at the slow corner with the late derate, from the clock port (ps)
-set clock_targets      {clk 290 macro 240 hclk 150}
+# Schedule at the slow corner with the late derate, from the clock port (ps).
+# The hclk flops take the mean of their tree as built, because no path times
+# them against clk and their port budgets count from that mean.
+set clock_targets      {clk 290 macro 240 hclk built}
 set clock_window       80
 set clock_insertion    350
 

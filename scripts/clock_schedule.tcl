@@ -293,6 +293,25 @@ if {[info exists ::env(CLOCK_LATENCY_LIST)] && $::env(CLOCK_LATENCY_LIST) ne ""}
   set rows [measure]
 }
 
+# A class whose target reads 'built' takes the mean of its sinks as built
+foreach class [array names target] {
+  if {$target($class) ne "built"} {
+    continue
+  }
+  set sum 0.0
+  set sinks 0
+  foreach row $rows {
+    if {[lindex $row 3] eq $class} {
+      set sum [expr {$sum + [lindex $row 5]}]
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    fail "class $class has no sink to take its target from"
+  }
+  set target($class) [expr {round($sum / $sinks)}]
+}
+
 set verdict PASS
 set worst_insertion -1e9
 set worst_pin ""
