@@ -40,6 +40,9 @@ endef
 place_and_route = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
                   || { tail -n 30 $(2); exit 1; }
 
+# Timer settings that the timing models and their check read after the design
+TIMING_HOOK = tools/timing_hook.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
