@@ -18,6 +18,9 @@ export FLOW_HOME PNR_DIR PNR_NETLIST PNR_SDC
 ifndef place_and_route
 $(error place_and_route, the layout tool's command line, comes from tools/; include it first)
 endif
+ifndef TIMING_HOOK
+$(error TIMING_HOOK, the timer settings of the timing models, comes from tools/; include it first)
+endif
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -34,7 +37,7 @@ route_inputs     := $(pnr_common) flow/route.tcl
 eco_inputs       := $(pnr_common) flow/eco.tcl
 final_inputs     := $(pnr_common) flow/finish.tcl
 gds_inputs       := flow/merge_gds.py
-views_inputs      = $(pnr_common) flow/views.tcl $(CONFIG) $(foreach mode,$(MODES),$(call mode_sdc,$(mode)))
+views_inputs      = $(pnr_common) flow/views.tcl $(TIMING_HOOK) $(CONFIG) $(foreach mode,$(MODES),$(call mode_sdc,$(mode)))
 
 floorplan_after  :=
 place_after      := floorplan
@@ -126,20 +129,44 @@ mode_vars = $(call config,k + "=" + str(m["vars"][k]) for m in c["mode"] if m["n
 # $(call view,KIND,CORNER,MODE,LOG) runs one session of the views script
 view = @mkdir -p $(PNR_DIR)/logs $(HANDOFF_DIR) && \
        VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_SDC='$(call mode_sdc,$(3))' \
-       VIEW_DIR=$(HANDOFF_DIR) SIGNOFF_MODE=$(3) $(call mode_vars,$(3)) \
+       VIEW_DIR=$(HANDOFF_DIR) TIMING_HOOK=$(TIMING_HOOK) SIGNOFF_MODE=$(3) $(call mode_vars,$(3)) \
        $(call place_and_route,flow/views.tcl,$(PNR_DIR)/logs/$(4).log)
 
-VIEW_MODELS := $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+CORNERS     := slow fast
+VIEW_MODELS  = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_SDCS    = $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 VIEWS        = $(HANDOFF_DIR)/$(TOP).lef $(VIEW_MODELS) $(VIEW_SDCS)
 
-# Timing models of the main mode one corner a session, since a second corner
-# loaded beside the first would lend it its clock-to-output times
-$(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef &: $(PNR_DIR)/stamps/views.sha256 $(PNR_DIR)/6_final.odb
-	$(call view,model,slow,$(MAIN_MODE),7_views_slow)
+# One timing model a mode and corner, each in a session of its own, since a
+# second corner loaded beside the first would lend it its clock-to-output
+# times. The stem is MODE_CORNER.
+$(VIEW_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/stamps/views.sha256 $(PNR_DIR)/6_final.odb
+	$(call view,model,$(lastword $(subst _, ,$*)),$(firstword $(subst _, ,$*)),7_views_$*)
 
-$(HANDOFF_DIR)/$(TOP)_fast.lib: $(PNR_DIR)/stamps/views.sha256 $(PNR_DIR)/6_final.odb
-	$(call view,model,fast,$(MAIN_MODE),7_views_fast)
+$(HANDOFF_DIR)/$(TOP).lef: $(PNR_DIR)/stamps/views.sha256 $(PNR_DIR)/6_final.odb
+	$(call view,lef,slow,$(MAIN_MODE),7_views_lef)
+
+# The views script must refuse a model with a second corner loaded, and one
+# whose constraints hold a port driver
+VIEWS_BAD_DIR := $(PNR_DIR)/views_bad
+
+.PHONY: views-bad
+views-bad: $(PNR_DIR)/6_final.odb
+	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
+	@echo 'set hold_corner 1; source flow/views.tcl' > $(VIEWS_BAD_DIR)/two_corners.tcl
+	@{ echo 'source $(call mode_sdc,$(MAIN_MODE))'; \
+	   echo 'set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports row_valid]'; } \
+	  > $(VIEWS_BAD_DIR)/driver.sdc
+	@! ( VIEW_KIND=model VIEW_CORNER=fast VIEW_MODE=$(MAIN_MODE) VIEW_SDC='$(call mode_sdc,$(MAIN_MODE))' \
+	     VIEW_DIR=$(VIEWS_BAD_DIR) TIMING_HOOK=$(TIMING_HOOK) \
+	     $(call place_and_route,$(VIEWS_BAD_DIR)/two_corners.tcl,$(VIEWS_BAD_DIR)/two_corners.log) ) > /dev/null
+	@grep -h 'needs one corner loaded' $(VIEWS_BAD_DIR)/two_corners.log
+	@! ( VIEW_KIND=model VIEW_CORNER=slow VIEW_MODE=$(MAIN_MODE) VIEW_SDC=$(VIEWS_BAD_DIR)/driver.sdc \
+	     VIEW_DIR=$(VIEWS_BAD_DIR) TIMING_HOOK=$(TIMING_HOOK) \
+	     $(call place_and_route,flow/views.tcl,$(VIEWS_BAD_DIR)/driver.log) ) > /dev/null
+	@grep -h 'set_driving_cell lines' $(VIEWS_BAD_DIR)/driver.log
+	@! ls $(VIEWS_BAD_DIR)/*.lib 2> /dev/null
+	@echo "views-bad: both wrong sessions refused, no model written"
 
 # Each mode's constraints as the timer applied them at the slow corner
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/stamps/views.sha256 $(PNR_DIR)/6_final.odb
@@ -174,34 +201,53 @@ handoff: $(VIEWS) $(HANDOFF_COPIES) $(HANDOFF_SCHEDULE)
 
 MODEL_DIR := $(PNR_DIR)/model_check
 
-# $(call model_session,SIDE,CORNER,VIEW_DIR,OUT_DIR) times the main mode
-model_session = MODEL_SIDE=$(1) MODEL_CORNER=$(2) MODEL_VIEWS=$(3) MODEL_OUT=$(4) \
-                MODEL_SDC='$(call mode_sdc,$(MAIN_MODE))' PNR_NETLIST=$(FINAL_NETLIST) \
-                SIGNOFF_MODE=$(MAIN_MODE) $(call mode_vars,$(MAIN_MODE)) \
-                $(call place_and_route,flow/model_check.tcl,$(4)/$(1)_$(2).log)
+# $(call model_session,SIDE,MODE,CORNER,VIEW_DIR,OUT_DIR) times one mode at
+# one corner, as flat timing or as the model under a top
+model_session = MODEL_SIDE=$(1) MODEL_MODE=$(2) MODEL_CORNER=$(3) MODEL_VIEWS=$(4) MODEL_OUT=$(5) \
+                MODEL_SDC='$(call mode_sdc,$(2))' PNR_NETLIST=$(FINAL_NETLIST) TIMING_HOOK=$(TIMING_HOOK) \
+                SIGNOFF_MODE=$(2) $(call mode_vars,$(2)) \
+                $(call place_and_route,flow/model_check.tcl,$(5)/$(1)_$(2)_$(3).log)
+
+# $(call model_case,MODE,CORNER) compares one model and prints its report
+define model_case
+	if ( $(call model_session,flat,$(1),$(2),$(HANDOFF_DIR),$(MODEL_DIR)) ) && \
+	   ( $(call model_session,model,$(1),$(2),$(HANDOFF_DIR),$(MODEL_DIR)) ); then :; else status=1; fi; \
+	echo "model-check: $(1) mode, $(2) corner, slack in ps"; \
+	cat $(MODEL_DIR)/compare_$(1)_$(2).rpt || status=1;
+endef
 
 .PHONY: model-check model-check-bad
 
 model-check: $(VIEW_MODELS) $(HANDOFF_DIR)/$(TOP).lef $(FINAL_NETLIST) $(PNR_DIR)/$(TOP).spef
 	@rm -rf $(MODEL_DIR) && mkdir -p $(MODEL_DIR)
-	@$(call model_session,flat,slow,$(HANDOFF_DIR),$(MODEL_DIR))
-	@$(call model_session,flat,fast,$(HANDOFF_DIR),$(MODEL_DIR))
-	@status=0; for corner in slow fast; do \
-	  ( $(call model_session,model,$$corner,$(HANDOFF_DIR),$(MODEL_DIR)) ) || status=1; \
-	  echo "model-check: $$corner corner, slack in ps"; cat $(MODEL_DIR)/compare_$$corner.rpt; \
-	done; \
+	@status=0; \
+	$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(call model_case,$(mode),$(corner)))) \
+	grep -h '^model_check: .* largest difference' $(foreach mode,$(MODES),$(foreach corner,$(CORNERS), \
+	  $(MODEL_DIR)/model_$(mode)_$(corner).log)) || status=1; \
 	if [ $$status -eq 0 ]; then echo "model-check: PASS"; else echo "model-check: FAIL"; fi; exit $$status
 
-# The slow corner judged with the fast model in place of the slow one
+# Wrong inputs that the check must refuse: $(call model_bad,MODE,CORNER,LIB)
+# judges MODE at CORNER with the model LIB in place of its own
+define model_bad
+	@rm -rf $(MODEL_DIR)/bad_$(1)_$(2) && mkdir -p $(MODEL_DIR)/bad_$(1)_$(2)/views
+	cp $(HANDOFF_DIR)/$(TOP).lef $(MODEL_DIR)/bad_$(1)_$(2)/views/
+	cp $(HANDOFF_DIR)/$(TOP)_$(3).lib $(MODEL_DIR)/bad_$(1)_$(2)/views/$(TOP)_$(1)_$(2).lib
+	cp $(addprefix $(MODEL_DIR)/,budgets_$(1)_$(2).sdc flat_$(1)_$(2).tsv flat_plain_$(1)_$(2).tsv) \
+	  $(MODEL_DIR)/bad_$(1)_$(2)/
+	@! ( $(call model_session,model,$(1),$(2),$(MODEL_DIR)/bad_$(1)_$(2)/views,$(MODEL_DIR)/bad_$(1)_$(2)) ) > /dev/null
+	@echo "model-check-bad: $(1) mode at the $(2) corner with the model $(TOP)_$(3).lib"
+	@cat $(MODEL_DIR)/bad_$(1)_$(2)/compare_$(1)_$(2).rpt
+	@grep -q ' FAIL ' $(MODEL_DIR)/bad_$(1)_$(2)/compare_$(1)_$(2).rpt
+endef
+
+# The shift mode with the functional model, and the slow corner with the
+# fast model; each must fail on some port group
 model-check-bad:
-	@test -f $(MODEL_DIR)/budgets_slow.sdc || { echo "model-check-bad: run model-check first"; exit 1; }
-	@rm -rf $(MODEL_DIR)/bad && mkdir -p $(MODEL_DIR)/bad/views
-	cp $(HANDOFF_DIR)/$(TOP).lef $(MODEL_DIR)/bad/views/
-	cp $(HANDOFF_DIR)/$(TOP)_fast.lib $(MODEL_DIR)/bad/views/$(TOP)_slow.lib
-	cp $(addprefix $(MODEL_DIR)/,budgets_slow.sdc flat_slow.tsv flat_plain_slow.tsv) $(MODEL_DIR)/bad/
-	@! ( $(call model_session,model,slow,$(MODEL_DIR)/bad/views,$(MODEL_DIR)/bad) ) > /dev/null
-	@cat $(MODEL_DIR)/bad/compare_slow.rpt
-	@grep -q ' FAIL ' $(MODEL_DIR)/bad/compare_slow.rpt
+	@test -f $(MODEL_DIR)/budgets_shift_slow.sdc -a -f $(MODEL_DIR)/budgets_func_slow.sdc \
+	  || { echo "model-check-bad: run model-check first"; exit 1; }
+	$(call model_bad,shift,slow,func_slow)
+	$(call model_bad,func,slow,func_fast)
+	@echo "model-check-bad: both wrong models refused"
 
 .PHONY: floorplan place cts grt route eco final views
 floorplan: $(PNR_DIR)/1_floorplan.odb

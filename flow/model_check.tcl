@@ -3,6 +3,7 @@
 # ============================================================================
 
 set model_side   $::env(MODEL_SIDE)
+set model_mode   $::env(MODEL_MODE)
 set model_corner $::env(MODEL_CORNER)
 set model_sdc    $::env(MODEL_SDC)
 set model_dir    $::env(MODEL_VIEWS)
@@ -14,14 +15,23 @@ set clock_tree_built 1
 set defer_constraints 1
 file mkdir $check_dir
 
-set budget_file  $check_dir/budgets_$model_corner.sdc
-set flat_file    $check_dir/flat_$model_corner.tsv
-set plain_file   $check_dir/flat_plain_$model_corner.tsv
-set model_file   $check_dir/model_$model_corner.tsv
-set compare_file $check_dir/compare_$model_corner.rpt
+set case_name    ${model_mode}_$model_corner
+set budget_file  $check_dir/budgets_$case_name.sdc
+set flat_file    $check_dir/flat_$case_name.tsv
+set plain_file   $check_dir/flat_plain_$case_name.tsv
+set model_file   $check_dir/model_$case_name.tsv
+set compare_file $check_dir/compare_$case_name.rpt
 
-# Clocks, resets, mode pins and scan ports stand in no port group
-set control_ports {clk hclk rst_n test_mode scan_en scan_in* scan_out*}
+# Clocks and the mode pin stand in no port group. The scan enable is a group
+# of its own, apart from the scan inputs.
+set control_ports {clk hclk test_mode}
+set single_ports  {scan_en}
+
+# A group that no constrained path reaches in this mode
+set no_path none
+
+# Launches the reset in the reference timing
+set reset_clock reset_reference
 
 proc fail {message} {
   puts "model_check: FAIL: $message"
@@ -47,6 +57,10 @@ proc port_groups {} {
       if {$skip} {
         continue
       }
+      if {$name in $::single_ports} {
+        dict lappend groups $name $port
+        continue
+      }
       if {![regexp {^([a-z]+)_} $name -> prefix]} {
         fail "port $name has no group prefix"
       }
@@ -60,20 +74,30 @@ proc port_groups {} {
 }
 
 # Rows of group, check, slack in ps, startpoint and endpoint. Outputs count
-# only paths launched by a clock, which leaves out the reset's bound.
+# only paths launched by clk or hclk, which leaves the reset out of them. A
+# group without a constrained path gets the slack "none" and no pins, such
+# as the scan enable under case analysis, or the reset, which has no hold
+# check.
 proc group_slacks {} {
   set ps_per_unit [expr {1.0 / [sta::time_sta_ui 1e-12]}]
   set rows {}
+  set clocks {}
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ne $::reset_clock} {
+      lappend clocks $clock
+    }
+  }
   dict for {group ports} [port_groups] {
     foreach {check delay} {setup max hold min} {
-      if {[string match *_in $group]} {
+      if {[string match *_in $group] || $group in $::single_ports} {
         set paths [find_timing_paths -from $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
       } else {
-        set paths [find_timing_paths -from [all_clocks] -to $ports -path_delay $delay \
+        set paths [find_timing_paths -from $clocks -to $ports -path_delay $delay \
           -group_path_count 1 -sort_by_slack]
       }
       if {[llength $paths] == 0} {
-        fail "no $check path for $group"
+        lappend rows [list $group $check $::no_path - -]
+        continue
       }
       set path [lindex $paths 0]
       set slack [get_property $path slack]
@@ -105,7 +129,7 @@ proc read_rows {file} {
   set rows {}
   while {[gets $channel line] >= 0} {
     set row [split $line \t]
-    if {[llength $row] != 5 || ![string is double -strict [lindex $row 2]]} {
+    if {[llength $row] != 5 || !([string is double -strict [lindex $row 2]] || [lindex $row 2] eq $::no_path)} {
       fail "$file holds a line that cannot be read: $line"
     }
     lappend rows $row
@@ -120,6 +144,7 @@ proc read_rows {file} {
 
 if {$model_side eq "flat"} {
   source [file join [file dirname [info script]] setup.tcl]
+  source $::env(TIMING_HOOK)
   foreach file $model_sdc {
     set sdc_file $file
     read_constraints
@@ -131,6 +156,15 @@ if {$model_side eq "flat"} {
   # the reference pin, so it is judged against flat timing without the
   # removal of clock reconvergence pessimism as well
   set sta_crpr_enabled 0
+
+  # Nor can a Liberty arc leave out the clock latency inside the block, as
+  # the reset's bound does. For the reference, and for the top, the reset
+  # is timed instead as an input at 0 ps of a virtual copy of clk, which
+  # keeps its paths out of the output groups.
+  unset_path_exceptions -setup -from [get_ports rst_n]
+  create_clock -name $reset_clock -period [get_property [get_clocks clk] period]
+  set_input_delay 0 -clock $reset_clock -max [get_ports rst_n]
+
   write_rows $plain_file [group_slacks]
   set sta_crpr_enabled 1
 
@@ -139,7 +173,7 @@ if {$model_side eq "flat"} {
   # added to an input delay and taken from an output delay. The late arrival
   # counts where the outside path launches and the early one where it
   # captures, as on-chip variation has it.
-  set applied $check_dir/applied_$model_corner.sdc
+  set applied $check_dir/applied_$case_name.sdc
   write_sdc $applied
   set channel [open $applied]
   set text [string map [list "\\\n" " "] [read $channel]]
@@ -179,7 +213,7 @@ if {$model_side eq "flat"} {
   set channel [open $budget_file w]
   puts $channel [join $budgets \n]
   close $channel
-  puts "model_check: flat timing at $model_corner in $flat_file, budgets in $budget_file"
+  puts "model_check: flat timing of $model_mode at $model_corner in $flat_file, budgets in $budget_file"
 }
 
 # ----------------------------------------------------------------------------
@@ -189,7 +223,7 @@ if {$model_side eq "flat"} {
 if {$model_side eq "model"} {
   source [file join [file dirname [info script]] settings.tcl]
   set model_lef $model_dir/$design_name.lef
-  set model_lib $model_dir/${design_name}_$model_corner.lib
+  set model_lib $model_dir/${design_name}_$case_name.lib
   foreach file [list $model_lef $model_lib $budget_file $flat_file $plain_file] {
     if {![file readable $file]} {
       fail "cannot read $file"
@@ -244,6 +278,7 @@ if {$model_side eq "model"} {
   close $channel
   read_verilog $top_file
   link_design ${design_name}_top
+  source $::env(TIMING_HOOK)
 
   source $budget_file
 
@@ -261,9 +296,10 @@ if {$model_side eq "model"} {
     set plain([lindex $row 0],[lindex $row 1]) [lindex $row 2]
   }
   set verdict PASS
+  set worst 0.0
   set channel [open $compare_file w]
   set header [format "%-8s %-6s %9s %9s %9s %9s %9s  %-5s %s" group check flat model \
-    difference "no CRPR" difference result "flat endpoint"]
+    difference reference difference result "flat endpoint"]
   puts $channel $header
   puts $header
   foreach row $model_rows {
@@ -273,22 +309,34 @@ if {$model_side eq "model"} {
     }
     set flat_slack [lindex $flat($group,$check) 2]
     set plain_slack $plain($group,$check)
-    set difference [expr {$slack - $plain_slack}]
-    set result [expr {abs($difference) <= $tolerance_ps ? "PASS" : "FAIL"}]
+    set sides [list $slack $flat_slack $plain_slack]
+
+    # A group without a path passes only where neither side has one
+    if {$no_path in $sides} {
+      set result [expr {[lsort -unique $sides] eq [list $no_path] ? "PASS" : "FAIL"}]
+      set endpoint [expr {$flat_slack eq $no_path ? "no constrained path" : [lindex $flat($group,$check) 4]}]
+      set line [format "%-8s %-6s %9s %9s %9s %9s %9s  %-5s %s" $group $check $flat_slack $slack \
+        - $plain_slack - $result $endpoint]
+    } else {
+      set difference [expr {$slack - $plain_slack}]
+      set result [expr {abs($difference) <= $tolerance_ps ? "PASS" : "FAIL"}]
+      set worst [expr {abs($difference) > abs($worst) ? $difference : $worst}]
+      set line [format "%-8s %-6s %9.1f %9.1f %+9.1f %9.1f %+9.1f  %-5s %s" $group $check $flat_slack $slack \
+        [expr {$slack - $flat_slack}] $plain_slack $difference $result [lindex $flat($group,$check) 4]]
+    }
     if {$result eq "FAIL"} {
       set verdict FAIL
     }
-    set line [format "%-8s %-6s %9.1f %9.1f %+9.1f %9.1f %+9.1f  %-5s %s" $group $check $flat_slack $slack \
-      [expr {$slack - $flat_slack}] $plain_slack $difference $result [lindex $flat($group,$check) 4]]
     puts $channel $line
     puts $line
     unset flat($group,$check)
   }
+  close $channel
   if {[array size flat] > 0} {
     fail "the model has no slack for [lsort [array names flat]]"
   }
-  close $channel
-  puts "model_check: $model_corner, model within $tolerance_ps ps of flat timing without CRPR: $verdict"
+  puts [format "model_check: %s at %s, largest difference %+.1f ps from the reference, tolerance %.1f ps: %s" \
+    $model_mode $model_corner $worst $tolerance_ps $verdict]
   if {$verdict ne "PASS"} {
     exit 1
   }

@@ -2,20 +2,25 @@
 # views.tcl   Hand-off views of the final layout
 # ============================================================================
 
-set view_kind   $::env(VIEW_KIND)
-set view_corner $::env(VIEW_CORNER)
-set view_mode   $::env(VIEW_MODE)
-set view_sdc    $::env(VIEW_SDC)
-set view_dir    $::env(VIEW_DIR)
+set view_kind $::env(VIEW_KIND)
+set view_mode $::env(VIEW_MODE)
+set view_sdc  $::env(VIEW_SDC)
+set view_dir  $::env(VIEW_DIR)
+
+# The shared constraints leave the port drivers out wherever view_corner is
+# set, so it is set for the models alone. Each mode's SDC is handed off with
+# its drivers, as read at the slow corner.
+if {$view_kind eq "model"} {
+  set view_corner $::env(VIEW_CORNER)
+}
 
 set stage_input 6_final.odb
 set clock_tree_built 1
 set defer_constraints 1
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(TIMING_HOOK)
 
 file mkdir $view_dir
-set scratch_dir $out_dir/views/$view_mode
-file mkdir $scratch_dir
 
 if {$view_sdc eq ""} {
   error "no constraints for mode $view_mode"
@@ -25,24 +30,13 @@ if {$view_sdc eq ""} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The port drivers of the constraints would count into every arc of the
-# timing model, so the model reads copies of the mode's files without them
-foreach file $view_sdc {
-  if {$view_kind eq "model"} {
-    set input [open $file]
-    set text [read $input]
-    close $input
-    set copy $scratch_dir/[file tail $file]
-    set output [open $copy w]
-    puts $output [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}] \n]
-    close $output
-    set sdc_file $copy
-  } else {
+if {$view_kind ne "lef"} {
+  foreach file $view_sdc {
     set sdc_file $file
+    read_constraints
   }
-  read_constraints
+  read_spef $out_dir/$design_name.spef
 }
-read_spef $out_dir/$design_name.spef
 
 # ----------------------------------------------------------------------------
 # Constraints as applied
@@ -57,15 +51,30 @@ if {$view_kind eq "sdc"} {
 # ----------------------------------------------------------------------------
 
 if {$view_kind eq "model"} {
-  write_timing_model -library_name ${design_name}_$view_corner -cell_name $design_name \
-    $view_dir/${design_name}_$view_corner.lib
+  # A second corner would lend this one its clock-to-output times, and a
+  # port driver would count into every arc, so both are ruled out here
+  if {[llength [sta::corners]] != 1} {
+    error "the $view_corner model needs one corner loaded, not [llength [sta::corners]]"
+  }
+  set applied $out_dir/views/${view_mode}_$view_corner.sdc
+  file mkdir [file dirname $applied]
+  write_sdc $applied
+  set channel [open $applied]
+  set drivers [regexp -all -line {^\s*set_driving_cell} [read $channel]]
+  close $channel
+  if {$drivers > 0} {
+    error "the constraints of $view_mode hold $drivers set_driving_cell lines, see $applied"
+  }
+
+  set model_name ${design_name}_${view_mode}_$view_corner
+  write_timing_model -library_name $model_name -cell_name $design_name $view_dir/$model_name.lib
 }
 
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
-if {$view_kind eq "model" && $view_corner eq "slow"} {
+if {$view_kind eq "lef"} {
   set lef_file $view_dir/$design_name.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 
