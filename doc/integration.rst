@@ -78,7 +78,8 @@ specification, section 10.5.
 
 One make target, ``make handoff``, builds every view from a clean checkout
 into ``build/handoff``, and ``make handoff RUN=N`` names the run in the clock
-schedule. Nothing generated is committed. The views are listed below.
+schedule. Nothing generated is committed. The views other than the timing
+models are listed below.
 
 ==========================================  ==================================================
 File in ``build/handoff``                   Content
@@ -86,24 +87,67 @@ File in ``build/handoff``                   Content
 ``catfish_ixm.gds``                         GDS of the routed layout. The two SRAM cells stay
                                             empty, because the kit has no layout for them.
 ``catfish_ixm.lef``                         LEF abstract: pins, obstructions, M9 supply pins
-``catfish_ixm_slow.lib``                    Liberty timing model of the ports at SS
-``catfish_ixm_fast.lib``                    Liberty timing model of the ports at FF
 ``catfish_ixm.v``                           Routed netlist, without fill cells
 ``catfish_ixm.def``                         Routed layout
 ``catfish_ixm.spef``                        Parasitics extracted from the routed layout
 ``catfish_ixm_func.sdc``,                   Constraints of each mode as the timer applies
-``catfish_ixm_capture.sdc``,                them
+``catfish_ixm_capture.sdc``,                them at SS, port drivers and loads included
 ``catfish_ixm_shift.sdc``
 ``catfish_ixm_clock_schedule.rpt``          Clock schedule: target, measured latency and
                                             deviation at each SRAM clock pin and port
                                             register, with run and commit
 ==========================================  ==================================================
 
-Each timing model is written in a session of its own, with only its corner
-loaded, so that the fast model carries fast clock-to-output times. They are
-written from the constraints without the port drivers, which would otherwise
-count into every arc, and for the ``func`` mode only. ``capture`` and
-``shift`` are handed off as SDC.
+The timing models are Liberty files of one cell, ``catfish_ixm``, one file
+for each mode and corner as listed below. Each library is named as its file
+without the suffix, and a chip timer reads the file of the mode and corner
+that it times.
+
+===========  =================================  =================================
+Mode         SS                                 FF
+===========  =================================  =================================
+``func``     ``catfish_ixm_func_slow.lib``      ``catfish_ixm_func_fast.lib``
+``capture``  ``catfish_ixm_capture_slow.lib``   ``catfish_ixm_capture_fast.lib``
+``shift``    ``catfish_ixm_shift_slow.lib``     ``catfish_ixm_shift_fast.lib``
+===========  =================================  =================================
+
+Each model is written in a layout session of its own with only its corner
+loaded, because a second corner would lend the fast model the slow
+clock-to-output times and hide hold misses at the chip. It is written from
+its mode's constraints without the port drivers, which would otherwise count
+into every arc. The session stops when a second corner is loaded or a driver
+is left in the applied constraints, and ``make views-bad`` shows both stops.
+Two inputs of one gate that carry one signal are timed one by one, as the
+sign-off timer times them.
+
+``make model-check`` compares each model with flat timing of the routed block
+in its mode at its corner, by port group. The groups are the data ports by
+prefix and direction, the scan inputs, the scan outputs, ``scan_en`` and
+``rst_n``. Every group's worst setup and hold slack through the model must lie
+within 5 ps of the reference, which is flat timing without the removal of
+clock reconvergence pessimism and with ``rst_n`` timed as an input at 0 ps of
+``clk`` in place of its bound. A Liberty arc can neither take credit for a
+clock path shared inside the block nor leave out the clock latency inside it.
+A group without a constrained path, such as ``scan_en`` under case analysis
+or the hold of ``rst_n``, passes only where neither side has one. ``make
+model-check-bad`` judges the shift mode with the ``func`` model and the slow
+corner with the fast model, and must see both fail.
+
+On the release 1.1 layout (commit c08c813) every model lies within 0.6 ps of
+the reference (run 16), as listed below. The outputs of the models are up to
+14.8 ps worse than flat timing with the credit, which is the safe side.
+
+===========  ======  ===========================  ======================
+Mode         Corner  Largest difference from the  Outputs, model less
+                     reference (ps)               flat timing (ps)
+===========  ======  ===========================  ======================
+``func``     SS      -0.6                         -14.8
+``func``     FF      -0.3                         -10.9
+``capture``  SS      -0.6                         -14.8
+``capture``  FF      -0.3                         -10.9
+``shift``    SS      -0.6                         -14.8
+``shift``    FF      -0.3                         -10.9
+===========  ======  ===========================  ======================
 
 4. Clocks and schedule
 ======================
@@ -195,6 +239,12 @@ derate (5% in the block's constraints) on the instance.
 The one path from an input to an output is the reset, because ``rst_n``
 lowers ``row_ready``, ``pri_valid`` and ``idx_valid`` at once, and it is
 bounded at 1.0 ns.
+
+That bound leaves out the clock latency inside the block, which a Liberty arc
+cannot do. The models' arcs from ``rst_n`` count from the block's ``clk`` pin
+and hold the insertion delay, so the chip must time ``rst_n`` at the block as
+an input against ``clk``. A bound of the block's form put on the model's pin
+reads up to 242.7 ps optimistic at SS (run 16).
 
 6. Resets
 =========
