@@ -134,7 +134,7 @@ model-check-bad`` judges the shift mode with the ``func`` model and the slow
 corner with the fast model, and must see both fail.
 
 On the release 1.1 layout (commit c08c813) every model lies within 0.6 ps of
-the reference (run 16), as listed below. The outputs of the models are up to
+the reference (run 17), as listed below. The outputs of the models are up to
 14.8 ps worse than flat timing with the credit, which is the safe side.
 
 ===========  ======  ===========================  ======================
@@ -244,7 +244,7 @@ That bound leaves out the clock latency inside the block, which a Liberty arc
 cannot do. The models' arcs from ``rst_n`` count from the block's ``clk`` pin
 and hold the insertion delay, so the chip must time ``rst_n`` at the block as
 an input against ``clk``. A bound of the block's form put on the model's pin
-reads up to 242.7 ps optimistic at SS (run 16).
+reads up to 242.7 ps optimistic at SS (run 17).
 
 6. Resets
 =========

@@ -45,7 +45,7 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                                                                                                       inconclusive
 15    b4d9d1e   bench in four states  n/a          n/a       n/a         n/a        n/a   n/a         merge node proved, 12 of
                                                                                                       12 runs
-16    c08c813   hand-off views,       n/a          n/a       n/a         n/a        n/a   n/a         models of every mode,
+17    c08c813   hand-off views,       n/a          n/a       n/a         n/a        n/a   n/a         models of every mode,
                 model check                                                                           within 0.6 ps of flat,
                                                                                                       CRPR and reset bound aside
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================

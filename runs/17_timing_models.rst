@@ -1,5 +1,5 @@
 ==========================================
-Run 16: timing models of every mode
+Run 17: timing models of every mode
 ==========================================
 
 The hand-off held timing models of the ``func`` mode only
