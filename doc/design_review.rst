@@ -207,3 +207,233 @@ table, in its default draw.
 |        |                                    |             | gather_full, and the beat that sets  |                          |
 |        |                                    |             | it loads gather_close as well.       |                          |
 +--------+------------------------------------+-------------+--------------------------------------+--------------------------+
+
+4. Reset copies of the output ports
+===================================
+
+Release 1.1 makes each of ``row_ready``, ``pri_valid`` and ``idx_valid`` the
+AND of a register and a four-stage copy of ``ixm_reset_sync`` of its own
+(section 9.2, commit c08c813). The change was reviewed against the
+requirements, sections 9.1 to 9.4, sections 2.1 and 2.3 of the interface
+description and the RTL of that commit, by working each case below through
+cycle by cycle. The rule it must keep is that no port takes a transfer while
+the logic behind it is in reset, from the first cycle in which ``rst_n`` is
+low, and that no copy of the reset lets a port open before that logic leaves
+reset. Section numbers refer to the specification unless another document is
+named.
+
+The findings are listed below with what the change does and the test that
+covers each, or the test that must be written.
+
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| ID   | Finding                                  | Severity  | What the change does                     | Test                                     |
++======+==========================================+===========+==========================================+==========================================+
+| P1   | Release of rst_n. Let E be the first clk | None      | Holds. A copy releases after E + 1 at    | Existing: every clk reset of test=resets |
+|      | edge after rst_n rises at u_reset_sync.  |           | the earliest and never before rst. Each  | checks that the three outputs are low    |
+|      | rst falls after edge E + 1, or E + 2     |           | gated register is also cleared by rst    | while rst_n is low and that row_ready    |
+|      | when the first stage misses recovery. A  |           | and is set only once the logic runs      | stays low for three edges after the      |
+|      | copy releases after E + 3 in simulation, |           | (ready_register by the first             | release (sign-off bench check on commit  |
+|      | and its first stage samples 1 at E − 1   |           | configuration word, each valid by a      | c08c813, passed). It runs the usual case |
+|      | at the earliest (E − 2 with skew, see    |           | beat), so a port stays shut even if its  | only.                                    |
+|      | P2). The three copies may release in     |           | copy were released first. No port        |                                          |
+|      | different cycles.                        |           | depends on another port's copy.          | New: at the first clk edge that samples  |
+|      |                                          |           |                                          | rst_n high, force the stage_n vectors of |
+|      |                                          |           |                                          | the three copies to all ones for one     |
+|      |                                          |           |                                          | edge, so that they release before        |
+|      |                                          |           |                                          | u_reset_sync, then run the clk reset in  |
+|      |                                          |           |                                          | mid-traffic of test=resets. Expected:    |
+|      |                                          |           |                                          | row_ready low up to the cycle after the  |
+|      |                                          |           |                                          | first configuration word, pri_valid and  |
+|      |                                          |           |                                          | idx_valid low until a beat reaches them, |
+|      |                                          |           |                                          | and the run exact against the model.     |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P2   | The argument of section 9.2 keeps d      | Minor     | Holds with less margin than stated. With | The forced release of P1 covers the      |
+|      | under one period either way because      |           | the skew a copy can release after E + 1, | consequence. The existing 1.0 ns bound   |
+|      | every rst_n path is bounded to one       |           | together with u_reset_sync in the usual  | needs no new check.                      |
+|      | period. The constraint bounds those      |           | case and not only in the worst case. It  |                                          |
+|      | paths to 1.0 ns with clock latency       |           | would release first only if d were below |                                          |
+|      | ignored, so d also carries the clock     |           | minus two periods plus the recovery      |                                          |
+|      | skew between the first stage of a copy   |           | window, which the bound excludes. Stages |                                          |
+|      | and that of u_reset_sync. The same bound |           | 2 to 4 of a copy release with 0 at their |                                          |
+|      | stands in for the recovery check of the  |           | input, so a recovery miss there changes  |                                          |
+|      | first stages.                            |           | nothing. Section 9.2 must add the skew   |                                          |
+|      |                                          |           | and give E + 1 as the earliest release   |                                          |
+|      |                                          |           | of a copy.                               |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P3   | A copy released late. The argument       | Minor     | Holds, because no beat reaches either    | New: an assertion bound into the bench,  |
+|      | covers a copy released early only. The   |           | register within the two to four edges by | checked at every clk edge at which rst   |
+|      | last stage of ixm_pass_through and the   |           | which a copy trails rst. The first row   | is low, that the last pass-through       |
+|      | edge register of ixm_index_out give      |           | waits for the configuration word, which  | stage's main_valid and pri_port_rst are  |
+|      | their beat on main_valid and the port's  |           | is resent after the reset through a      | never both 1, and likewise               |
+|      | ready, without the port's copy. A beat   |           | whole handshake round trip, and then     | u_index_out.main_valid and idx_port_rst. |
+|      | in that register with pri_ready or       |           | crosses the row input and three stages.  | It must hold in every run of design.json |
+|      | idx_ready high while the copy still      |           | row_ready has no such hazard, because    | and in the forced release of P1. As its  |
+|      | masks the valid would leave the block    |           | port_take uses the gated ready. Section  | bad input, hold the three copies set for |
+|      | unseen and count in ENTRIES.             |           | 9.2 must state this bound beside the     | 40 edges after the release, which must   |
+|      |                                          |           | release argument.                        | make it fail.                            |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P4   | Assertion of rst_n. The port closes      | Serious   | Breaks the rule that no port takes a     | New: a timing check of the routed layout |
+|      | through its copy, and the logic behind   |           | transfer while the logic behind it is in | at both corners. For each gated port,    |
+|      | it resets through u_reset_sync and its   |           | reset, and the claim of section 9.2 that | the maximum delay from rst_n to the pin  |
+|      | reset tree, on unrelated paths. The      |           | each port closes in the cycle in which   | plus the port budget, less the mean      |
+|      | merge unit sees row_ready low at an edge |           | rst_n falls. Release 1.0 had the same    | clock arrival at the port registers,     |
+|      | only if rst_n fell at least the          |           | race on its shared reset net. It needs   | must not exceed, for every flop behind   |
+|      | rst_n-to-pin delay plus the 400 ps       |           | an RTL change. The clk logic must take   | the port, the minimum delay from rst_n   |
+|      | budget before that edge. head_valid and  |           | its reset one edge after the ports close | through u_reset_sync to its data input   |
+|      | spare_valid clear at that edge if rst_n  |           | (one register on the assertion side of   | plus its setup time, less its clock      |
+|      | reached their inputs through             |           | rst), so that the existing 600 ps bound  | arrival (plus one period after the fix). |
+|      | u_reset_sync before their setup time. In |           | from rst_n to row_ready shuts the port   | It fails on c08c813 for row_ready. The   |
+|      | the routed layout of c08c813 the first   |           | before that edge. Section 9.2, the       | bench cannot show the race because it    |
+|      | delay is longer than the second at both  |           | release argument and the minimum length  | has no delays.                           |
+|      | corners, so a fall between the two lets  |           | must then be redone. On pri_* and idx_*  |                                          |
+|      | the merge unit see a beat taken at the   |           | the block gives a beat taken at that     |                                          |
+|      | edge that clears the row input, and the  |           | edge, so nothing is lost there.          |                                          |
+|      | beat is lost.                            |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P5   | A pulse on rst_n shorter than the        | Minor     | Outside the specification, which         | None. A runt pulse is not modelled in    |
+|      | minimum, down to the minimum pulse width |           | requires 16 clk cycles. In release 1.0   | simulation, and the minimum length is an |
+|      | of the flops, can clear u_reset_sync and |           | the port and the logic shared rst and    | obligation of the system.                |
+|      | leave a copy set, because each has its   |           | could not part. Section 9.2 must say     |                                          |
+|      | own wire and flops. The logic then       |           | that a shorter pulse can leave a port    |                                          |
+|      | resets while the port stays open for a   |           | open for one edge and lose a row.        |                                          |
+|      | whole edge.                              |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P6   | The three copies are equal registers     | None      | Holds. Synthesis keeps every register,   | Existing: the crossings check of         |
+|      | from reset on, and their first two       |           | and the synthesized netlist of c08c813   | sign-off finds the 14 reset flops of     |
+|      | stages equal those of u_reset_sync, so   |           | has four flops in each copy and two in   | rst_n, each with the structure of its    |
+|      | synthesis could join them into one chain |           | u_reset_sync. The layout shares the pin  | scheme, on the routed netlist of c08c813 |
+|      | at one place. The layout's repair steps  |           | and mode inverters among the four        | (run with --only crossings, passed). The |
+|      | can also rework the kit cells of the     |           | instances and folds each sync inverter   | equivalence check of sign-off covers the |
+|      | bypass.                                  |           | into its flop's inverted output, but     | reworked inverters but was not run for   |
+|      |                                          |           | each AO22 keeps test_mode on its A1      | this review.                             |
+|      |                                          |           | input, so rst_n stays blocked in the     |                                          |
+|      |                                          |           | func mode.                               |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P7   | Section 9.2 says that the register and   | Minor     | In the layout of c08c813 each copy lies  | Existing: the port report                |
+|      | the copy of each port stand beside its   |           | with its register on the rst_n buffer    | (flow/port_report.tcl, slow corner) on   |
+|      | pin, but neither the floorplan nor the   |           | row near the south edge, while row_ready | the layout of c08c813 gives the register |
+|      | placement puts them there.               |           | sits near the north end of the west edge | distance and slack of each port group.   |
+|      |                                          |           | and pri_valid and idx_valid in the upper | It is not part of make or CI, and        |
+|      |                                          |           | half of the east edge. The               | sign-off timing was not run for this     |
+|      |                                          |           | clock-to-output paths still meet at the  | review.                                  |
+|      |                                          |           | slow corner with margin, and the worst   |                                          |
+|      |                                          |           | path of each of these ports is the one   |                                          |
+|      |                                          |           | from rst_n. Section 9.2 must describe    |                                          |
+|      |                                          |           | the placement as built, or the floorplan |                                          |
+|      |                                          |           | must place the copies and registers at   |                                          |
+|      |                                          |           | the pins.                                |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P8   | The 12 flops of the copies have an       | Minor     | Holds for shift and capture, because the | Existing: check-scan on the layout of    |
+|      | asynchronous clear, so they are not scan |           | scan swap skips every reset_sync flop    | c08c813 shifts through all 16 chains and |
+|      | flops. In test_mode the AO22 masks them, |           | and the copies pass rst_n to the ports.  | finds every scan flop of the netlist on  |
+|      | so they are neither loaded nor observed, |           | Section 14 still names only the two      | a chain, passed. The flops of the        |
+|      | and their faults cannot be tested.       |           | flops of ixm_reset_sync as non-scan      | synthesized netlist less those scan      |
+|      |                                          |           | flops, and the wrapper table of section  | flops are the 14 reset flops.            |
+|      |                                          |           | 3 still gives ixm_reset_sync two flops.  |                                          |
+|      |                                          |           | Both must name the 14 reset flops and    |                                          |
+|      |                                          |           | the stage parameter.                     |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P9   | ``ready_register`` must read             | None      | Holds from any start state after one clk | New: a proof by k-induction on           |
+|      | ``config_seen & !spare_valid``. Its next |           | edge, reset or not, and in capture after | ixm_row_input from an unconstrained      |
+|      | value, ``(config_seen | config_valid) &  |           | one functional edge. rst_n is low at     | state that ready_register equals         |
+|      | (spare_valid ? head_take :               |           | power-up, so the copy holds row_ready    | ``config_seen & !spare_valid`` after the |
+|      | !spare_load)``, equals the next value of |           | low before that edge.                    | first edge, with a bad form that         |
+|      | that term whether or not rst is high,    |           |                                          | replaces head_take by 1 and must fail.   |
+|      | and rst clears all three flops.          |           |                                          | Such a proof passes on c08c813 and its   |
+|      |                                          |           |                                          | bad form fails at the first step, but it |
+|      |                                          |           |                                          | is not a project check yet.              |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P10  | rst_n falls in cycle c of a row, and     | None      | Holds, apart from the edge of P4. (a)    | Existing: test=resets resets once in     |
+|      | edge c + 1 is the first to sample it.    |           | row_ready falls in cycle c, and the beat | mid-traffic with a row offered through   |
+|      | (a) A beat is offered with row_ready     |           | stays offered until the cycle after the  | the reset, and test=errors resets        |
+|      | high. (b) A beat was taken at edge c.    |           | first configuration word. (b) The beat   | between the two beats of a flagged row   |
+|      | (c) The head is stalled and the spare    |           | is cleared at c + 1 with the rows in the | (both passed in the sign-off bench check |
+|      | register is full. (d) The spare register |           | pipelines. (c) row_ready is already low. | on c08c813).                             |
+|      | empties at edge c + 1. (e) A flagged row |           | (d) rst wins over the load of            |                                          |
+|      | was taken and its old-version beat is    |           | ready_register. (e) The flagged row is   | New: the clk reset with rst_n falling in |
+|      | offered.                                 |           | lost, and after the reset the            | each of cycles (a) to (d) in turn, with  |
+|      |                                          |           | old-version beat is dropped and counted  | pri_ready held low to fill the spare     |
+|      |                                          |           | in ERRORS, as in release 1.0.            | register for (c) and (d). Expected: no   |
+|      |                                          |           |                                          | transfer on row_* from the fall to the   |
+|      |                                          |           |                                          | cycle after the first configuration      |
+|      |                                          |           |                                          | word, the offered beat taken then, and   |
+|      |                                          |           |                                          | the run exact against the model.         |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P11  | rst_n falls in cycle c while idx_valid   | None      | Holds, apart from the edge of P4. The    | Existing: every clk reset of test=resets |
+|      | is held against idx_ready low, after a   |           | valid falls in cycle c and the held beat | checks pri_valid and idx_valid low while |
+|      | beat was taken at edge c, or with a beat |           | is withdrawn, which the 'In reset'       | rst_n is low, and the bench checks that  |
+|      | about to be taken at edge c + 1, and     |           | column of the interface description      | a held beat does not change.             |
+|      | likewise on pri_*.                       |           | allows. A beat taken at edge c has left, |                                          |
+|      |                                          |           | and a beat not taken at c + 1 is cleared | New: rst_n falls in the cycle after      |
+|      |                                          |           | with the stage.                          | idx_valid rises against idx_ready low,   |
+|      |                                          |           |                                          | and likewise on pri_* with pri_ready     |
+|      |                                          |           |                                          | low. Expected: the valid low from that   |
+|      |                                          |           |                                          | cycle on, and no transfer on that port   |
+|      |                                          |           |                                          | until a beat after the reset.            |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P12  | The 'In reset' column of the interface   | Minor     | Not caused by the change, and no         | New: hold a descriptor beat against      |
+|      | description gives idx_kind as all zero   |           | transfer is taken because idx_valid is   | idx_ready low and lower rst_n in the     |
+|      | and idx_last as low. main_word has no    |           | low. The column must read 'meaningful    | next cycle. With the present column the  |
+|      | reset and reloads through stage_kind     |           | only with idx_valid' for both ports, as  | test expects idx_kind 0 and idx_last 0   |
+|      | from phase, so both keep the held beat's |           | for idx_data, or the RTL must gate them. | from that cycle, which c08c813 does not  |
+|      | values in the cycle in which rst_n falls |           |                                          | give. With the column fixed it expects   |
+|      | and up to the third clk edge of the      |           |                                          | idx_valid 0 from that cycle, and         |
+|      | reset.                                   |           |                                          | idx_kind and idx_last 0 from the third   |
+|      |                                          |           |                                          | edge of the reset.                       |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P13  | rst_n falls in each cycle of a           | None      | Holds. The copies read neither           | Existing: test=resets, with a clk reset  |
+|      | configuration or status transfer,        |           | ahb_resetn nor a handshake, and the      | at each of 16 clk cycles after a slot    |
+|      | ahb_resetn falls alone, and both fall    |           | handshake ends still take rst from       | write, an ahb reset at each of 12 hclk   |
+|      | together.                                |           | u_reset_sync through their registered    | cycles after one, each reset alone in    |
+|      |                                          |           | crossings, so section 9.4 and the        | mid-traffic with an access in its first  |
+|      |                                          |           | minimum lengths of section 9.2 stand. An | cycle after, and both together (passed   |
+|      |                                          |           | hclk reset alone leaves the copies and   | in the sign-off bench check on c08c813). |
+|      |                                          |           | ready_register as they are, and the      | check-reset holds both resets at their   |
+|      |                                          |           | resent word only closes the run. After   | minimum lengths, alone and together, and |
+|      |                                          |           | both resets row_ready rises in the cycle | finds no unknown control output          |
+|      |                                          |           | after the first configuration word, as   | (passed). The status handshake is reset  |
+|      |                                          |           | in release 1.0.                          | only where these cases happen to meet    |
+|      |                                          |           |                                          | it.                                      |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P14  | In capture and shift each copy passes    | None      | Holds. The port shuts with rst_n at once | Existing: check-scan shifts with the     |
+|      | rst_n through its AO22 to the port, as   |           | and opens when it rises, and the         | copies bypassed. Capture is not          |
+|      | u_reset_sync does to the logic. The AO22 |           | register it gates is then cleared or     | simulated, and sign-off lists rst_n in   |
+|      | is free of hazards only while test_mode  |           | loaded by scan. A change of test_mode    | capture and shift with a reason but does |
+|      | is still.                                |           | while rst_n is low could glitch rst and  | not verify it.                           |
+|      |                                          |           | the port resets low, but the gated       |                                          |
+|      |                                          |           | registers are cleared then and keep the  | New: a four-state simulation of the      |
+|      |                                          |           | ports low. The constraints hold          | synthesized netlist with test_mode 1,    |
+|      |                                          |           | test_mode still in each mode.            | scan_en 0 and rst_n low for one clk      |
+|      |                                          |           |                                          | cycle. Expected: row_ready, pri_valid    |
+|      |                                          |           |                                          | and idx_valid low in that cycle, and     |
+|      |                                          |           |                                          | equal to ready_register, the last        |
+|      |                                          |           |                                          | pass-through valid and the index output  |
+|      |                                          |           |                                          | valid from the next cycle on.            |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P15  | Section 2.3 of the interface description | Minor     | The sentence leads an integrator to      | New: a bench check that row_ready is low |
+|      | says that the three outputs open at the  |           | expect row_ready four cycles after the   | in every cycle from the release of rst_n |
+|      | fourth clk edge after rst_n rises in the |           | release. It must say that the copies     | to the cycle after the first             |
+|      | usual case. Only the copies release      |           | release at the fourth edge and that      | configuration word reaches the clk       |
+|      | there. row_ready opens in the cycle      |           | row_ready stays low until the first      | domain. The existing check covers the    |
+|      | after the first configuration word, and  |           | configuration word has arrived, as the   | first three edges only.                  |
+|      | the two valids with the first beat.      |           | port table says.                         |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| P16  | Section 9.2 writes the magnitude of d    | Minor     | Must be written as a literal or in       | New: a parse of every document in doc/   |
+|      | between vertical bars, which             |           | words.                                   | with docutils that fails on any error.   |
+|      | reStructuredText reads as an undefined   |           |                                          | On c08c813 the parse of the              |
+|      | substitution, so the specification no    |           |                                          | specification reports the undefined      |
+|      | longer builds without an error.          |           |                                          | substitution in section 9.2, and the     |
+|      |                                          |           |                                          | other documents parse cleanly.           |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+
+P4 needs a change of the RTL, and P12 a change of the interface description
+or of the RTL. P2, P3, P5, P7, P8 and P16 need changes of the specification,
+and P15 a change of the interface description. The other findings hold as
+built.
+
+The bench check of sign-off and check-reset were run on the RTL of c08c813,
+and the crossings check of sign-off, check-scan and the port report on its
+layout, built at four threads. All of them passed. The delays of P4 and P7
+come from timing reports of that layout at the slow and fast corners, which
+are not project checks. Sign-off timing, equivalence, netlist simulation,
+coverage and mutants were not run, and none of the new tests above exists yet.
