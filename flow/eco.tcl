@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl   Hold repair on the routed and extracted design
+# eco.tcl   Slew and hold repair on the routed design
 # ============================================================================
 
 set stage_input 5_route.odb
@@ -26,7 +26,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Slew and hold repair
 # ----------------------------------------------------------------------------
 
 # Cells as they stand, to tell the new and resized ones afterwards
@@ -35,7 +35,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The repair before routing judged slew on estimated wires, and two pins of
+# one 135 um net came out 18 ps over the 320 ps limit once extracted (run 18)
+set eco_slew_margin 10
+
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only the new and resized cells may move in legalization
@@ -70,7 +75,7 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_eco_congestion.rpt
-puts "Hold repair: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
+puts "Slew and hold repair: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
 
 detailed_route \
   -output_drc $out_dir/reports/5_eco_drc.rpt \
