@@ -437,3 +437,62 @@ layout, built at four threads. All of them passed. The delays of P4 and P7
 come from timing reports of that layout at the slow and fast corners, which
 are not project checks. Sign-off timing, equivalence, netlist simulation,
 coverage and mutants were not run, and none of the new tests above exists yet.
+
+4.1 Resolution in release 1.1
+-----------------------------
+
+The findings were settled in the RTL and documents of commit e0f2eb6 and the
+placement of commit cbed8b8, as listed below. A test named "not written" is
+still open and is listed in the README.
+
++------+----------------------------------------------------------+----------------------------------------------------+
+| ID   | Resolution                                               | Test                                               |
++======+==========================================================+====================================================+
+| P1   | Holds. The copies now have five stages against the two   | test=resets and check-reset pass (run 18). The     |
+|      | stages and late register of u_reset_sync (section 9.2).  | forced early release is not written.               |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P2   | Section 9.2 now counts the clock skew into d and gives   | None beyond the argument. A proof of the release   |
+|      | the release edges with it.                               | order is not written.                              |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P3   | Changed in the RTL. The ready of the last pass-through   | The twelve bench runs pass (run 18). The assertion |
+|      | stage and of the index output stage is ANDed with the    | and its bad form are not written.                  |
+|      | port's reset, so a late copy only delays the port.       |                                                    |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P4   | Changed in the RTL. ``late_reset`` in u_reset_sync       | A timing report of the routed layout with the      |
+|      | asserts rst one clk edge after the copies, which rst_n   | clear arcs timed (run 18). Sign-off does not time  |
+|      | clears at once. The order then rests on the delay from   | through clear pins, and the report is not a        |
+|      | rst_n to each pin plus its budget being within one       | project check yet.                                 |
+|      | period of the delay from rst_n to late_reset (run 18).   |                                                    |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P5   | Section 9.2 states that a pulse shorter than the minimum | None.                                              |
+|      | has no specified outcome.                                |                                                    |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P6   | Holds.                                                   | As in the review.                                  |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P7   | Changed in the placement. Each output's register, reset  | make port-report (run 18).                         |
+|      | copy and gate are moved to its pin after timing-driven   |                                                    |
+|      | placement, 2.1 to 13.7 µm from it.                       |                                                    |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P8   | Sections 3 and 14 now name the 18 flops that are not     | check-scan (run 18).                               |
+|      | scan flops and the stage and late parameters.            |                                                    |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P9   | Holds.                                                   | The proof is not written as a project check.       |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P10, | Hold.                                                    | test=resets and test=errors pass (run 18). The     |
+| P11  |                                                          | resets in each cycle of a row and of an output     |
+|      |                                                          | beat are not written.                              |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P12  | The interface description now gives idx_kind and         | Not written.                                       |
+|      | idx_last as meaningful only with idx_valid.              |                                                    |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P13  | Holds.                                                   | As in the review.                                  |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P14  | Holds.                                                   | The capture-mode simulation is not written.        |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P15  | Section 2.3 of the interface description now says when   | Not written.                                       |
+|      | the copies release and that row_ready waits for the      |                                                    |
+|      | first configuration word.                                |                                                    |
++------+----------------------------------------------------------+----------------------------------------------------+
+| P16  | The magnitude is written in words.                       | The documents parse without an error in docutils,  |
+|      |                                                          | run by hand. It is not a project check.            |
++------+----------------------------------------------------------+----------------------------------------------------+
