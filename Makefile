@@ -58,7 +58,7 @@ FINAL_NETLIST  ?= $(PNR_DIR)/$(TOP).v
 LAYOUT_VIEWER  ?= openroad -exit -no_init
 
 # The project's own checks, beside sign-off
-OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset check-node
+OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset check-node reset-order
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -473,7 +473,7 @@ still open and is listed in the README.
 |      | copy and gate are moved to its pin after timing-driven   |                                                    |
 |      | placement, 2.1 to 13.7 µm from it.                       |                                                    |
 +------+----------------------------------------------------------+----------------------------------------------------+
-| P8   | Sections 3 and 14 now name the 18 flops that are not     | check-scan (run 18).                               |
+| P8   | Sections 3 and 14 now name the 17 flops that are not     | check-scan (run 18).                               |
 |      | scan flops and the stage and late parameters.            |                                                    |
 +------+----------------------------------------------------------+----------------------------------------------------+
 | P9   | Holds.                                                   | The proof is not written as a project check.       |

@@ -758,15 +758,21 @@ register of its own, loaded with the next value of
 that term in every cycle after the first edge. The reset of each port comes
 from a copy of ``ixm_reset_sync`` with five stages and no late register
 (``u_reset_sync_row``, ``u_reset_sync_pri`` and ``u_reset_sync_idx``), with the
-same ``test_mode`` bypass. The copies, the two stages of ``u_reset_sync`` and
-``late_reset`` are the 18 flops of the block that are not scan flops.
+same ``test_mode`` bypass. The stages of the copies and of ``u_reset_sync``
+are the 17 flops of the block that are not scan flops. ``late_reset`` has no
+reset of its own and is a scan flop.
 
-The assertion is ordered as follows. ``rst_n`` clears each copy at once, and
-every path from ``rst_n`` is bounded to one ``clk`` period, the port's budget
-included, so each port is seen low by its neighbour at the first edge that
-follows the fall of ``rst_n`` by a whole period. The logic takes its reset at
-the edge after the one at which ``late_reset`` first holds it, so no port can
-be seen open at an edge that resets the logic behind it. At the first edge
+The assertion is ordered as follows. ``rst_n`` clears each copy at once,
+and a port is seen low by its neighbour at every edge that follows the fall
+of ``rst_n`` by its delay from ``rst_n`` plus its budget. The logic takes its
+reset at the edge after the one at which ``late_reset`` first holds it, which
+follows the fall by one period plus the delay from ``rst_n`` to
+``late_reset`` at the least. No port can therefore be seen open at an edge
+that resets the logic behind it while each port's delay plus budget stays
+within one period plus the shortest delay to ``late_reset``. Sign-off timing
+does not time through clear pins, so the project's own check measures this
+order on the routed layout, with 162.0 ps of margin at SS at the least
+(run 18). At the first edge
 after the fall, a row that the merge unit sees taken may or may not be taken
 by the row input, and a beat that a neighbour takes on ``pri_*`` or
 ``idx_*`` may stay in its stage. The logic is reset one edge later in either
@@ -1241,9 +1247,8 @@ toward 50,000. Every unit and all 14 macros stay in the design at any F.
 ========
 
 The design has full scan in 16 chains balanced within one flop. Every flop is a
-scan flop except the 18 flops of the four copies of ``ixm_reset_sync``
-(section 9.2). They need an asynchronous reset, or, for ``late_reset``, hold
-the reset in functional mode only and are bypassed in test mode. Flops are swapped after the floorplan and stitched by
+scan flop except the 17 synchronizer stages of the four instances of
+``ixm_reset_sync`` (section 9.2), which need an asynchronous reset. Flops are swapped after the floorplan and stitched by
 location after the first global placement, and the chains start and end
 mid-south at ``scan_in`` and ``scan_out``. In the RTL ``scan_in`` is unused and
 ``scan_out`` is tied to zero.

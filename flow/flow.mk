@@ -293,3 +293,24 @@ port-report: $(PNR_DIR)/6_final.odb
 	    $(call place_and_route,flow/port_report.tcl,$(PNR_DIR)/logs/port_$$corner.log) || exit 1; \
 	  cat $(PNR_DIR)/reports/port_$$corner.rpt $(PNR_DIR)/reports/port_outputs_$$corner.rpt; \
 	done
+
+# Port closure at the fall of rst_n against the logic's reset, with the
+# clear pins timed, one corner a session
+.PHONY: reset-order
+reset-order: $(PNR_DIR)/6_final.odb
+	@for corner in slow fast; do \
+	  PORT_CORNER=$$corner PNR_SDC=$(call mode_sdc,$(MAIN_MODE)) \
+	    $(call place_and_route,flow/reset_order.tcl,$(PNR_DIR)/logs/reset_order_$$corner.log) || exit 1; \
+	  cat $(PNR_DIR)/reports/reset_order_$$corner.rpt; \
+	done
+
+# The order check must fail with a row budget of 900 ps, which leaves the
+# row_ready closure no time before the logic's reset edge
+.PHONY: reset-order-bad
+reset-order-bad: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(PNR_DIR)/bad
+	sed 's/^set row_budget  400$$/set row_budget  900/' $(call mode_sdc,$(MAIN_MODE)) > $(PNR_DIR)/bad/func_late_row.sdc
+	! cmp -s $(call mode_sdc,$(MAIN_MODE)) $(PNR_DIR)/bad/func_late_row.sdc
+	@! PORT_CORNER=slow PNR_SDC=$(PNR_DIR)/bad/func_late_row.sdc \
+	  $(call place_and_route,flow/reset_order.tcl,$(PNR_DIR)/logs/reset_order_bad.log)
+	@grep -A4 '^port' $(PNR_DIR)/reports/reset_order_slow.rpt

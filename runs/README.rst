@@ -45,9 +45,17 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                                                                                                       inconclusive
 15    b4d9d1e   bench in four states  n/a          n/a       n/a         n/a        n/a   n/a         merge node proved, 12 of
                                                                                                       12 runs
+16    07febc2   equivalence step on   n/a          n/a       n/a         n/a        n/a   n/a         no register relation,
+                routed netlist                                                                        gate copies; step taken
+                                                                                                      off make signoff
 17    c08c813   hand-off views,       n/a          n/a       n/a         n/a        n/a   n/a         models of every mode,
                 model check                                                                           within 0.6 ps of flat,
                                                                                                       CRPR and reset bound aside
+18    2aeb90f   GDS, port report,     +36.7        0         +14.5       n/a        0     12,576      outputs 2 to 14 µm from
+                reset order                                                                           pins, order margin
+                                                                                                      162.0 ps
+19    4d1a4ba   clean rebuild,        +36.7        0         +14.5       n/a        0     12,576      SIGNOFF FAIL on record
+                sign-off                                                                              only, 27 checks passed
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 11, written by ``signoff run
