@@ -155,6 +155,10 @@ KIND_ENTRY      = 0
 KIND_FILTER     = 1
 KIND_DESCRIPTOR = 2
 
+# Expected files only: a descriptor whose close flags 1 and 2 may be either or
+# both, because its configuration word and idle close race to the row input
+KIND_RACED      = 3
+
 # ----------------------------------------------------------------------------
 # Column slot
 # ----------------------------------------------------------------------------
@@ -439,6 +443,7 @@ class Run:
     oldest: int = 0
     newest: int = 0
     blocks: list = field(default_factory=list)
+    raced: bool = False
 
     def __post_init__(self):
         self.base = self.arrival[0].sequence
@@ -458,7 +463,7 @@ class Run:
     def index_beats(self):
         beats = [(0, KIND_ENTRY, entry.word()) for entry in self.entries]
         beats += [(0, KIND_FILTER, word) for word in self.filter_beats()]
-        beats.append((1, KIND_DESCRIPTOR, self.descriptor().word()))
+        beats.append((1, KIND_RACED if self.raced else KIND_DESCRIPTOR, self.descriptor().word()))
         return beats
 
 
@@ -522,16 +527,30 @@ def check_run(entries, beats, descriptor_word, fanin):
 # Engine
 # ----------------------------------------------------------------------------
 
-OP_ROW   = 1
-OP_WRITE = 2
-OP_FLUSH = 3
-OP_GAP   = 4
-OP_HOLD  = 5
+OP_ROW       = 1
+OP_WRITE     = 2
+OP_FLUSH     = 3
+OP_GAP       = 4
+OP_HOLD      = 5
+OP_WATERMARK = 6
+
+# A GAP record with this payload bit ends when the idle counter is about to
+# fire, so that the next configuration word may arrive in the same cycle
+GAP_RACE = 1 << 32
 
 # Beats that the row input takes while pri_ready is low: the pass-through
 # holds two rows in each of its three stages, and the skid buffer two more
+# beats of any kind. Old-version beats take no pass-through place.
 PASS_THROUGH_ROWS = 6
 SKID_BEATS        = 2
+
+# With the watermark held, the fill has no region once three runs have
+# closed: one merged, one full and one just filled. Behind the fill the
+# sorting network holds four groups of four entries and the entry builder's
+# output two entries, and the row input has four credits for the builder's
+# item queue. One-entry rows therefore fill the entry path after 22 beats.
+HELD_REGIONS      = 3
+ENTRY_PATH_ROWS   = 16 + 2 + 4
 
 
 class Engine:
@@ -546,17 +565,29 @@ class Engine:
         # configuration in force on the clock side
         self.slots = (Slot(), Slot())
         self.idle = 0
-        self.config_pending = False
 
         self.waiting_row = None
+        self.waiting_taken = False
         self.idle_cycles = 0
         self.open_entries = []
 
-        # pri_ready held low, and a close that waits behind the skid buffer
+        # a close request that waits at the row input, with the flags of every
+        # request joined to it and whether a configuration word came with it
+        self.wait_reason = 0
+        self.wait_config = False
+        self.race_armed = False
+        self.race_next = False
+
+        # pri_ready held low
         self.held = False
-        self.held_beats = 0
-        self.held_reason = 0
-        self.held_config = False
+        self.held_rows = 0
+        self.skid = 0
+
+        # watermark held
+        self.wm_held = False
+        self.wm_runs = 0
+        self.backlog = 0
+        self.backlog_closed = False
 
         self.primary = []
         self.runs = []
@@ -573,9 +604,11 @@ class Engine:
         elif op == OP_FLUSH:
             self.write(REG_CTRL, 1)
         elif op == OP_GAP:
-            self.gap(payload & 0xFFFFFFFF)
+            self.gap(payload & 0xFFFFFFFF, bool(payload & GAP_RACE))
         elif op == OP_HOLD:
             self.hold(bool(payload & 1))
+        elif op == OP_WATERMARK:
+            self.hold_watermark(bool(payload & 1))
         else:
             raise ValueError(f"unknown op {op}")
 
@@ -590,9 +623,16 @@ class Engine:
     def beat(self, row_data):
         header = read_header(row_data)
         self.idle_cycles = 0
+        if self.race_armed:
+            raise ValueError("a beat between a race gap and its configuration write")
 
+        taken = True
         if self.held:
-            self.held_beat(header)
+            taken = self.held_beat(header)
+        if self.wm_held:
+            self.backlog_beat(header)
+        if self.wait_reason or self.wait_config:
+            self.beat_while_waiting(header)
 
         if header.is_old:
             if self.waiting_row is None:
@@ -615,6 +655,7 @@ class Engine:
 
         if header.old_follows:
             self.waiting_row = row_data
+            self.waiting_taken = taken
         else:
             self.add_entries(row_entries(self.slots, row_data))
             self.row_boundary()
@@ -623,9 +664,7 @@ class Engine:
         self.errors = min(self.errors + 1, ERRORS_MAX)
 
     def row_boundary(self):
-        if self.config_pending:
-            self.config_pending = False
-            self.take_config()
+        self.settle()
 
     # run building
 
@@ -635,66 +674,117 @@ class Engine:
             if len(self.open_entries) == run_entries(self.fanin):
                 self.close(CLOSE_FULL)
 
-    def close(self, reason):
-        if reason != CLOSE_FULL and self.close_waits():
-            self.held_reason |= reason
-            return
+    def close(self, reason, raced=False):
         if not self.open_entries:
             return
-        self.runs.append(Run(len(self.runs), self.fanin, reason, self.open_entries))
+        self.runs.append(Run(len(self.runs), self.fanin, reason, self.open_entries, raced=raced))
         self.open_entries = []
+        if self.wm_held:
+            self.wm_runs += 1
+            if self.wm_runs > HELD_REGIONS:
+                raise ValueError("a run closed behind the held watermark, with no region to fill")
 
-    # configuration words land at the next row boundary
+    # close requests: a configuration word (with its configuration) or the
+    # idle threshold
+
+    # A request takes effect at the row input once every beat taken before it
+    # has left the skid buffer, the entry path has room and the row boundary
+    # is reached. A request that arrives meanwhile joins it.
+    def request(self, reason, config):
+        self.wait_reason |= reason
+        self.wait_config |= config
+        self.settle()
+
+    def close_blocked(self):
+        if self.waiting_row is not None:
+            return True
+        if self.held and self.skid:
+            return True
+        return self.entry_path_full()
+
+    def settle(self):
+        if not (self.wait_reason or self.wait_config) or self.close_blocked():
+            return
+        reason, config, raced = self.wait_reason, self.wait_config, self.race_next
+        self.wait_reason = 0
+        self.wait_config = False
+        self.race_next = False
+        if self.wm_held and self.wm_runs == HELD_REGIONS:
+            self.backlog_closed = True
+        self.close(reason, raced)
+        if config:
+            self.slots = tuple(self.slot_registers)
+            self.idle = self.idle_register
+
+    def beat_while_waiting(self, header):
+        # Only the old-version beat that the waiting close is held for joins it
+        if self.waiting_row is None or (self.held and self.skid) or self.entry_path_full():
+            raise ValueError("a beat taken while a close waits is not modelled")
 
     def config_word(self):
-        if self.waiting_row is None:
-            self.take_config()
-        else:
-            self.config_pending = True
-
-    def take_config(self):
-        if self.close_waits():
-            self.held_reason |= CLOSE_CONFIG
-            self.held_config = True
+        if self.race_armed:
+            self.race_armed = False
+            self.race_next = True
+            self.request(CLOSE_CONFIG | CLOSE_IDLE, True)
             return
-        self.close(CLOSE_CONFIG)
-        self.slots = tuple(self.slot_registers)
-        self.idle = self.idle_register
+        self.request(CLOSE_CONFIG, True)
 
     # held primary output
 
-    # A close waits at the row input until the beats taken before it have
-    # left the skid buffer, and every close requested meanwhile joins it. Only
-    # plain rows are modelled under a hold, because the bench fills the row
-    # input exactly.
-    def close_waits(self):
-        return self.held and self.held_beats > PASS_THROUGH_ROWS
-
+    # Under a hold, beats are taken until the pass-through holds six rows,
+    # and the skid buffer then keeps two more beats of any kind. A flagged
+    # row in the skid buffer has not been taken, so the idle counter runs.
     def held_beat(self, header):
-        if header.is_old or header.old_follows:
-            raise ValueError("old-version beats and flagged rows are not modelled while pri_* is held")
-        if self.held_reason:
-            raise ValueError("a beat after a waiting close is not modelled while pri_* is held")
-        if self.held_beats == PASS_THROUGH_ROWS + SKID_BEATS:
+        if not self.skid and self.held_rows < PASS_THROUGH_ROWS:
+            if not header.is_old:
+                self.held_rows += 1
+            return True
+        if self.skid == SKID_BEATS:
             raise ValueError("the row input is full while pri_* is held, so the bench would hang")
-        self.held_beats += 1
+        self.skid += 1
+        return False
 
     def hold(self, on):
         if on == self.held:
             raise ValueError(f"pri_* hold set to {on} twice")
         self.held = on
-        self.held_beats = 0
+        self.held_rows = 0
+        self.skid = 0
         if on:
             return
+        if self.waiting_row is not None:
+            self.waiting_taken = True
+        self.settle()
 
-        reason, config = self.held_reason, self.held_config
-        self.held_reason = 0
-        self.held_config = False
-        if reason:
-            self.close(reason)
-        if config:
-            self.slots = tuple(self.slot_registers)
-            self.idle = self.idle_register
+    # held watermark
+
+    # Only one-entry rows are modelled behind the stopped fill
+    def backlog_beat(self, header):
+        if self.wm_runs < HELD_REGIONS:
+            return
+        if self.backlog_closed:
+            raise ValueError("a beat after a close behind the stopped fill is not modelled")
+        enabled = sum(slot.enable for slot in self.slots)
+        if header.is_old or header.old_follows or enabled != 1:
+            raise ValueError("only plain rows with one slot are modelled behind the stopped fill")
+        if self.backlog == ENTRY_PATH_ROWS + SKID_BEATS:
+            raise ValueError("the row input is full behind the stopped fill, so the bench would hang")
+        self.backlog += 1
+
+    def entry_path_full(self):
+        return self.wm_held and self.wm_runs == HELD_REGIONS and self.backlog >= ENTRY_PATH_ROWS
+
+    def hold_watermark(self, on):
+        if on == self.wm_held:
+            raise ValueError(f"watermark hold set to {on} twice")
+        if on and (self.open_entries or self.wait_reason or self.wait_config or self.held):
+            raise ValueError("a watermark hold starts only on an empty engine")
+        self.wm_held = on
+        self.wm_runs = 0
+        self.backlog = 0
+        self.backlog_closed = False
+        if not on:
+            self.settle()
 
     # register interface
 
@@ -722,20 +812,32 @@ class Engine:
 
     # idle close
 
-    def gap(self, cycles):
-        if self.waiting_row is not None:
+    def gap(self, cycles, race=False):
+        if self.race_armed:
+            raise ValueError("two race gaps without a configuration write")
+        if self.waiting_row is not None and self.waiting_taken:
+            return
+        if race:
+            if not self.idle or self.idle_cycles + cycles >= self.idle:
+                raise ValueError("a race gap must end before the idle threshold")
+            self.idle_cycles += cycles
+            self.race_armed = True
             return
         self.idle_cycles += cycles
         if self.idle and self.idle_cycles >= self.idle:
-            self.close(CLOSE_IDLE)
+            self.request(CLOSE_IDLE, False)
 
     def finish(self):
-        if self.held:
-            raise ValueError("the stimulus ends with pri_* held")
+        if self.held or self.wm_held:
+            raise ValueError("the stimulus ends with pri_* or the watermark held")
+        if self.race_armed:
+            raise ValueError("the stimulus ends with a race gap")
 
         # the bench leaves row_valid low after the last record
         if self.waiting_row is None and self.idle:
-            self.close(CLOSE_IDLE)
+            self.request(CLOSE_IDLE, False)
+        if self.wait_reason or self.wait_config:
+            raise ValueError("the stimulus ends with a close still waiting")
 
     # outputs
 

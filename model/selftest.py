@@ -277,6 +277,46 @@ def held_closes_join():
     raise AssertionError("accepted a ninth beat under a hold")
 
 
+@check
+def held_old_beats():
+    slot = Slot(True, 5, 8, 2, TYPE_UNSIGNED)
+    moved = Slot(True, 5, 9, 2, TYPE_UNSIGNED)
+
+    def pair(sequence):
+        return [(OP_ROW, beat(sequence, sequence, bytes([sequence, 1]), old_follows=True)),
+                (OP_ROW, beat(0, 100 + sequence, bytes([sequence + 50, 2]), is_old=True))]
+
+    # old-version beats take no pass-through place, so a third pair still
+    # fits in the skid buffer, and the closes wait for it
+    records = [slot_write(0, slot), (OP_WRITE, write_payload(REG_IDLE, 10)), (OP_HOLD, 1)]
+    records += pair(1) + [(OP_ROW, beat(2, 2, b"\x02"))] + pair(3)
+    records += [(OP_ROW, beat(n, n, bytes([n]))) for n in range(4, 7)] + pair(7)
+    extra = [(OP_ROW, beat(8, 8, b"\x08"))]
+    tail = [slot_write(0, moved), (OP_GAP, 20), (OP_HOLD, 0), (OP_ROW, beat(9, 9, b"\x09\x03")),
+            (OP_FLUSH, 0)]
+    engine = Engine(16).run_all(records + tail)
+    assert [run.reason for run in engine.runs] == [CLOSE_CONFIG | CLOSE_IDLE, CLOSE_CONFIG]
+    assert sum(entry.delete for entry in engine.runs[0].arrival) == 3
+    assert engine.runs[1].arrival[0].key >> 32 == 3
+    try:
+        Engine(16).run_all(records + extra + tail)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("accepted a third beat in the skid buffer")
+
+    # a flagged row last in the skid buffer is not taken, so the idle close
+    # fires and waits with the SLOT write for the old-version beat
+    records = [slot_write(0, slot), (OP_WRITE, write_payload(REG_IDLE, 10)), (OP_HOLD, 1)]
+    records += [(OP_ROW, beat(n, n, bytes([n]))) for n in range(1, 8)]
+    records += [(OP_ROW, beat(8, 8, b"\x08", old_follows=True)), slot_write(0, moved),
+                (OP_GAP, 20), (OP_HOLD, 0), (OP_ROW, beat(0, 108, b"\x18", is_old=True)),
+                (OP_ROW, beat(9, 9, b"\x09\x03")), (OP_FLUSH, 0)]
+    engine = Engine(16).run_all(records)
+    assert [run.reason for run in engine.runs] == [CLOSE_CONFIG | CLOSE_IDLE, CLOSE_CONFIG]
+    assert [len(run.arrival) for run in engine.runs] == [9, 1]
+
+
 # ----------------------------------------------------------------------------
 # Checkers fail on bad input
 # ----------------------------------------------------------------------------
