@@ -452,12 +452,31 @@ below. Where the order is free, the table says so.
 | word, FLUSH or idle close at the     | word or idle close then finds an empty run and does nothing, so  |
 | same row boundary                    | no empty run and no second descriptor is made.                   |
 +--------------------------------------+------------------------------------------------------------------+
-| A configuration word or FLUSH and an | One run closes, with flag bits 1 and 2 set, when both requests   |
-| idle close at the same row boundary  | arrive in one cycle or one arrives while the other waits behind  |
-|                                      | beats in the skid buffer (``pri_ready`` low or the entry path    |
-|                                      | full). A request that arrives after the close has taken effect   |
-|                                      | finds an empty run and does nothing (specification, section      |
-|                                      | 5.8).                                                            |
+| A configuration word or FLUSH and an | One run closes, with flag bits 1 and 2 set. With the skid buffer |
+| idle close in one cycle              | empty and room in the entry path, a close takes effect in the    |
+|                                      | cycle after its request arrives, so a request that arrives one   |
+|                                      | cycle or more later starts a close of its own. That close takes  |
+|                                      | the beats that the port took in between, or finds an empty run   |
+|                                      | and does nothing, and the earlier run carries the flag of the    |
+|                                      | earlier request alone (specification, section 5.8).              |
++--------------------------------------+------------------------------------------------------------------+
+| A close request while another close  | It joins the waiting close, and one run closes with the flag of  |
+| waits                                | each request. A close waits while a beat that the port took      |
+|                                      | before the latest request is still in the skid buffer            |
+|                                      | (``pri_ready`` low), while the entry path has no room (the fill  |
+|                                      | has no region, as when three runs wait for the watermark), or    |
+|                                      | while a flagged row waits for its old-version beat. Beats that   |
+|                                      | the port takes between the two requests belong to the closing    |
+|                                      | run and keep its configuration, so two FLUSHes with a row        |
+|                                      | between them can close one run.                                  |
++--------------------------------------+------------------------------------------------------------------+
+| Old-version beats while              | An old-version beat takes no place in the pass-through. The row  |
+| ``pri_ready`` is low                 | input takes beats until the pass-through holds six rows, and the |
+|                                      | skid buffer then holds two more beats of any kind. A flagged row |
+|                                      | in the skid buffer has not been taken, so the idle counter runs. |
+|                                      | When the last beat taken before ``pri_ready`` rises is a flagged |
+|                                      | row, a waiting close also waits for its old-version beat, which  |
+|                                      | joins the closing run under the old configuration.               |
 +--------------------------------------+------------------------------------------------------------------+
 | wm_seq moves in the cycle a run      | No effect on that run, whose newest sequence is fixed at the     |
 | closes                               | close. Coverage is evaluated with the registered wm_seq of each  |
