@@ -22,7 +22,7 @@ DEFINES ?=
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE vectors bench synth equivalence early check-floorplan signoff ci ci-signoff ci-equivalence \
+.PHONY: FORCE vectors bench bench-cases-bad synth equivalence early check-floorplan signoff ci ci-signoff ci-equivalence \
         own-checks required-commands
 
 # ----------------------------------------------------------------------------
@@ -76,7 +76,8 @@ define stamp
 endef
 
 # Vectors at the planned fan-in of 16 and at the built one of the package
-FANIN := $(shell sed -n 's/^ *localparam int MERGE_FANIN = \([0-9]*\);/\1/p' rtl/ixm_pkg.sv)
+FANIN  := $(shell sed -n 's/^ *localparam int MERGE_FANIN = \([0-9]*\);/\1/p' rtl/ixm_pkg.sv)
+FANINS := $(sort 16 $(FANIN))
 
 $(STAMPS)/vectors.sha256: FORCE
 	$(call stamp,$(wildcard model/*.py) rtl/ixm_pkg.sv,$(FANIN))
@@ -94,30 +95,54 @@ $(STAMPS)/synth.sha256: FORCE
 vectors: $(BUILD)/vectors.done
 
 $(BUILD)/vectors.done: $(STAMPS)/vectors.sha256
-	$(PYTHON) model/gen_cases.py --fanin $(sort 16 $(FANIN)) --out tests/cases
-	$(PYTHON) model/gen_cases.py --fanin $(sort 16 $(FANIN)) --check
+	$(PYTHON) model/gen_cases.py --fanin $(FANINS) --out tests/cases
+	$(PYTHON) model/gen_cases.py --fanin $(FANINS) --check
 	@touch $@
 
-# Every run of design.json's bench, each passing only on a last line of
-# BENCH PASS, as in sign-off
+# Runs of design.json's bench in the simulator, each passing only on a last
+# line of BENCH PASS, as in sign-off: $(call run_bench,FOLDER,RUNS,PLUSARGS)
+# takes the runs numbered in RUNS (from 1), or all with RUNS empty
+define run_bench
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(PYTHON) -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	  picked = [int(n) for n in sys.argv[1:]] or range(1, len(runs) + 1); \
+	  [print(runs[n - 1]) for n in picked]' $(2) > $(1)/runs.txt
+	@failed=0; run=0; \
+	while read -r args; do \
+	  run=$$((run + 1)); log=$(1)/run$$run.log; start=$$(date +%s); \
+	  $(call simulate,$$args $(3) +period_ns=$(CLOCK_PERIOD),$$log); \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if ! grep -q 'BENCH FAIL' $$log && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
+	    echo "bench: $$args $(3) passed ($$seconds s)"; \
+	  else \
+	    echo "bench: $$args $(3) FAILED ($$log)"; tail -n 5 $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(1)/runs.txt; \
+	test $$run -gt 0 && test $$failed -eq 0
+endef
+
 bench: $(BENCH_DIR)/bench.done
 
 $(BENCH_DIR)/bench.done: $(STAMPS)/bench.sha256
-	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
-	@$(PYTHON) -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' \
-	  > $(BENCH_DIR)/runs.txt
-	@failed=0; run=0; \
-	while read -r args; do \
-	  run=$$((run + 1)); log=$(BENCH_DIR)/run$$run.log; \
-	  $(call simulate,$$args +period_ns=$(CLOCK_PERIOD),$$log); \
-	  if ! grep -q 'BENCH FAIL' $$log && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
-	    echo "bench: $$args passed"; \
-	  else \
-	    echo "bench: $$args FAILED ($$log)"; tail -n 5 $$log; failed=$$((failed + 1)); \
-	  fi; \
-	done < $(BENCH_DIR)/runs.txt; \
-	test $$run -gt 0 && test $$failed -eq 0
+	$(call run_bench,$(BENCH_DIR),,)
 	@touch $@
+
+# The close run on copies of the joins case whose expected files each hold
+# one changed outcome. Each copy must fail at the changed run.
+BAD_CASES_DIR := $(BUILD)/bad/cases
+
+bench-cases-bad:
+	@rm -rf $(BAD_CASES_DIR) && mkdir -p $(BAD_CASES_DIR)
+	$(PYTHON) model/bad_cases.py --fanin $(FANIN) --cases tests/cases --out $(BAD_CASES_DIR)
+	@for copy in $$(cat $(BAD_CASES_DIR)/copies.txt); do \
+	  log=$(BAD_CASES_DIR)/$$copy.log; \
+	  $(call simulate,+test=close +seed=8 +cases=$(BAD_CASES_DIR)/$$copy +period_ns=$(CLOCK_PERIOD),$$log); \
+	  if grep -q 'BENCH FAIL' $$log && grep -q "$$(cat $(BAD_CASES_DIR)/$$copy.expect)" $$log; then \
+	    echo "bench-cases-bad: $$copy failed as expected"; grep -m 1 'ERROR' $$log; \
+	  else \
+	    echo "bench-cases-bad: $$copy was not caught ($$log)"; tail -n 5 $$log; exit 1; \
+	  fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -9,8 +9,9 @@ import struct
 import sys
 from pathlib import Path
 
-from ixm_model import (CLOSE_CONFIG, CLOSE_FULL, CLOSE_IDLE, OP_FLUSH, OP_GAP, OP_HOLD,
-                       OP_ROW, OP_WRITE, PASS_THROUGH_ROWS, REG_ID, REG_IDLE, REG_SLOT0,
+from ixm_model import (CLOSE_CONFIG, CLOSE_FULL, CLOSE_IDLE, ENTRY_PATH_ROWS, GAP_RACE,
+                       HELD_REGIONS, OP_FLUSH, OP_GAP, OP_HOLD, OP_ROW, OP_WATERMARK,
+                       OP_WRITE, PASS_THROUGH_ROWS, REG_ID, REG_IDLE, REG_SLOT0,
                        REG_SLOT1, SEQ_MASK, TYPE_BINARY32, TYPE_BINARY64, TYPE_BYTES,
                        TYPE_SIGNED, TYPE_UNSIGNED, Engine, Slot, check_run, entries_per_kcycle_pass1_first, extract_key,
                        lag_limit_pass1_first, lag_table, make_header, run_entries,
@@ -65,6 +66,12 @@ class CaseBuilder:
 
     def hold(self, on):
         self.records.append((OP_HOLD, int(on)))
+
+    def hold_watermark(self, on):
+        self.records.append((OP_WATERMARK, int(on)))
+
+    def race_gap(self, cycles):
+        self.records.append((OP_GAP, GAP_RACE | cycles))
 
     # header fields
 
@@ -648,6 +655,115 @@ def case_reset_traffic(fanin):
     return builder.records, engine
 
 
+# Configuration word and idle close in one cycle: the race gap ends this many
+# cycles before the idle threshold, and each step moves the write one cycle
+# later. The write reaches the row input about 10 cycles after the gap.
+RACE_IDLE  = 100
+RACE_LEAD  = 21
+RACE_STEPS = 16
+
+
+def case_joins(fanin):
+    builder = CaseBuilder(fanin, seed=9, first_sequence=0x5A0000)
+    generator = builder.random
+    size = run_entries(fanin)
+    key_slot = Slot(True, 70, 8, 3, TYPE_UNSIGNED)
+    moved_slot = Slot(True, 70, 12, 3, TYPE_UNSIGNED)
+    value_slot = Slot(True, 71, 16, 2, TYPE_SIGNED)
+    idle = 400
+    long_gap = 2 * idle + 200
+
+    def values():
+        return (generator.getrandbits(64), random_value(generator, value_slot))
+
+    def flagged(same_key=False):
+        sequence = builder.next_sequence()
+        new = values()
+        builder.row(new, sequence, old_follows=True)
+        old = values()
+        builder.old((new[0] if same_key else old[0], old[1]), sequence)
+
+    builder.set_slot(0, key_slot)
+    builder.set_slot(1, value_slot)
+    builder.set_idle(idle)
+
+    # Hold with old-version beats: two pairs pass while the pass-through
+    # fills, and a third pair waits in the skid buffer with a SLOT write and
+    # an idle close
+    builder.hold(True)
+    flagged()
+    builder.row(values())
+    flagged(same_key=True)
+    for _ in range(PASS_THROUGH_ROWS - 3):
+        builder.row(values())
+    flagged()
+    builder.set_slot(0, moved_slot)
+    builder.gap(long_gap)
+    builder.hold(False)
+    for _ in range(3):
+        builder.row(values())
+    builder.gap(long_gap)
+
+    # Hold with a flagged row last in the skid buffer: the idle counter runs
+    # until the row is taken, and the old-version beat that follows the
+    # release joins the closing run
+    builder.hold(True)
+    for _ in range(PASS_THROUGH_ROWS + 1):
+        builder.row(values())
+    sequence = builder.next_sequence()
+    builder.row(values(), sequence, old_follows=True)
+    builder.set_slot(0, key_slot)
+    builder.gap(long_gap)
+    builder.hold(False)
+    builder.old(values(), sequence)
+    for _ in range(3):
+        builder.row(values())
+    builder.gap(long_gap)
+
+    # Entry path full: with the watermark held, three full runs take every
+    # region and one-entry rows fill the entry path behind the fill. A SLOT
+    # write and an idle close then wait together for a credit.
+    builder.set_slot(1, Slot(False, 71, 16, 2, TYPE_SIGNED))
+    builder.hold_watermark(True)
+    for _ in range(HELD_REGIONS * size + ENTRY_PATH_ROWS):
+        builder.row((generator.getrandbits(64), None))
+    builder.set_slot(0, moved_slot)
+    builder.gap(long_gap)
+    builder.hold_watermark(False)
+    for _ in range(3):
+        builder.row((generator.getrandbits(64), None))
+    builder.gap(long_gap)
+
+    # Configuration word and idle close in one cycle, or within a few
+    # cycles of each other
+    builder.set_idle(RACE_IDLE)
+    for step in range(2 * RACE_STEPS):
+        builder.row(values()[:1] + (None,))
+        if step % 2:
+            builder.gap(1)
+        builder.row(values()[:1] + (None,))
+        builder.race_gap(RACE_IDLE - RACE_LEAD + step // 2)
+        builder.set_slot(0, key_slot if step % 2 else moved_slot)
+        builder.gap(2 * RACE_IDLE + 200)
+    builder.set_idle(0)
+    builder.row(values()[:1] + (None,))
+    builder.flush()
+
+    engine = builder.model()
+    runs = engine.runs
+    reasons = [run.reason for run in runs]
+    both = CLOSE_CONFIG | CLOSE_IDLE
+    assert reasons[:4] == [both, CLOSE_IDLE, both, CLOSE_IDLE], reasons
+    assert reasons[4:8] == [CLOSE_FULL] * HELD_REGIONS + [both], reasons
+    assert len(runs[7].entries) == ENTRY_PATH_ROWS and reasons[8] == CLOSE_IDLE
+    assert [run.raced for run in runs].count(True) == 2 * RACE_STEPS
+    assert reasons[-1] == CLOSE_CONFIG and len(runs) == 9 + 2 * RACE_STEPS + 1
+    assert sum(entry.delete for entry in runs[0].arrival) == 5
+    assert runs[2].arrival[-1].delete and len(runs[2].arrival) == 2 * (PASS_THROUGH_ROWS + 2) + 2
+    assert all(entry.index_id == 70 for entry in runs[7].arrival)
+    return builder.records, engine
+
+
 CASES = {
     "workload":      case_workload,
     "orders":        case_orders,
@@ -657,6 +773,7 @@ CASES = {
     "short_runs":    case_short_runs,
     "errors":        case_errors,
     "reset_traffic": case_reset_traffic,
+    "joins":         case_joins,
 }
 
 # ----------------------------------------------------------------------------
@@ -682,17 +799,23 @@ def check_runs(engine):
 def check_idle_margins(records, fanin):
     engine = Engine(fanin)
     elapsed = 0
+    racing = False
     for number, (op, payload) in enumerate(records):
         if op == OP_ROW:
             elapsed = 0
         elif op == OP_GAP:
-            elapsed += payload
-        elif op == OP_HOLD:
+            elapsed += payload & 0xFFFFFFFF
+            racing = racing or bool(payload & GAP_RACE)
+        elif op in (OP_HOLD, OP_WATERMARK):
             elapsed += HOLD_WINDOW
         else:
             elapsed += WRITE_WINDOW
         engine.apply(op, payload)
 
+        # the race gap and its write meet the threshold on purpose
+        if racing:
+            racing = op != OP_WRITE
+            continue
         if op == OP_ROW or engine.waiting_row is not None or not engine.idle:
             continue
         if not engine.open_entries:

@@ -24,6 +24,14 @@ module catfish_ixm_tb;
   localparam int OP_FLUSH = 3;
   localparam int OP_GAP   = 4;
   localparam int OP_HOLD  = 5;
+  localparam int OP_WATERMARK = 6;
+
+  // Expected files only: a descriptor whose close flags 1 and 2 raced
+  localparam logic [1:0] KIND_RACED = 2'd3;
+
+  // Cycles without an index beat before a watermark hold starts, so that
+  // every earlier run has left and the fill starts on three free regions
+  localparam int WM_QUIET = 3 * RUN_ENTRIES + 500;
 
   localparam logic [2:0] REASON_FULL   = 3'b001;
   localparam logic [2:0] REASON_CONFIG = 3'b010;
@@ -171,6 +179,7 @@ module catfish_ixm_tb;
 
   // Output backpressure
   bit           pri_hold;
+  bit           wm_hold;
   int           pri_stall_left;
   int           idx_stall_left;
 
@@ -188,6 +197,7 @@ module catfish_ixm_tb;
   logic [255:0] pri_mem  [CASE_WORDS];
   logic [131:0] idx_mem  [CASE_WORDS];
   string        case_name;
+  string        cases_folder;
   bit           case_loaded;
   int           stim_count;
   int           pri_count;
@@ -199,6 +209,8 @@ module catfish_ixm_tb;
   int           run_offset;
   bit           abort_play;
   bit           player_running;
+  int           raced_runs;
+  int           raced_flags [4];
 
   // Pass-through expectation
   logic [255:0] pri_expect[$];
@@ -658,6 +670,7 @@ module catfish_ixm_tb;
   function automatic void idx_beat(logic [127:0] data, logic [1:0] kind, logic last);
     logic [131:0] word;
     logic [127:0] expected_data;
+    logic [1:0]   expected_kind;
     if (trace) $display("TRACE idx %0d %b %0d %h", cycle, last, kind, data);
     last_progress  = cycle;
     last_idx_cycle = cycle;
@@ -670,10 +683,22 @@ module catfish_ixm_tb;
       end else begin
         word          = idx_mem[1 + idx_index];
         expected_data = word[127:0];
-        if (word[129:128] == KIND_DESCRIPTOR) expected_data[127:112] = expected_data[127:112] + 16'(run_offset);
-        if (last !== word[130] || kind !== word[129:128] || data !== expected_data)
+        expected_kind = word[129:128];
+        if (expected_kind == KIND_DESCRIPTOR || expected_kind == KIND_RACED)
+          expected_data[127:112] = expected_data[127:112] + 16'(run_offset);
+
+        // A raced descriptor may carry flag 1, flag 2 or both
+        if (expected_kind == KIND_RACED) begin
+          expected_kind = KIND_DESCRIPTOR;
+          raced_runs++;
+          if (kind === KIND_DESCRIPTOR && data[2:1] !== 2'b00 && !$isunknown(data[2:1])) begin
+            raced_flags[data[2:1]]++;
+            expected_data[2:1] = data[2:1];
+          end
+        end
+        if (last !== word[130] || kind !== expected_kind || data !== expected_data)
           fail($sformatf("idx beat %0d of case %s: expected last %b kind %0d data %h, got last %b kind %0d data %h",
-                         idx_index, case_name, word[130], word[129:128], expected_data, last, kind, data));
+                         idx_index, case_name, word[130], word[129:128], word[127:0], last, kind, data));
       end
       idx_index++;
     end
@@ -816,7 +841,7 @@ module catfish_ixm_tb;
     end
 
     // Watermark
-    while (wm_hist_cycle.size() > 0 && wm_hist_cycle[0] + lag <= cycle) begin
+    while (!wm_hold && wm_hist_cycle.size() > 0 && wm_hist_cycle[0] + lag <= cycle) begin
       void'(wm_hist_cycle.pop_front());
       wm_value = wm_hist_seq.pop_front();
       wm_valid = 1'b1;
@@ -1108,6 +1133,7 @@ module catfish_ixm_tb;
     while (player_running) @(posedge clk);
     abort_play = 1'b0;
     pri_hold   = 1'b0;
+    wm_hold    = 1'b0;
     fork
       begin
         clk_reset(RESET_CLK_CYCLES);
@@ -1156,6 +1182,23 @@ module catfish_ixm_tb;
     pri_hold = on;
   endtask
 
+  // A watermark hold starts once the watermark covers every accepted row and
+  // the index output has been quiet long enough for every run to leave
+  task automatic watermark_hold(input bit on);
+    int caught;
+    wait_source_idle();
+    if (on) begin
+      while ((wm_hist_cycle.size() != 0 || pri_expect.size() != 0) && !abort_play) @(posedge clk);
+      caught = cycle;
+      while ((cycle - caught < WM_QUIET || cycle - last_idx_cycle < WM_QUIET) && !abort_play) begin
+        last_progress = cycle;
+        @(posedge clk);
+      end
+    end
+    if (abort_play) return;
+    wm_hold = on;
+  endtask
+
   function automatic bit read_vectors(string path, int which);
     int fd;
     fd = $fopen(path, "r");
@@ -1197,7 +1240,7 @@ module catfish_ixm_tb;
     ok          = 1'b0;
     case_loaded = 1'b0;
     case_name   = name;
-    folder      = $sformatf("tests/cases/%s_f%02d", name, FANIN);
+    folder      = $sformatf("%s/%s_f%02d", cases_folder, name, FANIN);
     if (!read_vectors({folder, "/stim.hex"}, 0)) return;
     if (!read_vectors({folder, "/pri.hex"}, 1)) return;
     if (!read_vectors({folder, "/idx.hex"}, 2)) return;
@@ -1231,6 +1274,8 @@ module catfish_ixm_tb;
     pri_exact  = 1'b1;
     idx_exact  = 1'b1;
     run_offset = run_number;
+    raced_runs = 0;
+    foreach (raced_flags[i]) raced_flags[i] = 0;
   endfunction
 
   task automatic play_ops(int first, int last);
@@ -1244,6 +1289,7 @@ module catfish_ixm_tb;
         OP_WRITE: config_write(word[43:32], word[31:0]);
         OP_FLUSH: config_write(REG_CTRL, 32'h1);
         OP_HOLD:  primary_hold(word[0]);
+        OP_WATERMARK: watermark_hold(word[0]);
         default:  fail($sformatf("case %s: stimulus record %0d has unknown op %h", case_name, i, word[271:256]));
       endcase
     end
@@ -1264,6 +1310,16 @@ module catfish_ixm_tb;
     idx_exact = 1'b0;
   endtask
 
+  // Each raced pair must have met in one cycle at least once, which only
+  // the joined flags show
+  function automatic void check_races();
+    if (raced_runs == 0) return;
+    note($sformatf("case %s: %0d raced closes, %0d with flag 1, %0d with flag 2, %0d with both",
+                   case_name, raced_runs, raced_flags[1], raced_flags[2], raced_flags[3]));
+    if (raced_flags[3] == 0)
+      fail($sformatf("case %s: no configuration word and idle close met in one cycle in %0d tries", case_name, raced_runs));
+  endfunction
+
   // Runs one case from both resets, checked exactly
   task automatic run_case(input string name);
     bit ok;
@@ -1277,6 +1333,7 @@ module catfish_ixm_tb;
     check_counters();
     check_registers();
     note($sformatf("case %s done: %0d runs, %0d entries", name, runs_out, entries_out));
+    check_races();
   endtask
 
   task automatic wait_quiet(int quiet_cycles);
@@ -1972,6 +2029,8 @@ module catfish_ixm_tb;
     seed              = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
+    cases_folder = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_folder));
     $timeformat(-9, 3, " ns", 12);
     void'($value$plusargs("lag=%d", lag));
 
@@ -2013,6 +2072,8 @@ module catfish_ixm_tb;
     hold_pri        = 1'b0;
     hold_idx        = 1'b0;
     pri_hold        = 1'b0;
+    wm_hold         = 1'b0;
+    raced_runs      = 0;
     pri_stall_left  = 0;
     idx_stall_left  = 0;
     seen_row        = 1'b0;
@@ -2097,7 +2158,7 @@ module catfish_ixm_tb;
       "lag":        test_workload(1'b0);
       "orders":     test_orders();
       "short_runs": run_case("short_runs");
-      "close":      run_case("close");
+      "close":      begin run_case("close"); run_case("joins"); end
       "errors":     test_errors();
       "resets":     test_resets();
       "config":     begin test_registers(); test_config_timing(); end
