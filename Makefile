@@ -22,7 +22,7 @@ DEFINES ?=
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE vectors bench bench-cases-bad synth equivalence early check-floorplan signoff ci ci-signoff ci-equivalence \
+.PHONY: FORCE vectors bench bench-sizes bench-size bench-cases-bad synth equivalence early check-floorplan signoff ci ci-signoff ci-equivalence \
         own-checks required-commands
 
 # ----------------------------------------------------------------------------
@@ -75,9 +75,9 @@ define stamp
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
-# Vectors at the planned fan-in of 16 and at the built one of the package
+# Vectors at both ends of the fan-in range and at the built one of the package
 FANIN  := $(shell sed -n 's/^ *localparam int MERGE_FANIN = \([0-9]*\);/\1/p' rtl/ixm_pkg.sv)
-FANINS := $(sort 16 $(FANIN))
+FANINS := $(sort 8 16 $(FANIN))
 
 $(STAMPS)/vectors.sha256: FORCE
 	$(call stamp,$(wildcard model/*.py) rtl/ixm_pkg.sv,$(FANIN))
@@ -126,6 +126,19 @@ bench: $(BENCH_DIR)/bench.done
 $(BENCH_DIR)/bench.done: $(STAMPS)/bench.sha256
 	$(call run_bench,$(BENCH_DIR),,)
 	@touch $@
+
+# Short runs at both ends of the fan-in range: the workload (run length,
+# filter size and lag limit of that F), the orders (tree depth, leaf
+# refill and the ascending and burst checks), the closes (full close at
+# 4F^2 and closes that join) and the resets
+SIZE_RUNS := 1 3 8 10
+
+bench-sizes:
+	$(MAKE) --no-print-directory bench-size SIZE=8 DEFINES=IXM_MERGE_FANIN=8
+	$(MAKE) --no-print-directory bench-size SIZE=16 DEFINES=IXM_MERGE_FANIN=16
+
+bench-size:
+	$(call run_bench,$(BUILD)/bench_f$(SIZE),$(SIZE_RUNS),)
 
 # The close run on copies of the joins case whose expected files each hold
 # one changed outcome. Each copy must fail at the changed run.
@@ -208,7 +221,7 @@ ci-equivalence:
 
 # Each step runs even when an earlier one failed, but for the steps that need
 # the netlist or the placement, which are counted as failed without a run.
-CI_STEPS := ci-signoff bench check-node synth place ci-equivalence early check-floorplan
+CI_STEPS := ci-signoff bench bench-sizes check-node synth place ci-equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; blocked=""; \
