@@ -80,7 +80,7 @@ FANIN  := $(shell sed -n 's/^ *localparam int MERGE_FANIN = \([0-9]*\);/\1/p' rt
 FANINS := $(sort 8 16 $(FANIN))
 
 $(STAMPS)/vectors.sha256: FORCE
-	$(call stamp,$(wildcard model/*.py) rtl/ixm_pkg.sv,$(FANIN))
+	$(call stamp,$(wildcard model/*.py) rtl/ixm_pkg.sv,$(FANINS))
 
 $(STAMPS)/bench.sha256: FORCE
 	$(call stamp,$(SIM_FILES) $(shell find $(BENCH_DATA) -type f | sort) design.json tools/tools.mk,$(DEFINES) $(TOOL_VERSIONS))
