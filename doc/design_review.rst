@@ -12,8 +12,9 @@ and power plans, and the design's own hazards. Each finding is listed below
 with its failing case, its severity, the fix now in the specification and the
 test or run that covers it. Section numbers refer to the specification unless
 another document is named, and testbench runs are named by their ``test=``
-plusarg. CI and sign-off run them at the built F = 10. The testbench's second
-build, at F = 16, runs the same tests but is not part of CI or sign-off.
+plusarg. CI and sign-off run them at the built F = 10. CI also runs
+test=workload, test=orders seed 3, test=close and test=resets in builds at
+F = 8 and F = 16, which sign-off does not.
 
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
 | ID   | Failing case                       | Severity | Fix in the design                    | Covered by               |
@@ -168,21 +169,25 @@ specification.
 ==========
 
 Sign-off draws 50 mutants of the RTL and replaces those that a proof shows to
-change no output. The survivors of the draw at the RTL freeze are listed below
-with what covers them. Mutant numbers are those of sign-off's mutants
-table, in its default draw.
+change no output. The survivors of the draw on the RTL of release 1.1 are
+listed below with what covers them (run 17). That draw holds the same
+mutants under the same numbers as the draw at the RTL freeze. Mutant numbers
+are those of sign-off's mutants table, in its default draw. At a release
+sign-off counts the bench of ``design.json`` alone, where mutants 20, 23 and
+97 survive: 28 of 30 over all modules (93.3%) and 19 of 20 in control logic
+(95%). With the second bench, 29 of 30 (96.7%).
 
 +--------+------------------------------------+-------------+--------------------------------------+--------------------------+
 | Mutant | Change                             | Verdict     | How it was settled                   | Covered by               |
 +========+====================================+=============+======================================+==========================+
 | 20     | ixm_run_buffer: bit 0 of the run   | No          | By argument and by simulation, not   | The twelve bench runs    |
-|        | region inverted at one place of    | observable  | by proof (sign-off's proof stayed    | pass with the change at  |
-|        | the oldest-full-run select.        | output      | undecided). Pass 1 can start from    | place 1 and at place 2,  |
-|        | Sign-off does not name the place.  |             | place 1 or 2 of the run queue only   | each on a copy of the    |
-|        |                                    |             | while every older run is merged and  | RTL. At place 0 the      |
-|        |                                    |             | waits for release. The fill then     | change fails             |
-|        |                                    |             | takes the one free region in the     | test=short_runs.         |
-|        |                                    |             | same cycle (section 5.3 of the       |                          |
+|        | region inverted at one place of    | observable  | by proof (sign-off's proof stayed    | pass with the change in  |
+|        | the oldest-full-run select.        | output      | undecided). Pass 1 can start from    | sign-off's mutants check |
+|        | Sign-off does not name the place.  |             | place 1 or 2 of the run queue only   | (run 17), and at place 1 |
+|        |                                    |             | while every older run is merged and  | and at place 2 on copies |
+|        |                                    |             | waits for release. The fill then     | of the RTL (run 10). At  |
+|        |                                    |             | takes the one free region in the     | place 0 the change fails |
+|        |                                    |             | same cycle (section 5.3 of the       | test=short_runs.         |
 |        |                                    |             | specification), so pass 1 never      |                          |
 |        |                                    |             | starts there and the select is never |                          |
 |        |                                    |             | used.                                |                          |
@@ -190,18 +195,26 @@ table, in its default draw.
 | 23     | ixm_merge_leaf, leaf 2: bit 1 of a | Caught by   | By the refill arbitration checker,   | test=orders seed 3 with  |
 |        | request's place stuck at 0 in one  | the         | which rebuilds the leaves' slot      | ixm_refill_check, the    |
 |        | term of the rank count. In the     | arbitration | states from their clock gates and    | second bench of the      |
-|        | mutated netlist it drops the slot  | bench       | checks every group grant against the | sign-off configuration,  |
-|        | one place ahead of the west        |             | rank order (section 5.7 of the       | not counted at a         |
-|        | request that follows a cycle in    |             | specification). The burst run of     | release. The bench of    |
+|        | mutated netlist it drops the slot  | bench,      | checks every group grant against the | sign-off configuration,  |
+|        | one place ahead of the west        | survives at | rank order (section 5.7 of the       | not counted at a         |
+|        | request that follows a cycle in    | a release   | specification). The burst run of     | release. The bench of    |
 |        | which leaf 2 took a west and an    |             | test=orders makes leaf 2 win a west  | design.json keeps to the |
 |        | east grant without a pop, so the   |             | tie with leaf 0 at rank 2. No port   | ports and lets it live.  |
-|        | rank is one too low for one cycle. |             | beat moves, so only the checker sees |                          |
-|        |                                    |             | it.                                  |                          |
+|        | rank is one too low for one cycle. |             | beat moves: a copy of the RTL with   |                          |
+|        |                                    |             | the drawn change gave the same cycle |                          |
+|        |                                    |             | for every run's first entry, last    |                          |
+|        |                                    |             | entry and descriptor, and the same   |                          |
+|        |                                    |             | idle cycles, as the unchanged RTL in |                          |
+|        |                                    |             | about 11,000 crafted orders (run     |                          |
+|        |                                    |             | 17). The moved grants fell at pass   |                          |
+|        |                                    |             | starts, before the output streams,   |                          |
+|        |                                    |             | where the delayed leaf had a cycle   |                          |
+|        |                                    |             | to spare.                            |                          |
 +--------+------------------------------------+-------------+--------------------------------------+--------------------------+
 | 97     | ixm_sort4: gather_close resets to  | No          | By argument and by simulation, not   | The twelve bench runs    |
-|        | 1 instead of 0.                    | observable  | by proof (sign-off's proof stayed    | pass with the change.    |
-|        |                                    | output      | undecided). The flag is read only    |                          |
-|        |                                    |             | when a gathered group moves to the   |                          |
+|        | 1 instead of 0.                    | observable  | by proof (sign-off's proof stayed    | pass with the change in  |
+|        |                                    | output      | undecided). The flag is read only    | sign-off's mutants check |
+|        |                                    |             | when a gathered group moves to the   | (run 17).                |
 |        |                                    |             | first compare stage, which needs     |                          |
 |        |                                    |             | gather_full. Reset clears            |                          |
 |        |                                    |             | gather_full, and the beat that sets  |                          |

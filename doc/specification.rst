@@ -1203,9 +1203,9 @@ data, takes one wait state (the interface description, section 6).
 
 The fan-in F is the parameter ``MERGE_FANIN`` of the package ``ixm_pkg``, and
 every integer from 8 to 16 is legal. A build may set it through the macro
-``IXM_MERGE_FANIN``, and the default is 10. The testbench's second build sets
-16 and runs the same tests, outside CI and sign-off. The sizes that follow from
-F are listed below.
+``IXM_MERGE_FANIN``, and the default is 10. CI also builds the testbench at
+F = 8 and F = 16 and runs four of its runs there, outside sign-off. The sizes
+that follow from F are listed below.
 
 =================  ====================================  =======
 Constant           Value                                 F = 10
