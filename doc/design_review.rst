@@ -170,8 +170,8 @@ specification.
 
 Sign-off draws 50 mutants of the RTL and replaces those that a proof shows to
 change no output. The survivors of the draw on the RTL of release 1.1 are
-listed below with what covers them (run 17). That draw holds the same
-mutants under the same numbers as the draw at the RTL freeze. Mutant numbers
+listed below with what covers them (run 17). They keep the numbers and
+changes that they had in the draw at the RTL freeze. Mutant numbers
 are those of sign-off's mutants table, in its default draw. At a release
 sign-off counts the bench of ``design.json`` alone, where mutants 20, 23 and
 97 survive: 28 of 30 over all modules (93.3%) and 19 of 20 in control logic

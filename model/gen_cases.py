@@ -656,8 +656,10 @@ def case_reset_traffic(fanin):
 
 
 # Configuration word and idle close in one cycle: the race gap ends this many
-# cycles before the idle threshold, and each step moves the write one cycle
-# later. The write reaches the row input about 10 cycles after the gap.
+# cycles before the idle threshold, and each pair of steps moves the write one
+# cycle later. The write starts on an hclk edge, so every other cycle, and the
+# second step of a pair moves the last row by one cycle to reach the others.
+# The word reaches the row input about 10 cycles after the gap.
 RACE_IDLE  = 100
 RACE_LEAD  = 21
 RACE_STEPS = 16

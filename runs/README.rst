@@ -56,6 +56,8 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                                                                                                       162.0 ps
 19    4d1a4ba   clean rebuild,        +36.7        0         +14.5       n/a        0     12,576      SIGNOFF FAIL on record
                 sign-off                                                                              only, 27 checks passed
+20    20f84dd   bench, coverage,      n/a          n/a       n/a         n/a        n/a   n/a         joins case, F = 8 and 16
+                mutants                                                                               in CI, mutant 23 open
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 11, written by ``signoff run
