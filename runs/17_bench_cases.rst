@@ -85,6 +85,8 @@ The same prefixes, leaf 0 drained, with ``idx_ready``   3,776    0
 low at random (5%, 10% and 3% of cycles)
 Bursts and pass-1 segments with ``idx_ready`` low at    400      0
 random (15% of cycles)
+Partial runs over leaves 0 to 2 and 0 to 3, prefixes    680      0
+as above (no grant moved in these)
 ======================================================  =======  ========
 
 In the first 84 prefix orders the change moved 28 grants, every one 4 to 6
