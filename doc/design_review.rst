@@ -170,7 +170,7 @@ specification.
 
 Sign-off draws 50 mutants of the RTL and replaces those that a proof shows to
 change no output. The survivors of the draw on the RTL of release 1.1 are
-listed below with what covers them (run 17). They keep the numbers and
+listed below with what covers them (run 20). They keep the numbers and
 changes that they had in the draw at the RTL freeze. Mutant numbers
 are those of sign-off's mutants table, in its default draw. At a release
 sign-off counts the bench of ``design.json`` alone, where mutants 20, 23 and
@@ -183,7 +183,7 @@ sign-off counts the bench of ``design.json`` alone, where mutants 20, 23 and
 | 20     | ixm_run_buffer: bit 0 of the run   | No          | By argument and by simulation, not   | The twelve bench runs    |
 |        | region inverted at one place of    | observable  | by proof (sign-off's proof stayed    | pass with the change in  |
 |        | the oldest-full-run select.        | output      | undecided). Pass 1 can start from    | sign-off's mutants check |
-|        | Sign-off does not name the place.  |             | place 1 or 2 of the run queue only   | (run 17), and at place 1 |
+|        | Sign-off does not name the place.  |             | place 1 or 2 of the run queue only   | (run 20), and at place 1 |
 |        |                                    |             | while every older run is merged and  | and at place 2 on copies |
 |        |                                    |             | waits for release. The fill then     | of the RTL (run 10). At  |
 |        |                                    |             | takes the one free region in the     | place 0 the change fails |
@@ -214,7 +214,7 @@ sign-off counts the bench of ``design.json`` alone, where mutants 20, 23 and
 | 97     | ixm_sort4: gather_close resets to  | No          | By argument and by simulation, not   | The twelve bench runs    |
 |        | 1 instead of 0.                    | observable  | by proof (sign-off's proof stayed    | pass with the change in  |
 |        |                                    | output      | undecided). The flag is read only    | sign-off's mutants check |
-|        |                                    |             | when a gathered group moves to the   | (run 17).                |
+|        |                                    |             | when a gathered group moves to the   | (run 20).                |
 |        |                                    |             | first compare stage, which needs     |                          |
 |        |                                    |             | gather_full. Reset clears            |                          |
 |        |                                    |             | gather_full, and the beat that sets  |                          |

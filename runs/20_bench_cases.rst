@@ -1,5 +1,5 @@
 ========================================================
-Run 17: bench cases for release 1.1 and the fan-in range
+Run 20: bench cases for release 1.1 and the fan-in range
 ========================================================
 
 Release 1.1 gives ``row_ready``, ``pri_valid`` and ``idx_valid`` a register
@@ -31,14 +31,14 @@ drawn mutant falls in the new reset copies, 14
      '2'(2*g + served[g]) - first' stuck at 0 in '2'(d) < place', ... (Yosys's $lt, pin B, bit 1 of 2)"
 
 The same checks with ``design`` added were run again after the bench
-changes below, on commit 55082bb (``--out build/check/mutants1``). The
+changes below, on commit 20f84dd (``--out build/check/mutants1``). The
 figures are given below. ``--release`` does not combine with ``--only``
 (``SIGNOFF ERROR: a release runs every check: drop --only``), so the release
 figures are those that sign-off notes for the bench of ``design.json``
 alone, which is what binds at a release.
 
 =============================  =========================  =========================
-Figure                         Before (commit c08c813)    After (commit 55082bb)
+Figure                         Before (commit c08c813)    After (commit 20f84dd)
 =============================  =========================  =========================
 Design                         not run                    pass, 14 of 14
 Bench                          pass, 12 of 12 runs        pass, 12 of 12 runs
