@@ -42,6 +42,10 @@ if {![info exists stage_input]} {
 # Constraints and parasitic estimates
 # ----------------------------------------------------------------------------
 
+# The ports close through the reset copies' clear pins, which the timer
+# leaves out unless told; timed here, rst_n's one-period bound reaches them
+set sta_preset_clear_arcs_enabled 1
+
 # A constraint that matches nothing stops the run
 proc read_constraints {} {
   utl::teeStringBegin
