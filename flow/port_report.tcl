@@ -127,10 +127,11 @@ close $channel
 # ----------------------------------------------------------------------------
 
 # Every register behind each one, the synchronized reset included, and the
-# start of its worst setup path
+# start of its worst setup path; with the clear arcs timed that is rst_n's
+# bound, so the worst path launched by clk is given apart
 set report $out_dir/reports/port_outputs_$view_corner.rpt
 set channel [open $report w]
-set header [format "%-10s %10s %9s %-52s %9s %9s" port setup_ps hold_ps worst_startpoint start_um max_um]
+set header [format "%-10s %10s %9s %9s %-52s %9s %9s" port setup_ps clk_ps hold_ps worst_startpoint start_um max_um]
 puts $channel "Valid and ready outputs at the $view_corner corner, [file tail $sdc_file]"
 puts $channel $header
 puts $header
@@ -148,13 +149,18 @@ foreach name {row_ready pri_valid idx_valid} {
   }
   set path [lindex [find_timing_paths -to $port -path_delay max -group_path_count 1] 0]
   set start [get_property [get_property $path startpoint] full_name]
+  set clocked [lindex [find_timing_paths -from [get_clocks clk] -to $port -path_delay max -group_path_count 1] 0]
+  if {$clocked eq {}} {
+    error "no path launched by clk to $name"
+  }
   set start_distance none
   if {![get_property [get_property $path startpoint] is_port]} {
     lassign [inst_center [get_full_name [get_property [get_property $path startpoint] instance]]] x y
     set start_distance [format %.1f [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
   }
-  set line [format "%-10s %10.1f %9.1f %-52s %9s %9.1f" $name [get_property $path slack] \
-    [worst_slack_of output $port min] $start $start_distance [tcl::mathfunc::max {*}$distances]]
+  set line [format "%-10s %10.1f %9.1f %9.1f %-52s %9s %9.1f" $name [get_property $path slack] \
+    [get_property $clocked slack] [worst_slack_of output $port min] $start $start_distance \
+    [tcl::mathfunc::max {*}$distances]]
   puts $channel $line
   puts $line
 }
