@@ -61,6 +61,18 @@ simulate = poppy sim --top $(BENCH_TOP) $(foreach define,$(DEFINES),-D $(define)
 SIM_FOURSTATE = poppy sim --top $(1) --seed 1 --threads $(THREADS) \
                 --timescale 1ns/1ps $(2) $(3) > $(4) 2>&1
 
+# One run of an own bench on the RTL, with the merge nodes in two states as
+# in the bench: $(call SIM_OWN_BENCH,TOP,FILES,PLUSARGS,LOG)
+SIM_OWN_BENCH = poppy sim --top $(1) --seed 1 --threads $(THREADS) --timescale 1ns/1ps \
+                --two-state=random:1 --two-state-module ixm_merge_node $(2) $(3) > $(4) 2>&1
+
+# The same from a random two-state start of every flop and memory
+SIM_TWOSTATE = poppy sim --top $(1) --seed 1 --threads $(THREADS) \
+               --timescale 1ns/1ps --two-state=random:1 $(2) $(3) > $(4) 2>&1
+
+# A macro defined for one compilation: $(call SIM_DEFINE,NAME)
+SIM_DEFINE = -D $(1)
+
 # A netlist with the kit's cell models runs without their timing checks and
 # path delays, which the kit leaves at zero
 SIM_NETLIST_FLAGS = -nospecify
