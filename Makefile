@@ -50,6 +50,7 @@ endif
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
+include scripts/review_checks.mk
 
 PNR_DIR        ?= $(BUILD)/pnr
 PLACED_DEF     ?= $(PNR_DIR)/$(TOP)_placed.def
@@ -58,7 +59,8 @@ FINAL_NETLIST  ?= $(PNR_DIR)/$(TOP).v
 LAYOUT_VIEWER  ?= openroad -exit -no_init
 
 # The project's own checks, beside sign-off
-OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset check-node reset-order
+OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset check-node reset-order \
+              review-ports review-descriptor review-ready-proof docs-check
 
 # ----------------------------------------------------------------------------
 # Content stamps
