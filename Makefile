@@ -60,7 +60,8 @@ LAYOUT_VIEWER  ?= openroad -exit -no_init
 
 # The project's own checks, beside sign-off
 OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset check-node reset-order \
-              review-ports review-descriptor review-ready-proof docs-check
+              review-ports review-descriptor review-ready-proof docs-check review-capture \
+              review-capture-random
 
 # ----------------------------------------------------------------------------
 # Content stamps
