@@ -153,11 +153,17 @@ The three ports are 0 in each of the four low cycles, and no port differs
 from its register in any of the 9,971 cycles compared. The run still fails:
 ``u_index_out.main_valid`` turns unknown 135 ns after the power-up pulse and
 never carries a known beat, and the row and primary paths turn unknown later
-behind it. The same stall appeared in a four-state run of the RTL with the
-merge nodes in four states, which stopped in pass 1 of the first run. That
-matches the unknown end bit of joined end markers that keeps the bench's
-merge nodes in two states (run 15), but the source of the unknown in the
-netlist was not traced, so it stays a miss.
+behind it. A probe that reports each flop of the netlist that turns unknown
+after it was known, run once outside make, finds the merge nodes first:
+``head_valid`` of two level 0 nodes and ``done`` of a level 1 node at 5 ns,
+four edges after the pulse and before any row, and then the nodes above them
+up to level 3 by 8 ns. With a power-up pulse of 16 cycles
+(``+first_cycles=16``) the same flops turn unknown four edges after the
+release, so the length of the pulse does not cause it. A four-state run of
+the RTL with the merge nodes in four states also stalled, in pass 1 of the
+first run. This matches the unknown end bit of joined end markers that keeps
+the bench's merge nodes in two states (run 15), but the path inside the
+nodes was not traced, so the run stays a miss.
 
 ``review-capture-random`` repeats the run from a random two-state start of
 every flop and memory. Every port equals its register and is known in every

@@ -131,7 +131,7 @@ module port_reset_tb;
 
   logic [23:0] next_seq   = 24'd1;
   bit          traffic    = 1'b0;
-  bit          idx_force = 1'b0;
+  bit          idx_force  = 1'b0;
   bit          take_row;
   bit          take_pri;
   bit          take_idx;
@@ -141,6 +141,7 @@ module port_reset_tb;
   int          idx_beats;
   int          descriptors;
   logic [1:0]  idx_kind_sampled;
+  int          max_cycles;
 
   function automatic logic [255:0] new_row();
     logic [255:0] row;
@@ -149,8 +150,6 @@ module port_reset_tb;
     row[63:56] = 8'h00;
     return row;
   endfunction
-
-  int max_cycles;
 
   always begin
     @(posedge clk);
@@ -458,11 +457,15 @@ module port_reset_tb;
     end
   end
 
-  // One cycle low: one edge samples rst_n low
+  // One cycle low, so that one edge samples rst_n low, unless the power-up
+  // pulse is given more with +first_cycles
+  int first_cycles;
+
   task automatic short_reset(input int index);
     @(clk_drive);
     compare = 1'b0;
     rst_n = 1'b0;
+    if (index == 0) repeat (first_cycles - 1) @(clk_drive);
     @(clk_sample);
     if (row_ready !== 1'b0 || pri_valid !== 1'b0 || idx_valid !== 1'b0)
       fail($sformatf("pulse %0d: row_ready %b pri_valid %b idx_valid %b with rst_n low",
@@ -475,6 +478,7 @@ module port_reset_tb;
   endtask
 
   task automatic test_capture();
+    if (!$value$plusargs("first_cycles=%d", first_cycles)) first_cycles = 1;
     test_mode = 1'b1;
     fork
       short_reset(0);
