@@ -8,8 +8,8 @@ in ``scripts/review_checks.mk``, each with a bad form, and runs them on the
 RTL of commit e0f2eb6 (unchanged) and on the synthesized netlist of the
 release candidate. The tests are written from the specification, sections
 9.2 and 9.3, the interface description, sections 2.1 to 2.3, and the Test
-column of the review. Every run used at most 4 threads, and the commit of the
-tests is 3b194ac.
+column of the review. Every run used at most 4 threads, and the figures
+below come from the tests of commit 6f054c6.
 
 1. Tests and results
 ====================
@@ -20,12 +20,12 @@ of the make target at 2 threads.
 =========================  =======  ==============================  ========  ============================  ========
 Target                     Finding  Design                          Result    Bad form                      Time
 =========================  =======  ==============================  ========  ============================  ========
-``review-ports``           P3       RTL                             pass      fails (two copies)            3.0 s
-``review-ready-proof``     P9       RTL, ``ixm_row_input``          pass      fails at step 1               2.0 s
-``review-descriptor``      P12      RTL                             pass      fails                         1.9 s
-``review-capture``         P14      synthesized netlist, 4 states   FAIL      fails                         78 s
+``review-ports``           P3       RTL                             pass      fails (two copies)            2.7 s
+``review-ready-proof``     P9       RTL, ``ixm_row_input``          pass      fails at step 1               1.8 s
+``review-descriptor``      P12      RTL                             pass      fails                         1.4 s
+``review-capture``         P14      synthesized netlist, 4 states   FAIL      fails                         68 s
 ``review-capture-random``  P14      synthesized netlist, 2 states   pass      not run                       60 s
-``docs-check``             P16      29 documents                    pass      fails                         3.1 s
+``docs-check``             P16      30 documents                    pass      fails                         2.4 s
 =========================  =======  ==============================  ========  ============================  ========
 
 The fast targets are in ``OWN_CHECKS``, and so are both capture runs, which
@@ -184,9 +184,11 @@ must, on ``pulse 0: row_ready x pri_valid 0 idx_valid 0 with rst_n low``.
 
 ``make docs-check`` parses every document of the repository (``doc/``,
 ``runs/``, ``README.rst``, ``tools/README.rst`` and
-``tests/cases/README.rst``, 29 files) with docutils 0.19 on the project's
-Python 3.11 and fails on any message at warning level or above. All 29 parse
-cleanly. ``make docs-check-bad`` writes a copy of the specification with the
+``tests/cases/README.rst``, 30 files with this record) with docutils 0.19
+on the project's Python 3.11 and fails on any message at warning level or
+above. All 30 parse cleanly. While this record was written the check caught
+a malformed table in ``tools/README.rst``, which was mended before the
+commit. ``make docs-check-bad`` writes a copy of the specification with the
 magnitude of d between vertical bars in section 9.2, as the review found it,
 and the parse fails:
 

@@ -58,7 +58,7 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 sign-off                                                                              only, 27 checks passed
 20    20f84dd   bench, coverage,      n/a          n/a       n/a         n/a        n/a   n/a         joins case, F = 8 and 16
                 mutants                                                                               in CI, mutant 23 open
-22    3b194ac   review tests of the   n/a          n/a       n/a         n/a        n/a   n/a         5 of 6 pass, capture run
+22    6f054c6   review tests of the   n/a          n/a       n/a         n/a        n/a   n/a         5 of 6 pass, capture run
                 reset copies                                                                          unknown in four states
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
