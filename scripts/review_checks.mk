@@ -92,7 +92,8 @@ review-capture-random: $(CELL_MODELS)
 	@test -f $(CAPTURE_NETLIST) || { echo "review-capture-random: no $(CAPTURE_NETLIST)"; exit 1; }
 	@$(call capture_bench,$(CAPTURE_NETLIST),$(REVIEW_DIR)/capture_random.log,SIM_TWOSTATE); exit $$status
 
-# A copy of the netlist whose row_ready gate reads 0 for the row copy's reset
+# A copy of the netlist whose row_ready gate reads 0 for the row copy's reset,
+# in four states and in two
 review-capture-bad: $(CELL_MODELS)
 	@mkdir -p $(REVIEW_BAD_DIR)/capture
 	@test -f $(CAPTURE_NETLIST) || { echo "review-capture-bad: no $(CAPTURE_NETLIST)"; exit 1; }
@@ -104,6 +105,8 @@ review-capture-bad: $(CELL_MODELS)
 	! cmp -s $(CAPTURE_NETLIST) $(REVIEW_BAD_DIR)/capture/$(TOP).v
 	@$(call capture_bench,$(REVIEW_BAD_DIR)/capture/$(TOP).v,$(REVIEW_BAD_DIR)/capture/capture.log); \
 	  test $$status -ne 0 && grep -Eq 'pulse [0-9]+: rst_n low, row_ready [1x]' $(REVIEW_BAD_DIR)/capture/capture.log
+	@$(call capture_bench,$(REVIEW_BAD_DIR)/capture/$(TOP).v,$(REVIEW_BAD_DIR)/capture/capture_random.log,SIM_TWOSTATE); \
+	  test $$status -ne 0 && grep -Eq 'pulse [0-9]+: rst_n low, row_ready 1' $(REVIEW_BAD_DIR)/capture/capture_random.log
 
 # ----------------------------------------------------------------------------
 # ready_register proof
