@@ -77,6 +77,10 @@ SIM_DEFINE = -D $(1)
 # path delays, which the kit leaves at zero
 SIM_NETLIST_FLAGS = -nospecify
 
+# The named modules of a run in two states from a random start with the
+# given seed, the rest in four: $(call SIM_TWO_STATE,SEED,MODULES)
+SIM_TWO_STATE = --two-state=random:$(1) $(foreach module,$(2),--two-state-module $(module))
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
