@@ -230,3 +230,106 @@ check-node-bad:
 	! cmp -s scripts/node_end_marker.sby $(NODE_BAD_DIR)/node_end_marker.sby
 	@$(call node_proof,$(NODE_BAD_DIR)/node_end_marker.sby,$(NODE_BAD_DIR)/node_end_marker,proof); \
 	  test $$status -eq 2 && test -f $(NODE_BAD_DIR)/node_end_marker_proof/FAIL
+
+# ----------------------------------------------------------------------------
+# Reset at the ports
+# ----------------------------------------------------------------------------
+
+.PHONY: check-reset-ports check-reset-ports-rtl check-reset-ports-synth check-reset-ports-routed \
+        check-reset-ports-bad
+
+PORTS_DIR   := $(CHECKS_DIR)/reset_ports
+PORTS_CASES ?= clk_alone ahb_alone mid_traffic first_access min_length both handshake_clk handshake_ahb
+PORTS_SEEDS ?= 1 2 3 4 5 6 7 8
+PORTS_FANIN  = $(shell sed -n 's/^ *localparam int MERGE_FANIN = \([0-9]*\);/\1/p' rtl/ixm_pkg.sv)
+
+# The macro models start from random contents in two states, as a macro
+# does at power-up, because a read of an unwritten row in four states gives
+# an unknown payload that the merge nodes cannot resolve (run 15). The
+# random_start case runs the whole block in two states.
+PORTS_MACROS := fakeram_256x128 fakeregfile_128x64
+
+ports_plusargs = +traffic_case=tests/cases/reset_traffic_f$(PORTS_FANIN) \
+                 +short_case=$(PORTS_DIR)/cases/reset_short_f$(PORTS_FANIN)
+
+# $(call ports_case,DESIGN,START,CASE,LOG) runs one case and passes only on
+# a last line of PASS
+ports_case = $(call SIM_FOURSTATE,ixm_reset_tb,$(2) $(CELL_MODELS) $(SRAM_MODELS) $(1) tb/ixm_reset_tb.sv, \
+  +case=$(3) $(ports_plusargs),$(4)); status=$$?; \
+  test $$status -eq 0 && tail -n 1 $(4) | grep -q '^reset_ports: PASS'
+
+# $(call ports_level,NAME,DESIGN) runs every case and every random start
+# seed, and fails when any of them fails
+define ports_level
+	@mkdir -p $(PORTS_DIR)/$(1)
+	@$(PYTHON) scripts/reset_case.py --fanin $(PORTS_FANIN) --out $(PORTS_DIR)/cases > /dev/null
+	@failed=0; runs=0; \
+	for run in $(PORTS_CASES) $(addprefix random_start:,$(PORTS_SEEDS)); do \
+	  case=$${run%%:*}; seed=1; log=$(PORTS_DIR)/$(1)/$$(echo $$run | tr : _).log; start=$$(date +%s); \
+	  if [ $$case = random_start ]; then \
+	    seed=$${run#*:}; two_state="$(call SIM_TWO_STATE,$$seed,$(TOP))"; \
+	  else \
+	    two_state="$(call SIM_TWO_STATE,1,$(PORTS_MACROS))"; \
+	  fi; \
+	  runs=$$((runs + 1)); \
+	  if ( $(call ports_case,$(2),$$two_state,$$case +seed=$$seed,$$log) ); then \
+	    echo "reset ports, $(1): $$run passed, $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "reset ports, $(1): $$run FAILED ($$log)"; grep -m 5 'ERROR' $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "reset ports, $(1): $$((runs - failed)) passed, $$failed failed"; \
+	test $$runs -gt 0 && test $$failed -eq 0
+endef
+
+check-reset-ports: check-reset-ports-rtl check-reset-ports-synth check-reset-ports-routed
+
+check-reset-ports-rtl: $(CELL_MODELS)
+	$(call ports_level,rtl,$(RTL))
+
+check-reset-ports-synth: $(CELL_MODELS)
+	@test -f $(SYNTH_NETLIST) || { echo "check-reset-ports-synth: no $(SYNTH_NETLIST)"; exit 1; }
+	$(call ports_level,synth,$(SIM_NETLIST_FLAGS) $(SYNTH_NETLIST))
+
+check-reset-ports-routed: $(CELL_MODELS)
+	@test -f $(FINAL_NETLIST) || { echo "check-reset-ports-routed: no $(FINAL_NETLIST)"; exit 1; }
+	$(call ports_level,routed,$(SIM_NETLIST_FLAGS) $(FINAL_NETLIST))
+
+# Three damaged copies of the RTL, each run in the case that should catch
+# it, and each passing only when that case fails:
+#   gate   the AND of each port with its reset copy taken out
+#   late   each port gated with the synchronized reset one clk cycle late
+#   ahb    ahb_resetn passed through two hclk flops before the register slave
+PORTS_BAD := $(CHECKS_DIR)/bad/reset_ports
+
+# $(call ports_bad,FORM,CASE,LINE) passes only when the case fails on the
+# damaged copy with the given error line, after the power-up reset
+define ports_bad
+	@design=" $(RTL) "; \
+	for file in $(PORTS_BAD)/$(1)/*.sv; do design=$$(echo "$$design" | sed "s| rtl/$$(basename $$file) | $$file |"); done; \
+	log=$(PORTS_BAD)/$(1)/$(2).log; \
+	if ( $(call ports_case,$$design,$(call SIM_TWO_STATE,1,$(PORTS_MACROS)),$(2) +error_limit=100,$$log) ); then \
+	  echo "reset ports bad, $(1): $(2) passed, but should fail"; exit 1; \
+	fi; \
+	grep '^ERROR' $$log | grep -v 'clk cycle 0,' | grep -m 2 '$(3)' \
+	  || { echo "reset ports bad, $(1): $(2) failed, but not with '$(3)' ($$log)"; exit 1; }; \
+	echo "reset ports bad, $(1): $(2) failed as it should"
+endef
+
+check-reset-ports-bad: $(CELL_MODELS)
+	@mkdir -p $(PORTS_BAD)/gate $(PORTS_BAD)/late $(PORTS_BAD)/ahb
+	@$(PYTHON) scripts/reset_case.py --fanin $(PORTS_FANIN) --out $(PORTS_DIR)/cases > /dev/null
+	for file in ixm_row_input ixm_pass_through ixm_index_out; do \
+	  sed 's/ & !port_rst;$$/;/' rtl/$$file.sv > $(PORTS_BAD)/gate/$$file.sv; \
+	  ! cmp -s rtl/$$file.sv $(PORTS_BAD)/gate/$$file.sv || exit 1; \
+	done
+	sed -e 's/^\(  assign ahb_rst = !ahb_resetn;\)$$/\1\n  logic rst_late;\n  always_ff @(posedge clk) rst_late <= rst;/' \
+	    -e 's/\(\.port_rst *\)(\(row\|pri\|idx\)_port_rst)/\1(rst_late)/' \
+	    rtl/catfish_ixm.sv > $(PORTS_BAD)/late/catfish_ixm.sv
+	test $$(grep -c 'rst_late' $(PORTS_BAD)/late/catfish_ixm.sv) -eq 5
+	sed -e 's/^  assign rst = !ahb_resetn;$$/  logic [1:0] resetn_sync;\n  always_ff @(posedge hclk) resetn_sync <= {resetn_sync[0], ahb_resetn};\n  assign rst = !resetn_sync[1];/' \
+	    rtl/ixm_ahb_regs.sv > $(PORTS_BAD)/ahb/ixm_ahb_regs.sv
+	! cmp -s rtl/ixm_ahb_regs.sv $(PORTS_BAD)/ahb/ixm_ahb_regs.sv
+	$(call ports_bad,gate,mid_traffic,is 1 in the cycle in which rst_n fell)
+	$(call ports_bad,late,mid_traffic,is 1 in the cycle in which rst_n fell)
+	$(call ports_bad,ahb,first_access,in an ahb reset: ahb_readyout 0)
