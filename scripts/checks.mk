@@ -333,3 +333,29 @@ check-reset-ports-bad: $(CELL_MODELS)
 	$(call ports_bad,gate,mid_traffic,is 1 in the cycle in which rst_n fell)
 	$(call ports_bad,late,mid_traffic,is 1 in the cycle in which rst_n fell)
 	$(call ports_bad,ahb,first_access,in an ahb reset: ahb_readyout 0)
+
+# ----------------------------------------------------------------------------
+# Release order of the reset synchronizers
+# ----------------------------------------------------------------------------
+
+.PHONY: check-reset-order check-reset-order-bad
+
+ORDER_DIR     := $(CHECKS_DIR)/order
+ORDER_BAD_DIR := $(CHECKS_DIR)/bad/order
+ORDER_TASKS   := proof proof_skew cover_same cover_usual cover_skew
+
+# Passes only on two proofs by induction and every cover reached
+check-reset-order:
+	@mkdir -p $(ORDER_DIR)
+	@$(call node_proof,scripts/reset_order.sby,$(ORDER_DIR)/reset_order,$(ORDER_TASKS)); \
+	  test $$status -eq 0 \
+	    && for task in $(ORDER_TASKS); do test -f $(ORDER_DIR)/reset_order_$$task/PASS || exit 1; done \
+	    && grep -q 'successful proof by k-induction' $(ORDER_DIR)/reset_order_proof/logfile.txt \
+	    && grep -q 'successful proof by k-induction' $(ORDER_DIR)/reset_order_proof_skew/logfile.txt
+
+# A copy with three stages, whose first stage may sample the release two
+# cycles before u_reset_sync. Only a failed proof (status 2) passes.
+check-reset-order-bad:
+	@mkdir -p $(ORDER_BAD_DIR)
+	@$(call node_proof,scripts/reset_order.sby,$(ORDER_BAD_DIR)/reset_order,bad); \
+	  test $$status -eq 2 && test -f $(ORDER_BAD_DIR)/reset_order_bad/FAIL
