@@ -61,7 +61,8 @@ LAYOUT_VIEWER  ?= openroad -exit -no_init
 # The project's own checks, beside sign-off
 # review-capture, the four-state capture run, is a listed miss and stands apart
 OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset check-node reset-order \
-              review-ports review-descriptor review-ready-proof docs-check review-capture-random
+              review-ports review-descriptor review-ready-proof docs-check review-capture-random \
+              check-reset-order check-reset-ports
 
 # ----------------------------------------------------------------------------
 # Content stamps
