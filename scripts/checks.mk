@@ -241,6 +241,11 @@ check-node-bad:
 PORTS_DIR   := $(CHECKS_DIR)/reset_ports
 PORTS_CASES ?= clk_alone ahb_alone mid_traffic first_access min_length both handshake_clk handshake_ahb
 PORTS_SEEDS ?= 1 2 3 4 5 6 7 8
+
+# The cases that run again with hclk a clk cycle later, so that its edges
+# fall after the other parity of clk edges
+PORTS_LATE       ?= min_length handshake_clk handshake_ahb
+PORTS_LATE_PHASE := 1.3
 PORTS_FANIN  = $(shell sed -n 's/^ *localparam int MERGE_FANIN = \([0-9]*\);/\1/p' rtl/ixm_pkg.sv)
 
 # The macro models start from random contents in two states, as a macro
@@ -258,21 +263,21 @@ ports_case = $(call SIM_FOURSTATE,ixm_reset_tb,$(2) $(CELL_MODELS) $(SRAM_MODELS
   +case=$(3) $(ports_plusargs),$(4)); status=$$?; \
   test $$status -eq 0 && tail -n 1 $(4) | grep -q '^reset_ports: PASS'
 
-# $(call ports_level,NAME,DESIGN) runs every case and every random start
-# seed, and fails when any of them fails
+# $(call ports_level,NAME,DESIGN) runs every case, the late hclk cases and
+# every random start seed, and fails when any of them fails
 define ports_level
 	@mkdir -p $(PORTS_DIR)/$(1)
 	@$(PYTHON) scripts/reset_case.py --fanin $(PORTS_FANIN) --out $(PORTS_DIR)/cases > /dev/null
 	@failed=0; runs=0; \
-	for run in $(PORTS_CASES) $(addprefix random_start:,$(PORTS_SEEDS)); do \
-	  case=$${run%%:*}; seed=1; log=$(PORTS_DIR)/$(1)/$$(echo $$run | tr : _).log; start=$$(date +%s); \
-	  if [ $$case = random_start ]; then \
-	    seed=$${run#*:}; two_state="$(call SIM_TWO_STATE,$$seed,$(TOP))"; \
-	  else \
-	    two_state="$(call SIM_TWO_STATE,1,$(PORTS_MACROS))"; \
-	  fi; \
+	for run in $(PORTS_CASES) $(addprefix late:,$(PORTS_LATE)) $(addprefix random_start:,$(PORTS_SEEDS)); do \
+	  name=$$run; seed=1; extra=""; two_state="$(call SIM_TWO_STATE,1,$(PORTS_MACROS))"; \
+	  case $$run in \
+	    late:*)         name=$${run#*:}; extra=+hclk_phase=$(PORTS_LATE_PHASE) ;; \
+	    random_start:*) name=random_start; seed=$${run#*:}; two_state="$(call SIM_TWO_STATE,$$seed,$(TOP))" ;; \
+	  esac; \
+	  log=$(PORTS_DIR)/$(1)/$$(echo $$run | tr : _).log; start=$$(date +%s); \
 	  runs=$$((runs + 1)); \
-	  if ( $(call ports_case,$(2),$$two_state,$$case +seed=$$seed,$$log) ); then \
+	  if ( $(call ports_case,$(2),$$two_state,$$name +seed=$$seed $$extra,$$log) ); then \
 	    echo "reset ports, $(1): $$run passed, $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    echo "reset ports, $(1): $$run FAILED ($$log)"; grep -m 5 'ERROR' $$log; failed=$$((failed + 1)); \

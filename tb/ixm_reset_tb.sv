@@ -150,6 +150,7 @@ module ixm_reset_tb;
   int           earliest_open [PORTS];
   int           latest_open [PORTS];
   int           high_at_fall [PORTS];
+  bit           high_at_last_fall [PORTS];
 
   // hclk port and its reset
   bit           hclk_armed;
@@ -749,11 +750,18 @@ module ixm_reset_tb;
   // Resets
   // ---------------------------------------------------------------------------
 
+  function automatic void count_open_ports();
+    for (int p = 0; p < PORTS; p++) begin
+      high_at_last_fall[p] = port_value(p) === 1'b1;
+      if (high_at_last_fall[p]) high_at_fall[p]++;
+    end
+  endfunction
+
   // Returns at the clk drive point where rst_n rises, held low for exactly
   // the given number of clk edges
   task automatic clk_reset(int cycles, bit now = 1'b0);
     if (!now) @(clk_drive);
-    for (int p = 0; p < PORTS; p++) if (port_value(p) === 1'b1) high_at_fall[p]++;
+    count_open_ports();
     rst_n = 1'b0;
     repeat (cycles) @(clk_drive);
     rst_n = 1'b1;
@@ -811,7 +819,7 @@ module ixm_reset_tb;
     ahb_resets++;
     #(clk_period / 10.0);
     note($sformatf("before the first reset: row_ready %b, pri_valid %b, idx_valid %b", row_ready, pri_valid, idx_valid));
-    for (int p = 0; p < PORTS; p++) if (port_value(p) === 1'b1) high_at_fall[p]++;
+    count_open_ports();
     rst_n = 1'b0;
     fork
       begin
@@ -1094,7 +1102,7 @@ module ixm_reset_tb;
       stop_player();
     join
     source_clear();
-    if (high_at_fall[0] == 0) fail("row_ready was not high when rst_n fell");
+    if (!high_at_last_fall[0]) fail("row_ready was not high when rst_n fell");
 
     note("rst_n with pri_valid high");
     start_player(traffic_case);
@@ -1104,7 +1112,7 @@ module ixm_reset_tb;
       stop_player();
     join
     source_clear();
-    if (high_at_fall[1] == 0) fail("pri_valid was not high when rst_n fell");
+    if (!high_at_last_fall[1]) fail("pri_valid was not high when rst_n fell");
 
     note("rst_n with idx_valid high");
     start_player(traffic_case);
@@ -1114,7 +1122,7 @@ module ixm_reset_tb;
       stop_player();
     join
     source_clear();
-    if (high_at_fall[2] == 0) fail("idx_valid was not high when rst_n fell");
+    if (!high_at_last_fall[2]) fail("idx_valid was not high when rst_n fell");
 
     // The clk domain keeps going; the word resent after the reset closes the
     // run in progress, so this traffic is not compared with the case
@@ -1141,6 +1149,7 @@ module ixm_reset_tb;
       stop_player();
     join
     source_clear();
+    if (!high_at_last_fall[2]) fail("idx_valid was not high when both resets fell");
 
     pri_stall_percent = 20;
     idx_stall_percent = 20;
