@@ -57,7 +57,7 @@ which ``scripts/reset_case.py`` writes with the reference model into the build
 folder before each check. ``wm_seq`` follows the newest row taken.
 
 The macro models run in two states from a random start, and the rest of the
-design in four (the tool notes, section 5). A macro read before the first
+design in four (Catfish-IXM tools, section 5). A macro read before the first
 write otherwise returns an unknown payload that the merge nodes cannot
 resolve (run 15), and on a netlist the nodes are flattened, so the bench's
 own form of that exception cannot be used. The ``random_start`` case runs
