@@ -1,5 +1,5 @@
 ================================================================
-Run 18: reset tests of release 1.1 at the ports, and their order
+Run 21: reset tests of release 1.1 at the ports, and their order
 ================================================================
 
 Release 1.1 gates ``row_ready``, ``pri_valid`` and ``idx_valid`` with a
