@@ -236,10 +236,12 @@ check-node-bad:
 # ----------------------------------------------------------------------------
 
 .PHONY: check-reset-ports check-reset-ports-rtl check-reset-ports-synth check-reset-ports-routed \
-        check-reset-ports-bad
+        check-reset-ports-bad check-reset-ports-early check-reset-ports-early-rtl \
+        check-reset-ports-early-synth check-reset-ports-early-routed
 
 PORTS_DIR   := $(CHECKS_DIR)/reset_ports
-PORTS_CASES ?= clk_alone ahb_alone mid_traffic first_access min_length both handshake_clk handshake_ahb
+PORTS_CASES ?= clk_alone ahb_alone mid_traffic first_access min_length both handshake_clk handshake_ahb \
+               row_sweep pri_sweep idx_sweep ready_wait early_release
 PORTS_SEEDS ?= 1 2 3 4 5 6 7 8
 
 # The cases that run again with hclk a clk cycle later, so that its edges
@@ -300,11 +302,15 @@ check-reset-ports-routed: $(CELL_MODELS)
 	@test -f $(FINAL_NETLIST) || { echo "check-reset-ports-routed: no $(FINAL_NETLIST)"; exit 1; }
 	$(call ports_level,routed,$(SIM_NETLIST_FLAGS) $(FINAL_NETLIST))
 
-# Three damaged copies of the RTL, each run in the case that should catch
-# it, and each passing only when that case fails:
+# Damaged copies of the RTL, each run in the case that should catch it, and
+# each passing only when that case fails:
 #   gate   the AND of each port with its reset copy taken out
 #   late   each port gated with the synchronized reset one clk cycle late
 #   ahb    ahb_resetn passed through two hclk flops before the register slave
+#   ready  row_ready's register loaded without the first configuration word
+#   spare  the row input's spare register kept through the reset
+#   stage  the pass-through stages' valids kept through the reset
+#   index  the index output stage's valid kept through the reset
 PORTS_BAD := $(CHECKS_DIR)/bad/reset_ports
 
 # $(call ports_bad,FORM,CASE,LINE) passes only when the case fails on the
@@ -322,7 +328,7 @@ define ports_bad
 endef
 
 check-reset-ports-bad: $(CELL_MODELS)
-	@mkdir -p $(PORTS_BAD)/gate $(PORTS_BAD)/late $(PORTS_BAD)/ahb
+	@mkdir -p $(addprefix $(PORTS_BAD)/,gate late ahb ready spare stage index)
 	@$(PYTHON) scripts/reset_case.py --fanin $(PORTS_FANIN) --out $(PORTS_DIR)/cases > /dev/null
 	for file in ixm_row_input ixm_pass_through ixm_index_out; do \
 	  sed 's/ & !port_rst;$$/;/' rtl/$$file.sv > $(PORTS_BAD)/gate/$$file.sv; \
@@ -335,9 +341,68 @@ check-reset-ports-bad: $(CELL_MODELS)
 	sed -e 's/^  assign rst = !ahb_resetn;$$/  logic [1:0] resetn_sync;\n  always_ff @(posedge hclk) resetn_sync <= {resetn_sync[0], ahb_resetn};\n  assign rst = !resetn_sync[1];/' \
 	    rtl/ixm_ahb_regs.sv > $(PORTS_BAD)/ahb/ixm_ahb_regs.sv
 	! cmp -s rtl/ixm_ahb_regs.sv $(PORTS_BAD)/ahb/ixm_ahb_regs.sv
+	sed 's/ready_register <= (config_seen | config_valid) & /ready_register <= /' \
+	    rtl/ixm_row_input.sv > $(PORTS_BAD)/ready/ixm_row_input.sv
+	! cmp -s rtl/ixm_row_input.sv $(PORTS_BAD)/ready/ixm_row_input.sv
+	sed "/^ *spare_valid <= 1'b0;$$/d" rtl/ixm_row_input.sv > $(PORTS_BAD)/spare/ixm_row_input.sv
+	sed "/^ *main_valid  <= 1'b0;$$/d" rtl/ixm_pass_through.sv > $(PORTS_BAD)/stage/ixm_pass_through.sv
+	sed "/^ *main_valid  <= 1'b0;$$/d" rtl/ixm_index_out.sv > $(PORTS_BAD)/index/ixm_index_out.sv
+	for form in spare/ixm_row_input stage/ixm_pass_through index/ixm_index_out; do \
+	  test $$(( $$(wc -l < rtl/$$(basename $$form).sv) - $$(wc -l < $(PORTS_BAD)/$$form.sv) )) -eq 1 || exit 1; \
+	done
 	$(call ports_bad,gate,mid_traffic,is 1 in the cycle in which rst_n fell)
 	$(call ports_bad,late,mid_traffic,is 1 in the cycle in which rst_n fell)
 	$(call ports_bad,ahb,first_access,in an ahb reset: ahb_readyout 0)
+	$(call ports_bad,ready,ready_wait,row_ready opened before a configuration word)
+	$(call ports_bad,spare,row_sweep,since the last clk reset)
+	$(call ports_bad,stage,pri_sweep,since the last clk reset)
+	$(call ports_bad,index,idx_sweep,idx beat)
+
+# The port reset copies released two clk edges before the logic's reset. In
+# the RTL each copy has two stages and u_reset_sync three, and in a netlist
+# each copy's select reads its first stage. The ports cannot show it, since
+# the register behind each port is cleared by the logic's reset and loaded
+# only once the logic runs, so these targets pass when the cases pass on the
+# damaged copy. The release order itself is judged by check-reset-order.
+PORTS_EARLY       := $(CHECKS_DIR)/early
+PORTS_EARLY_CASES := early_release ready_wait
+
+# $(call ports_early,LEVEL,DESIGN,CASES)
+define ports_early
+	@failed=0; \
+	for name in $(3); do \
+	  log=$(PORTS_EARLY)/$(1)_$$name.log; start=$$(date +%s); \
+	  if ( $(call ports_case,$(2),$(call SIM_TWO_STATE,1,$(PORTS_MACROS)),$$name,$$log) ); then \
+	    echo "reset ports early, $(1): $$name passed, $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "reset ports early, $(1): $$name FAILED ($$log)"; grep -m 5 'ERROR' $$log; failed=1; \
+	  fi; \
+	done; test $$failed -eq 0
+endef
+
+check-reset-ports-early: check-reset-ports-early-rtl check-reset-ports-early-synth check-reset-ports-early-routed
+
+check-reset-ports-early-rtl: $(CELL_MODELS)
+	@mkdir -p $(PORTS_EARLY)/rtl
+	@$(PYTHON) scripts/reset_case.py --fanin $(PORTS_FANIN) --out $(PORTS_DIR)/cases > /dev/null
+	sed -e 's/#(.STAGES(5)) u_reset_sync_\(row\|pri\|idx\)/#(.STAGES(2)) u_reset_sync_\1/' \
+	    -e 's/#(.STAGES(2), .LATE(1.b1)) u_reset_sync /#(.STAGES(3), .LATE(1'"'"'b1)) u_reset_sync /' \
+	    rtl/catfish_ixm.sv > $(PORTS_EARLY)/rtl/catfish_ixm.sv
+	test $$(grep -c 'STAGES(2)) u_reset_sync_' $(PORTS_EARLY)/rtl/catfish_ixm.sv) -eq 3
+	test $$(grep -c 'STAGES(3), .LATE' $(PORTS_EARLY)/rtl/catfish_ixm.sv) -eq 1
+	$(call ports_early,rtl,$(patsubst rtl/catfish_ixm.sv,$(PORTS_EARLY)/rtl/catfish_ixm.sv,$(RTL)),$(PORTS_EARLY_CASES))
+
+check-reset-ports-early-synth: $(CELL_MODELS)
+	@test -f $(SYNTH_NETLIST) || { echo "check-reset-ports-early-synth: no $(SYNTH_NETLIST)"; exit 1; }
+	@$(PYTHON) scripts/reset_case.py --fanin $(PORTS_FANIN) --out $(PORTS_DIR)/cases > /dev/null
+	$(PYTHON) scripts/early_release.py $(SYNTH_NETLIST) $(PORTS_EARLY)/synth/$(TOP).v
+	$(call ports_early,synth,$(SIM_NETLIST_FLAGS) $(PORTS_EARLY)/synth/$(TOP).v,$(PORTS_EARLY_CASES))
+
+check-reset-ports-early-routed: $(CELL_MODELS)
+	@test -f $(FINAL_NETLIST) || { echo "check-reset-ports-early-routed: no $(FINAL_NETLIST)"; exit 1; }
+	@$(PYTHON) scripts/reset_case.py --fanin $(PORTS_FANIN) --out $(PORTS_DIR)/cases > /dev/null
+	$(PYTHON) scripts/early_release.py $(FINAL_NETLIST) $(PORTS_EARLY)/routed/$(TOP).v
+	$(call ports_early,routed,$(SIM_NETLIST_FLAGS) $(PORTS_EARLY)/routed/$(TOP).v,$(PORTS_EARLY_CASES))
 
 # ----------------------------------------------------------------------------
 # Release order of the reset synchronizers

@@ -34,9 +34,18 @@ module ixm_reset_tb;
   localparam int MIN_HCLK_CYCLES = 4;
 
   // A clk port may be 1 only after the third clk edge that samples rst_n
-  // high: the logic is reset at the first two, and opens at the earliest in
-  // the cycle after the first cycle out of reset.
+  // high. The logic takes its reset at the first three (two synchronizer
+  // stages and late_reset), so a transfer at the fourth is the first that the
+  // logic can take.
   localparam int OPEN_EDGE = 3;
+
+  // The logic takes its reset at the second clk edge after rst_n falls
+  localparam int RESET_EDGE = 2;
+
+  // A configuration word reaches the clk domain through the request's
+  // two-flop synchronizer, so none arrives within two clk edges of the first
+  // hclk edge that samples ahb_resetn high
+  localparam int WORD_EDGES = 2;
 
   // Settling time before a port is judged after rst_n falls or it changes,
   // longer than the 20 ps that the cell models give a flop
@@ -152,8 +161,16 @@ module ixm_reset_tb;
   int           high_at_fall [PORTS];
   bit           high_at_last_fall [PORTS];
 
+  // row_ready after a clk reset, against the first configuration word
+  bit           ready_waiting;
+  int           ahb_release_cycle;
+  int           ready_word_min;
+  int           ready_word_max;
+  int           ready_word_samples;
+
   // hclk port and its reset
   bit           hclk_armed;
+  bit           hclk_resetting;
   bit           ahb_low_at_edge;
   int           ahb_resets;
   int           ahb_reset_samples;
@@ -184,9 +201,14 @@ module ixm_reset_tb;
   bit           idx_waiting;
   logic [255:0] waiting_pri_data;
   logic [130:0] waiting_idx_beat;
+  bit           took_row;
+  bit           took_pri;
+  bit           took_idx;
+  logic         sampled_row_ready;
 
   // Output backpressure
   bit           pri_hold;
+  bit           idx_hold;
   int           pri_stall_left;
   int           idx_stall_left;
 
@@ -254,6 +276,9 @@ module ixm_reset_tb;
                port_names[p], high_at_fall[p], clk_resets, earliest_open[p], latest_open[p]);
     $display("reset_ports: %0d exact replays, %0d beats compared, %0d transfers offered in an ahb reset, %0d taken in the first hclk cycle after one",
              exact_cases, exact_beats, offered_in_reset, first_cycle_taken);
+    if (ready_word_samples > 0)
+      $display("reset_ports: row_ready opened %0d to %0d clk edges after the hclk domain left reset, in %0d clk resets that it ended",
+               ready_word_min, ready_word_max, ready_word_samples);
     if (error_count == 0) begin
       $display("reset_ports: PASS: case %s", case_name);
     end else begin
@@ -356,9 +381,10 @@ module ixm_reset_tb;
   always @(negedge rst_n) rst_n_fell();
 
   task automatic rst_n_fell();
-    clk_armed  = 1'b1;
-    clk_closed = 1'b1;
-    rise_edges = 0;
+    clk_armed     = 1'b1;
+    clk_closed    = 1'b1;
+    ready_waiting = 1'b1;
+    rise_edges    = 0;
     clk_resets++;
     clk_reset_taken();
     fork
@@ -392,6 +418,9 @@ module ixm_reset_tb;
 
   function automatic void clk_edge();
     cycle++;
+    took_row = take_row;
+    took_pri = take_pri;
+    took_idx = take_idx;
 
     if (take_row) begin
       source_busy = 1'b0;
@@ -470,7 +499,7 @@ module ixm_reset_tb;
       pri_ready = 1'b1;
     end
 
-    if (!clk_armed) begin
+    if (!clk_armed || idx_hold) begin
       idx_ready = 1'b0;
     end else if (idx_stall_left > 0) begin
       idx_stall_left--;
@@ -491,6 +520,7 @@ module ixm_reset_tb;
     take_idx          = 1'b0;
     sampled_pri_valid = pri_valid;
     sampled_idx_valid = idx_valid;
+    sampled_row_ready = row_ready;
     if (!clk_armed) return;
 
     if (clk_closed) begin
@@ -498,6 +528,8 @@ module ixm_reset_tb;
       ports_closed("at a sample point");
       return;
     end
+
+    if (ready_waiting && row_ready === 1'b1) ready_opened();
 
     for (int p = 0; p < PORTS; p++) begin
       if ($isunknown(port_value(p))) fail($sformatf("%s is unknown outside reset", port_names[p]));
@@ -522,6 +554,24 @@ module ixm_reset_tb;
     sample_idx_data = idx_data;
     sample_idx_kind = idx_kind;
     sample_idx_last = idx_last;
+  endfunction
+
+  // After a clk reset row_ready opens only in the cycle after the first
+  // configuration word reaches the clk domain. No word is sent while the
+  // hclk domain is in reset, and the request's synchronizer takes two clk
+  // edges after the first hclk edge that samples ahb_resetn high.
+  function automatic void ready_opened();
+    int since_word;
+    ready_waiting = 1'b0;
+    since_word    = cycle - ahb_release_cycle;
+    if (hclk_resetting || since_word <= WORD_EDGES)
+      fail($sformatf("row_ready opened before a configuration word can have reached the clk domain (hclk domain in reset %b, %0d clk edges after it left reset)",
+                     hclk_resetting, since_word));
+    else if (ahb_release_cycle >= cycle - rise_edges) begin
+      ready_word_samples++;
+      if (since_word < ready_word_min) ready_word_min = since_word;
+      if (since_word > ready_word_max) ready_word_max = since_word;
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -597,6 +647,8 @@ module ixm_reset_tb;
   // ---------------------------------------------------------------------------
 
   function automatic void hclk_edge();
+    if (ahb_resetn === 1'b1 && hclk_resetting) ahb_release_cycle = cycle;
+    hclk_resetting  = ahb_resetn !== 1'b1;
     ahb_low_at_edge = ahb_resetn === 1'b0;
     if (ahb_low_at_edge) begin
       hclk_armed     = 1'b1;
@@ -815,13 +867,21 @@ module ixm_reset_tb;
   // ahb_resetn is low from time 0 and rst_n falls before the first clk
   // edge, on a state that the bench does not know. Both are held for their
   // minimum lengths.
+  // The logic runs one clk edge on its power-up state before its reset, and
+  // the RTL's own assertions, which hold only after a reset, are switched off
+  // until the logic has taken it.
   task automatic power_up();
     ahb_resets++;
+    $assertoff(0);
     #(clk_period / 10.0);
     note($sformatf("before the first reset: row_ready %b, pri_valid %b, idx_valid %b", row_ready, pri_valid, idx_valid));
     count_open_ports();
     rst_n = 1'b0;
     fork
+      begin
+        repeat (RESET_EDGE) @(clk_drive);
+        $asserton(0);
+      end
       begin
         repeat (MIN_CLK_CYCLES) @(clk_drive);
         rst_n = 1'b1;
@@ -1354,6 +1414,369 @@ module ixm_reset_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Falls of rst_n swept over a transfer
+  // ---------------------------------------------------------------------------
+
+  // Each sweep lowers rst_n at every clk drive point of one transfer, after a
+  // first pass without a reset has given its length. The state of the port at
+  // each fall is sorted into the classes below, and every class of a sweep
+  // must be met at least once.
+  localparam int CLASSES          = 5;
+  localparam int ROW_HOLD_RELEASE = 20;
+  localparam int BEAT_HOLD        = 3;
+  localparam int SWEEP_LIMIT      = 400;
+
+  string        class_names [CLASSES];
+  int           class_hits [CLASSES];
+  int           sweep_falls;
+  int           sweep_moved;
+  logic [23:0]  next_sequence;
+  bit           reference_ready [SWEEP_LIMIT + 1];
+  bit           sequence_running;
+
+  function automatic void classes_named(string n0, string n1, string n2, string n3, string n4);
+    class_names[0] = n0;
+    class_names[1] = n1;
+    class_names[2] = n2;
+    class_names[3] = n3;
+    class_names[4] = n4;
+    for (int i = 0; i < CLASSES; i++) class_hits[i] = 0;
+    sweep_falls = 0;
+    sweep_moved = 0;
+  endfunction
+
+  function automatic void class_met(int which);
+    class_hits[which]++;
+  endfunction
+
+  function automatic void sweep_summary(string sweep);
+    string line;
+    line = "";
+    for (int i = 0; i < CLASSES; i++) begin
+      line = {line, $sformatf("%s%s %0d", i == 0 ? "" : ", ", class_names[i], class_hits[i])};
+      if (class_hits[i] == 0) fail($sformatf("%s sweep never lowered rst_n with %s", sweep, class_names[i]));
+    end
+    $display("reset_ports: %s sweep: %0d falls of rst_n: %s", sweep, sweep_falls, line);
+    if (sweep_moved > 0) note($sformatf("%s sweep: %0d falls met a state other than the first pass's", sweep, sweep_moved));
+  endfunction
+
+  function automatic logic [255:0] sweep_row(bit flagged);
+    logic [255:0] beat;
+    beat                  = random256();
+    next_sequence         = next_sequence + 24'd1;
+    beat[23:0]            = next_sequence;
+    beat[HDR_OLD_FOLLOWS] = flagged;
+    beat[HDR_IS_OLD]      = 1'b0;
+    return beat;
+  endfunction
+
+  // The old-version beat keeps the row's sequence and locator and carries
+  // other columns
+  function automatic logic [255:0] old_version(logic [255:0] row);
+    logic [255:0] beat;
+    beat                  = random256();
+    beat[63:0]            = row[63:0];
+    beat[HDR_OLD_FOLLOWS] = 1'b0;
+    beat[HDR_IS_OLD]      = 1'b1;
+    return beat;
+  endfunction
+
+  // Returns once row_ready is open, every row taken has left and the given
+  // number of quiet clk cycles has passed
+  task automatic wait_settled(int quiet);
+    while (row_ready !== 1'b1 || !source_idle() || pri_expect.size() != 0) @(clk_drive);
+    wait_clk(quiet);
+  endtask
+
+  // The beat offered when rst_n falls stays offered, and must be the one
+  // row taken once row_ready opens
+  task automatic sweep_reset(bit keep_offered);
+    int beats_before;
+    source_queue.delete();
+    gap_left = 0;
+    if (!keep_offered) source_clear();
+    beats_before = beats_in;
+    sweep_falls++;
+    clk_reset(MIN_CLK_CYCLES, 1'b1);
+    pri_hold = 1'b0;
+    idx_hold = 1'b0;
+    if (source_busy) begin
+      while (source_busy) @(clk_drive);
+      if (beats_in != beats_before + 1)
+        fail($sformatf("%0d beats taken after the fall of rst_n, expected the one offered", beats_in - beats_before));
+    end else if (beats_in != beats_before) begin
+      fail($sformatf("%0d beats taken after the fall of rst_n with none offered", beats_in - beats_before));
+    end
+  endtask
+
+  // Rows back to back with pri_ready held low for their first 20 clk cycles,
+  // so that the pass-through and the skid buffer fill and row_ready falls,
+  // then rises again. The second row is flagged and its old-version beat
+  // follows it.
+  task automatic row_pass(int offset, output int length);
+    logic [255:0] flagged;
+    int           c;
+    wait_settled(8);
+    pri_hold = 1'b1;
+    source_push_beat(sweep_row(1'b0));
+    flagged = sweep_row(1'b1);
+    source_push_beat(flagged);
+    source_push_beat(old_version(flagged));
+    for (int i = 0; i < 9; i++) source_push_beat(sweep_row(1'b0));
+    @(clk_drive);
+    c = 0;
+    forever begin
+      if (c == ROW_HOLD_RELEASE) pri_hold = 1'b0;
+      if (offset < 0) begin
+        reference_ready[c] = row_ready === 1'b1;
+        if (source_idle()) break;
+      end else if (c == offset) begin
+        if ((row_ready === 1'b1) != reference_ready[c]) sweep_moved++;
+        if (row_valid === 1'b1 && row_ready === 1'b1) class_met(0);
+        if (took_row) class_met(1);
+        if (row_valid === 1'b1 && row_ready === 1'b0 && pri_hold) class_met(2);
+        if (!reference_ready[c] && reference_ready[c + 1]) class_met(3);
+        if (row_valid === 1'b1 && row_data[HDR_IS_OLD] && pending_flagged) class_met(4);
+        sweep_reset(1'b1);
+        break;
+      end
+      @(clk_drive);
+      c++;
+      if (c >= SWEEP_LIMIT) begin
+        fail("the row sequence did not end");
+        break;
+      end
+    end
+    length = c;
+  endtask
+
+  // rst_n falls in each cycle of a sequence of row beats
+  task automatic case_row_sweep();
+    int length;
+    int unused;
+    power_up();
+    replay(short_case);
+    next_sequence = wm_value + 24'd16;
+    classes_named("row offered with row_ready high", "row taken at the edge before",
+                  "row offered with the path full", "row_ready rising at the next edge",
+                  "old-version beat offered after its flagged row");
+    row_pass(-1, length);
+    note($sformatf("row sequence: %0d clk cycles from the first beat offered to the last taken", length));
+    reference_ready[length + 1] = 1'b1;
+    for (int k = 0; k <= length + 1; k++) row_pass(k, unused);
+    sweep_summary("row");
+    wait_settled(8);
+    clk_reset(MIN_CLK_CYCLES);
+    replay(short_case);
+  endtask
+
+  // One row, whose beat is held on pri_* against pri_ready low for three
+  // cycles and then taken
+  task automatic pri_pass(int offset, inout int release_at, output int length);
+    int c;
+    int taken_at;
+    wait_settled(8);
+    pri_hold = 1'b1;
+    source_push_beat(sweep_row(1'b0));
+    @(clk_drive);
+    c        = 0;
+    taken_at = -1;
+    forever begin
+      if (offset < 0 && release_at < 0 && pri_valid === 1'b1) release_at = c + BEAT_HOLD;
+      if (c == release_at) pri_hold = 1'b0;
+      if (offset < 0) begin
+        if (took_pri && taken_at < 0) taken_at = c;
+        if (taken_at >= 0 && c >= taken_at + 1) break;
+      end else if (c == offset) begin
+        if (pri_valid === 1'b1 && sampled_pri_valid !== 1'b1 && pri_ready === 1'b0) class_met(0);
+        if (pri_valid === 1'b1 && sampled_pri_valid === 1'b1 && pri_ready === 1'b0) class_met(1);
+        if (pri_valid === 1'b1 && pri_ready === 1'b1) class_met(2);
+        if (took_pri) class_met(3);
+        if (pri_valid === 1'b0 && pri_expect.size() != 0) class_met(4);
+        sweep_reset(1'b1);
+        break;
+      end
+      @(clk_drive);
+      c++;
+      if (c >= SWEEP_LIMIT) begin
+        fail("the pri beat was never taken");
+        break;
+      end
+    end
+    length = c;
+  endtask
+
+  // rst_n falls in each cycle of a beat on pri_*, from the row offered to
+  // the cycle after the beat is taken
+  task automatic case_pri_sweep();
+    int length;
+    int unused;
+    int release_at;
+    power_up();
+    replay(short_case);
+    next_sequence = wm_value + 24'd16;
+    classes_named("pri_valid in its first cycle with pri_ready low", "pri_valid held with pri_ready low",
+                  "pri beat offered with pri_ready high", "pri beat taken at the edge before",
+                  "row in the pipeline with pri_valid low");
+    release_at = -1;
+    pri_pass(-1, release_at, length);
+    note($sformatf("pri sequence: %0d clk cycles, pri_ready raised at cycle %0d", length, release_at));
+    for (int k = 0; k <= length; k++) pri_pass(k, release_at, unused);
+    sweep_summary("pri");
+    wait_settled(8);
+    clk_reset(MIN_CLK_CYCLES);
+    replay(short_case);
+  endtask
+
+  // Two rows and a FLUSH give a run of entries, whose first beat is held on
+  // idx_* against idx_ready low for three cycles. The start is aligned to an
+  // hclk drive point, so that the FLUSH crosses at the same phase each time.
+  task automatic flush_sequence();
+    sequence_running = 1'b1;
+    source_push_beat(sweep_row(1'b0));
+    source_push_beat(sweep_row(1'b0));
+    wait_source_idle();
+    while (pri_expect.size() != 0) @(clk_drive);
+    reg_write(REG_CTRL, 32'h1);
+    sequence_running = 1'b0;
+  endtask
+
+  task automatic idx_pass(int offset, inout int rise_at, inout int release_at, output int length);
+    int c;
+    int seen_rise;
+    wait_settled(8);
+    wait_clk(200);
+    @(hclk_drive);
+    @(clk_drive);
+    idx_hold = 1'b1;
+    fork
+      flush_sequence();
+    join_none
+    c         = 0;
+    seen_rise = -1;
+    forever begin
+      if (seen_rise < 0 && idx_valid === 1'b1) seen_rise = c;
+      if (offset < 0 && rise_at < 0 && seen_rise >= 0) begin
+        rise_at    = seen_rise;
+        release_at = seen_rise + BEAT_HOLD;
+      end
+      if (c == release_at) idx_hold = 1'b0;
+      if (offset < 0) begin
+        if (release_at >= 0 && c >= release_at + 4) break;
+      end else if (c == offset) begin
+        if (offset >= rise_at && seen_rise != rise_at) sweep_moved++;
+        if (idx_valid === 1'b1 && sampled_idx_valid !== 1'b1 && idx_ready === 1'b0) class_met(0);
+        if (idx_valid === 1'b1 && sampled_idx_valid === 1'b1 && idx_ready === 1'b0) class_met(1);
+        if (idx_valid === 1'b1 && idx_ready === 1'b1) class_met(2);
+        if (took_idx) class_met(3);
+        if (idx_valid === 1'b0 && seen_rise < 0) class_met(4);
+        while (sequence_running) @(clk_drive);
+        sweep_reset(1'b0);
+        break;
+      end
+      @(clk_drive);
+      c++;
+      if (c >= 20 * SWEEP_LIMIT) begin
+        fail("the run's first idx beat never came");
+        break;
+      end
+    end
+    idx_hold = 1'b0;
+    length   = c;
+  endtask
+
+  // rst_n falls in each cycle of the first beat of a run on idx_*, from two
+  // cycles before it is shown to the cycle after the next beat is taken
+  task automatic case_idx_sweep();
+    int length;
+    int rise_at;
+    int release_at;
+    power_up();
+    replay(short_case);
+    next_sequence = wm_value + 24'd16;
+    classes_named("idx_valid in its first cycle with idx_ready low", "idx_valid held with idx_ready low",
+                  "idx beat offered with idx_ready high", "idx beat taken at the edge before",
+                  "run closing with idx_valid low");
+    rise_at    = -1;
+    release_at = -1;
+    idx_pass(-1, rise_at, release_at, length);
+    wait_quiet(200);
+    note($sformatf("idx sequence: first beat shown %0d clk cycles after the start, idx_ready raised at cycle %0d",
+                   rise_at, release_at));
+    for (int k = rise_at - 2; k <= release_at + 2; k++) begin
+      idx_pass(k, rise_at, release_at, length);
+      wait_quiet(50);
+    end
+    sweep_summary("idx");
+    replay(short_case);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // row_ready and the first configuration word
+  // ---------------------------------------------------------------------------
+
+  // Both resets fall together, and ahb_resetn rises from 4 hclk cycles before
+  // rst_n to 16 after it, so that the configuration word resent after the
+  // reset arrives at a different time each time. A row is offered from the
+  // fall. Three resets of rst_n alone follow.
+  task automatic case_ready_wait();
+    power_up();
+    replay(short_case);
+    next_sequence = wm_value + 24'd16;
+    for (int d = -4; d <= 16; d++) begin
+      note($sformatf("ahb_resetn rises %0d hclk cycles after rst_n", d));
+      wait_settled(8);
+      source_push_beat(sweep_row(1'b0));
+      @(clk_drive);
+      @(hclk_drive);
+      fork
+        clk_reset(MIN_CLK_CYCLES);
+        ahb_reset(MIN_CLK_CYCLES / 2 + d, 1'b1);
+      join
+      while (!source_idle()) @(clk_drive);
+    end
+    for (int i = 0; i < 3; i++) begin
+      note("rst_n alone, with a row offered");
+      wait_settled(8);
+      source_push_beat(sweep_row(1'b0));
+      @(clk_drive);
+      clk_reset(MIN_CLK_CYCLES + i);
+      while (!source_idle()) @(clk_drive);
+    end
+    wait_settled(8);
+    replay(short_case);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets in mid-traffic for a copy released before the logic
+  // ---------------------------------------------------------------------------
+
+  // rst_n falls in mid-traffic with each port open in turn, and ahb_resetn is
+  // held 8 clk cycles past it, so that row_ready must stay low after the
+  // copies release. Run on a damaged copy whose port reset copies release
+  // before u_reset_sync, the case shows whether the ports can tell.
+  task automatic case_early_release();
+    power_up();
+    replay(short_case);
+    if (pri_stall_percent == 0) pri_stall_percent = 20;
+    if (idx_stall_percent == 0) idx_stall_percent = 20;
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("rst_n with %s high, ahb_resetn held past it", port_names[p]));
+      start_player(traffic_case);
+      wait_for_port(p, p == 2 ? 200 : 40, 40000);
+      if (p == 0) while (!(row_valid === 1'b1 && row_ready === 1'b1)) @(clk_drive);
+      fork
+        clk_reset(MIN_CLK_CYCLES, 1'b1);
+        ahb_reset(MIN_CLK_CYCLES / 2 + 4, 1'b1);
+        stop_player();
+      join
+      source_clear();
+      if (!high_at_last_fall[p]) fail($sformatf("%s was not high when rst_n fell", port_names[p]));
+    end
+    replay(traffic_case);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -1419,6 +1842,16 @@ module ixm_reset_tb;
     pri_waiting       = 1'b0;
     idx_waiting       = 1'b0;
     pri_hold          = 1'b0;
+    idx_hold          = 1'b0;
+    ready_waiting     = 1'b0;
+    ahb_release_cycle = 0;
+    ready_word_min    = 1_000_000;
+    ready_word_max    = 0;
+    ready_word_samples = 0;
+    hclk_resetting    = 1'b1;
+    took_row          = 1'b0;
+    took_pri          = 1'b0;
+    took_idx          = 1'b0;
     pri_stall_left    = 0;
     idx_stall_left    = 0;
     runs_since        = 0;
@@ -1439,6 +1872,8 @@ module ixm_reset_tb;
     player_running    = 1'b0;
     exact_cases       = 0;
     exact_beats       = 0;
+    next_sequence     = '0;
+    sequence_running  = 1'b0;
     for (int i = 0; i < 4; i++) offer_data[i] = slot_word(100 + i, 4 * i, 2, 0);
     offer_addr[0] = REG_SLOT0;
     offer_addr[1] = REG_SLOT1;
@@ -1457,6 +1892,11 @@ module ixm_reset_tb;
       "random_start":  case_random_start();
       "handshake_clk": case_handshake_clk();
       "handshake_ahb": case_handshake_ahb();
+      "row_sweep":     case_row_sweep();
+      "pri_sweep":     case_pri_sweep();
+      "idx_sweep":     case_idx_sweep();
+      "ready_wait":    case_ready_wait();
+      "early_release": case_early_release();
       default:         fail($sformatf("unknown case %s", case_name));
     endcase
 
