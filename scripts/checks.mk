@@ -412,7 +412,7 @@ check-reset-ports-early-routed: $(CELL_MODELS)
 
 ORDER_DIR     := $(CHECKS_DIR)/order
 ORDER_BAD_DIR := $(CHECKS_DIR)/bad/order
-ORDER_TASKS   := proof proof_skew cover_same cover_usual cover_skew
+ORDER_TASKS   := proof proof_skew cover_same cover_usual cover_fall cover_skew
 
 # Passes only on two proofs by induction and every cover reached
 check-reset-order:
@@ -423,9 +423,12 @@ check-reset-order:
 	    && grep -q 'successful proof by k-induction' $(ORDER_DIR)/reset_order_proof/logfile.txt \
 	    && grep -q 'successful proof by k-induction' $(ORDER_DIR)/reset_order_proof_skew/logfile.txt
 
-# A copy with three stages, whose first stage may sample the release two
-# cycles before u_reset_sync. Only a failed proof (status 2) passes.
+# A copy with four stages, whose first stage may sample the release two
+# cycles before u_reset_sync, and u_reset_sync without late_reset. Each
+# passes only as a failed proof (status 2).
 check-reset-order-bad:
 	@mkdir -p $(ORDER_BAD_DIR)
-	@$(call node_proof,scripts/reset_order.sby,$(ORDER_BAD_DIR)/reset_order,bad); \
-	  test $$status -eq 2 && test -f $(ORDER_BAD_DIR)/reset_order_bad/FAIL
+	@for task in bad bad_late; do \
+	  $(call node_proof,scripts/reset_order.sby,$(ORDER_BAD_DIR)/reset_order,$$task); \
+	  test $$status -eq 2 && test -f $(ORDER_BAD_DIR)/reset_order_$$task/FAIL || exit 1; \
+	done

@@ -3,13 +3,15 @@
 // ============================================================================
 
 module reset_order #(
-  parameter int COPY_STAGES = 4,
+  parameter int COPY_STAGES = 5,
+  parameter bit MAIN_LATE   = 1'b1,
   parameter int MAIN_FIRST  = 1,
   parameter int MAIN_LAST   = 2,
   parameter int COPY_FIRST  = 0,
   parameter int COPY_LAST   = 3,
   parameter bit STRICT      = 1'b0,
-  parameter int COVER_GAP   = 0
+  parameter int COVER_GAP   = 0,
+  parameter bit COVER_FALL  = 1'b0
 ) (
   input logic rst_n_next,
   input logic main_sees_next,
@@ -73,7 +75,7 @@ module reset_order #(
   logic main_rst;
   logic copy_rst;
 
-  ixm_reset_sync #(.STAGES(2)) u_main (
+  ixm_reset_sync #(.STAGES(2), .LATE(MAIN_LATE)) u_main (
     .clk         (clk),
     .rst_n_async (main_pin),
     .test_mode   (1'b0),
@@ -111,14 +113,24 @@ module reset_order #(
 
   assign copy_released = copy_before && !copy_rst;
 
-  // Step 0 starts with rst_n low and every flop in any state
+  // Step 0 starts with rst_n low and every flop in any state, late_reset
+  // included. main_rst is the logic's reset, late_reset's output.
+  //   release  a copy is never released while the logic is in reset
+  //   assert   the logic's reset rises only at an edge after the copy has
+  //            closed its port, so that no port is open at that edge
+  //   strict   a copy never releases in the same cycle as the logic
   always_comb begin
     if (step >= 3'd1) begin
-      assert (!(main_rst && !copy_rst));
+      release_order: assert (!(main_rst && !copy_rst));
+      assert_order: assert (!(main_rst && !main_before && !copy_before));
       if (STRICT) begin
-        assert (!(main_before && !copy_rst));
+        strict_order: assert (!(main_before && !copy_rst));
       end
-      cover (copy_released && !main_rst && gap == 3'(COVER_GAP));
+      if (COVER_FALL) begin
+        cover (main_rst && !main_before && copy_before && step == 3'd7);
+      end else begin
+        cover (copy_released && !main_rst && gap == 3'(COVER_GAP));
+      end
     end
   end
 
