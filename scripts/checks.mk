@@ -308,9 +308,10 @@ check-reset-ports-routed: $(CELL_MODELS)
 #   late   each port gated with the synchronized reset one clk cycle late
 #   ahb    ahb_resetn passed through two hclk flops before the register slave
 #   ready  row_ready's register loaded without the first configuration word
-#   spare  the row input's spare register kept through the reset
-#   stage  the pass-through stages' valids kept through the reset
-#   index  the index output stage's valid kept through the reset
+#   spare  the row input's spare register kept through a reset once full
+#   stage  the pass-through stages' valids kept through a reset once set
+#   index  the index output stage's valid kept through a reset once set
+# The last three still clear an unknown, so that the power-up reset works.
 PORTS_BAD := $(CHECKS_DIR)/bad/reset_ports
 
 # $(call ports_bad,FORM,CASE,LINE) passes only when the case fails on the
@@ -344,11 +345,14 @@ check-reset-ports-bad: $(CELL_MODELS)
 	sed 's/ready_register <= (config_seen | config_valid) & /ready_register <= /' \
 	    rtl/ixm_row_input.sv > $(PORTS_BAD)/ready/ixm_row_input.sv
 	! cmp -s rtl/ixm_row_input.sv $(PORTS_BAD)/ready/ixm_row_input.sv
-	sed "/^ *spare_valid <= 1'b0;$$/d" rtl/ixm_row_input.sv > $(PORTS_BAD)/spare/ixm_row_input.sv
-	sed "/^ *main_valid  <= 1'b0;$$/d" rtl/ixm_pass_through.sv > $(PORTS_BAD)/stage/ixm_pass_through.sv
-	sed "/^ *main_valid  <= 1'b0;$$/d" rtl/ixm_index_out.sv > $(PORTS_BAD)/index/ixm_index_out.sv
+	sed "s/^\( *\)spare_valid <= 1'b0;$$/\1spare_valid <= spare_valid === 1'b1;/" \
+	    rtl/ixm_row_input.sv > $(PORTS_BAD)/spare/ixm_row_input.sv
+	sed "s/^\( *\)main_valid  <= 1'b0;$$/\1main_valid  <= main_valid === 1'b1;/" \
+	    rtl/ixm_pass_through.sv > $(PORTS_BAD)/stage/ixm_pass_through.sv
+	sed "s/^\( *\)main_valid  <= 1'b0;$$/\1main_valid  <= main_valid === 1'b1;/" \
+	    rtl/ixm_index_out.sv > $(PORTS_BAD)/index/ixm_index_out.sv
 	for form in spare/ixm_row_input stage/ixm_pass_through index/ixm_index_out; do \
-	  test $$(( $$(wc -l < rtl/$$(basename $$form).sv) - $$(wc -l < $(PORTS_BAD)/$$form.sv) )) -eq 1 || exit 1; \
+	  test $$(grep -c "<= [a-z_]* === 1'b1;" $(PORTS_BAD)/$$form.sv) -eq 1 || exit 1; \
 	done
 	$(call ports_bad,gate,mid_traffic,is 1 in the cycle in which rst_n fell)
 	$(call ports_bad,late,mid_traffic,is 1 in the cycle in which rst_n fell)
@@ -356,7 +360,7 @@ check-reset-ports-bad: $(CELL_MODELS)
 	$(call ports_bad,ready,ready_wait,row_ready opened before a configuration word)
 	$(call ports_bad,spare,row_sweep,since the last clk reset)
 	$(call ports_bad,stage,pri_sweep,since the last clk reset)
-	$(call ports_bad,index,idx_sweep,idx beat)
+	$(call ports_bad,index,idx_sweep,idx beat with no row taken)
 
 # The port reset copies released two clk edges before the logic's reset. In
 # the RTL each copy has two stages and u_reset_sync three, and in a netlist

@@ -215,6 +215,7 @@ module ixm_reset_tb;
   // Counts since the last clk reset, as the status registers give them
   logic [255:0] pri_expect[$];
   int           runs_since;
+  int           rows_since;
   int           entries_since;
   int           errors_since;
   bit           pending_flagged;
@@ -398,6 +399,7 @@ module ixm_reset_tb;
   function automatic void clk_reset_taken();
     pri_expect.delete();
     runs_since      = 0;
+    rows_since      = 0;
     entries_since   = 0;
     errors_since    = 0;
     pending_flagged = 1'b0;
@@ -587,6 +589,7 @@ module ixm_reset_tb;
     end else begin
       if (pending_flagged) errors_since++;
       pending_flagged = beat[HDR_OLD_FOLLOWS];
+      rows_since++;
       pri_expect.push_back(beat);
       if (serial_newer(beat[23:0], wm_value)) wm_value = beat[23:0];
     end
@@ -618,6 +621,8 @@ module ixm_reset_tb;
 
     if (kind == 2'd3 || last !== (kind == KIND_DESCRIPTOR))
       fail($sformatf("idx beat with kind %0d and last %b", kind, last));
+    if (rows_since == 0)
+      fail($sformatf("idx beat with no row taken since the last clk reset: kind %0d data %h", kind, data));
     if (kind == KIND_ENTRY) entries_since++;
     if (kind == KIND_DESCRIPTOR) begin
       if (data[127:112] !== 16'(runs_since))
@@ -1855,6 +1860,7 @@ module ixm_reset_tb;
     pri_stall_left    = 0;
     idx_stall_left    = 0;
     runs_since        = 0;
+    rows_since        = 0;
     entries_since     = 0;
     errors_since      = 0;
     pending_flagged   = 1'b0;
