@@ -62,7 +62,7 @@ LAYOUT_VIEWER  ?= openroad -exit -no_init
 # review-capture, the four-state capture run, is a listed miss and stands apart
 OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset check-node reset-order \
               review-ports review-descriptor review-ready-proof docs-check review-capture-random \
-              check-reset-order check-reset-ports
+              check-reset-order check-reset-ports-rtl check-reset-ports-early-rtl
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -5,7 +5,7 @@
 
 """Write a damaged copy of a netlist in which each port reset copy gates its
 port with the output of its first stage instead of its last, so that it
-releases one clk edge after rst_n is sampled high, two edges before the
+releases at the first clk edge that samples rst_n high, two edges before the
 logic's reset falls."""
 
 import argparse
