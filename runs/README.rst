@@ -58,9 +58,10 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 sign-off                                                                              only, 27 checks passed
 20    20f84dd   bench, coverage,      n/a          n/a       n/a         n/a        n/a   n/a         joins case, F = 8 and 16
                 mutants                                                                               in CI, mutant 23 open
-21    fae899f   reset tests, RTL and  n/a          n/a       n/a         n/a        n/a   n/a         19 of 19 runs at each
-                netlists                                                                              level, release order
-                                                                                                      proved
+21    d71cac3   reset tests, RTL and  n/a          n/a       n/a         n/a        n/a   n/a         24 of 24 runs at each
+                netlists, proof                                                                       level, release order
+                                                                                                      proved, early copy not
+                                                                                                      seen at ports
 22    6f054c6   review tests of the   n/a          n/a       n/a         n/a        n/a   n/a         5 of 6 pass, capture run
                 reset copies                                                                          unknown in four states
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
