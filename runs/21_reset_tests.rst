@@ -13,8 +13,11 @@ adds the tests that the design review, section 4, gives for findings P1,
 P10, P11 and P15, and a proof of the release order for the current stage
 counts, which settles P2. The RTL is that of the release candidate (commit
 e0f2eb6 and the placement of commit cbed8b8), and the netlists are those of
-the candidate build at 8 threads, copied into the build folder. The tests
-were run from the files of commit d71cac3, with four processors or fewer.
+the candidate build at 8 threads, copied into the build folder: the routed
+netlist is that of the layout of commit 2b415d7, on the frozen outline. The
+release layout (commit dd160f7) differs from it in the buffering of
+``rst_n``, and run 24 gives the routed cases on that layout. The tests were
+run from the files of commit e3c51d0, with four processors or fewer.
 
 Every case passed on all three levels, 24 runs a level, and the proof holds
 in the specification's windows. Each damaged input failed as it must, with

@@ -58,7 +58,7 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 sign-off                                                                              only, 27 checks passed
 20    20f84dd   bench, coverage,      n/a          n/a       n/a         n/a        n/a   n/a         joins case, F = 8 and 16
                 mutants                                                                               in CI, mutant 23 open
-21    d71cac3   reset tests, RTL and  n/a          n/a       n/a         n/a        n/a   n/a         24 of 24 runs at each
+21    e3c51d0   reset tests, RTL and  n/a          n/a       n/a         n/a        n/a   n/a         24 of 24 runs at each
                 netlists, proof                                                                       level, release order
                                                                                                       proved, early copy not
                                                                                                       seen at ports
