@@ -50,6 +50,7 @@ endif
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
+include scripts/mutant_checks.mk
 
 PNR_DIR        ?= $(BUILD)/pnr
 PLACED_DEF     ?= $(PNR_DIR)/$(TOP)_placed.def
