@@ -58,6 +58,10 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 sign-off                                                                              only, 27 checks passed
 20    20f84dd   bench, coverage,      n/a          n/a       n/a         n/a        n/a   n/a         joins case, F = 8 and 16
                 mutants                                                                               in CI, mutant 23 open
+23    209ad7b   leaf proof, tree      n/a          n/a       n/a         n/a        n/a   n/a         leaf 2 keeps head and
+                simulation, mutants                                                                   requests, tree miter
+                                                                                                      misses the change,
+                                                                                                      mutant 23 open
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 11, written by ``signoff run
