@@ -51,6 +51,7 @@ ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
 include scripts/review_checks.mk
+include scripts/mutant_checks.mk
 
 PNR_DIR        ?= $(BUILD)/pnr
 PLACED_DEF     ?= $(PNR_DIR)/$(TOP)_placed.def

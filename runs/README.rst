@@ -64,6 +64,10 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                                                                                                       seen at ports
 22    6f054c6   review tests of the   n/a          n/a       n/a         n/a        n/a   n/a         5 of 6 pass, capture run
                 reset copies                                                                          unknown in four states
+23    209ad7b   leaf proof, tree      n/a          n/a       n/a         n/a        n/a   n/a         leaf 2 keeps head and
+                simulation, mutants                                                                   requests, tree miter
+                                                                                                      misses the change,
+                                                                                                      mutant 23 open
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 11, written by ``signoff run
