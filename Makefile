@@ -226,7 +226,9 @@ ci-equivalence:
 
 # Each step runs even when an earlier one failed, but for the steps that need
 # the netlist or the placement, which are counted as failed without a run.
-CI_STEPS := ci-signoff bench bench-sizes check-node synth place ci-equivalence early check-floorplan
+CI_STEPS := ci-signoff bench bench-sizes check-node check-reset-order check-reset-ports-rtl \
+            check-reset-ports-early-rtl review-ports review-descriptor review-ready-proof docs-check \
+            synth place ci-equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; blocked=""; \
