@@ -436,3 +436,26 @@ check-reset-order-bad:
 	  $(call node_proof,scripts/reset_order.sby,$(ORDER_BAD_DIR)/reset_order,$$task); \
 	  test $$status -eq 2 && test -f $(ORDER_BAD_DIR)/reset_order_$$task/FAIL || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# DRC windows
+# ----------------------------------------------------------------------------
+
+# Windows of the die that sign-off's DRC runs in DRC_RUNS have checked; the
+# die is the frozen outline
+DRC_RUNS      ?= $(sort $(wildcard $(CHECK_DIR)/drc_s*))
+DRC_DIE       := --width 479.736 --height 118.260
+DRC_BAD_DIR   := $(BUILD)/checks/bad/drc_windows
+
+drc-windows:
+	@test -n "$(DRC_RUNS)" || { echo "drc-windows: no DRC runs given"; exit 1; }
+	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIE) $(DRC_RUNS)
+
+# One run whose two cuts are the same window must stop the count
+drc-windows-bad:
+	@test -n "$(DRC_RUNS)" || { echo "drc-windows-bad: no DRC runs given"; exit 1; }
+	@rm -rf $(DRC_BAD_DIR) && mkdir -p $(DRC_BAD_DIR)/drc
+	@first=$$(ls $(firstword $(DRC_RUNS))/drc/window0.gds) && \
+	  ln -s $$(realpath $$first) $(DRC_BAD_DIR)/drc/window0.gds && \
+	  ln -s $$(realpath $$first) $(DRC_BAD_DIR)/drc/window1.gds
+	@! $(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIE) $(DRC_BAD_DIR) && echo "drc-windows-bad: failed as expected"
