@@ -454,58 +454,87 @@ coverage and mutants were not run, and none of the new tests above exists yet.
 4.1 Resolution in release 1.1
 -----------------------------
 
-The findings were settled in the RTL and documents of commit e0f2eb6 and the
-placement of commit cbed8b8, as listed below. A test named "not written" is
-still open and is listed in the README.
+The findings were settled in the RTL and documents of commit e0f2eb6, the
+placement of commit cbed8b8 and the layout timing of commit dd160f7, as
+listed below, with the test that covers each.
 
-+------+----------------------------------------------------------+----------------------------------------------------+
-| ID   | Resolution                                               | Test                                               |
-+======+==========================================================+====================================================+
-| P1   | Holds. The copies now have five stages against the two   | test=resets and check-reset pass (run 18). The     |
-|      | stages and late register of u_reset_sync (section 9.2).  | forced early release is not written.               |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P2   | Section 9.2 now counts the clock skew into d and gives   | None beyond the argument. A proof of the release   |
-|      | the release edges with it.                               | order is not written.                              |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P3   | Changed in the RTL. The ready of the last pass-through   | The twelve bench runs pass (run 18). The assertion |
-|      | stage and of the index output stage is ANDed with the    | and its bad form are not written.                  |
-|      | port's reset, so a late copy only delays the port.       |                                                    |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P4   | Changed in the RTL. ``late_reset`` in u_reset_sync       | A timing report of the routed layout with the      |
-|      | asserts rst one clk edge after the copies, which rst_n   | clear arcs timed (run 18). Sign-off does not time  |
-|      | clears at once. The order then rests on the delay from   | through clear pins, and the report is not a        |
-|      | rst_n to each pin plus its budget being within one       | project check yet.                                 |
-|      | period of the delay from rst_n to late_reset (run 18).   |                                                    |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P5   | Section 9.2 states that a pulse shorter than the minimum | None.                                              |
-|      | has no specified outcome.                                |                                                    |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P6   | Holds.                                                   | As in the review.                                  |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P7   | Changed in the placement. Each output's register, reset  | make port-report (run 18).                         |
-|      | copy and gate are moved to its pin after timing-driven   |                                                    |
-|      | placement, 2.1 to 13.7 µm from it.                       |                                                    |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P8   | Sections 3 and 14 now name the 17 flops that are not     | check-scan (run 18).                               |
-|      | scan flops and the stage and late parameters.            |                                                    |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P9   | Holds.                                                   | The proof is not written as a project check.       |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P10, | Hold.                                                    | test=resets and test=errors pass (run 18). The     |
-| P11  |                                                          | resets in each cycle of a row and of an output     |
-|      |                                                          | beat are not written.                              |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P12  | The interface description now gives idx_kind and         | Not written.                                       |
-|      | idx_last as meaningful only with idx_valid.              |                                                    |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P13  | Holds.                                                   | As in the review.                                  |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P14  | Holds.                                                   | The capture-mode simulation is not written.        |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P15  | Section 2.3 of the interface description now says when   | Not written.                                       |
-|      | the copies release and that row_ready waits for the      |                                                    |
-|      | first configuration word.                                |                                                    |
-+------+----------------------------------------------------------+----------------------------------------------------+
-| P16  | The magnitude is written in words.                       | The documents parse without an error in docutils,  |
-|      |                                                          | run by hand. It is not a project check.            |
-+------+----------------------------------------------------------+----------------------------------------------------+
++------------+------------------------------------------------------------+------------------------------------------------------+
+| ID         | Resolution                                                 | Test                                                 |
++============+============================================================+======================================================+
+| P1         | Holds. The copies now have five stages against the two     | make check-reset-ports-early runs copies that        |
+|            | stages and late register of u_reset_sync (section 9.2).    | release two clk edges before the logic: every port   |
+|            |                                                            | rule still holds on the RTL and both netlists, so an |
+|            |                                                            | early release cannot be seen at the ports (run 21).  |
+|            |                                                            | The order rests on make check-reset-order, whose bad |
+|            |                                                            | form with a four-stage copy fails (run 21).          |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P2         | Section 9.2 now counts the clock skew into d and gives the | make check-reset-order proves by k-induction that a  |
+|            | release edges with it.                                     | five-stage copy never releases while late_reset      |
+|            |                                                            | holds the logic in reset, in the windows of section  |
+|            |                                                            | 9.2, with a cover of a release in one cycle. Its bad |
+|            |                                                            | form fails with a four-stage copy and with           |
+|            |                                                            | u_reset_sync without late_reset (run 21).            |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P3         | Changed in the RTL. The ready of the last pass-through     | make review-ports binds port and last-stage          |
+|            | stage and of the index output stage is ANDed with the      | assertions into a bench of its own with 12           |
+|            | port's reset, so a late copy only delays the port.         | mid-traffic resets and copies released late or       |
+|            |                                                            | early: 0 violations. review-ports-bad fails on both  |
+|            |                                                            | damaged readies (run 22).                            |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P4         | Changed in the RTL. late_reset in u_reset_sync asserts rst | make reset-order times the clear arcs of the routed  |
+|            | one clk edge after the copies, which rst_n clears at once. | layout at SS and FF and is one of the own checks;    |
+|            | The order rests on the delay from rst_n to each pin plus   | reset-order-bad fails on a budget that breaks the    |
+|            | its budget being within one period of the delay from rst_n | order (runs 18 and 24). Sign-off does not time       |
+|            | to late_reset. The layout times the clear arcs, so rst_n's | through clear pins.                                  |
+|            | one-period bound holds at the ports (run 24).              |                                                      |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P5         | Section 9.2 states that a pulse shorter than the minimum   | None.                                                |
+|            | has no specified outcome.                                  |                                                      |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P6         | Holds.                                                     | As in the review.                                    |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P7         | Changed in the placement. Each output's register, reset    | make port-report (runs 18 and 24).                   |
+|            | copy and gate are moved to its pin after timing-driven     |                                                      |
+|            | placement, 2.2 to 13.8 µm from it (run 24).                |                                                      |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P8         | Sections 3 and 14 now name the 17 flops that are not scan  | check-scan (runs 18 and 24).                         |
+|            | flops and the stage and late parameters.                   |                                                      |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P9         | Holds.                                                     | make review-ready-proof proves by k-induction from a |
+|            |                                                            | free state that ready_register equals config_seen &  |
+|            |                                                            | !spare_valid after the first edge; its bad form      |
+|            |                                                            | fails at step 1 (run 22).                            |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P10, P11   | Hold.                                                      | row_sweep, pri_sweep and idx_sweep in make           |
+|            |                                                            | check-reset-ports lower rst_n in each cycle of a row |
+|            |                                                            | sequence and of a beat held on pri_* and idx_*, and  |
+|            |                                                            | pass on the RTL and both netlists with an exact      |
+|            |                                                            | replay after the reset (runs 21 and 24). Their bad   |
+|            |                                                            | forms fail in check-reset-ports-bad.                 |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P12        | The interface description now gives idx_kind and idx_last  | make review-descriptor holds a descriptor, lowers    |
+|            | as meaningful only with idx_valid.                         | rst_n in the next cycle and expects idx_valid low at |
+|            |                                                            | once and idx_kind and idx_last 0 from the third edge |
+|            |                                                            | of the logic's reset: 8 cases pass, and the bad form |
+|            |                                                            | fails (run 22).                                      |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P13        | Holds.                                                     | As in the review.                                    |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P14        | Holds.                                                     | make review-capture-random runs the synthesized      |
+|            |                                                            | netlist with test_mode 1 and one-cycle pulses from a |
+|            |                                                            | two-state random start: the ports are low in each    |
+|            |                                                            | pulse and equal their registers after it. Its bad    |
+|            |                                                            | form fails. The four-state form, make                |
+|            |                                                            | review-capture, fails on an unknown index output     |
+|            |                                                            | from the merge nodes and is a listed miss (run 22).  |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P15        | Section 2.3 of the interface description now says when the | ready_wait in make check-reset-ports checks that     |
+|            | copies release and that row_ready waits for the first      | row_ready stays low until a configuration word can   |
+|            | configuration word.                                        | have reached the clk domain, on the RTL and both     |
+|            |                                                            | netlists (runs 21 and 24); its bad form fails in     |
+|            |                                                            | check-reset-ports-bad.                               |
++------------+------------------------------------------------------------+------------------------------------------------------+
+| P16        | The magnitude is written in words.                         | make docs-check parses every document with docutils  |
+|            |                                                            | and fails on any message; docs-check-bad fails on    |
+|            |                                                            | the undefined substitution (run 22). It runs in CI.  |
++------------+------------------------------------------------------------+------------------------------------------------------+
