@@ -91,7 +91,7 @@ puts $channel "Port groups at the $view_corner corner, [file tail $sdc_file]"
 puts $channel $header
 puts $header
 
-foreach pattern [concat $pins_west $pins_east] {
+foreach pattern [concat $pins_west $pins_east ahb_*] {
   set group [string trimright $pattern _*]
   foreach direction {input output} {
     set ports [get_ports -quiet -filter "direction == $direction" $pattern]
