@@ -14,12 +14,12 @@ everything seen at the ports in the interface description.
 
 The block is one flat hard macro in ASAP7 at 1.0 GHz, named ``catfish_ixm``
 as level, top module and sign-off configuration. It holds 12
-``fakeram_256x128`` and 2 ``fakeregfile_128x64`` macros and 60,733 standard
+``fakeram_256x128`` and 2 ``fakeregfile_128x64`` macros and 60,482 standard
 cells after synthesis, at merge-tree fan-in F = 10.
 
 Every figure below comes from the layout that the whole sign-off judged in
-run 11 (commit 8655238), which release 1.0 (commit 3a19001) rebuilds
-unchanged from a clean checkout in run 14. Figures that rest on the kit's
+run 24 (the layout of commit dd160f7), which a clean checkout of release 1.1
+rebuilds and signs off in run 27. Figures that rest on the kit's
 abstract SRAM models are estimates (section 9).
 
 2. Outline, pins and supplies
@@ -68,7 +68,7 @@ chip routes nothing across the block and joins it only at its pins.
 
 ``VDD`` and ``VSS`` are on M9, as the block's own vertical straps of 1.6 µm,
 each rail at a 10.8 µm pitch, over the full core height (y 1.07 to
-117.19 µm). Sign-off counts 44 ``VDD`` and 45 ``VSS`` pin shapes (run 11). The chip's grid must join every strap of
+117.19 µm). Sign-off counts 44 ``VDD`` and 45 ``VSS`` pin shapes (run 24). The chip's grid must join every strap of
 both rails, from bumps or its own straps, because the block's drop figure
 takes each strap as a source. The grid inside the block is sized in the
 specification, section 10.5.
@@ -133,20 +133,21 @@ or the hold of ``rst_n``, passes only where neither side has one. ``make
 model-check-bad`` judges the shift mode with the ``func`` model and the slow
 corner with the fast model, and must see both fail.
 
-On the release 1.1 layout (commit c08c813) every model lies within 0.6 ps of
-the reference (run 17), as listed below. The outputs of the models are up to
-14.8 ps worse than flat timing with the credit, which is the safe side.
+On the release 1.1 layout every model lies within 0.7 ps of the reference
+(``make model-check`` on the layout of run 24), as listed below. The outputs
+of the models are up to 28.2 ps worse than flat timing with the credit
+(``scan_out``; 12.2 ps on the data outputs), which is the safe side.
 
 ===========  ======  ===========================  ======================
 Mode         Corner  Largest difference from the  Outputs, model less
                      reference (ps)               flat timing (ps)
 ===========  ======  ===========================  ======================
-``func``     SS      -0.6                         -14.8
-``func``     FF      -0.3                         -10.9
-``capture``  SS      -0.6                         -14.8
-``capture``  FF      -0.3                         -10.9
-``shift``    SS      -0.6                         -14.8
-``shift``    FF      -0.3                         -10.9
+``func``     SS      -0.7                         -28.2
+``func``     FF      -0.4                         -16.0
+``capture``  SS      -0.6                         -28.2
+``capture``  FF      -0.4                         -16.0
+``shift``    SS      -0.6                         -28.2
+``shift``    FF      -0.4                         -16.0
 ===========  ======  ===========================  ======================
 
 4. Clocks and schedule
@@ -166,32 +167,33 @@ Clock       Period    Modes                       Use
 The schedule gives each sink class a target latency from the clock port at SS
 with the late derate (the specification, section 11). The SRAM clock pins are
 scheduled 50 ps ahead of the flops, so that the read data leaves the macro
-early in the cycle. The measured latencies of run 11 are summarized below by
+early in the cycle. The measured latencies of run 24 are summarized below by
 sink class and by port group. The SRAM figures rest on the kit's abstract
 SRAM model and are estimates.
 
 =========================  =====  =====  ===========  ===========  ===========  ===========
 Sink class or port group   Clock  Sinks  Target (ps)  Min (ps)     Max (ps)     Mean (ps)
 =========================  =====  =====  ===========  ===========  ===========  ===========
-clk flops                  clk    19488  290          268.1        307.9        290.4
-SRAM clock pins            clk    16     240          220.8        248.1        233.5
-hclk flops                 hclk   257    150          110.6        114.3        112.1
-``row_*`` inputs           clk    517    290          279.8        291.7        282.0
-``row_*`` outputs          clk    3      290          291.0        302.4        295.0
-``pri_*`` inputs           clk    2      290          294.3        295.5        294.9
-``pri_*`` outputs          clk    258    290          292.5        302.4        293.6
-``idx_*`` inputs           clk    51     290          295.0        297.5        296.5
-``idx_*`` outputs          clk    132    290          294.9        302.4        297.3
-``wm_seq``                 clk    24     290          294.8        296.0        295.5
-``ahb_*`` inputs           hclk   87     150          110.8        114.3        112.8
-``ahb_*`` outputs          hclk   34     150          111.8        114.3        113.5
+clk flops                  clk    19505  290          284.8        318.9        298.5
+SRAM clock pins            clk    16     240          222.1        250.4        238.8
+hclk flops                 hclk   257    78           76.1         79.9         78.3
+``row_*`` inputs           clk    518    290          290.1        300.0        292.8
+``row_*`` outputs          clk    2      290          298.1        298.1        298.1
+``pri_*`` inputs           clk    2      290          308.2        310.7        309.4
+``pri_*`` outputs          clk    258    290          305.2        308.3        306.7
+``idx_*`` inputs           clk    51     290          304.6        313.1        307.7
+``idx_*`` outputs          clk    132    290          307.9        312.4        309.3
+``wm_seq``                 clk    24     290          309.1        313.3        311.7
+``ahb_*`` inputs           hclk   87     78           76.1         79.3         78.2
+``ahb_*`` outputs          hclk   34     78           76.7         79.0         78.0
 =========================  =====  =====  ===========  ===========  ===========  ===========
 
-Insertion is at most 307.9 ps against the 350 ps cap, and every sink lies
-within 39.8 ps (``clk``) and 3.7 ps (``hclk``) of one offset from its target,
-against a window of 80 ps (run 11). The ``hclk`` flops run early of their
-target, because the ``hclk`` tree is short. The schedule view lists every
-SRAM clock pin and port register.
+Insertion is at most 318.9 ps against the 350 ps cap, and every sink lies
+within 46.8 ps (``clk``) and 3.8 ps (``hclk``) of one offset from its target,
+against a window of 80 ps (run 24). The ``hclk`` target is the mean of its
+tree as built, because no path times ``hclk`` against ``clk`` and the bus
+budgets count from the mean arrival (the specification, section 11). The
+schedule view lists every SRAM clock pin and port register.
 
 5. Port timing
 ==============
@@ -207,32 +209,38 @@ constraints.
 Ports        Edge   Clock  Budget (ps)   Setup slack  Hold slack
                                          at SS (ps)   at FF (ps)
 ===========  =====  =====  ============  ===========  ==========
-``row_*``    west   clk    400           +82.8        +25.9
-``pri_*``    east   clk    500           +88.6        +23.9
-``idx_*``    east   clk    500           +82.5        +18.4
-``wm_seq``   east   clk    450           +261.1       +21.0
-``ahb_*``    south  hclk   1,000         +432.6       +8.3
+``row_*``    west   clk    400           +77.1        +19.2
+``pri_*``    east   clk    500           +64.4        +29.0
+``idx_*``    east   clk    500           +48.0        +29.0
+``wm_seq``   east   clk    450           +202.5       +27.9
+``ahb_*``    south  hclk   1,000         +448.5       +11.6
 ===========  =====  =====  ============  ===========  ==========
 
 The slacks are the worst of each group's inputs and outputs in the layout
-tool's flat timing of run 11, with the parasitics that the flow extracts. The first and last register of every ``row_*``, ``pri_*``,
-``idx_*`` and ``wm_seq`` port stands in a strip along the port's edge, so
-this timing does not depend on the inside of the block. The mean distance
-from pin to register is 12 to 23 µm for the buses and ``wm_seq``; the few
-registers behind the single ready and valid pins sit along the strip up to
-113 µm away (run 11).
+tool's flat timing (``make port-report`` on the layout of run 24), with the
+parasitics that the flow extracts and the clear pins' arcs timed. The worst
+setup slack of ``row_*``, ``pri_*`` and ``idx_*`` is that of ``rst_n``'s
+one-period bound through the reset copies to ``row_ready``, ``pri_valid``
+and ``idx_valid``; the worst paths launched by ``clk`` to those three pins
+have 335.8, 233.7 and 240.2 ps. The first and last register of every
+``row_*``, ``pri_*``, ``idx_*`` and ``wm_seq`` port stands in a strip along
+the port's edge, and the register, reset copy and gate behind each of
+``row_ready``, ``pri_valid`` and ``idx_valid`` stand within 14 µm of its pin,
+so this timing does not depend on the inside of the block. The mean distance
+from pin to register is 18 to 36 µm for the buses and ``wm_seq`` (run 24).
 
 The Liberty models give the same slack as the flat timing within 0.7 ps on
 every group at both corners, once clock reconvergence pessimism is left out of
-the flat timing (run 13, on the layout of run 11). With it, the flat timing
-of outputs is up to 19 ps better, because it credits the clock trunk shared by
+the flat timing (section 3). With it, the flat timing of outputs is up to
+28.2 ps better, because it credits the clock trunk shared by
 the launching register and the reference of the budgets, which lies inside
 the block. The model is pessimistic by that amount and never optimistic.
 
 At the chip's level the budgets become plain delays. An input delay is the
 budget plus the mean clock arrival of the port registers (late for setup,
 early for hold), and an output delay is the budget less it (early for setup,
-late for hold). At SS these arrivals are listed in the record of run 13. The
+late for hold). At SS these arrivals are the means of section 4 and are listed per
+register in the schedule view. The
 model's arcs carry no on-chip derate, so the chip must put its own cell
 derate (5% in the block's constraints) on the instance.
 
@@ -288,7 +296,7 @@ at the built F = 10 (the specification, section 8.2). A longer lag slows the
 row input through ``row_ready`` and never reorders or drops anything.
 ``wm_seq`` is sampled on every ``clk`` edge and may move by any amount in any
 cycle. At this lag the testbench's workload gave 466 entries per 1,000
-cycles in the sign-off bench of run 11, against the rated 400.
+cycles in the sign-off bench of run 24, against the rated 400.
 
 ``row_*``, ``pri_*`` and ``idx_*`` are valid/ready interfaces. Once valid is 1
 it stays 1 with its data until the beat is transferred, and the merge unit must
@@ -316,7 +324,7 @@ from one source in shift.
 ====================
 
 The block's power at the testbench's workload, at the signed-off period and
-with the extracted parasitics, is 105.9 mW (run 11), an estimate because
+with the extracted parasitics, is 106.0 mW (run 24), an estimate because
 the macros' share is taken from the requirements. The IR analysis adds the
 macro power below, as the kit's SRAM models give none.
 
@@ -329,7 +337,7 @@ Total                                                   45.0
 ==========================  =====  ===================  ==========
 
 The static drop inside the block, from its M9 straps to the cell rails, is
-0.73% on ``VDD`` and 0.68% on ``VSS`` of the 0.7 V supply (run 11),
+0.71% on ``VDD`` and 0.59% on ``VSS`` of the 0.7 V supply (run 24),
 against the block's limit of 2% per rail. This is the share of the chip's
 drop budget that the block uses. The chip's own grid and bumps come on top,
 up to the M9 straps.

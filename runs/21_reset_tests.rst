@@ -457,5 +457,9 @@ own-checks``). The netlist forms stay targets of their own.
 - The netlists are those of the candidate build, copied and not rebuilt
   here. The four-state reset check (``make check-reset``) and sign-off were
   not run in this run.
-- The tests that the design review, section 4.1, lists as not written for
-  P3, P9, P12, P14 and P16 are not part of this run and stay open.
+- The tests that the design review, section 4.1, lists for P3, P9, P12,
+  P14 and P16 are not part of this run; run 22 adds them.
+- The bench repeats the main bench's bus and row drivers and the package's
+  register constants (the duplicates listing pairs about 45 runs of lines
+  with ``tb/catfish_ixm_tb.sv``), because it must drive the netlists at the
+  ports and cannot import the package there. The two are not shared.

@@ -68,9 +68,12 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 simulation, mutants                                                                   requests, tree miter
                                                                                                       misses the change,
                                                                                                       mutant 23 open
+24    dd160f7   GDS, sign-off with    +39.9        0         +12.3       n/a        0     12,581      SIGNOFF PASS, record
+                the record, own                                                                       written; clear arcs
+                checks                                                                                timed, order 181.7 ps
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
-``signoff.csv`` holds the figures of run 11, written by ``signoff run
+``signoff.csv`` holds the figures of run 24, written by ``signoff run
 --record``, and the record check of later runs compares with it.
 ``04_signoff_report_excerpt.txt`` and ``11_signoff_report_excerpt.txt`` hold
 the verdict lines of runs 04 and 11. ``layout.png`` is the routed layout of
