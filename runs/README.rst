@@ -75,6 +75,7 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
 
 ``signoff.csv`` holds the figures of run 24, written by ``signoff run
 --record``, and the record check of later runs compares with it.
-``04_signoff_report_excerpt.txt`` and ``11_signoff_report_excerpt.txt`` hold
-the verdict lines of runs 04 and 11. ``layout.png`` is the routed layout of
-run 11 with its clock wires (``make final-picture``).
+``04_signoff_report_excerpt.txt``, ``11_signoff_report_excerpt.txt`` and
+``24_signoff_report_excerpt.txt`` hold the verdict lines of runs 04, 11 and
+24. ``layout.png`` is the routed layout of run 24 with its clock wires
+(``make final-picture``).
