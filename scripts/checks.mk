@@ -449,7 +449,9 @@ DRC_BAD_DIR   := $(BUILD)/checks/bad/drc_windows
 
 drc-windows:
 	@test -n "$(DRC_RUNS)" || { echo "drc-windows: no DRC runs given"; exit 1; }
-	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIE) $(DRC_RUNS)
+	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIE) --def $(FINAL_DEF) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  $(DRC_RUNS)
 
 # One run whose two cuts are the same window must stop the count
 drc-windows-bad:

@@ -16,6 +16,8 @@ import math
 import os
 import sys
 
+import re
+
 import klayout.db as db
 
 WINDOW_UM = 10.0
@@ -44,10 +46,41 @@ def window_of(path):
     return int(c.x // WINDOW_UM), int(c.y // WINDOW_UM)
 
 
+def macro_boxes(def_path, lef_paths):
+    """Placed boxes of the DEF's instances of the macros that the LEFs size."""
+    sizes = {}
+    for lef in lef_paths:
+        name = None
+        for line in open(lef):
+            m = re.match(r"\s*MACRO\s+(\S+)", line)
+            if m:
+                name = m.group(1)
+            m = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if m and name:
+                sizes[name] = (float(m.group(1)), float(m.group(2)))
+    boxes, dbu = [], 1000.0
+    for line in open(def_path):
+        m = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+        if m:
+            dbu = float(m.group(1))
+        m = re.match(r"\s*- \S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        if m and m.group(1) in sizes:
+            w, h = sizes[m.group(1)]
+            if m.group(4) in ("E", "W", "FE", "FW"):
+                w, h = h, w
+            x, y = int(m.group(2)) / dbu, int(m.group(3)) / dbu
+            boxes.append(db.DBox(x, y, x + w, y + h))
+    if not boxes:
+        sys.exit(f"drc_windows: no macro of {' '.join(lef_paths)} placed in {def_path}")
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--width", type=float, required=True, help="die width, um")
     parser.add_argument("--height", type=float, required=True, help="die height, um")
+    parser.add_argument("--def", dest="def_path", help="placed DEF, to find the windows over macros")
+    parser.add_argument("--lef", action="append", default=[], help="a LEF that sizes macros (repeated)")
     parser.add_argument("runs", nargs="+", help="output folders of sign-off DRC runs")
     args = parser.parse_args()
 
@@ -73,6 +106,16 @@ def main():
         seen |= windows
     print(f"covered {len(seen)} of {total} windows ({100.0 * len(seen) / total:.1f}%)")
     empty = sorted(set((x, y) for x in range(columns) for y in range(lines)) - seen)
+    if args.def_path:
+        boxes = macro_boxes(args.def_path, args.lef)
+        over = 0
+        for x, y in empty:
+            window = db.DBox(x * WINDOW_UM, y * WINDOW_UM, (x + 1) * WINDOW_UM, (y + 1) * WINDOW_UM)
+            window = window & db.DBox(0, 0, args.width, args.height)
+            covered = sum((window & box).area() for box in boxes if window.overlaps(box))
+            if covered >= 0.5 * window.area():
+                over += 1
+        print(f"unchecked windows at least half over macros: {over} of {len(empty)}")
     print("unchecked, by column: " + " ".join(
         f"{x}:{sum(1 for e in empty if e[0] == x)}" for x in range(columns)
         if any(e[0] == x for e in empty)))
