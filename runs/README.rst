@@ -71,6 +71,8 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
 24    dd160f7   GDS, sign-off with    +39.9        0         +12.3       n/a        0     12,581      SIGNOFF PASS, record
                 the record, own                                                                       written; clear arcs
                 checks                                                                                timed, order 181.7 ps
+26    1f6636d   sign-off at the       +39.9        0         +12.3       n/a        0     12,581      SIGNOFF PASS --release,
+                release bars                                                                          mutants 28 of 30, 19 of 20
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 24, written by ``signoff run
