@@ -684,7 +684,7 @@ Every run left complete and in order. The rate held up to L = 2,986 at F = 16,
 first group of the next run arrives 10 cycles after the close.
 
 The block's testbench runs its workload at the lag limit of the built F, 1,142
-cycles at F = 10. In the sign-off bench of run 11 the workload gave 466
+cycles at F = 10. In the sign-off bench of run 24 the workload gave 466
 entries per 1,000 cycles, and the lag run, at three times the limit, gave
 308 with every beat still matching the reference model.
 
@@ -770,9 +770,10 @@ follows the fall by one period plus the delay from ``rst_n`` to
 ``late_reset`` at the least. No port can therefore be seen open at an edge
 that resets the logic behind it while each port's delay plus budget stays
 within one period plus the shortest delay to ``late_reset``. Sign-off timing
-does not time through clear pins, so the project's own check measures this
-order on the routed layout, with 162.0 ps of margin at SS at the least
-(run 18). At the first edge
+does not time through clear pins. The layout stages time them, so that the
+one-period bound on ``rst_n`` reaches each port through its copy less the
+port's budget, and the project's own check measures this order on the
+routed layout, with 181.7 ps of margin at SS at the least (run 24). At the first edge
 after the fall, a row that the merge unit sees taken may or may not be taken
 by the row input, and a beat that a neighbour takes on ``pri_*`` or
 ``idx_*`` may stay in its stage. The logic is reset one edge later in either
@@ -1095,9 +1096,10 @@ one side only. Their drop lies in the M1 and M2 rails.
 
 Sign-off gives 0.78% (5.47 mV) on ``VDD`` and 0.62% (4.32 mV) on ``VSS`` at
 those clock buffers, and 4.8 mV and 4.2 mV at the filter macros (run 08,
-estimates, since they rest on the macro power of section 10.4). On the final
-layout, at 105.9 mW, it gives 0.73% (5.13 mV) on ``VDD`` and 0.68% (4.79 mV)
-on ``VSS``, both at the root buffer of the east column's clock tree (run 11).
+estimates, since they rest on the macro power of section 10.4). On the
+layout of release 1.1, at 106.0 mW, it gives 0.71% (5.00 mV) on ``VDD`` at a
+bank 0 of region A and 0.59% (4.15 mV) on ``VSS`` at a filter
+macro (run 24).
 
 11. Clock plan and schedule
 ===========================
@@ -1148,7 +1150,10 @@ the clock port.
 |                                        |             | Liberty gives none, so it is taken as their 50 ps    |
 |                                        |             | hold window (estimate).                              |
 +----------------------------------------+-------------+------------------------------------------------------+
-| hclk flops                             | 150         | Small tree beside the entry, plan estimate.          |
+| hclk flops                             | As built    | Mean of the tree as built (78 ps in run 24). No path |
+|                                        |             | times hclk against clk, and the bus budgets count    |
+|                                        |             | from the mean arrival, so padding the short tree to  |
+|                                        |             | the plan's 150 ps would buy nothing.                 |
 +----------------------------------------+-------------+------------------------------------------------------+
 
 The macros are clocked early by their internal delay, so that their internal
@@ -1273,8 +1278,8 @@ command, in the three modes of section 9.1 at the SS, TT and FF corners with
 extracted parasitics and 5% OCV. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps. The exit criteria of the requirements are the targets below,
 at SS, 0.63 V and 100 C, with hold also at FF. The whole sign-off gave
-SIGNOFF PASS on the layout of commit 8655238 (run 11), which release 1.0
-rebuilds unchanged (run 14).
+SIGNOFF PASS on the layout of release 1.1 (run 24), at the release bars too
+(run 26), and on its rebuild from a clean checkout (run 27).
 
 +------------------------------+----------------------------------------------------+------------------------+
 | Target                       | Limit                                              | Measured by            |
@@ -1312,7 +1317,7 @@ rebuilds unchanged (run 14).
 The testbench is self-checking and compares every beat on ``pri_*`` and
 ``idx_*`` with the reference model. Its workload run measures the rate over
 whole runs in steady state and gives the activity for power. It gave 466
-entries per 1,000 cycles at F = 10 in the sign-off bench of run 11
+entries per 1,000 cycles at F = 10 in the sign-off bench of run 24
 (section 8.2). Figures that rest
 on the abstract SRAM model (macro timing, the macro clock schedule and the
 macro power in the IR analysis) stay marked as estimates in the sign-off
