@@ -1097,7 +1097,7 @@ one side only. Their drop lies in the M1 and M2 rails.
 Sign-off gives 0.78% (5.47 mV) on ``VDD`` and 0.62% (4.32 mV) on ``VSS`` at
 those clock buffers, and 4.8 mV and 4.2 mV at the filter macros (run 08,
 estimates, since they rest on the macro power of section 10.4). On the
-layout of release 1.1, at 106.0 mW, it gives 0.71% (5.00 mV) on ``VDD`` at a
+layout of release 1.1, at 106.0 mW, it gives 0.71% (5.00 mV) on ``VDD`` at
 bank 0 of region A and 0.59% (4.15 mV) on ``VSS`` at a filter
 macro (run 24).
 
