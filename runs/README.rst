@@ -71,6 +71,8 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
 24    dd160f7   GDS, sign-off with    +39.9        0         +12.3       n/a        0     12,581      SIGNOFF PASS, record
                 the record, own                                                                       written; clear arcs
                 checks                                                                                timed, order 181.7 ps
+25    dd160f7   DRC over the die,     n/a          n/a       n/a         n/a        0     n/a         316 of 576 windows in six
+                six draws                                                                             draws, no judged marker
 26    1f6636d   sign-off at the       +39.9        0         +12.3       n/a        0     12,581      SIGNOFF PASS --release,
                 release bars                                                                          mutants 28 of 30, 19 of 20
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
