@@ -75,11 +75,15 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 six draws                                                                             draws, no judged marker
 26    1f6636d   sign-off at the       +39.9        0         +12.3       n/a        0     12,581      SIGNOFF PASS --release,
                 release bars                                                                          mutants 28 of 30, 19 of 20
+27    aa25a03   clean rebuild,        +39.9        0         +12.3       n/a        0     12,581      SIGNOFF PASS, 28 checks;
+                sign-off, own                                                                         release 1.1
+                checks, models
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 24, written by ``signoff run
 --record``, and the record check of later runs compares with it.
-``04_signoff_report_excerpt.txt``, ``11_signoff_report_excerpt.txt`` and
-``24_signoff_report_excerpt.txt`` hold the verdict lines of runs 04, 11 and
-24. ``layout.png`` is the routed layout of run 24 with its clock wires
+``04_signoff_report_excerpt.txt``, ``11_signoff_report_excerpt.txt``,
+``24_signoff_report_excerpt.txt``, ``26_release_report_excerpt.txt`` and
+``27_signoff_report_excerpt.txt`` hold the verdict lines of runs 04, 11, 24,
+26 and 27. ``layout.png`` is the routed layout of run 24 with its clock wires
 (``make final-picture``).
