@@ -8,10 +8,26 @@ THREADS ?= 4
 BUILD   := build
 STAMPS  := $(BUILD)/stamps
 
+# The layout's outline, a file of flow/outlines: release 1.1's outline, full,
+# by default, or compact. Each outline has its own layout, hand-off and check
+# folders, and its own name in sign-off, which judges it with the same
+# configuration through that configuration's variables.
+OUTLINE ?= full
+export OUTLINE
+ifeq ($(OUTLINE),full)
+OUTLINE_SUFFIX :=
+else
+OUTLINE_SUFFIX := -$(OUTLINE)
+endif
+PNR_DIR     ?= $(BUILD)/pnr$(OUTLINE_SUFFIX)
+HANDOFF_DIR ?= $(BUILD)/handoff$(OUTLINE_SUFFIX)
+CHECKS_DIR  := $(BUILD)/checks$(OUTLINE_SUFFIX)
+SIGNOFF_VARS := $(if $(OUTLINE_SUFFIX),-D name=$(TOP)$(OUTLINE_SUFFIX) -D layout=$(PNR_DIR))
+
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 BENCH_DIR := $(BUILD)/bench
-CHECK_DIR := $(BUILD)/check
+CHECK_DIR := $(BUILD)/check$(OUTLINE_SUFFIX)
 EQ_DIR     = $(realpath $(BUILD))/eq
 
 FLOW_SDC := constraints/$(TOP).sdc
@@ -74,10 +90,12 @@ FORCE:
 # A stamp holds the sha256 of a stage's inputs and settings and is rewritten
 # only when that sum changes, so that a stage is redone when the content of an
 # input changes and not when only its date does.
+# The sum goes to a file of this shell's own, so that makes of two outlines
+# side by side can share the stamps of synthesis and the bench.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1) /dev/null; echo '$(2)'; } | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+	@next=$@.$$$$.next; { sha256sum $(1) /dev/null; echo '$(2)'; } | sha256sum > $$next; \
+	  if cmp -s $$next $@; then rm -f $$next; else mv -f $$next $@; fi
 endef
 
 # Vectors at both ends of the fan-in range and at the built one of the package
@@ -187,7 +205,7 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(CHECK_DIR)/early -j $(THREADS)
+	signoff run $(CONFIG) $(SIGNOFF_VARS) --early $(PLACED_DEF) --out $(CHECK_DIR)/early -j $(THREADS)
 
 check-floorplan: $(PLACED_DEF)
 	PLACED_DEF=$(PLACED_DEF) $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
@@ -203,7 +221,7 @@ own-checks: $(OWN_CHECKS)
 # RTL and with the synthesized netlist, so the project's own equivalence
 # step runs only on the placed netlist, in CI.
 signoff: vectors bench synth final handoff
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) $(SIGNOFF_VARS) -j $(THREADS)
 	$(MAKE) own-checks model-check
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ============================================================================
 
 FLOW_HOME      ?= /opt/orfs/flow
+OUTLINE        ?= full
 PNR_DIR        ?= build/pnr
 PNR_NETLIST    ?= build/synth/$(TOP).v
 PNR_SDC        ?= constraints/$(TOP).sdc
@@ -28,7 +29,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-pnr_common       := flow/settings.tcl flow/setup.tcl $(PNR_SDC) constraints/common.sdc /opt/signoff/sdc.tcl
+pnr_common       := flow/settings.tcl flow/outlines/$(OUTLINE).tcl flow/setup.tcl $(PNR_SDC) constraints/common.sdc /opt/signoff/sdc.tcl
 floorplan_inputs := $(pnr_common) $(PNR_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 place_inputs     := $(pnr_common) flow/place.tcl flow/scan_stitch.tcl
 cts_inputs       := $(pnr_common) flow/cts.tcl flow/scan_reorder.tcl
@@ -279,6 +280,26 @@ layout-picture: $(PLACED_DEF)
 final-picture: $(FINAL_DEF)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PNR_DIR)/$(TOP).png PICTURE_NETS=clock PICTURE_PIXELS=800 QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Trial outline
+# ----------------------------------------------------------------------------
+
+# The figures of an outline at placement and global route, the congestion
+# map of the global route and the picture of the placement, in trial/
+TRIAL_DIR := $(PNR_DIR)/trial
+
+.PHONY: trial
+trial: $(PNR_DIR)/4_grt.odb $(PLACED_DEF)
+	@mkdir -p $(TRIAL_DIR)
+	GUIDES_OUT=$(TRIAL_DIR)/guides.tsv $(call place_and_route,flow/route_guides.tcl,$(PNR_DIR)/logs/route_guides.log)
+	$(PYTHON) scripts/congestion_map.py $(TRIAL_DIR)/guides.tsv --png $(TRIAL_DIR)/congestion.png \
+	  --report $(TRIAL_DIR)/congestion.rpt
+	@rm -f $(TRIAL_DIR)/guides.tsv
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(TRIAL_DIR)/placed.png PICTURE_PIXELS=800 QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) scripts/layout_picture.tcl
+	$(PYTHON) scripts/trial_report.py $(PNR_DIR) --name $(OUTLINE) > $(TRIAL_DIR)/trial.rpt
+	@cat $(TRIAL_DIR)/trial.rpt
 
 # ----------------------------------------------------------------------------
 # Port report

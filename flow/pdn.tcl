@@ -16,6 +16,55 @@ proc pdn_connect {grid lower upper} {
 }
 
 # ----------------------------------------------------------------------------
+# M9 straps over the filter macros
+# ----------------------------------------------------------------------------
+
+# Each filter macro is fed where an M9 strap of each rail crosses it (see
+# the feed check below). The M9 straps stand in pairs, VSS and then VDD,
+# from the core's west edge plus the offset. Where, at the settings' offset,
+# a rail's strap would overlap a filter macro by less than the least overlap,
+# the offset is set anew, within one pitch, so that one pair stands centred
+# on the macros' column.
+set m9_least_overlap 0.5
+proc m9_overlaps {offset fx fw} {
+  set options [dict get $::pdn_core_straps M9]
+  set width   [dict get $options -width]
+  set spacing [dict get $options -spacing]
+  set pitch   [dict get $options -pitch]
+  set result {}
+  foreach rail {0 1} {
+    set best 0.0
+    set first [expr {$::core_x0 + $offset + $rail * ($width + $spacing)}]
+    set k [expr {int(floor(($fx - $first) / $pitch))}]
+    foreach step {-1 0 1 2} {
+      set centre [expr {$first + ($k + $step) * $pitch}]
+      set overlap [expr {min($centre + $width / 2, $fx + $fw) - max($centre - $width / 2, $fx)}]
+      set best [expr {max($best, $overlap)}]
+    }
+    lappend result $best
+  }
+  return $result
+}
+set filter_fed 1
+foreach overlap [m9_overlaps [dict get $pdn_core_straps M9 -offset] $filter_x $filter_w] {
+  if {$overlap < $m9_least_overlap} {
+    set filter_fed 0
+  }
+}
+if {!$filter_fed} {
+  set m9 [dict get $pdn_core_straps M9]
+  set half_pair [expr {([dict get $m9 -width] + [dict get $m9 -spacing]) / 2}]
+  set first [expr {$filter_x + $filter_w / 2 - $half_pair - $core_x0}]
+  set offset [expr {round(fmod($first, [dict get $m9 -pitch]) * 1000) / 1000.0}]
+  if {$offset < 0} {
+    set offset [expr {$offset + [dict get $m9 -pitch]}]
+  }
+  dict set pdn_core_straps M9 [dict replace $m9 -offset $offset]
+  puts [format "M9 straps: offset %.3f um puts a pair over the filter macros at x %.3f to %.3f um" \
+    $offset $filter_x [expr {$filter_x + $filter_w}]]
+}
+
+# ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
 

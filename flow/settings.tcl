@@ -53,17 +53,8 @@ set core_utilization   0.52
 set core_height        116.0
 set core_margin        1.08
 
-# Frozen outline (release 1.0: core 477.576 x 116.100 um, die 479.736 x
-# 118.260 um). An empty value derives the width from the netlist, which moves
-# the outline with every synthesis; the frozen width is therefore pinned here.
-set core_width         477.576
-
-# Logic regions share what the two macro groups leave, west to east
-set region_shares      {west 30 center 110 east 27}
-
 set ram_master         fakeram_256x128
 set filter_master      fakeregfile_128x64
-set ram_channel        16.0
 set ram_west_banks     {0 1}
 set ram_region_order   {C B A}
 set macro_halo_x       0.8
@@ -227,3 +218,17 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The outline's own figures: its width, the widths of the logic regions and
+# of the macro channels, and any value above that follows from them. OUTLINE
+# names a file of flow/outlines; release 1.1's outline, full, is the default.
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "full"}]
+set outline_file [file join [file dirname [info script]] outlines $outline.tcl]
+if {![file readable $outline_file]} {
+  error "no outline $outline: $outline_file cannot be read"
+}
+source $outline_file

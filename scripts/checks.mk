@@ -13,7 +13,7 @@ FINAL_DEF     ?= $(PNR_DIR)/$(TOP).def
 FINAL_NETLIST ?= $(PNR_DIR)/$(TOP).v
 SRAM_MODELS   := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
 
-CHECKS_DIR    := $(BUILD)/checks
+CHECKS_DIR    ?= $(BUILD)/checks
 STA           ?= sta -no_init -exit
 OPENROAD      ?= openroad -no_init -no_splash -exit
 
@@ -108,7 +108,7 @@ CLOCK_COMMIT ?= $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(shell git
 
 clock_env = CLOCK_NETLIST='$(CLOCK_NETLIST)' CLOCK_SPEF='$(CLOCK_SPEF)' CLOCK_DEF='$(CLOCK_DEF)' \
             CLOCK_SDC='$(CLOCK_SDC)' CLOCK_LIBS='$(CHECK_LIBS)' CLOCK_LEFS='$(CHECK_LEFS)' \
-            CLOCK_TOP='$(TOP)' PLATFORM_DIR='$(ASAP7_DIR)' CLOCK_SETTINGS=flow/settings.tcl \
+            CLOCK_TOP='$(TOP)' PLATFORM_DIR='$(ASAP7_DIR)' CLOCK_SETTINGS='flow/settings.tcl flow/outlines/$(OUTLINE).tcl' \
             CLOCK_RUN='$(RUN)' CLOCK_COMMIT='$(CLOCK_COMMIT)'
 
 check-clock:
@@ -123,7 +123,7 @@ check-clock-bad:
 	awk -F '\t' -v OFS='\t' 'NR > 1 && !done && $$4 ~ /_macro$$/ { $$6 += 120; done = 1 } { print }' \
 	  $(CLOCK_DIR)/clock_latency.tsv > $(CHECKS_DIR)/bad/clock/skewed_latency.tsv
 	@! ( $(call run_logged,CLOCK_LATENCY_LIST=$(CHECKS_DIR)/bad/clock/skewed_latency.tsv \
-	  CLOCK_SETTINGS=flow/settings.tcl CLOCK_OUT=$(CHECKS_DIR)/bad/clock $(STA) scripts/clock_schedule.tcl, \
+	  CLOCK_SETTINGS='flow/settings.tcl flow/outlines/$(OUTLINE).tcl' CLOCK_OUT=$(CHECKS_DIR)/bad/clock $(STA) scripts/clock_schedule.tcl, \
 	  $(CHECKS_DIR)/bad/clock/clock_schedule.log) )
 
 # ----------------------------------------------------------------------------
@@ -445,7 +445,7 @@ check-reset-order-bad:
 # die is the frozen outline
 DRC_RUNS      ?= $(sort $(wildcard $(CHECK_DIR)/drc_s*))
 DRC_DIE       := --width 479.736 --height 118.260
-DRC_BAD_DIR   := $(BUILD)/checks/bad/drc_windows
+DRC_BAD_DIR   := $(CHECKS_DIR)/bad/drc_windows
 
 drc-windows:
 	@test -n "$(DRC_RUNS)" || { echo "drc-windows: no DRC runs given"; exit 1; }

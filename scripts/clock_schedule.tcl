@@ -26,21 +26,25 @@ proc setting {name {default ""}} {
 
 # Target latency in ps by sink class, at the slow corner with the late
 # derate, from the clock-tree settings of the layout
-set settings_file [setting CLOCK_SETTINGS flow/settings.tcl]
-if {![file readable $settings_file]} {
-  fail "cannot read $settings_file"
-}
-set channel [open $settings_file]
+# CLOCK_SETTINGS lists the settings and then the outline's file, which may
+# set them again
+set settings_files [setting CLOCK_SETTINGS "flow/settings.tcl flow/outlines/full.tcl"]
 set settings [interp create]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^set\s+(clock_targets|clock_window|clock_insertion)\s} $line]} {
-    $settings eval $line
+foreach settings_file $settings_files {
+  if {![file readable $settings_file]} {
+    fail "cannot read $settings_file"
   }
+  set channel [open $settings_file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set\s+(clock_targets|clock_window|clock_insertion)\s} $line]} {
+      $settings eval $line
+    }
+  }
+  close $channel
 }
-close $channel
 foreach name {clock_targets clock_window clock_insertion} {
   if {![$settings eval [list info exists $name]]} {
-    fail "$settings_file sets no $name"
+    fail "$settings_files set no $name"
   }
 }
 set clock_targets [$settings eval {set clock_targets}]

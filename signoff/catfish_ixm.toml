@@ -4,9 +4,13 @@
 
 include = "signoff/catfish_ixm.limits.toml"
 design  = "design.json"
+name    = "$name"
 
-# A frozen copy of a layout is judged with -D synth=... -D layout=...
+# Release 1.1's outline is the default. The compact outline is judged with
+# -D name=catfish_ixm-compact -D layout=build/pnr-compact, and a frozen copy
+# of a layout with -D synth=... -D layout=...
 [vars]
+name   = "catfish_ixm"
 synth  = "build/synth/catfish_ixm.v"
 layout = "build/pnr"
 
