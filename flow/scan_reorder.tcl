@@ -28,7 +28,7 @@ proc load_of {net} {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {($pin eq "SI" && [string match SDF* $master])
-          || ($pin eq "D" && [string match ${::scan_lockup_cell}* $master])} {
+          || ($pin eq "D" && [string match $::scan_lockup_masters $master])} {
         lappend found $inst
       } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
         foreach output [$inst getITerms] {
@@ -101,7 +101,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       error "chain $chain forks at [$net getName]"
     }
     set inst [lindex $next 0]
-    if {[string match ${scan_lockup_cell}* [[$inst getMaster] getName]]} {
+    if {[string match $scan_lockup_masters [[$inst getMaster] getName]]} {
       set latch $inst
       lappend segments {}
       set net [[$inst findITerm Q] getNet]

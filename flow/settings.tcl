@@ -111,6 +111,8 @@ set pdn_cut_pitch      {M6 0.078 M8 0.114}
 set scan_chains        16
 set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_lockup_cell   DLLx1
+# Any drive of the lockup latch, since repair may resize it
+set scan_lockup_masters DLLx*
 set scan_enable_port   scan_en
 set scan_in_port       scan_in
 set scan_out_port      scan_out

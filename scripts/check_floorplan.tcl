@@ -473,7 +473,7 @@ proc scan_successors {net} {
       set master [[$inst getMaster] getName]
       if {$pin eq "SI" && [string match SDF* $master]} {
         lappend found [list flop $inst]
-      } elseif {$pin eq "D" && [string match $::scan_lockup_cell* $master]} {
+      } elseif {$pin eq "D" && [string match $::scan_lockup_masters $master]} {
         lappend found [list latch $inst]
       } elseif {[is_repeater $inst]} {
         set output [[single_output $inst] getNet]
