@@ -50,6 +50,9 @@ set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # ----------------------------------------------------------------------------
 
 set core_utilization   0.52
+# Bounds of the core's aspect ratio, width over height, that the floorplan
+# check takes
+set core_aspect        {3.5 4.5}
 set core_height        116.0
 set core_margin        1.08
 

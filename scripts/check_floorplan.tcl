@@ -89,13 +89,15 @@ check outline {
   set width  [expr {[$core dx] / double($dbu)}]
   set height [expr {[$core dy] / double($dbu)}]
   set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-  set passed [expr {abs($height - $core_height) <= $row_height && $width / $height >= 3.5
-                    && $width / $height <= 4.5}]
+  lassign $core_aspect aspect_low aspect_high
+  set passed [expr {abs($height - $core_height) <= $row_height && $width / $height >= $aspect_low
+                    && $width / $height <= $aspect_high}]
   if {$core_width ne ""} {
     set passed [expr {$passed && abs($width - $core_width) < 0.001}]
   }
-  report outline $passed [format "core %.3f x %.3f um, aspect %.2f, frozen width %s" \
-    $width $height [expr {$width / $height}] [expr {$core_width eq "" ? "not set" : $core_width}]]
+  report outline $passed [format "core %.3f x %.3f um, aspect %.2f (%s to %s), frozen width %s" \
+    $width $height [expr {$width / $height}] $aspect_low $aspect_high \
+    [expr {$core_width eq "" ? "not set" : $core_width}]]
 }
 
 # Taken from the floorplan, where every flop already has its scan form
