@@ -38,7 +38,7 @@ DEFINES ?=
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE vectors bench bench-sizes bench-size bench-cases-bad synth equivalence early check-floorplan signoff ci ci-signoff ci-equivalence \
+.PHONY: FORCE vectors bench bench-sizes bench-size bench-cases-bad synth equivalence early check-floorplan signoff ci ci-signoff ci-equivalence ci-compact \
         own-checks required-commands
 
 # ----------------------------------------------------------------------------
@@ -242,11 +242,15 @@ ci-signoff:
 ci-equivalence:
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST)
 
+# The compact outline of release 1.2, placed and checked in its own folder
+ci-compact:
+	$(MAKE) --no-print-directory place check-floorplan OUTLINE=compact
+
 # Each step runs even when an earlier one failed, but for the steps that need
 # the netlist or the placement, which are counted as failed without a run.
 CI_STEPS := ci-signoff bench bench-sizes check-node check-reset-order check-reset-ports-rtl \
             check-reset-ports-early-rtl review-ports review-descriptor review-ready-proof docs-check \
-            synth place ci-equivalence early check-floorplan
+            synth place ci-equivalence early check-floorplan ci-compact
 
 ci:
 	@passed=0; failed=0; blocked=""; \
