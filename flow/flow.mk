@@ -301,6 +301,15 @@ trial: $(PNR_DIR)/4_grt.odb $(PLACED_DEF)
 	$(PYTHON) scripts/trial_report.py $(PNR_DIR) --name $(OUTLINE) > $(TRIAL_DIR)/trial.rpt
 	@cat $(TRIAL_DIR)/trial.rpt
 
+# Tracks used in the pin channels and over the run-buffer macros of the
+# routed layout
+.PHONY: channel-usage
+channel-usage: $(FINAL_DEF)
+	@mkdir -p $(PNR_DIR)/reports
+	$(PYTHON) scripts/channel_usage.py --def $(FINAL_DEF) --out $(PNR_DIR)/reports/channel_usage.rpt \
+	  $(foreach lef,$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef))
+
 # ----------------------------------------------------------------------------
 # Port report
 # ----------------------------------------------------------------------------

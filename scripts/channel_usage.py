@@ -5,7 +5,8 @@
 #
 # Reads a routed DEF and the LEF sizes of its cells and macros, and reports
 # for each pin channel between two run-buffer macros:
-#   - its width and the standard-cell area placed in it,
+#   - its width and the standard-cell area placed in it (the gap between the
+#     two macro groups, over twice the narrowest, is the center),
 #   - the signal wires on each vertical layer that cross a line across the
 #     channel at several heights above the macros' south edge, against the
 #     tracks there,
@@ -108,7 +109,8 @@ def main():
         gap = b[2] - (a[2] + a[4])
         if gap > 0.5:
             gaps.append((a[2] + a[4], b[2]))
-    for index, (x0, x1) in enumerate(gaps):
+    channel = 0
+    for x0, x1 in gaps:
         area = sum(c[4] * c[5] for c in cells if x0 <= c[2] + c[4] / 2 <= x1 and c[3] >= ram_y)
         row = []
         for h in heights:
@@ -117,7 +119,12 @@ def main():
                        and min(s[2], s[4]) < y < max(s[2], s[4]))
             tracks = sum(int((x1 - x0) / PITCH[l]) for l in VERTICAL)
             row.append("%5d/%-5d %2.0f%%" % (used, tracks, 100.0 * used / tracks))
-        lines.append("%-8s %8.1f %8.2f %10.1f  %s" % ("C%d" % index, x0, x1 - x0, area, "  ".join(row)))
+        if x1 - x0 > 2 * min(b - a for a, b in gaps):
+            label = "center"
+        else:
+            label = "C%d" % channel
+            channel += 1
+        lines.append("%-8s %8.1f %8.2f %10.1f  %s" % (label, x0, x1 - x0, area, "  ".join(row)))
     lines.append("")
     lines.append("Over the run-buffer macros: horizontal wires crossing each macro's centre line, against the tracks over its height")
     lines.append("%-8s %8s  %s" % ("macro", "x (um)", "  ".join("%14s" % l for l in HORIZONTAL[1:])))
