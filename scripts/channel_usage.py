@@ -68,7 +68,7 @@ def read_def(path, sizes):
     nets_text = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
     if not nets_text:
         sys.exit("channel_usage: no NETS section in %s" % path)
-    for m in re.finditer(r"(?:ROUTED|NEW)\s+(M\d+)((?:\s+(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+|SHAPE\s+\S+))*)((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)|\s+[A-Za-z_][\w]*)+)",
+    for m in re.finditer(r"(?:ROUTED|NEW)\s+(M\d+)((?:\s+(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+|SHAPE\s+\S+))*)((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)|\s+(?!NEW\b|ROUTED\b|FIXED\b|COVER\b)[A-Za-z_]\w*)+)",
                          nets_text.group(1)):
         layer = m.group(1)
         x = y = None
