@@ -1101,6 +1101,202 @@ layout of release 1.1, at 106.0 mW, it gives 0.71% (5.00 mV) on ``VDD`` at
 bank 0 of region A and 0.59% (4.15 mV) on ``VSS`` at a filter
 macro (run 24).
 
+10.6 Compact outline of release 1.2
+-----------------------------------
+
+The chip holds four instances of the block, one in each lane, between the
+decompression engine to the north and the key-value merge engine to the
+south. Release 1.2 is a derivative of release 1.1 in a smaller outline, made
+by physical design alone: the same RTL and netlist, the same F = 10,
+function, clocks, modes, port budgets and port groups, the same die height of
+118.260 µm, the same pin edges and layers, and signals on M1 to M7. The
+layout's settings choose the outline by one variable (``OUTLINE``): the
+default, ``full``, is the outline of release 1.1 and builds as before, and
+``compact`` is the derivative, with its own build folder and its own name in
+sign-off, ``catfish_ixm-compact``. The target is a die of at most
+45,386.9 µm², 80% of release 1.1's, and smaller is better.
+
+10.6.1 Area budget
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1's layout places little logic in its west and east columns and in
+its channels. On its routed layout (run 28) the standard cells lie as below,
+split at the macros' south edge (y = 33.1 µm).
+
+=====================  ==========  ==================  ==================
+Region                 Width (µm)  Cells above (µm²)   Cells below (µm²)
+=====================  ==========  ==================  ==================
+West column            33.6        158.9 (6%)          83.7 (8%)
+West macro group       148.3       486.7 (4%)          1,183.2 (25%)
+Center                 119.2       5,139.9 (51%)       1,962.5 (51%)
+East macro group       148.3       808.5 (6%)          877.5 (18%)
+East column            50.6        398.9 (9%)          72.0 (4%)
+=====================  ==========  ==================  ==================
+
+The derivative therefore narrows the columns to what their port strips and
+the filter macros need, narrows the channels to what their pins and channel
+logic need, and leaves the center the rest. The budget of the frozen outline
+(core 321.624 × 116.100 µm, die 323.784 × 118.260 µm) is below, from its
+floorplan (run 29).
+
++--------------------------------------------------+--------------+-----------------------------------------+
+| Item                                             | Area (µm²)   | Basis                                   |
++==================================================+==============+=========================================+
+| Core                                             | 37,340.5     | 321.624 × 116.100 µm                    |
++--------------------------------------------------+--------------+-----------------------------------------+
+| 12 run-buffer macros, 16.72 × 84 µm              | 16,853.8     | as release 1.1                          |
++--------------------------------------------------+--------------+-----------------------------------------+
+| 2 filter macros, 8.36 × 33.6 µm                  | 561.8        | as release 1.1                          |
++--------------------------------------------------+--------------+-----------------------------------------+
+| Macro halos, 0.8 µm in x and 1.08 µm in y        | 1,463.4      | the same in both outlines               |
++--------------------------------------------------+--------------+-----------------------------------------+
+| Standard-cell rows                               | 18,461.5     | core less macros and halos              |
++--------------------------------------------------+--------------+-----------------------------------------+
+| of which filter pin keep-out                     | 133.3        | 3 µm west of each filter macro          |
++--------------------------------------------------+--------------+-----------------------------------------+
+| of which port strips                             | about 1,034  | 4.54 and 4.37 µm wide (run 28), at 40%  |
++--------------------------------------------------+--------------+-----------------------------------------+
+| Cells at scan area after the floorplan           | 11,158.2     | every flop at its scan flop's area      |
++--------------------------------------------------+--------------+-----------------------------------------+
+| Taps and end caps                                | 197.4        | 25 µm tap distance                      |
++--------------------------------------------------+--------------+-----------------------------------------+
+| Room for the clock tree, timing and hold repair  | 1,193.6      | what release 1.1 added from its         |
+|                                                  |              | floorplan to its final layout (run 24:  |
+|                                                  |              | 11,386.9 to 12,580.5 µm²), 10.5%        |
++--------------------------------------------------+--------------+-----------------------------------------+
+| Cells and taps at the end, planned               | 12,549.2     | 68.0% of the rows, 80.2% of the core    |
+|                                                  |              | with the macros                         |
++--------------------------------------------------+--------------+-----------------------------------------+
+
+At the floorplan the utilization is 77.05%, against 51.95% in release 1.1,
+and the cells and taps fill 61.5% of the rows. The global placer's target
+density is 0.75, above the rows' mean fill outside the port strips (about
+63%), since a target at or under the mean leaves the placer no room to
+spread. The same budget at the 80% target (core 381.618 µm) fills 45% of the
+rows at the floorplan.
+
+10.6.2 Macro arrangement and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement of section 10.3 follows the data flow and is kept: the two
+groups of three mirrored pairs stand upright with their top edges on the
+north core edge, banks 0 and 1 of each region in the west group and banks 2
+and 3 in the east group, with the merge tree between the groups.
+
+- Fill. The sorting network and the fill pipeline lie in the south band,
+  which runs under both groups. A pair's R180 and MX placement brings
+  ``clk``, ``ce_in``, ``we_in``, ``addr_in`` and the write data
+  (``wd_in``, the south half of the pin edge) to the channel's south end,
+  where the fill bus arrives from the band.
+- Leaf reads. The read data (``rd_out``) leaves on the north half of each
+  pin edge and runs on M6 over the macros of its group to the merge leaves
+  in the center, the shortest way from every bank to the tree.
+- Pass-through. The 256-bit pass-through runs along the south band from the
+  row pins on the west edge to the primary output on the east edge, under
+  both groups, over the full length of the die.
+- Filter and index output. The filter macros stand at the east core edge,
+  pins facing west, beside the index output and its port strip.
+
+10.6.3 Channel widths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each channel takes the pin edges of two macros: 2 × 267 pins on M4 at a
+pitch of 0.288 µm. Every pin is reached from the channel by an M5 via next to
+it, and its wire leaves either along the channel on M3, M5 or M7 or over its
+own macro on M6. M6 has 15.6 tracks per µm of height over a macro, 4.5 tracks
+for each pin, so the pins need no track along the channel to leave it. On
+release 1.1's routed layout (run 28) the wires over the macros took 7% to
+50% of M6, and those along a 16 µm channel, at its south end, 8% to 54% of
+the 1,027 vertical tracks there. In the frozen outline's 8 µm channels they
+take 11% to 66% of the 513 tracks, and 15% to 59% of M6 over the macros
+(run 30). The channel logic (address registers,
+write-data select, read gating) came to 5 to 357 µm² a channel.
+
+The channel is therefore sized for its logic and the halos: 8 µm, less the
+two halos of 0.8 µm, leaves 6.4 µm × 84 µm = 538 µm² of rows, which holds the
+largest channel logic of release 1.1 at 66%, and 513 vertical tracks (222 on
+M3, 166 on M5, 125 on M7) before the router's reserve. A group is then
+6 × 16.72 + 3 × 8 = 124.3 µm wide.
+
+10.6.4 Columns and center
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- West column, 8 µm: the row port strip (4.54 µm in run 28), the halo of the
+  first macro (0.8 µm) and 2.7 µm for the row pins' buffers.
+- East column, 19 µm: the filter macros (8.36 µm), their pin keep-out
+  (3.0 µm) and halo (0.8 µm), the east port strip (4.37 µm in run 28) and
+  2.5 µm beside it.
+- Center, the rest: 46 µm at the frozen outline. The merge tree spreads from
+  it into the south band and the channels.
+
+10.6.5 Clock trunk
+~~~~~~~~~~~~~~~~~~
+
+The trunk of section 11 is built the same way: it starts at the clock pin at
+mid-south (the south pin span scales with the core width, to 140 to 185 µm)
+and runs along the south band at y = 16 µm to eight taps, one at the middle
+of each of eight equal columns of the core, 40.2 µm wide in place of 59.7 µm.
+The edges to both ends are shorter by about 78 µm each, and none is longer
+than the 150 µm at which a pair of repeaters is added.
+
+10.6.6 Power grid
+~~~~~~~~~~~~~~~~~
+
+The grid of section 10.5 carries over strap for strap: the same layers,
+widths and pitches over the core and over every macro, and the six pairs of
+M8 straps over each filter macro (run 08). Only the M9 offset may change,
+since the filter macros stand at the east core edge and the M9 pairs come at
+a pitch of 10.8 µm from the west core edge. Where a rail's M9 strap would
+overlap a filter macro by less than 0.5 µm, the floorplan sets the offset so
+that one pair stands centred on the filter column. At the frozen outline the
+settings' offset of 2.0 µm already feeds both macros on each rail.
+
+10.6.7 Trial outlines
+~~~~~~~~~~~~~~~~~~~~~
+
+Each outline was judged at placement and global route (run 29), with the
+columns of section 10.6.4, and with 12 µm channels at 80%, 10 µm at 75% and
+8 µm below. The placed slack is the worst setup slack of the clk group after
+placement, with ideal clocks, at the slow corner with scan, clock gates, the
+late derate and the setup uncertainty. The reset bound from ``rst_n`` through
+the reset copies (section 9.2) is repaired in the later stages, and
+release 1.1 placed it at -436.3 ps too. The routed share is the share of the
+die that asks for more than detailed routing can fill; the edges are those
+over the router's adjusted capacity once the repaired design is routed again,
+each with free tracks left in every outline.
+
++--------+-----------+-------------+---------+--------+-------------+--------+-------------+------------------------------+
+| Share  | Die width | Die area    | Center  | Floor- | Placed clk  | Over   | Edges over  | Outcome                      |
+| of 1.1 | (µm)      | (µm²)       | (µm)    | plan   | slack (ps)  | 100%   | adjusted    |                              |
++========+===========+=============+=========+========+=============+========+=============+==============================+
+| 100%   | 479.736   | 56,733.6    | 119.2   | 51.95% | -48.9       | 8.3%   | 1           | release 1.1 (run 28)         |
++--------+-----------+-------------+---------+--------+-------------+--------+-------------+------------------------------+
+| 80%    | 383.778   | 45,385.6    | 82.0    | 64.97% | -20.4       | 9.6%   | 1           | closes                       |
++--------+-----------+-------------+---------+--------+-------------+--------+-------------+------------------------------+
+| 75%    | 359.802   | 42,550.2    | 70.0    | 69.31% | -44.7       | 8.1%   | 25          | closes                       |
++--------+-----------+-------------+---------+--------+-------------+--------+-------------+------------------------------+
+| 70%    | 335.772   | 39,708.4    | 58.0    | 74.30% | -30.6       | 9.0%   | 3           | closes                       |
++--------+-----------+-------------+---------+--------+-------------+--------+-------------+------------------------------+
+| 67.5%  | 323.784   | 38,290.7    | 46.0    | 77.05% | -30.6       | 12.3%  | 9           | frozen                       |
++--------+-----------+-------------+---------+--------+-------------+--------+-------------+------------------------------+
+| 65%    | 311.796   | 36,873.0    | 34.0    | 80.03% | -98.4       | 13.6%  | 54          | placed timing 9.8% of the    |
+|        |           |             |         |        |             |        |             | period short                 |
++--------+-----------+-------------+---------+--------+-------------+--------+-------------+------------------------------+
+| 60%    | 287.820   | 34,037.6    | 10.0    | 86.73% | -195.2      | 26.9%  | 971         | placed timing and routing    |
+|        |           |             |         |        |             |        |             | fail                         |
++--------+-----------+-------------+---------+--------+-------------+--------+-------------+------------------------------+
+
+The frozen outline is the smallest whose global route leaves no gcell edge
+short of tracks and whose placed timing lies within 5% of the period. At 65%
+the center is 34 µm wide, so the merge tree spreads over the south band and
+the channels: the worst placed path runs from a leaf's head register to a
+level-0 node through a wire that the placer stretched, with slews of 110 to
+190 ps at its last cells, 98.4 ps short. The 8 µm channels there are at their
+tracks in the congestion map, and 54 edges stay over the adjusted capacity
+after repair. At 60% the center is gone (10 µm), the die asks for more than
+detailed routing can fill over 27% of its area, and placed timing misses by
+195.2 ps.
+
 11. Clock plan and schedule
 ===========================
 
