@@ -1352,6 +1352,15 @@ the clock port.
 |                                        |             | the plan's 150 ps would buy nothing.                 |
 +----------------------------------------+-------------+------------------------------------------------------+
 
+The compact outline of release 1.2 (section 10.6) builds its tree the same
+way over a core 156 µm narrower, so its trunk ends 78 µm nearer the clock pin
+at each side. Its tree as built gives the clk flops a mean latency of
+268.1 ps (run 30), 22 ps under the target above, so its schedule is derived
+anew from that tree: 270 ps for the clk flops and their port registers,
+220 ps for the macro clock pins, which keep their 50 ps lead, and the mean of
+its hclk tree as built for the hclk flops. The window and the cap are those
+of release 1.1.
+
 The macros are clocked early by their internal delay, so that their internal
 edge lines up with the flops and the read return of the refill path gains that
 time. Every sink must lie within an 80 ps window about its class's target,

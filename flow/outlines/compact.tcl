@@ -22,3 +22,9 @@ set ram_channel        8.0
 
 # Above the rows' mean fill outside the port strips, about 63%
 set place_density      0.75
+
+# Clock schedule (ps, slow corner, late derate, from the clock port). The
+# trunk is 156 um shorter than release 1.1's, and the tree as built gives the
+# clk flops a mean of 268.1 ps (run 30), 22 ps under release 1.1's 290; the
+# targets follow it, the macro pins still 50 ps ahead of the flops.
+set clock_targets      {clk 270 macro 220 hclk built}
