@@ -442,9 +442,9 @@ check-reset-order-bad:
 # ----------------------------------------------------------------------------
 
 # Windows of the die that sign-off's DRC runs in DRC_RUNS have checked; the
-# die is the frozen outline
+# die is that of the routed DEF, in um
 DRC_RUNS      ?= $(sort $(wildcard $(CHECK_DIR)/drc_s*))
-DRC_DIE       := --width 479.736 --height 118.260
+DRC_DIE        = $$(awk '/^UNITS DISTANCE MICRONS/ {u = $$4} /^DIEAREA/ {print "--width", $$7 / u, "--height", $$8 / u; exit}' $(FINAL_DEF))
 DRC_BAD_DIR   := $(CHECKS_DIR)/bad/drc_windows
 
 drc-windows:
