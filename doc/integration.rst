@@ -353,3 +353,117 @@ every result, sign-off included:
 * the power of the block and the macro power in the IR analysis (section 8).
 
 The open items and narrow passes of the release are listed in the README.
+
+10. Release 1.2: the compact outline
+====================================
+
+Release 1.2 adds a second outline of the same block, 67.5% of release 1.1's
+die area at the same height, for the chip's lanes. It has the same RTL and
+netlist, function, clocks, modes, port budgets, port groups, pin edges and
+layers, and the same resets and neighbour rules (sections 5 to 7). Its
+figures come from the layout that the whole sign-off judged in run 30
+(``catfish_ixm-compact``), which the clean run of release 1.2 rebuilds in
+run 33. The specification, section 10.6, gives its floorplan. Sections 1 to
+9 hold for it but where this section says otherwise.
+
+10.1 Outline and pins
+---------------------
+
+====================  ====================================  ======
+Item                  Value                                 Run
+====================  ====================================  ======
+Die                   323.784 × 118.260 µm (38,290.7 µm²)   30
+Core                  321.624 × 116.100 µm, 1.08 µm margin  30
+Utilization           77.05% at the floorplan               30
+Signal layers         M1 to M7                              30
+Supply layers         M8 and M9, pins on M9                 30
+====================  ====================================  ======
+
+The west and east pins stand at the same heights as in release 1.1, on the
+new east edge at x 323.7 µm. The south pins keep their order and move west
+with the narrower core, as listed below (x in µm from the die's south-west
+corner, run 30).
+
+===============================  ======  =====  ============  ==================
+Pins                             Edge    Count  Layers        Span
+===============================  ======  =====  ============  ==================
+``row_*``                        west    258    M4, M6        y 1.3 to 116.9
+``pri_*``                        east    258    M4, M6        y 1.2 to 73.1
+``idx_*``                        east    133    M6            y 73.4 to 110.4
+``wm_seq``                       east    24     M6            y 110.6 to 117.1
+``ahb_*``                        south   87     M5, M7        x 140.1 to 161.2
+``hclk``, ``clk``                south   2      M7            x 161.4, 162.6
+``rst_n``, ``test_mode``         south   2      M5, M7        x 163.9, 164.5
+``scan_en``, ``scan_in``,        south   33     M5, M7        x 165.1 to 184.9
+``scan_out``
+===============================  ======  =====  ============  ==================
+
+``VDD`` and ``VSS`` are on M9 as in release 1.1, each rail at a 10.8 µm
+pitch from the same offset; sign-off counts 30 pin shapes of each rail
+(run 30). The LEF abstract again covers the whole die with obstructions on
+M1 to M9.
+
+10.2 Views
+----------
+
+``make handoff OUTLINE=compact RUN=N`` builds the same views as section 3
+into ``build/handoff-compact``, with the same names; ``make model-check
+OUTLINE=compact`` compares its six timing models with flat timing (run 33).
+
+10.3 Clocks and schedule
+------------------------
+
+The tree is built as in release 1.1 over a core 156 µm narrower, and the
+schedule is derived from it: 270 ps for the clk flops and port registers,
+220 ps for the SRAM clock pins, and the mean of the hclk tree as built,
+101.2 ps, for the hclk flops (the specification, section 11). The chip
+balances its clocks to these targets for this outline, 20 ps earlier for clk
+and 23 ps later for hclk than for release 1.1. On the layout of run 30 the
+clk flops lie at 245.8 to 294.2 ps (mean 268.1), the SRAM clock pins at
+207.5 to 225.7 ps (mean 217.2) and the hclk flops at 99.2 to 102.9 ps;
+insertion is at most 294.2 ps, and the skew against the schedule 48.4 ps
+(clk) and 3.7 ps (hclk), against 80 ps.
+
+10.4 Port timing
+----------------
+
+The budgets of section 5 hold unchanged. The worst slack of each group in
+the layout tool's flat timing (``make port-report OUTLINE=compact``, run 30):
+
+===========  =====  =====  ============  ===========  ==========
+Ports        Edge   Clock  Budget (ps)   Setup slack  Hold slack
+                                         at SS (ps)   at FF (ps)
+===========  =====  =====  ============  ===========  ==========
+``row_*``    west   clk    400           +166.3       +13.7
+``pri_*``    east   clk    500           +108.3       +28.2
+``idx_*``    east   clk    500           +78.9        +26.0
+``wm_seq``   east   clk    450           +259.2       +21.9
+``ahb_*``    south  hclk   1,000         +460.9       +11.7
+===========  =====  =====  ============  ===========  ==========
+
+As in release 1.1, the worst setup slack of ``row_*``, ``pri_*`` and
+``idx_*`` is ``rst_n``'s one-period bound through the reset copies; the
+worst paths launched by ``clk`` to ``row_ready``, ``pri_valid`` and
+``idx_valid`` have 319.1, 240.0 and 218.5 ps, and their register, copy and
+gate stand within 23 µm of the pin.
+
+10.5 Power and IR drop
+----------------------
+
+Power at the workload is 106.9 mW (run 30, an estimate as in section 8).
+The static drop inside the block is 0.71% on ``VDD`` and 0.82% on ``VSS``
+(run 30), against 2% per rail; the ``VSS`` figure is at a macro clock buffer
+in the east group's last channel.
+
+10.6 What differs from release 1.1
+----------------------------------
+
+* The die is 155.952 µm narrower; the west and east pins keep their heights,
+  and the south pins move 67.5 to 89.0 µm west.
+* The clock schedule's targets (section 10.3); the chip's clock balance for
+  this outline follows them.
+* 30 M9 pin shapes of each rail in place of 44 and 45.
+* Setup slack at SS +49.0 ps (release 1.1 +39.9), hold at FF +13.1 ps
+  (+12.3), hold at SS +33.8 ps (+37.9) (run 30).
+* The inside of the block: 8 µm channels in place of 16, a 46 µm center in
+  place of 119, and 80.9% utilization at the end against 54.5%.

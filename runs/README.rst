@@ -78,12 +78,25 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
 27    aa25a03   clean rebuild,        +39.9        0         +12.3       n/a        0     12,581      SIGNOFF PASS, 28 checks;
                 sign-off, own                                                                         release 1.1
                 checks, models
+28    4c0b52e   release 1.1 rebuilt   n/a          n/a       n/a         1 edge     0     n/a         same DEF at 4, 6 and 8
+                by outline, channel                                                                   threads; channels at
+                usage                                                                                 most 54% used
+29    ad6d787   six trial outlines    -20.4 to     n/a       n/a         1 to 971   n/a   n/a         67.5% frozen; 65% short
+                to global route       -195.2                             edges                        of placed timing by
+                                      (placed)                                                        98.4 ps
+30    ad6d787   compact outline,      +49.0        0         +13.1       9 edges    0     12,578      SIGNOFF PASS
+                GDS, sign-off with                                                                    catfish_ixm-compact, record
+                the record, own                                                                       written
+                checks
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
-``signoff.csv`` holds the figures of run 24, written by ``signoff run
---record``, and the record check of later runs compares with it.
+``signoff.csv`` holds the figures of run 24 (``catfish_ixm``) and of run 30
+(``catfish_ixm-compact``), each written by ``signoff run --record``, and the
+record check of later runs compares each outline with its own rows.
 ``04_signoff_report_excerpt.txt``, ``11_signoff_report_excerpt.txt``,
-``24_signoff_report_excerpt.txt``, ``26_release_report_excerpt.txt`` and
-``27_signoff_report_excerpt.txt`` hold the verdict lines of runs 04, 11, 24,
-26 and 27. ``layout.png`` is the routed layout of run 24 with its clock wires
-(``make final-picture``).
+``24_signoff_report_excerpt.txt``, ``26_release_report_excerpt.txt``,
+``27_signoff_report_excerpt.txt`` and ``30_signoff_report_excerpt.txt`` hold
+the verdict lines of runs 04, 11, 24, 26, 27 and 30. ``layout.png`` is the
+routed layout of run 24 with its clock wires (``make final-picture``), and
+``layout_compact.png`` that of run 30 (the same picture script on the
+compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
