@@ -1169,7 +1169,8 @@ floorplan (run 29).
 +--------------------------------------------------+--------------+-----------------------------------------+
 
 At the floorplan the utilization is 77.05%, against 51.95% in release 1.1,
-and the cells and taps fill 61.5% of the rows. The global placer's target
+and the cells and taps fill 61.5% of the rows. The routed layout of run 30
+ends at 12,578.4 µm² of cells, 2.1 µm² under release 1.1's, and 80.9%. The global placer's target
 density is 0.75, above the rows' mean fill outside the port strips (about
 63%), since a target at or under the mean leaves the placer no room to
 spread. The same budget at the 80% target (core 381.618 µm) fills 45% of the

@@ -23,24 +23,12 @@ import argparse
 import re
 import sys
 
+from lef_sizes import lef_sizes
+
 PITCH = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
 VERTICAL = ("M3", "M5", "M7")
 HORIZONTAL = ("M2", "M4", "M6")
 RAM = "fakeram_256x128"
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        for line in open(path):
-            m = re.match(r"\s*MACRO\s+(\S+)", line)
-            if m:
-                name = m.group(1)
-            m = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-            if m and name:
-                sizes[name] = (float(m.group(1)), float(m.group(2)))
-    return sizes
 
 
 def read_def(path, sizes):

@@ -20,6 +20,8 @@ import re
 
 import klayout.db as db
 
+from lef_sizes import lef_sizes
+
 WINDOW_UM = 10.0
 SMALL_UM = 3.0
 
@@ -48,16 +50,7 @@ def window_of(path):
 
 def macro_boxes(def_path, lef_paths):
     """Placed boxes of the DEF's instances of the macros that the LEFs size."""
-    sizes = {}
-    for lef in lef_paths:
-        name = None
-        for line in open(lef):
-            m = re.match(r"\s*MACRO\s+(\S+)", line)
-            if m:
-                name = m.group(1)
-            m = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-            if m and name:
-                sizes[name] = (float(m.group(1)), float(m.group(2)))
+    sizes = lef_sizes(lef_paths)
     boxes, dbu = [], 1000.0
     for line in open(def_path):
         m = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
