@@ -6,7 +6,10 @@
 # Each sign-off DRC run leaves one GDS cut a window in its drc folder. The
 # cut holds every shape near the window whole, so the window is found from
 # the centre of the small instances or shapes (standard cells, fill, vias)
-# that it holds.
+# that it holds. The windows divide the die evenly into as many columns and
+# lines as 10 um windows would need (48 x 12 on release 1.1's die, 33 x 12
+# on the compact one, whose windows are 9.81 x 9.855 um), which the count of
+# windows that sign-off gives for each die bears out.
 # A cut whose window cannot be found, or two cuts of one run on one window,
 # stop the count.
 
@@ -45,7 +48,7 @@ def window_of(path):
     if box.empty():
         return None
     c = box.center()
-    return int(c.x // WINDOW_UM), int(c.y // WINDOW_UM)
+    return c.x, c.y
 
 
 def macro_boxes(def_path, lef_paths):
@@ -79,6 +82,8 @@ def main():
 
     columns = math.ceil(args.width / WINDOW_UM)
     lines = math.ceil(args.height / WINDOW_UM)
+    pitch_x = args.width / columns
+    pitch_y = args.height / lines
     total = columns * lines
     seen = set()
     for run in args.runs:
@@ -87,9 +92,10 @@ def main():
             sys.exit(f"drc_windows: no window cuts in {run}")
         windows = set()
         for cut in cuts:
-            window = window_of(cut)
-            if window is None:
+            centre = window_of(cut)
+            if centre is None:
                 sys.exit(f"drc_windows: no window found in {cut}")
+            window = (int(centre[0] // pitch_x), int(centre[1] // pitch_y))
             if window in windows:
                 sys.exit(f"drc_windows: {cut} repeats window {window} of {run}")
             if not (0 <= window[0] < columns and 0 <= window[1] < lines):
@@ -103,7 +109,7 @@ def main():
         boxes = macro_boxes(args.def_path, args.lef)
         over = 0
         for x, y in empty:
-            window = db.DBox(x * WINDOW_UM, y * WINDOW_UM, (x + 1) * WINDOW_UM, (y + 1) * WINDOW_UM)
+            window = db.DBox(x * pitch_x, y * pitch_y, (x + 1) * pitch_x, (y + 1) * pitch_y)
             window = window & db.DBox(0, 0, args.width, args.height)
             covered = sum((window & box).area() for box in boxes if window.overlaps(box))
             if covered >= 0.5 * window.area():
