@@ -88,6 +88,11 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 GDS, sign-off with                                                                    catfish_ixm-compact, record
                 the record, own                                                                       written
                 checks
+31    ad6d787   DRC over the compact  n/a          n/a       n/a         n/a        0     n/a         235 of 396 windows in six
+                die, six draws                                                                        draws, no judged marker
+32    fc31d2e   clean rebuild and     +39.9        0         +12.3       n/a        0     12,581      SIGNOFF PASS, 28 checks,
+                sign-off, release                                                                     record passed; same DEF
+                1.1's outline                                                                         as run 28
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 24 (``catfish_ixm``) and of run 30
@@ -95,8 +100,9 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
 record check of later runs compares each outline with its own rows.
 ``04_signoff_report_excerpt.txt``, ``11_signoff_report_excerpt.txt``,
 ``24_signoff_report_excerpt.txt``, ``26_release_report_excerpt.txt``,
-``27_signoff_report_excerpt.txt`` and ``30_signoff_report_excerpt.txt`` hold
-the verdict lines of runs 04, 11, 24, 26, 27 and 30. ``layout.png`` is the
+``27_signoff_report_excerpt.txt``, ``30_signoff_report_excerpt.txt`` and
+``32_signoff_report_excerpt.txt`` hold the verdict lines of runs 04, 11, 24,
+26, 27, 30 and 32. ``layout.png`` is the
 routed layout of run 24 with its clock wires (``make final-picture``), and
 ``layout_compact.png`` that of run 30 (the same picture script on the
 compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
