@@ -39,6 +39,8 @@ Register interface            AHB-Lite, 32 bits
 Macros                        12 × 256x128 single-port, 2 × 128x64 1R1W
 Cells                         60,747 at F = 10 after synthesis, macros included
 Outline                       about 463 × 116 µm (plan estimate)
+Compact outline               die 323.784 × 118.260 µm, release 1.2
+                              (section 10.6)
 ============================  =========================================
 
 2. Units and pipeline
