@@ -408,7 +408,10 @@ M1 to M9.
 
 ``make handoff OUTLINE=compact RUN=N`` builds the same views as section 3
 into ``build/handoff-compact``, with the same names; ``make model-check
-OUTLINE=compact`` compares its six timing models with flat timing (run 33).
+OUTLINE=compact`` compares its six timing models with flat timing. Every
+model lies within 0.6 ps of the reference at SS and 0.3 ps at FF, and its
+outputs are up to 29.4 ps worse than flat timing with the credit at SS and
+8.6 ps at FF, the safe side (run 33).
 
 10.3 Clocks and schedule
 ------------------------
