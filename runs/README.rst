@@ -93,6 +93,10 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
 32    fc31d2e   clean rebuild and     +39.9        0         +12.3       n/a        0     12,581      SIGNOFF PASS, 28 checks,
                 sign-off, release                                                                     record passed; same DEF
                 1.1's outline                                                                         as run 28
+33    fc31d2e   clean rebuild and     +49.0        0         +13.1       n/a        0     12,578      SIGNOFF PASS
+                sign-off of the                                                                       catfish_ixm-compact, 28
+                compact outline,                                                                      checks, record passed;
+                hand-off, models                                                                      models within 0.6 ps
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 24 (``catfish_ixm``) and of run 30
@@ -100,9 +104,9 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
 record check of later runs compares each outline with its own rows.
 ``04_signoff_report_excerpt.txt``, ``11_signoff_report_excerpt.txt``,
 ``24_signoff_report_excerpt.txt``, ``26_release_report_excerpt.txt``,
-``27_signoff_report_excerpt.txt``, ``30_signoff_report_excerpt.txt`` and
-``32_signoff_report_excerpt.txt`` hold the verdict lines of runs 04, 11, 24,
-26, 27, 30 and 32. ``layout.png`` is the
+``27_signoff_report_excerpt.txt``, ``30_signoff_report_excerpt.txt``,
+``32_signoff_report_excerpt.txt`` and ``33_signoff_report_excerpt.txt`` hold
+the verdict lines of runs 04, 11, 24, 26, 27, 30, 32 and 33. ``layout.png`` is the
 routed layout of run 24 with its clock wires (``make final-picture``), and
 ``layout_compact.png`` that of run 30 (the same picture script on the
 compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
