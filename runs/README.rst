@@ -97,6 +97,9 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 sign-off of the                                                                       catfish_ixm-compact, 28
                 compact outline,                                                                      checks, record passed;
                 hand-off, models                                                                      models within 0.6 ps
+34    fc31d2e   compact outline at    +49.0        0         +13.1       n/a        0     12,578      SIGNOFF PASS --release,
+                the release bars                                                                      mutants 28 of 30, 19 of 20;
+                                                                                                      release 1.2
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 24 (``catfish_ixm``) and of run 30
@@ -105,8 +108,9 @@ record check of later runs compares each outline with its own rows.
 ``04_signoff_report_excerpt.txt``, ``11_signoff_report_excerpt.txt``,
 ``24_signoff_report_excerpt.txt``, ``26_release_report_excerpt.txt``,
 ``27_signoff_report_excerpt.txt``, ``30_signoff_report_excerpt.txt``,
-``32_signoff_report_excerpt.txt`` and ``33_signoff_report_excerpt.txt`` hold
-the verdict lines of runs 04, 11, 24, 26, 27, 30, 32 and 33. ``layout.png`` is the
+``32_signoff_report_excerpt.txt``, ``33_signoff_report_excerpt.txt`` and
+``34_release_report_excerpt.txt`` hold the verdict lines of runs 04, 11, 24,
+26, 27, 30, 32, 33 and 34. ``layout.png`` is the
 routed layout of run 24 with its clock wires (``make final-picture``), and
 ``layout_compact.png`` that of run 30 (the same picture script on the
 compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
