@@ -538,3 +538,59 @@ listed below, with the test that covers each.
 |            |                                                            | and fails on any message; docs-check-bad fails on    |
 |            |                                                            | the undefined substitution (run 22). It runs in CI.  |
 +------------+------------------------------------------------------------+------------------------------------------------------+
+
+5. Macro clock gates
+====================
+
+Release 1.3 gates every macro clock pin by its own access (section 11.1). The
+plan was reviewed before its RTL, against the requirements and the
+specification alone, by working the cases below through it cycle by cycle.
+The findings are listed below with the fix now in the specification and the
+test or run that covers each. Section numbers refer to the specification.
+
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| ID   | Finding                                  | Severity  | Fix in the design                        | Covered by                               |
++======+==========================================+===========+==========================================+==========================================+
+| G1   | Drain of a filter macro. The drain reads | Medium    | Section 6.3 states that the read and the | make check-macro-gate and                |
+|      | a block and writes it back to zero at    |           | write of a block share one edge and that | check-port-beats (the filter beats of    |
+|      | one edge, and the plan named the read    |           | the read returns the old word. Both      | every run), and the clock tree report of |
+|      | enable after a term of the write enable. |           | gates of a filter macro hang on one      | the pins of one macro apart (runs 36 and |
+|      | With separate gates on separately tuned  |           | chain, so the two pins see one edge.     | 37).                                     |
+|      | chains the two pins could lie up to the  |           |                                          |                                          |
+|      | 80 ps window apart, and the macro model  |           |                                          |                                          |
+|      | has no timing between them, so whether   |           |                                          |                                          |
+|      | the read sees the old word or zero would |           |                                          |                                          |
+|      | rest on the offset.                      |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| G2   | Enable setup at SS and hold at FF. The   | Low       | The budget counts OCV, and the hold      | Sign-off timing of the gate enables at   |
+|      | budget left out the OCV below the common |           | claim rests on the lead at each corner.  | SS and FF in every mode (runs 36 and     |
+|      | point (about 20 ps, 765 ps left), and    |           |                                          | 37).                                     |
+|      | the hold claim named the SS lead at FF.  |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| G3   | Refill checker. It binds to the clock    | Low       | Section 5.7 states that the checker      | The second bench's note of 50 leaf clock |
+|      | gate cell, and 16 more gates of that     |           | keeps the leaves' five gates by path,    | gates at F = 10 in sign-off, and its     |
+|      | cell could disturb the count it checks.  |           | ignores every other gate and fails       | refusal of any other count.              |
+|      |                                          |           | unless it finds all 5F.                  |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| G4   | Outline and schedule. The plan did not   | Low       | Both outlines are built with the gates,  | The clock schedule check of each         |
+|      | say which outline and schedule release   |           | each to its own schedule of section 11.  | outline (runs 36 and 37).                |
+|      | 1.3 builds.                              |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| G5   | Stale text. Sections 2, 11 and 14 still  | Low       | The sections are brought to the gates.   | make docs-check.                         |
+|      | gave the macros ungated and the hook     |           |                                          |                                          |
+|      | buffers, and "clocked in exactly the     |           |                                          |                                          |
+|      | cycles of access" is false in reset and  |           |                                          |                                          |
+|      | shift.                                   |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| G6   | An access in a gated cycle, and a read   | None      | Holds. Each gate's enable is the access  | make check-macro-gate on the RTL and the |
+|      | word that a gated cycle must hold. The   |           | enable of its own pin, so no edge and no | netlists, and check-port-beats against   |
+|      | refill word is taken one cycle after the |           | access can come apart, and a gated macro | the RTL of release 1.2.                  |
+|      | read, and a gated macro can only hold it |           | gets no edge that could change its read  |                                          |
+|      | longer.                                  |           | data.                                    |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| G7   | Reset, scan, a region changing role, and | None      | Holds. Reset forces the gates open, scan | test=resets, the four-state reset check, |
+|      | the refill deadline. The enable is       |           | enable opens them in shift, and the      | the scan shift check and the refill      |
+|      | loaded in the register that also loads   |           | refill keeps its four cycles with one to | deadline assertion of every run.         |
+|      | the address, so no role enters it, and   |           | spare of the five.                       |                                          |
+|      | the gate passes the same edge as before. |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+

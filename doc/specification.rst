@@ -101,8 +101,8 @@ below.
 ====================  =================================================================================
 Wrapper               Contains
 ====================  =================================================================================
-``ixm_sram_256x128``  one ``fakeram_256x128``
-``ixm_sram_128x64``   one ``fakeregfile_128x64``
+``ixm_sram_256x128``  one ``fakeram_256x128`` behind an ``ixm_clock_gate`` enabled by its access
+``ixm_sram_128x64``   one ``fakeregfile_128x64``, each clock pin behind an ``ixm_clock_gate`` enabled by its access
 ``ixm_clock_gate``    ``ICGx1_ASAP7_75t_L``, forced open by the domain's reset, test enable ``scan_en``
 ``ixm_sync``          two flops, parameter ``WIDTH``
 ``ixm_reset_sync``    ``STAGES`` flops (asynchronous assert, synchronous release), with ``LATE`` one more flop that delays the assertion, and a ``test_mode`` bypass
@@ -111,7 +111,8 @@ Wrapper               Contains
 
 Every register group of 16 bits or more that loads under an enable is clocked
 through ``ixm_clock_gate`` (leaf slots, node FIFO words, pass-through stages,
-channel registers and configuration copies among them).
+channel registers and configuration copies among them), and so is every macro
+clock pin (section 11.1). The layout resizes the gates to their loads.
 
 The internal interfaces that join separately written units are fixed as
 follows. Every ``clk`` unit also takes ``clk``, ``rst`` (the synchronized
@@ -423,7 +424,10 @@ stream has further entries has a filled head again by cycle t + 5. An
 assertion in ``ixm_merge_leaf`` checks it in every simulation. The testbench
 checker ``ixm_refill_check`` checks the arbitration above. It rebuilds each
 leaf's slot states over a pass from the leaves' clock gates and checks every
-group grant against the oldest-request, lowest-rank and lowest-leaf order.
+group grant against the oldest-request, lowest-rank and lowest-leaf order. It
+binds to every clock-gate cell, keeps the four slot gates and the head gate of
+each leaf by their paths, ignores every other gate and fails unless it finds
+all 5F.
 
 5.8 Run closing
 ---------------
@@ -550,7 +554,8 @@ The filter is built in one ``fakeregfile_128x64`` while the other drains, and
 run number r builds in macro r mod 2. Each entry of pass 2 sets its three bits
 by one masked write of ones, so building needs no read. After the run's last
 entry the macro drains as B/2 beats, beat k holding block 2k + 1 in bits 127:64
-and block 2k in bits 63:0. Each block is written back to zero behind its read.
+and block 2k in bits 63:0. Each block is read and written back to zero at the
+same edge, and the read returns the word from before the write.
 
 After every ``clk`` reset both macros are written with zeros, all 128 rows in
 parallel, which takes 128 cycles, because masked writes only set bits and the
@@ -1325,9 +1330,10 @@ ahead of its local tree, as long as its latest flop stays no later than the
 latest flop of the block, so that evening out the columns never adds to the
 insertion delay. The macro clock pins are left off the tree during clock tree
 synthesis and hung afterwards on the tap of their column, through a chain of
-small buffers that gives their scheduled latency. ``hclk`` has its own small
+small buffers that gives their scheduled latency and ends in the pin's own
+clock gate (section 11.1). ``hclk`` has its own small
 tree at mid-south. The trunk inverters, the tree buffers and the macros'
-hook buffers are SLVT, and only the delay cells that even out the columns and
+clock gates are SLVT, and only the delay cells that even out the columns and
 the macro chains are LVT. An LVT tree came out 20 to 40 ps deeper or
 shallower in a column as the placement moved, which took the insertion over
 its cap, and SLVT takes about 30 ps off every sink (run 11).
@@ -1371,6 +1377,80 @@ counted as the largest less the smallest deviation from target over all sinks
 of one clock, macro pins included. No latency may exceed 350 ps. The project's
 own script measures both on the routed tree, and the hand-off lists the
 measured latency at each SRAM clock pin and port register.
+
+11.1 Macro clock gates
+----------------------
+
+From release 1.3 every macro clock pin is gated by its own access, because
+the Liberty models charge the macros' clock energy on every edge whether or
+not they are accessed, and that was 43.0 mW of the workload's power in
+release 1.2 (run 35). Each SRAM wrapper places an ``ixm_clock_gate`` in front
+of each clock pin of its macro, enabled by the same signal that enables the
+access at that pin, as listed below. Outside reset and shift a macro
+is therefore clocked in the cycles in which it is accessed and in no other,
+and it holds its read data in between, as it already did with its clock
+running. Both outlines of section 10 are built so, each with its own schedule
+of section 11.
+
++-----------------------------------+-----------+-----------------------------+-----------------------------------+
+| Gate                              | Pin       | Enable                      | Source of the enable              |
++===================================+===========+=============================+===================================+
+| ``u_run_buffer.g_region[r]``      | ``clk``   | ``bank_enable``             | Channel register of the bank,     |
+| ``.g_bank[b].u_sram.u_clock_gate``|           | (``ce_in``)                 | loaded one cycle ahead with the   |
+|                                   |           |                             | OR of the bank's fill, write-back |
+|                                   |           |                             | and read                          |
++-----------------------------------+-----------+-----------------------------+-----------------------------------+
+| ``u_filter_build.g_macro[m]``     | ``wclk``  | ``write_enable``            | Clear, build write or drain       |
+| ``.u_filter.u_write_gate``        |           | (``wen_in``)                | write, from the clear counter,    |
+|                                   |           |                             | the set register and the drain    |
+|                                   |           |                             | state through two gate levels     |
++-----------------------------------+-----------+-----------------------------+-----------------------------------+
+| ``u_filter_build.g_macro[m]``     | ``rclk``  | ``drain_write``             | Drain issue of macro m, from the  |
+| ``.u_filter.u_read_gate``         |           | (``ren_in``)                | drain state and the beat queue    |
+|                                   |           |                             | count. The same signal writes the |
+|                                   |           |                             | block back to zero at that edge.  |
++-----------------------------------+-----------+-----------------------------+-----------------------------------+
+
+The gate latches its enable while its clock is low, so the enable must be
+stable from the gate's setup time before the rising edge that it passes until
+its hold time after. Every enable above is valid in the cycle ahead of the
+access, exactly as the macro's own enable pin already had to be, so the
+gating adds no cycle to any path. In particular the refill read keeps its four
+cycles (section 5.7): the grant loads the bank's channel register with
+``bank_enable`` and the address at one edge, and the gate passes the next edge
+to the macro, which reads at that edge as before. The role of a region does
+not enter the enable. A bank that is filled in one cycle, written back in
+pass 1 or read by a leaf in the next has each access in its own
+``bank_enable``, so a region that changes role between passes never sees an
+edge without an access, or an access without an edge.
+
+As for every gate, reset forces the macro gates open (section 9.2), so the
+macros see a running clock while their enables are cleared. In shift
+``scan_en`` opens every gate, as before the change. In capture the gates
+follow their enables, which come from scan flops, and the macros stay black
+boxes to the test patterns.
+
+The clock tree treats a gate as the last cell ahead of its macro pin. The
+gate is placed beside the pin, in place of the hook buffer of release 1.2, and
+hung on the tap of its column through the same chain of delay buffers, whose
+length is tuned to give the pin its scheduled latency. The read and write
+gates of a filter macro hang on one chain, because the drain reads a block and
+writes it at the same edge. Two chains tuned apart could put the two pins up
+to the 80 ps window apart, and the macro model gives no timing between them. The schedule above is
+therefore unchanged: the macro clock pins keep their lead of 50 ps on the
+flops, and their latency counts the gate's own delay. The flow swaps the gate for
+the SLVT cell of drive 4 as it hangs it, so that it holds the slew at the pin
+as the hook buffer did.
+
+The enables have ample setup time at SS. ``bank_enable`` is a flop beside its
+macro, and the gate sees the next edge about 80 ps ahead of the flops (the
+macro lead and the gate's own delay). With 60 ps of clock-to-output and wire,
+45 ps of gate setup, 30 ps of uncertainty and about 20 ps of OCV on the clock
+paths below their common point, the enable has a slack of about 765 ps. The filter enables add two gate levels to that path. The refill path
+does not pass through a gate's enable, because the read address and the bank
+enable are registered together. At FF the enable is launched after the gate's
+edge by the macro lead at that corner, so the gate's hold is met without
+buffers.
 
 12. Timing of the known risks
 =============================
@@ -1472,7 +1552,8 @@ data for the later of the two. With the schedule of section 11 the ``hclk``
 flops are clocked 140 ps before the ``clk`` flops, so without the latch at the
 point where the chain leaves the ``hclk`` segment the shift would miss hold by
 about 90 ps. Clock gates take ``scan_en`` as test enable, so all are open in
-shift, and no chain ends on a synchronizer's first stage.
+shift, the macros' gates included, and no chain ends on a synchronizer's first
+stage.
 
 Shift runs at 100 MHz on both clock ports. The project's own scripts simulate a
 shift through every chain and check, in a four-state simulation, that no
@@ -1520,6 +1601,9 @@ SIGNOFF PASS on the layout of release 1.1 (run 24), at the release bars too
 |                              |                                                    | four-state simulation  |
 +------------------------------+----------------------------------------------------+------------------------+
 | DRC and LVS                  | No class of error beyond a stock ASAP7 block's     | Sign-off decks         |
++------------------------------+----------------------------------------------------+------------------------+
+| Power on the workload        | At most 80 mW (figure power_mw), at least 25%      | Sign-off power, a goal |
+|                              | under release 1.2's 106.9 mW, an estimate          | of the configuration   |
 +------------------------------+----------------------------------------------------+------------------------+
 
 The testbench is self-checking and compares every beat on ``pri_*`` and
