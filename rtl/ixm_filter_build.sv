@@ -259,6 +259,8 @@ module ixm_filter_build
 
     ixm_sram_128x64 u_filter (
       .clk           (clk),
+      .test_enable   (test_en),
+      .force_open    (rst),
       .write_enable  (write_enable),
       .write_address (write_address),
       .write_data    (write_data),

@@ -613,12 +613,14 @@ module ixm_run_buffer
       end
 
       ixm_sram_256x128 u_sram (
-        .clk        (clk),
-        .enable     (bank_enable),
-        .write      (bank_write),
-        .address    (bank_address),
-        .write_data (bank_data),
-        .read_data  (read_word[r][b])
+        .clk         (clk),
+        .test_enable (test_en),
+        .force_open  (rst),
+        .enable      (bank_enable),
+        .write       (bank_write),
+        .address     (bank_address),
+        .write_data  (bank_data),
+        .read_data   (read_word[r][b])
       );
     end
   end
