@@ -59,18 +59,36 @@ proc output_of {inst} {
 
 # The tree would balance the macros against the flops; they go back on it
 # once it stands, at the point that gives them their own earlier schedule.
+# A pin behind a clock gate of its own takes the gate with it, and the gate
+# then stands where the hook buffer would.
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
-      dict lappend macro_clocks $inst $iterm
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend macro_clocks $inst $iterm
+    set driver [driver_of [$iterm getNet]]
+    set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {$driver ne {} && [string match ICG* [[[$driver getInst] getMaster] getName]] && [llength $loads] == 1} {
+      set gate [$driver getInst]
+      [$gate findITerm CLK] disconnect
+      $gate swapMaster [$db findMaster $clock_macro_gate]
+      dict set macro_gates $iterm $gate
+    } else {
       $iterm disconnect
     }
   }
 }
+puts "Macro clocks: [dict size $macro_gates] pins behind their own clock gate"
 
 # ----------------------------------------------------------------------------
 # Columns
@@ -337,8 +355,7 @@ proc macro_target {} {
 # Hangs a macro's hook buffer on the tap of its column through a chain of
 # the given number of small buffers. The chain stands beside the hook, so
 # that its delay is that of its cells and only the tap drives a long wire.
-proc hang_macro {hook stages} {
-  set name [$hook getName]
+proc hang_macro {hooks name stages} {
   foreach inst [$::block getInsts] {
     if {[string match ${name}_delay_* [$inst getName]]} {
       set net [[output_of $inst] getNet]
@@ -346,12 +363,14 @@ proc hang_macro {hook stages} {
       odb::dbNet_destroy $net
     }
   }
-  set input [$hook findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
+  foreach hook $hooks {
+    set input [clock_input $hook]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
   }
 
-  lassign [$hook getLocation] hook_x hook_y
+  lassign [[lindex $hooks 0] getLocation] hook_x hook_y
   set tap [lindex $::taps [column_at [expr {$hook_x / double($::dbu)}]]]
   set from $tap
   for {set stage 0} {$stage < $stages} {incr stage} {
@@ -362,7 +381,9 @@ proc hang_macro {hook stages} {
     [$delay findITerm Y] connect $net
     set from $net
   }
-  $input connect $from
+  foreach hook $hooks {
+    [clock_input $hook] connect $from
+  }
 }
 
 # Chains first from assumed delays of the hook and of a stage. They go on
@@ -372,20 +393,51 @@ estimate_parasitics -placement
 set macro_target [macro_target]
 set hooks {}
 set tap_latency [latency [[[driver_of [lindex $taps 0]] getInst] getName]/Y]
+proc place_hook {hook iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+  set y [expr {[[[$iterm getInst] getBBox] yMin] / double($::dbu) - 2.0}]
+  $hook setLocation [expr {round($x * $::dbu) - [[$hook getMaster] getWidth] / 2}] [expr {round($y * $::dbu)}]
+  $hook setPlacementStatus PLACED
+}
+
+# The gates of one macro's pins hang on one chain, so that a read and a
+# write at the same edge see it at once, and the other pins of a macro on
+# one hook buffer
 dict for {inst pins} $macro_clocks {
-  set name clock_macro_[dict size $hooks]
-  set box [[lindex $pins 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {[[$inst getBBox] yMin] / double($dbu) - 2.0}]
-  set hook [new_cell $clock_hook_buffer $name $x $y]
-  set net [new_clock_net $name]
-  [$hook findITerm Y] connect $net
+  set gates {}
+  set gated {}
+  set open {}
   foreach iterm $pins {
-    $iterm connect $net
+    if {[dict exists $macro_gates $iterm]} {
+      set gate [dict get $macro_gates $iterm]
+      place_hook $gate $iterm
+      lappend gates $gate
+      lappend gated $iterm
+    } else {
+      lappend open $iterm
+    }
   }
-  set stages [expr {max(0, int(round(($macro_target - $tap_latency - $clock_hook_delay) / $clock_delay_step)))}]
-  hang_macro $hook $stages
-  dict set hooks $inst [list $hook $stages]
+  if {$gates ne {}} {
+    dict set hooks clock_macro_[dict size $hooks] [list $gates [lindex $gated 0] 0]
+  }
+  if {$open ne {}} {
+    set name clock_macro_[dict size $hooks]
+    set hook [new_cell $clock_hook_buffer $name 0 0]
+    place_hook $hook [lindex $open 0]
+    set net [new_clock_net $name]
+    [$hook findITerm Y] connect $net
+    foreach iterm $open {
+      $iterm connect $net
+    }
+    dict set hooks $name [list [list $hook] [lindex $open 0] 0]
+  }
+}
+set stages [expr {max(0, int(round(($macro_target - $tap_latency - $clock_hook_delay) / $clock_delay_step)))}]
+dict for {name hook} $hooks {
+  lassign $hook cells iterm
+  hang_macro $cells $name $stages
+  dict set hooks $name [list $cells $iterm $stages]
 }
 
 # ----------------------------------------------------------------------------
@@ -545,19 +597,21 @@ puts [format "Columns: %d delay buffers, mean and latest flop of each %s ps" $ad
 # stand
 set macro_target [macro_target]
 for {set pass 0} {$pass < 2} {incr pass} {
-  dict for {inst hook} $hooks {
-    lassign $hook hook stages
-    set pin [lindex [dict get $macro_clocks $inst] 0]
-    set miss [expr {[latency [$inst getName]/[[$pin getMTerm] getName]] - $macro_target}]
+  dict for {name hook} $hooks {
+    lassign $hook cells iterm stages
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set miss [expr {[latency $pin] - $macro_target}]
     set step $clock_delay_step
     if {$stages > 0} {
-      set step [expr {([latency [$hook getName]/A] - [latency [$hook getName]_delay_0/A]) / $stages}]
+      set first [lindex $cells 0]
+      set input [clock_input $first]
+      set step [expr {([latency [$first getName]/[[$input getMTerm] getName]] - [latency ${name}_delay_0/A]) / $stages}]
     }
     set change [expr {int(round(-$miss / $step))}]
     if {$change != 0} {
       set stages [expr {max(0, $stages + $change)}]
-      hang_macro $hook $stages
-      dict set hooks $inst [list $hook $stages]
+      hang_macro $cells $name $stages
+      dict set hooks $name [list $cells $iterm $stages]
     }
   }
   estimate_parasitics -placement
@@ -572,6 +626,14 @@ dict for {inst pins} $macro_clocks {
 set spread [lsort -real $spread]
 puts [format "Macro clocks: %d pins, flops at %.1f ps mean, target %.1f ps, off by %+.1f to %+.1f ps" \
   [llength $spread] $flop_mean $macro_target [lindex $spread 0] [lindex $spread end]]
+
+# Read and write clocks of one macro
+set apart 0.0
+dict for {inst pins} $macro_clocks {
+  set arrivals [lmap pin $pins {latency [$inst getName]/[[$pin getMTerm] getName]}]
+  set apart [expr {max($apart, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+}
+puts [format "Macro clocks: pins of one macro at most %.1f ps apart" $apart]
 
 # ----------------------------------------------------------------------------
 # Scan chains along the tree

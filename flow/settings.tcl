@@ -188,6 +188,7 @@ set clock_trunk_slew   55.0
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_hook_buffer  BUFx12f_ASAP7_75t_SL
 set clock_hook_delay   35.0
+set clock_macro_gate   ICGx4_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step   25.0
 set clock_wire_layer   M5
