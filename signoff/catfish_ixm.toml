@@ -106,6 +106,13 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 [power]
 workload = "test=workload"
 
+# Release 1.3 with the macro clocks gated by access, at least 25% under
+# release 1.2's 106.9 mW. The figure is an estimate, since it rests on the
+# abstract macro model and the macro power of the limits.
+[[goal]]
+figure = "power_mw"
+max    = 80.0
+
 # ----------------------------------------------------------------------------
 # Second bench
 # ----------------------------------------------------------------------------
