@@ -66,6 +66,7 @@ endif
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
+include scripts/power.mk
 include scripts/review_checks.mk
 include scripts/mutant_checks.mk
 
