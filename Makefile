@@ -69,6 +69,7 @@ endif
 include scripts/power.mk
 include scripts/review_checks.mk
 include scripts/mutant_checks.mk
+include scripts/gating_checks.mk
 
 PNR_DIR        ?= $(BUILD)/pnr
 PLACED_DEF     ?= $(PNR_DIR)/$(TOP)_placed.def
@@ -80,7 +81,8 @@ LAYOUT_VIEWER  ?= openroad -exit -no_init
 # review-capture, the four-state capture run, is a listed miss and stands apart
 OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset check-node reset-order \
               review-ports review-descriptor review-ready-proof docs-check review-capture-random \
-              check-reset-order check-reset-ports-rtl check-reset-ports-early-rtl
+              check-reset-order check-reset-ports-rtl check-reset-ports-early-rtl \
+              check-macro-gate check-macro-gate-netlist check-port-beats
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -251,7 +253,7 @@ ci-compact:
 # the netlist or the placement, which are counted as failed without a run.
 CI_STEPS := ci-signoff bench bench-sizes check-node check-reset-order check-reset-ports-rtl \
             check-reset-ports-early-rtl review-ports review-descriptor review-ready-proof docs-check \
-            synth place ci-equivalence early check-floorplan ci-compact
+            check-macro-gate synth place ci-equivalence early check-floorplan ci-compact
 
 ci:
 	@passed=0; failed=0; blocked=""; \
