@@ -57,6 +57,10 @@ simulate = poppy sim --top $(BENCH_TOP) $(foreach define,$(DEFINES),-D $(define)
            $(SIM_FILES) --seed 1 --two-state=random:1 --two-state-module ixm_merge_node \
            $(1) > $(2) 2>&1
 
+# The start of the line that a failed assertion or $error prints, which the
+# bench's own verdict does not count
+SIM_ERROR_LINE := ^ERROR
+
 # One four-state run of an own check: $(call SIM_FOURSTATE,TOP,FILES,PLUSARGS,LOG)
 SIM_FOURSTATE = poppy sim --top $(1) --seed 1 --threads $(THREADS) \
                 --timescale 1ns/1ps $(2) $(3) > $(4) 2>&1
