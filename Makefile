@@ -38,7 +38,7 @@ DEFINES ?=
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE vectors bench bench-sizes bench-size bench-cases-bad synth equivalence early check-floorplan signoff ci ci-signoff ci-equivalence ci-compact \
+.PHONY: FORCE vectors bench bench-sizes bench-size bench-cases-bad bench-error-bad synth equivalence early check-floorplan signoff ci ci-signoff ci-equivalence ci-compact \
         own-checks required-commands
 
 # ----------------------------------------------------------------------------
@@ -126,7 +126,7 @@ $(BUILD)/vectors.done: $(STAMPS)/vectors.sha256
 	@touch $@
 
 # Runs of design.json's bench in the simulator, each passing only on a last
-# line of BENCH PASS, as in sign-off: $(call run_bench,FOLDER,RUNS,PLUSARGS)
+# line of BENCH PASS and with no failed assertion, as in sign-off: $(call run_bench,FOLDER,RUNS,PLUSARGS)
 # takes the runs numbered in RUNS (from 1), or all with RUNS empty
 define run_bench
 	@rm -rf $(1) && mkdir -p $(1)
@@ -138,7 +138,7 @@ define run_bench
 	  run=$$((run + 1)); log=$(1)/run$$run.log; start=$$(date +%s); \
 	  $(call simulate,$$args $(3) +period_ns=$(CLOCK_PERIOD),$$log); \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  if ! grep -q 'BENCH FAIL' $$log && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
+	  if ! grep -q 'BENCH FAIL' $$log && ! grep -q '$(SIM_ERROR_LINE)' $$log && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
 	    echo "bench: $$args $(3) passed ($$seconds s)"; \
 	  else \
 	    echo "bench: $$args $(3) FAILED ($$log)"; tail -n 5 $$log; failed=$$((failed + 1)); \
@@ -165,6 +165,19 @@ bench-sizes:
 
 bench-size:
 	$(call run_bench,$(BUILD)/bench_f$(SIZE),$(SIZE_RUNS),)
+
+# The workload run with a deliberate $error beside the bench, which must fail
+# although the bench itself passes
+BENCH_ERROR_DIR := $(BUILD)/bad/bench_error
+
+bench-error-bad:
+	@mkdir -p $(BENCH_ERROR_DIR)
+	@printf '%s\n' 'module bench_error;' '  initial #100 $$error("deliberate failure");' 'endmodule' \
+	  'bind catfish_ixm_tb bench_error u_bench_error ();' > $(BENCH_ERROR_DIR)/bench_error.sv
+	@! $(MAKE) --no-print-directory bench-size SIZE=_error SIZE_RUNS=1 \
+	  SIM_FILES="$(SIM_FILES) $(BENCH_ERROR_DIR)/bench_error.sv" \
+	  && tail -n 1 $(BUILD)/bench_f_error/run1.log | grep -qx 'BENCH PASS' \
+	  && echo "bench-error-bad: failed as expected, although its last line is BENCH PASS"
 
 # The close run on copies of the joins case whose expected files each hold
 # one changed outcome. Each copy must fail at the changed run.
