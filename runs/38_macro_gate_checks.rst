@@ -25,13 +25,13 @@ quarter period after it, and fails if an access meets a blocked edge, if a pin
 rises away from an edge, if fewer than the 14 macros are bound or if a pin
 had no access checked. The results are listed below.
 
-=====================================  ======  ========  ===============  =========
+=====================================  ======  ========  ================  =========
 Design                                 Runs    Pins      Accesses checked  Errors
-=====================================  ======  ========  ===============  =========
-RTL                                    12      16        210,955          0
-Synthesized netlist                    1, 3    16        43,793           0
-Routed netlist, release 1.1's outline  1, 3    16        43,793           0
-=====================================  ======  ========  ===============  =========
+=====================================  ======  ========  ================  =========
+RTL                                    12      16        210,955           0
+Synthesized netlist                    1, 3    16        43,793            0
+Routed netlist, release 1.1's outline  1, 3    16        43,793            0
+=====================================  ======  ========  ================  =========
 
 Over the twelve RTL runs, 96.1% of the root edges were held back at the
 macro pins (5,628,799 of 5,854,816). Each pin had one edge per run with an
