@@ -594,3 +594,46 @@ test or run that covers each. Section numbers refer to the specification.
 |      | the address, so no role enters it, and   |           | spare of the five.                       |                                          |
 |      | the gate passes the same edge as before. |           |                                          |                                          |
 +------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+
+6. Four-tap clock trunk
+=======================
+
+Release 1.3 builds the ``clk`` trunk with four taps on two inverter levels in
+place of eight on four (section 11), to save the clock gates copied into
+further columns and the trees ahead of them. The change was reviewed against
+the requirements and the specification alone, and the findings are listed
+below.
+
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| ID   | Finding                                  | Severity  | Fix in the design                        | Covered by                               |
++======+==========================================+===========+==========================================+==========================================+
+| T1   | The root. The sizing rule named only     | Medium    | The root is a buffer over an even count  | The clock schedule check, which finds    |
+|      | inverters, so a root buffer had no rule, |           | of inverter levels and an inverter over  | every sink clocked on the rising edge at |
+|      | and read as a trunk stage it would turn  |           | an odd one, and takes the smallest cell  | its scheduled latency (runs 39 and 40).  |
+|      | into a third inversion.                  |           | of its kind that holds the slew.         |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| T2   | The schedule. The targets came from the  | Medium    | Both schedules are derived anew from the | The clock schedule check and the         |
+|      | eight-tap trees. If the four-tap flops   |           | four-tap trees as built, and the macro   | hand-off schedule of each outline (runs  |
+|      | came out earlier, the lists of the       |           | chains are tuned against the flops' mean | 39 and 40).                              |
+|      | hand-off would not be the tree's.        |           | latency as built.                        |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| T3   | The slew at the taps. Wider columns load | Low       | The shortfall is stated with its figures | The electrical check of sign-off and the |
+|      | the lower trunk stages more, and the     |           | in section 11. It is accepted because    | insertion and skew of the tree as built  |
+|      | rule's fallback to the largest cell      |           | the tree as built meets its insertion    | (runs 39 and 40).                        |
+|      | accepts a miss of the 55 ps target       |           | and skew.                                |                                          |
+|      | without notice.                          |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| T4   | The gate's hold at FF. The 80 ps window  | Low       | The claim is dropped. Hold is left to    | make gate-report at FF, and sign-off's   |
+|      | allows a macro pin to lie late against   |           | sign-off, and the gate report gives each | hold in every mode (runs 39 and 40).     |
+|      | its enable flop, so "met without         |           | gate's slack.                            |                                          |
+|      | buffers" did not follow.                 |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| T5   | Stale text: the chains named the same,   | Low       | The text is brought to the change.       | make docs-check.                         |
+|      | the trunk shortened by the core's 78 µm, |           |                                          |                                          |
+|      | the plan's hclk offset in the scan       |           |                                          |                                          |
+|      | section, and two tap rules.              |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| T6   | Clock sense, the evening-out buffers,    | None      | Holds.                                   | As in the review.                        |
+|      | the hclk tree, the scan chains and the   |           |                                          |                                          |
+|      | hold buffers.                            |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+

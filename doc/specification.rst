@@ -1241,11 +1241,13 @@ M3, 166 on M5, 125 on M7) before the router's reserve. A group is then
 ~~~~~~~~~~~~~~~~~~
 
 The trunk of section 11 is built the same way: it starts at the clock pin at
-mid-south (the south pin span scales with the core width, to 140 to 185 µm)
-and runs along the south band at y = 16 µm to eight taps, one at the middle
-of each of eight equal columns of the core, 40.2 µm wide in place of 59.7 µm.
-The edges to both ends are shorter by about 78 µm each, and none is longer
-than the 150 µm at which a pair of repeaters is added.
+mid-south (the south pins move with the narrower core, to 140 to 185 µm)
+and runs along the south band at y = 16 µm to four taps, one for each of
+four equal columns of the core, 80.4 µm wide in place of 119.4 µm, at the
+middle of the column's registers. The paths to the end taps are 53 to 60 µm
+shorter, and no edge is longer than the 150 µm at which a pair of repeaters
+is added. Release 1.2
+had eight taps on 40.2 µm columns (section 11).
 
 10.6.6 Power grid
 ~~~~~~~~~~~~~~~~~
@@ -1308,15 +1310,24 @@ detailed routing can fill over 27% of its area, and placed timing misses by
 11. Clock plan and schedule
 ===========================
 
-``clk`` enters mid-south. A root inverter beside the clock port drives a
-binary trunk of four inverter levels laid along the south band on M6 and M7
-with double spacing, ending in eight taps, one for each 60 µm column of the
+``clk`` enters mid-south. A root buffer beside the clock port drives a
+binary trunk of two inverter levels laid along the south band on M6 and M7
+with double spacing, ending in four taps, one for each 119.4 µm column of the
 core. Each tap stands at the middle of its column's registers, and each node
 above it at the middle of the registers below that node. The trunk is then
-shortest to the two middle columns, which hold about 60% of the registers and
-have the deepest local trees, and longest to the sparse ends. Each trunk stage
-takes the smallest inverter that holds the slew at the inputs it drives to
-55 ps at the slow corner, or the largest where none does. An edge longer than
+shortest to the middle columns, which hold most of the registers and have the
+deepest local trees, and longest to the sparse ends. Releases 1.1 and 1.2
+had eight taps on four inverter levels. With the narrower columns, every
+clock gate whose registers crossed a column edge was copied, and the copies
+and the trees ahead of them took 0.9 mW of the workload's power (1.1 mW on
+the compact outline), which four columns save (run 37). The root is a buffer where the
+levels below it hold an even count of inverters and an inverter otherwise, so
+every tap sees the clock's own sense. Each trunk stage, the root included,
+takes the smallest cell of its kind that holds the slew at the inputs it
+drives to 55 ps at the slow corner, or the largest where none does. On
+release 1.1's outline the two inverter levels drive 122 µm edges and reach
+83 and 69 ps with the largest inverter, which the insertion and skew of the
+tree as built allow (run 39). An edge longer than
 150 µm gets a pair of repeaters, which keeps the clock's sense on every path.
 The trunk keeps the minimum wire width, because M6 and M7 allow only widths
 of 0.032, 0.160 and 0.288 µm and up, and the router tapers a double-width rule
@@ -1362,8 +1373,8 @@ the clock port.
 +----------------------------------------+-------------+------------------------------------------------------+
 
 The compact outline of release 1.2 (section 10.6) builds its tree the same
-way over a core 156 µm narrower, so its trunk ends 78 µm nearer the clock pin
-at each side. Its tree as built gives the clk flops a mean latency of
+way over a core 156 µm narrower, so the paths of its trunk to the end taps
+are 53 to 60 µm shorter. Its tree as built gives the clk flops a mean latency of
 268.1 ps (run 30), 22 ps under the target above, so its schedule is derived
 anew from that tree: 270 ps for the clk flops and their port registers,
 220 ps for the macro clock pins, which keep their 50 ps lead, and the mean of
@@ -1432,13 +1443,14 @@ boxes to the test patterns.
 
 The clock tree treats a gate as the last cell ahead of its macro pin. The
 gate is placed beside the pin, in place of the hook buffer of release 1.2, and
-hung on the tap of its column through the same chain of delay buffers, whose
-length is tuned to give the pin its scheduled latency. The read and write
+hung on the tap of its column through a chain of delay buffers, whose
+length is tuned against the flops' mean latency as built, so that the pin
+keeps its lead on them. The read and write
 gates of a filter macro hang on one chain, because the drain reads a block and
 writes it at the same edge. Two chains tuned apart could put the two pins up
-to the 80 ps window apart, and the macro model gives no timing between them. The schedule above is
-therefore unchanged: the macro clock pins keep their lead of 50 ps on the
-flops, and their latency counts the gate's own delay. The flow swaps the gate for
+to the 80 ps window apart, and the macro model gives no timing between them.
+The macro clock pins keep their lead of 50 ps on the flops, and their
+latency counts the gate's own delay. The flow swaps the gate for
 the SLVT cell of drive 4 as it hangs it, so that it holds the slew at the pin
 as the hook buffer did.
 
@@ -1446,11 +1458,13 @@ The enables have ample setup time at SS. ``bank_enable`` is a flop beside its
 macro, and the gate sees the next edge about 80 ps ahead of the flops (the
 macro lead and the gate's own delay). With 60 ps of clock-to-output and wire,
 45 ps of gate setup, 30 ps of uncertainty and about 20 ps of OCV on the clock
-paths below their common point, the enable has a slack of about 765 ps. The filter enables add two gate levels to that path. The refill path
+paths below their common point, the enable has a slack of about 765 ps.
+The filter enables add two gate levels to that path. The refill path
 does not pass through a gate's enable, because the read address and the bank
 enable are registered together. At FF the enable is launched after the gate's
-edge by the macro lead at that corner, so the gate's hold is met without
-buffers.
+edge by the macro lead at that corner, less any part of the 80 ps window
+that puts a pin late. Hold is left to sign-off, and ``make gate-report``
+gives each gate's setup slack at SS and hold slack at FF.
 
 12. Timing of the known risks
 =============================
@@ -1548,10 +1562,10 @@ mid-south at ``scan_in`` and ``scan_out``. In the RTL ``scan_in`` is unused and
 
 The ``hclk`` flops form one segment of a chain. A lockup latch stands at each
 point where a chain passes between the clocks, clocked so that it holds the
-data for the later of the two. With the schedule of section 11 the ``hclk``
-flops are clocked 140 ps before the ``clk`` flops, so without the latch at the
-point where the chain leaves the ``hclk`` segment the shift would miss hold by
-about 90 ps. Clock gates take ``scan_en`` as test enable, so all are open in
+data for the later of the two. With the trees as built (section 11) the ``hclk``
+flops are clocked about 175 ps before the ``clk`` flops, so without the latch
+at the point where the chain leaves the ``hclk`` segment the shift would miss
+hold by well over 100 ps. Clock gates take ``scan_en`` as test enable, so all are open in
 shift, the macros' gates included, and no chain ends on a synchronizer's first
 stage.
 

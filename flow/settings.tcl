@@ -156,7 +156,10 @@ set clock_targets      {clk 290 macro 240 hclk built}
 set clock_window       80
 set clock_insertion    350
 
-set clock_taps         8
+# Four columns, because with eight every gate whose registers spread over a
+# column edge was copied, and the copies and their trees took 0.9 mW
+# (1.1 mW on the compact outline) of the workload's power (run 37)
+set clock_taps         4
 set clock_trunk_y      16.0
 set clock_trunk_layers M6:M7
 
