@@ -554,8 +554,8 @@ test or run that covers each. Section numbers refer to the specification.
 | G1   | Drain of a filter macro. The drain reads | Medium    | Section 6.3 states that the read and the | make check-macro-gate and                |
 |      | a block and writes it back to zero at    |           | write of a block share one edge and that | check-port-beats (the filter beats of    |
 |      | one edge, and the plan named the read    |           | the read returns the old word. Both      | every run), and the clock tree report of |
-|      | enable after a term of the write enable. |           | gates of a filter macro hang on one      | the pins of one macro apart (runs 36 and |
-|      | With separate gates on separately tuned  |           | chain, so the two pins see one edge.     | 37).                                     |
+|      | enable after a term of the write enable. |           | gates of a filter macro hang on one      | the pins of one macro apart (runs 39 and |
+|      | With separate gates on separately tuned  |           | chain, so the two pins see one edge.     | 40).                                     |
 |      | chains the two pins could lie up to the  |           |                                          |                                          |
 |      | 80 ps window apart, and the macro model  |           |                                          |                                          |
 |      | has no timing between them, so whether   |           |                                          |                                          |
@@ -563,8 +563,8 @@ test or run that covers each. Section numbers refer to the specification.
 |      | rest on the offset.                      |           |                                          |                                          |
 +------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
 | G2   | Enable setup at SS and hold at FF. The   | Low       | The budget counts OCV, and the hold      | Sign-off timing of the gate enables at   |
-|      | budget left out the OCV below the common |           | claim rests on the lead at each corner.  | SS and FF in every mode (runs 36 and     |
-|      | point (about 20 ps, 765 ps left), and    |           |                                          | 37).                                     |
+|      | budget left out the OCV below the common |           | claim rests on the lead at each corner.  | SS and FF in every mode, and make        |
+|      | point (about 20 ps, 765 ps left), and    |           |                                          | gate-report (runs 39 and 40).            |
 |      | the hold claim named the SS lead at FF.  |           |                                          |                                          |
 +------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
 | G3   | Refill checker. It binds to the clock    | Low       | Section 5.7 states that the checker      | The second bench's note of 50 leaf clock |
@@ -573,7 +573,7 @@ test or run that covers each. Section numbers refer to the specification.
 |      |                                          |           | unless it finds all 5F.                  |                                          |
 +------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
 | G4   | Outline and schedule. The plan did not   | Low       | Both outlines are built with the gates,  | The clock schedule check of each         |
-|      | say which outline and schedule release   |           | each to its own schedule of section 11.  | outline (runs 36 and 37).                |
+|      | say which outline and schedule release   |           | each to its own schedule of section 11.  | outline (runs 39 and 40).                |
 |      | 1.3 builds.                              |           |                                          |                                          |
 +------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
 | G5   | Stale text. Sections 2, 11 and 14 still  | Low       | The sections are brought to the gates.   | make docs-check.                         |

@@ -81,7 +81,7 @@ Not covered
   enable is not exercised in simulation. Shift and capture are covered by the
   scan shift check and by timing.
 * All simulations are without delays. The enables' setup and hold at the
-  gates, and the pins' latency through them, are judged by timing (runs 36
-  and 37).
+  gates, and the pins' latency through them, are judged by timing (runs 39
+  and 40).
 * The wrong copies fail the plain bench too. No wrong enable was found that
   the ports would not show.
