@@ -82,7 +82,7 @@ LAYOUT_VIEWER  ?= openroad -exit -no_init
 OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset check-node reset-order \
               review-ports review-descriptor review-ready-proof docs-check review-capture-random \
               check-reset-order check-reset-ports-rtl check-reset-ports-early-rtl \
-              check-macro-gate check-macro-gate-netlist check-port-beats
+              check-macro-gate check-macro-gate-netlist check-port-beats gate-report
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -324,6 +324,25 @@ port-report: $(PNR_DIR)/6_final.odb
 	  cat $(PNR_DIR)/reports/port_$$corner.rpt $(PNR_DIR)/reports/port_outputs_$$corner.rpt; \
 	done
 
+# Setup and hold of each macro clock gate's enable in the main mode, and the
+# gate's and the pin's clock arrival, one corner a session
+.PHONY: gate-report gate-report-bad
+gate-report: $(PNR_DIR)/6_final.odb
+	@for corner in slow fast; do \
+	  PORT_CORNER=$$corner PNR_SDC=$(call mode_sdc,$(MAIN_MODE)) \
+	    $(call place_and_route,flow/gate_report.tcl,$(PNR_DIR)/logs/gates_$$corner.log) || exit 1; \
+	  cat $(PNR_DIR)/reports/gates_$$corner.rpt; \
+	done
+
+# The report must fail with 900 ps of setup uncertainty on clk, in the
+# constraints' own units
+gate-report-bad: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(PNR_DIR)/bad
+	{ cat $(call mode_sdc,$(MAIN_MODE)); echo 'set_clock_uncertainty -setup 900 [get_clocks clk]'; } > $(PNR_DIR)/bad/func_late_gate.sdc
+	@! PORT_CORNER=slow PNR_SDC=$(PNR_DIR)/bad/func_late_gate.sdc \
+	  $(call place_and_route,flow/gate_report.tcl,$(PNR_DIR)/logs/gates_bad.log)
+	@grep 'gate_report: 16 macro clock pins behind a gate, 16 failed' $(PNR_DIR)/logs/gates_bad.log
+
 # Port closure at the fall of rst_n against the logic's reset, with the
 # clear pins timed, one corner a session
 .PHONY: reset-order
