@@ -1350,36 +1350,42 @@ shallower in a column as the placement moved, which took the insertion over
 its cap, and SLVT takes about 30 ps off every sink (run 11).
 
 The schedule below is at the slow corner with the late derate, measured from
-the clock port.
+the clock port. From release 1.3 it is derived from the four-tap tree as
+built with the macro clock gates in, for each outline (run 39 for release
+1.1's outline, run 40 for the compact one), because the trunk and the gates
+moved the flops' mean latency by 15 to 25 ps from the schedules of releases
+1.1 and 1.2.
 
-+----------------------------------------+-------------+------------------------------------------------------+
-| Sink class                             | Target (ps) | Basis                                                |
-+========================================+=============+======================================================+
-| clk flops                              | 290         | Tree across 232 µm to each far end, plan estimate. A |
-|                                        |             | window centred here ends at 330 ps, 20 ps under the  |
-|                                        |             | cap.                                                 |
-+----------------------------------------+-------------+------------------------------------------------------+
-| clk port registers, a subset of the    | 290         | Within 30 ps of the mean arrival of the clk flops,   |
-| clk flops                              |             | because the port budgets count from that mean.       |
-+----------------------------------------+-------------+------------------------------------------------------+
-| Run-buffer and filter macro clock pins | 240         | 290 ps less the macros' internal clock delay. The    |
-|                                        |             | Liberty gives none, so it is taken as their 50 ps    |
-|                                        |             | hold window (estimate).                              |
-+----------------------------------------+-------------+------------------------------------------------------+
-| hclk flops                             | As built    | Mean of the tree as built (78 ps in run 24). No path |
-|                                        |             | times hclk against clk, and the bus budgets count    |
-|                                        |             | from the mean arrival, so padding the short tree to  |
-|                                        |             | the plan's 150 ps would buy nothing.                 |
-+----------------------------------------+-------------+------------------------------------------------------+
++----------------------------------------+-------------+-------------+------------------------------------------+
+| Sink class                             | Release     | Compact     | Basis                                    |
+|                                        | 1.1's       | outline     |                                          |
+|                                        | outline     | (ps)        |                                          |
+|                                        | (ps)        |             |                                          |
++========================================+=============+=============+==========================================+
+| clk flops                              | 265         | 280         | Mean of the tree as built (264.6 and     |
+|                                        |             |             | 280.0 ps). A window centred here ends at |
+|                                        |             |             | 305 and 320 ps, under the cap.           |
++----------------------------------------+-------------+-------------+------------------------------------------+
+| clk port registers, a subset of the    | 265         | 280         | Within 30 ps of the mean arrival of the  |
+| clk flops                              |             |             | clk flops, because the port budgets      |
+|                                        |             |             | count from that mean.                    |
++----------------------------------------+-------------+-------------+------------------------------------------+
+| Run-buffer and filter macro clock pins | 215         | 230         | The clk flops' target less the macros'   |
+|                                        |             |             | internal clock delay. The Liberty gives  |
+|                                        |             |             | none, so it is taken as their 50 ps hold |
+|                                        |             |             | window (estimate).                       |
++----------------------------------------+-------------+-------------+------------------------------------------+
+| hclk flops                             | As built    | As built    | Mean of the tree as built. No path times |
+|                                        |             |             | hclk against clk, and the bus budgets    |
+|                                        |             |             | count from the mean arrival, so padding  |
+|                                        |             |             | the short tree would buy nothing.        |
++----------------------------------------+-------------+-------------+------------------------------------------+
 
-The compact outline of release 1.2 (section 10.6) builds its tree the same
-way over a core 156 µm narrower, so the paths of its trunk to the end taps
-are 53 to 60 µm shorter. Its tree as built gives the clk flops a mean latency of
-268.1 ps (run 30), 22 ps under the target above, so its schedule is derived
-anew from that tree: 270 ps for the clk flops and their port registers,
-220 ps for the macro clock pins, which keep their 50 ps lead, and the mean of
-its hclk tree as built for the hclk flops. The window and the cap are those
-of release 1.1.
+Release 1.1 had the plan's 290 ps for the clk flops and 240 ps for the macro
+pins, and the compact outline of release 1.2 (section 10.6), whose trunk
+paths to the end taps are 53 to 60 µm shorter, had 270 and 220 ps from its
+tree as built (run 30). The window and the cap are the same for both
+outlines.
 
 The macros are clocked early by their internal delay, so that their internal
 edge lines up with the flops and the read return of the refill path gains that

@@ -149,10 +149,12 @@ set clock_layers       M6-M7
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Schedule at the slow corner with the late derate, from the clock port (ps).
-# The hclk flops take the mean of their tree as built, because no path times
-# them against clk and their port budgets count from that mean.
-set clock_targets      {clk 290 macro 240 hclk built}
+# Schedule at the slow corner with the late derate, from the clock port (ps),
+# from the four-tap tree as built with the macro clock gates (run 39), the
+# macro pins 50 ps ahead of the flops. The hclk flops take the mean of their
+# tree as built, because no path times them against clk and their port
+# budgets count from that mean.
+set clock_targets      {clk 265 macro 215 hclk built}
 set clock_window       80
 set clock_insertion    350
 
