@@ -470,3 +470,76 @@ in the east group's last channel.
   (+12.3), hold at SS +33.8 ps (+37.9) (run 30).
 * The inside of the block: 8 µm channels in place of 16, a 46 µm center in
   place of 119, and 80.9% utilization at the end against 54.5%.
+
+11. Release 1.3: macro clock gates
+==================================
+
+Release 1.3 gates every macro clock pin by its own access and builds the
+``clk`` trunk with four taps (the specification, sections 11 and 11.1), in
+both outlines. Function, ports, port timing budgets, pins, outlines and
+F = 10 are those of releases 1.1 and 1.2, and every bench run gives the same
+beats at the ports, cycle by cycle, as the RTL of release 1.2 (run 38). The
+figures of this section come from the sign-offs of runs 39 (release 1.1's
+outline) and 40 (compact outline). Sections 1 to 10 hold but where this
+section says otherwise.
+
+11.1 Power
+----------
+
+The workload's power by group is listed below for both outlines, before
+(run 35) and after the change, from ``make power-breakdown`` on each
+sign-off's power results.
+
+================================  ===========  ===========  ===========  ===========
+Group (mW)                        Full, 1.2    Full, 1.3    Compact,     Compact,
+                                                            1.2          1.3
+================================  ===========  ===========  ===========  ===========
+Macro clock pins                  43.040       5.218        43.040       5.218
+Other macro pins                  0.141        0.151        0.122        0.118
+Macro leakage                     1.805        1.805        1.805        1.805
+Macro power of the limits         45.000       45.000       45.000       45.000
+Clock network                     6.173        4.443        7.487        5.172
+Registers                         5.303        5.271        5.307        5.310
+Logic                             4.355        4.272        4.038        4.019
+Standard-cell leakage             0.152        0.118        0.145        0.129
+Total (power_mw)                  105.968      66.276       106.943      66.771
+================================  ===========  ===========  ===========  ===========
+
+The macro clock gates take 37.8 mW off each outline, and the four-tap trunk
+a further 0.9 mW on release 1.1's outline and 1.1 mW on the compact one
+(runs 36 and 37). At the workload a run-buffer bank is clocked in 8 to 17%
+of the cycles, a filter macro's write clock in 21 to 24% and its read clock
+in 3% (run 35).
+
+The figures rest on the kit's abstract macro models and are estimates:
+
+* The macros' Liberty charges 1.345 pJ on every edge at a clock pin, whether
+  or not the macro is accessed. A real macro's saving from a stopped clock
+  depends on its own internal clock gating, and may be smaller.
+* Sign-off adds the macro power of the limits (3.5 mW for each run-buffer
+  macro, 1.5 mW for each filter macro, given for the IR analysis) to every
+  macro instance on top of its Liberty power, so 45.0 mW of every total is
+  fixed, and the macros are counted twice.
+* The activity comes from the workload run without cell delays, so glitch
+  power is left out, and sign-off leaves out the energy of the macros' bus
+  input pins (0.38 mW at these toggle rates, run 35).
+
+11.2 Clocks and schedule
+------------------------
+
+Each macro clock pin is driven by its own clock gate, placed beside the pin
+at the end of the pin's delay chain. The chip sees no change at the clock
+ports. The schedule of each outline is derived anew from its tree as built,
+as listed below, and the hand-off schedule gives the measured latency at
+every SRAM clock pin and port register.
+
+=========================  ======================  ======================
+Sink class (ps, SS)        Release 1.1's outline   Compact outline
+=========================  ======================  ======================
+clk flops and port         265 (264.6 as built)    280 (280.0 as built)
+registers
+SRAM clock pins            215 (211.3 as built)    230 (226.3 as built)
+hclk flops                 as built (92.5)         as built (101.2)
+Insertion, at most         285.8                   316.9
+Skew clk / hclk            39.0 / 5.7              57.0 / 5.4
+=========================  ======================  ======================

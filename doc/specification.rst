@@ -1470,7 +1470,11 @@ does not pass through a gate's enable, because the read address and the bank
 enable are registered together. At FF the enable is launched after the gate's
 edge by the macro lead at that corner, less any part of the 80 ps window
 that puts a pin late. Hold is left to sign-off, and ``make gate-report``
-gives each gate's setup slack at SS and hold slack at FF.
+gives each gate's setup slack at SS and hold slack at FF. On the layouts of
+release 1.3 the worst setup slack is 210.8 ps on release 1.1's outline and
+268.6 ps on the compact one, and the worst hold slack 124.3 and 131.7 ps
+(runs 39 and 40). The worst path into an enable is not the access but the
+unit's reset, which forces the gate open through the reset's buffer tree.
 
 12. Timing of the known risks
 =============================
