@@ -100,6 +100,16 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
 34    fc31d2e   compact outline at    +49.0        0         +13.1       n/a        0     12,578      SIGNOFF PASS --release,
                 the release bars                                                                      mutants 28 of 30, 19 of 20;
                                                                                                       release 1.2
+35    fc31d2e   power breakdown of    n/a          n/a       n/a         n/a        n/a   n/a         macro clock pins 43.0 of
+                runs 32 and 33                                                                        106.0 mW, gating saves
+                                                                                                      38.0 mW
+36    713bd86   macro clocks gated,   +57.3        0         +13.9       not kept   0     12,509      FAIL: record only; power
+                GDS, sign-off                                                                         67.2 mW
+37    8c1521b   four-tap trunk, both  n/a          n/a       n/a         n/a        0     n/a         saves 0.92 and 1.09 mW;
+                outlines, power                                                                       adopted
+38    0283a14   gate checks, port     n/a          n/a       n/a         n/a        n/a   n/a         all pass, wrong enables
+                beats, mutants                                                                        caught, 12 of 12 runs
+                                                                                                      equal
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 24 (``catfish_ixm``) and of run 30
