@@ -16,16 +16,16 @@ catfish_ixm,timed_endpoints,146350
 catfish_ixm,wire_length_um,1.02376e+06
 catfish_ixm-compact,bench_cycles,7436
 catfish_ixm-compact,bench_entries_per_kcycle,466
-catfish_ixm-compact,cell_area_um2,12578.4
+catfish_ixm-compact,cell_area_um2,12416.7
 catfish_ixm-compact,core_area_um2,37340.5
 catfish_ixm-compact,die_area_um2,38290.7
-catfish_ixm-compact,excepted_endpoints,14308
+catfish_ixm-compact,excepted_endpoints,13580
 catfish_ixm-compact,exceptions,15
-catfish_ixm-compact,hold_slack_ns,0.013124
+catfish_ixm-compact,hold_slack_ns,0.013627
 catfish_ixm-compact,max_delays_ns,13
 catfish_ixm-compact,period_ns,1
-catfish_ixm-compact,power_mw,106.943
-catfish_ixm-compact,setup_slack_ns,0.048956
-catfish_ixm-compact,synth_cells,60482
-catfish_ixm-compact,timed_endpoints,147134
-catfish_ixm-compact,wire_length_um,988579
+catfish_ixm-compact,power_mw,66.7711
+catfish_ixm-compact,setup_slack_ns,0.038234
+catfish_ixm-compact,synth_cells,60750
+catfish_ixm-compact,timed_endpoints,146406
+catfish_ixm-compact,wire_length_um,961000

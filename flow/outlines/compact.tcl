@@ -23,8 +23,7 @@ set ram_channel        8.0
 # Above the rows' mean fill outside the port strips, about 63%
 set place_density      0.75
 
-# Clock schedule (ps, slow corner, late derate, from the clock port). The
-# trunk is 156 um shorter than release 1.1's, and the tree as built gives the
-# clk flops a mean of 268.1 ps (run 30), 22 ps under release 1.1's 290; the
-# targets follow it, the macro pins still 50 ps ahead of the flops.
-set clock_targets      {clk 270 macro 220 hclk built}
+# Clock schedule (ps, slow corner, late derate, from the clock port), from
+# the four-tap tree as built with the macro clock gates, whose clk flops have
+# a mean of 280.0 ps (run 40); the macro pins stay 50 ps ahead of the flops
+set clock_targets      {clk 280 macro 230 hclk built}
