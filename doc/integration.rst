@@ -543,3 +543,28 @@ hclk flops                 as built (92.5)         as built (101.2)
 Insertion, at most         285.8                   316.9
 Skew clk / hclk            39.0 / 5.7              57.0 / 5.4
 =========================  ======================  ======================
+
+11.3 Port timing and IR drop
+----------------------------
+
+The budgets of section 5 hold unchanged. The worst slack of each group in
+the layout tool's flat timing (``make port-report``, runs 39 and 40) is
+listed below, setup at SS and hold at FF. As before, the worst setup of
+``row_*``, ``pri_*`` and ``idx_*`` outputs is ``rst_n``'s one-period bound
+through the reset copies.
+
+===========  =====  ============  ==============  ==============  ==============  ==============
+Ports        Clock  Budget (ps)   Full, setup     Full, hold      Compact,        Compact,
+                                  (ps)            (ps)            setup (ps)      hold (ps)
+===========  =====  ============  ==============  ==============  ==============  ==============
+``row_*``    clk    400           +72.1           +28.3           +191.8          +21.1
+``pri_*``    clk    500           +97.1           +36.9           +67.6           +37.6
+``idx_*``    clk    500           +66.8           +39.7           +54.8           +35.1
+``wm_seq``   clk    450           +178.6          +46.8           +244.1          +19.7
+``ahb_*``    hclk   1,000         +456.5          +11.1           +434.3          +12.8
+===========  =====  ============  ==============  ==============  ==============  ==============
+
+The static drop inside the block is 0.65% on ``VDD`` and 0.63% on ``VSS``
+on release 1.1's outline, and 0.68% and 0.67% on the compact one (runs 39
+and 40), against 2% per rail. The worst points lie at clock tree buffers,
+but for the compact outline's ``VDD``, which lies at a logic cell.

@@ -110,17 +110,26 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
 38    0283a14   gate checks, port     n/a          n/a       n/a         n/a        n/a   n/a         all pass, wrong enables
                 beats, mutants                                                                        caught, 12 of 12 runs
                                                                                                       equal
+39    8c1521b   release 1.3, GDS,     +47.7        0         +13.5       4 edges    0     12,439      SIGNOFF PASS, record
+                sign-off with the                                                                     written; 66.3 mW
+                record, own checks
+40    8c1521b   release 1.3 compact,  +38.2        0         +13.6       12 edges   0     12,417      SIGNOFF PASS
+                GDS, sign-off with                                                                    catfish_ixm-compact,
+                the record, own                                                                       record written; 66.8 mW
+                checks
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
-``signoff.csv`` holds the figures of run 24 (``catfish_ixm``) and of run 30
-(``catfish_ixm-compact``), each written by ``signoff run --record``, and the
+``signoff.csv`` holds the figures of run 39 (``catfish_ixm``) and of run 40
+(``catfish_ixm-compact``), each written by ``signoff run --record`` in place
+of those of runs 24 and 30, and the
 record check of later runs compares each outline with its own rows.
 ``04_signoff_report_excerpt.txt``, ``11_signoff_report_excerpt.txt``,
 ``24_signoff_report_excerpt.txt``, ``26_release_report_excerpt.txt``,
 ``27_signoff_report_excerpt.txt``, ``30_signoff_report_excerpt.txt``,
-``32_signoff_report_excerpt.txt``, ``33_signoff_report_excerpt.txt`` and
-``34_release_report_excerpt.txt`` hold the verdict lines of runs 04, 11, 24,
-26, 27, 30, 32, 33 and 34. ``layout.png`` is the
-routed layout of run 24 with its clock wires (``make final-picture``), and
-``layout_compact.png`` that of run 30 (the same picture script on the
-compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
+``32_signoff_report_excerpt.txt``, ``33_signoff_report_excerpt.txt``,
+``34_release_report_excerpt.txt``, ``36_signoff_report_excerpt.txt``,
+``39_signoff_report_excerpt.txt`` and ``40_signoff_report_excerpt.txt`` hold
+the verdict lines of runs 04, 11, 24, 26, 27, 30, 32, 33, 34, 36, 39 and 40.
+``layout.png`` is the routed layout of run 39 with its clock wires (``make
+final-picture``), and ``layout_compact.png`` that of run 40 (the same
+picture script on the compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
