@@ -117,6 +117,9 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 GDS, sign-off with                                                                    catfish_ixm-compact,
                 the record, own                                                                       record written; 66.8 mW
                 checks
+41    c0b0b63   clean rebuild and     +47.7        0         +13.5       4 edges    0     12,439      SIGNOFF PASS, 28 checks,
+                sign-off, release                                                                     record passed; same DEF
+                1.3, full outline                                                                     as run 39
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 39 (``catfish_ixm``) and of run 40
@@ -128,8 +131,9 @@ record check of later runs compares each outline with its own rows.
 ``27_signoff_report_excerpt.txt``, ``30_signoff_report_excerpt.txt``,
 ``32_signoff_report_excerpt.txt``, ``33_signoff_report_excerpt.txt``,
 ``34_release_report_excerpt.txt``, ``36_signoff_report_excerpt.txt``,
-``39_signoff_report_excerpt.txt`` and ``40_signoff_report_excerpt.txt`` hold
-the verdict lines of runs 04, 11, 24, 26, 27, 30, 32, 33, 34, 36, 39 and 40.
+``39_signoff_report_excerpt.txt``, ``40_signoff_report_excerpt.txt`` and
+``41_signoff_report_excerpt.txt`` hold the verdict lines of runs 04, 11, 24,
+26, 27, 30, 32, 33, 34, 36, 39, 40 and 41.
 ``layout.png`` is the routed layout of run 39 with its clock wires (``make
 final-picture``), and ``layout_compact.png`` that of run 40 (the same
 picture script on the compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
