@@ -1127,17 +1127,20 @@ sign-off, ``catfish_ixm-compact``. The target is a die of at most
 ~~~~~~~~~~~~~~~~~~
 
 Release 1.1's layout places little logic in its west and east columns and in
-its channels. On its routed layout (run 28) the standard cells lie as below,
-split at the macros' south edge (y = 33.1 µm).
+its channels. On its placed layout (run 28) the standard cells lie as below,
+split at the macros' south edge (y = 33.1 µm). The columns run from the core's
+edges to the macro groups, so the widths add up to the core's 477.576 µm, and
+each share is of the region's core area, macros included (``make
+cell-regions``; the east column's width and shares corrected in run 45).
 
 =====================  ==========  ==================  ==================
 Region                 Width (µm)  Cells above (µm²)   Cells below (µm²)
 =====================  ==========  ==================  ==================
-West column            33.6        158.9 (6%)          83.7 (8%)
+West column            32.5        158.9 (6%)          83.7 (8%)
 West macro group       148.3       486.7 (4%)          1,183.2 (25%)
 Center                 119.2       5,139.9 (51%)       1,962.5 (51%)
 East macro group       148.3       808.5 (6%)          877.5 (18%)
-East column            50.6        398.9 (9%)          72.0 (4%)
+East column            29.3        398.9 (16%)         72.0 (8%)
 =====================  ==========  ==================  ==================
 
 The derivative therefore narrows the columns to what their port strips and

@@ -310,6 +310,17 @@ channel-usage: $(FINAL_DEF)
 	  $(foreach lef,$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef))
 
+# Standard-cell area by floorplan region (west column, macro groups, center,
+# east column) of the placed layout, above and below the macros' south edge
+CELL_REGIONS_DEF ?= $(PLACED_DEF)
+
+.PHONY: cell-regions
+cell-regions: $(CELL_REGIONS_DEF)
+	@mkdir -p $(PNR_DIR)/reports
+	$(PYTHON) scripts/cell_regions.py --def $(CELL_REGIONS_DEF) --out $(PNR_DIR)/reports/cell_regions.rpt \
+	  $(foreach lef,$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef))
+
 # ----------------------------------------------------------------------------
 # Port report
 # ----------------------------------------------------------------------------

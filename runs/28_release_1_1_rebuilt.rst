@@ -35,12 +35,18 @@ Standard-cell area of the placed design, split at the macros' south edge
 =====================  ==========  ==================  ==================
 Region                 Width (µm)  Cells above (µm²)   Cells below (µm²)
 =====================  ==========  ==================  ==================
-West column            33.6        158.9 (6%)          83.7 (8%)
+West column            32.5        158.9 (6%)          83.7 (8%)
 West macro group       148.3       486.7 (4%)          1,183.2 (25%)
 Center                 119.2       5,139.9 (51%)       1,962.5 (51%)
 East macro group       148.3       808.5 (6%)          877.5 (18%)
-East column            50.6        398.9 (9%)          72.0 (4%)
+East column            29.3        398.9 (16%)         72.0 (8%)
 =====================  ==========  ==================  ==================
+
+This table first gave the west column as 33.6 µm, from the die's edge, and
+the east column as 50.6 µm, with shares of 9% and 4%. The widths then added
+up to 500.0 µm against a core of 477.576 µm. Run 45 measured the same placed
+layout again with ``make cell-regions``: the areas are as above, and the
+columns, from the core's edges, are 32.5 and 29.3 µm.
 
 The port strips are 4.54 µm (west, 521 registers and gates) and 4.37 µm
 (east, 469) wide.
