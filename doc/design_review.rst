@@ -589,10 +589,11 @@ test or run that covers each. Section numbers refer to the specification.
 |      | longer.                                  |           | data.                                    |                                          |
 +------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
 | G7   | Reset, scan, a region changing role, and | None      | Holds. Reset forces the gates open, scan | test=resets, the four-state reset check, |
-|      | the refill deadline. The enable is       |           | enable opens them in shift, and the      | the scan shift check and the refill      |
-|      | loaded in the register that also loads   |           | refill keeps its four cycles with one to | deadline assertion of every run.         |
-|      | the address, so no role enters it, and   |           | spare of the five.                       |                                          |
-|      | the gate passes the same edge as before. |           |                                          |                                          |
+|      | the refill deadline. The enable is       |           | enable opens them in shift, and the      | the scan shift check, make               |
+|      | loaded in the register that also loads   |           | refill keeps its four cycles with one to | check-macro-gate-test on the RTL and the |
+|      | the address, so no role enters it, and   |           | spare of the five.                       | netlists in reset, capture and shift     |
+|      | the gate passes the same edge as before. |           |                                          | (run 46), and the refill deadline        |
+|      |                                          |           |                                          | assertion of every run.                  |
 +------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
 
 6. Four-tap clock trunk

@@ -36,7 +36,8 @@ gate_checker_why_expect_13 := macro_gate: found 12 fakeram_256x128
 gate_checker_sed_no_access := s/if (enable_at_edge === 1.b1) begin/if (1 == 0) begin/
 gate_checker_why_no_access := macro_gate: no macro access was checked
 
-.PHONY: check-macro-gate check-macro-gate-netlist check-macro-gate-bad check-port-beats check-port-beats-bad
+.PHONY: check-macro-gate check-macro-gate-netlist check-macro-gate-bad check-port-beats check-port-beats-bad \
+        check-macro-gate-test check-macro-gate-test-netlist check-macro-gate-test-bad
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -232,5 +233,115 @@ check-port-beats-bad:
 	    echo "check-port-beats-bad: $(copy) failed as expected"; \
 	  else \
 	    echo "check-port-beats-bad: $(copy) was not caught"; failed=$$((failed + 1)); \
+	  fi;) \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Macro clock gates in shift and reset
+# ----------------------------------------------------------------------------
+
+# The testbench runs five cases on an idle design and ends in its verdict.
+# A run passes only with exit status 0, no failed assertion, every case
+# passed and the verdict PASS last. A run over the time limit fails.
+GATE_TEST_SV       := scripts/macro_gate_test.sv
+GATE_TEST_TOP      := macro_gate_test_tb
+GATE_TEST_DIR      := $(GATING_DIR)/macro_gate_test
+GATE_TEST_BAD_DIR  := $(GATING_DIR)/macro_gate_test_bad
+GATE_TEST_CASES    := 5
+GATE_TEST_LIMIT_S  ?= 1200
+
+GATE_TEST_RTL_FILES     = $(RTL) $(SIM_MODELS) $(GATE_TEST_SV)
+GATE_TEST_NETLIST_FILES = $(SIM_NETLIST_FLAGS) $(CELL_MODELS) $(SRAM_MODELS) $(GATE_NETLIST) $(GATE_TEST_SV)
+
+# Copies of the run-buffer wrapper, each with one line changed, and the
+# testbench line that each must fail with: the gate's test enable tied low,
+# its reset force-open tied low, and the gate tied open
+GATE_TEST_COPIES := ram_no_test_enable ram_no_force_open ram_always_open
+gate_test_file_ram_no_test_enable := ixm_sram_256x128.sv
+gate_test_sed_ram_no_test_enable  := s/^\(    \.test_enable (\)test_enable)/\11'"'"'b0)/
+gate_test_why_ram_no_test_enable  := macro_gate_test: shift: u_run_buffer\..* expected one at every edge
+gate_test_file_ram_no_force_open  := ixm_sram_256x128.sv
+gate_test_sed_ram_no_force_open   := s/^\(    \.force_open  (\)force_open)/\11'"'"'b0)/
+gate_test_why_ram_no_force_open   := macro_gate_test: func_reset: u_run_buffer\..* expected one at every edge
+gate_test_file_ram_always_open    := ixm_sram_256x128.sv
+gate_test_sed_ram_always_open     := /u_clock_gate/,/);/s/^\(    \.enable      (\)enable)/\11'"'"'b1)/
+gate_test_why_ram_always_open     := macro_gate_test: func_idle: u_run_buffer\..* expected none
+
+# A copy of the testbench that expects 13 run-buffer macros
+gate_test_checker_sed := s/^\(  localparam int  RAMS     = \)12;/\113;/
+gate_test_checker_why := macro_gate_test: found 12 fakeram_256x128 clk, .* expected 13
+
+# $(call gate_test_bad_rtl,NAME) writes the damaged copy of one wrapper and
+# fails unless exactly one line changed
+gate_test_bad_rtl = mkdir -p $(GATE_TEST_BAD_DIR)/$(1) \
+  && sed '$(gate_test_sed_$(1))' rtl/$(gate_test_file_$(1)) > $(GATE_TEST_BAD_DIR)/$(1)/$(gate_test_file_$(1)) \
+  && test $$(diff rtl/$(gate_test_file_$(1)) $(GATE_TEST_BAD_DIR)/$(1)/$(gate_test_file_$(1)) | grep -c '^>') -eq 1 \
+  && diff rtl/$(gate_test_file_$(1)) $(GATE_TEST_BAD_DIR)/$(1)/$(gate_test_file_$(1)) | sed -n 's/^> */  $(1): /p'
+
+# The RTL file list with the copy in place of its wrapper
+gate_test_bad_files = $(patsubst rtl/$(gate_test_file_$(1)),$(GATE_TEST_BAD_DIR)/$(1)/$(gate_test_file_$(1)),$(RTL))
+
+# $(call gate_test_run,LOG,FILES,SIMULATION) runs the testbench once and
+# leaves its exit status in the shell variable status; one command list
+gate_test_run = timeout $(GATE_TEST_LIMIT_S) $(call $(3),$(GATE_TEST_TOP),$(2),,$(1)) < /dev/null; status=$$?
+
+# $(call gate_test_verdict,LOG) is true for a run that passed as above
+gate_test_verdict = [ $$status -eq 0 ] && ! grep -q '$(SIM_ERROR_LINE)' $(1) \
+  && [ $$(grep -c '^macro_gate_test: [a-z_]*, gates [a-z]*: .*, passed$$' $(1)) -eq $(GATE_TEST_CASES) ] \
+  && tail -n 1 $(1) | grep -qx 'macro_gate_test: PASS'
+
+# $(call macro_gate_test,FOLDER,FILES,SIMULATION,NAME) runs, prints the
+# cases and the pin table, and fails unless the run passed
+define macro_gate_test
+	@rm -rf $(1) && mkdir -p $(1)
+	@start=$$(date +%s); \
+	$(call gate_test_run,$(1)/run.log,$(2),$(3)); \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep '^macro_gate_test: ' $(1)/run.log | grep -v '^macro_gate_test: \(PASS\|FAIL\)' | sed 's/^macro_gate_test: /$(4): /'; \
+	if $(call gate_test_verdict,$(1)/run.log); then \
+	  echo "$(4): passed, $(GATE_TEST_CASES) cases, $$seconds s"; \
+	else \
+	  echo "$(4): FAILED, exit status $$status, $$seconds s ($(1)/run.log)"; \
+	  grep -m 5 '$(SIM_ERROR_LINE)' $(1)/run.log | cut -c 1-230; tail -n 2 $(1)/run.log; exit 1; \
+	fi
+endef
+
+check-macro-gate-test:
+	$(call macro_gate_test,$(GATE_TEST_DIR)/rtl,$(GATE_TEST_RTL_FILES),SIM_FOURSTATE,check-macro-gate-test)
+
+# Each netlist's run has a folder named for the netlist's own folder, such
+# as netlist_synth or netlist_pnr
+check-macro-gate-test-netlist: $(CELL_MODELS)
+	@test -f $(GATE_NETLIST) || { echo "check-macro-gate-test-netlist: no $(GATE_NETLIST)"; exit 1; }
+	@grep -q 'u_clock_gate' $(GATE_NETLIST) \
+	  || { echo "check-macro-gate-test-netlist: $(GATE_NETLIST) has no macro clock gate"; exit 1; }
+	$(call macro_gate_test,$(GATE_TEST_DIR)/netlist_$(notdir $(patsubst %/,%,$(dir $(GATE_NETLIST)))),$(GATE_TEST_NETLIST_FILES),SIM_FOURSTATE,check-macro-gate-test-netlist)
+
+# Each damaged copy, and the testbench copy, must fail through the line of
+# the testbench named for it, with the verdict FAIL last
+check-macro-gate-test-bad:
+	@$(foreach copy,$(GATE_TEST_COPIES),$(call gate_test_bad_rtl,$(copy)) \
+	  || { echo "check-macro-gate-test-bad: the copy $(copy) did not apply"; exit 1; };) true
+	@mkdir -p $(GATE_TEST_BAD_DIR)/checker
+	@sed '$(gate_test_checker_sed)' $(GATE_TEST_SV) > $(GATE_TEST_BAD_DIR)/checker/macro_gate_test.sv
+	@! cmp -s $(GATE_TEST_SV) $(GATE_TEST_BAD_DIR)/checker/macro_gate_test.sv \
+	  || { echo "check-macro-gate-test-bad: the testbench copy did not apply"; exit 1; }
+	@failed=0; \
+	$(foreach copy,$(GATE_TEST_COPIES) checker, \
+	  log=$(GATE_TEST_BAD_DIR)/$(copy)/run.log; start=$$(date +%s); \
+	  $(call gate_test_run,$$log,$(if $(filter checker,$(copy)), \
+	    $(RTL) $(SIM_MODELS) $(GATE_TEST_BAD_DIR)/checker/macro_gate_test.sv, \
+	    $(call gate_test_bad_files,$(copy)) $(SIM_MODELS) $(GATE_TEST_SV)),SIM_FOURSTATE); \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  why='$(if $(filter checker,$(copy)),$(gate_test_checker_why),$(gate_test_why_$(copy)))'; \
+	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && tail -n 1 $$log | grep -q '^macro_gate_test: FAIL' \
+	     && grep -q "$$why" $$log; then \
+	    echo "check-macro-gate-test-bad: $(copy) failed as expected, $$seconds s:"; \
+	    grep -m 1 "$$why" $$log | sed 's/^.*\(macro_gate_test: \)/  \1/' | cut -c 1-200; \
+	    grep '^macro_gate_test: [a-z_]*, gates .*FAILED$$' $$log | sed 's/^/  /'; \
+	    echo "  $$(tail -n 1 $$log)"; \
+	  else \
+	    echo "check-macro-gate-test-bad: $(copy) was not caught, exit status $$status ($$log)"; tail -n 3 $$log; \
+	    failed=$$((failed + 1)); \
 	  fi;) \
 	test $$failed -eq 0
