@@ -301,14 +301,18 @@ trial: $(PNR_DIR)/4_grt.odb $(PLACED_DEF)
 	$(PYTHON) scripts/trial_report.py $(PNR_DIR) --name $(OUTLINE) > $(TRIAL_DIR)/trial.rpt
 	@cat $(TRIAL_DIR)/trial.rpt
 
+# The cells' and macros' LEF files, each as a --lef argument of the DEF
+# readers
+LAYOUT_LEF_ARGS = $(foreach lef,$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef))
+
 # Tracks used in the pin channels and over the run-buffer macros of the
 # routed layout
 .PHONY: channel-usage
 channel-usage: $(FINAL_DEF)
 	@mkdir -p $(PNR_DIR)/reports
 	$(PYTHON) scripts/channel_usage.py --def $(FINAL_DEF) --out $(PNR_DIR)/reports/channel_usage.rpt \
-	  $(foreach lef,$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef))
+	  $(LAYOUT_LEF_ARGS)
 
 # Standard-cell area by floorplan region (west column, macro groups, center,
 # east column) of the placed layout, above and below the macros' south edge
@@ -318,8 +322,7 @@ CELL_REGIONS_DEF ?= $(PLACED_DEF)
 cell-regions: $(CELL_REGIONS_DEF)
 	@mkdir -p $(PNR_DIR)/reports
 	$(PYTHON) scripts/cell_regions.py --def $(CELL_REGIONS_DEF) --out $(PNR_DIR)/reports/cell_regions.rpt \
-	  $(foreach lef,$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef))
+	  $(LAYOUT_LEF_ARGS)
 
 # ----------------------------------------------------------------------------
 # Port report

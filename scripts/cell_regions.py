@@ -22,6 +22,7 @@ import argparse
 import re
 import sys
 
+from def_components import def_components, def_units
 from lef_sizes import lef_sizes
 
 RAM = "fakeram_256x128"
@@ -37,10 +38,7 @@ def main():
 
     sizes = lef_sizes(args.lef)
     text = open(args.def_file).read()
-    m = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    if not m:
-        sys.exit("cell_regions: no UNITS line in %s" % args.def_file)
-    dbu = float(m.group(1))
+    dbu = def_units(text, "cell_regions", args.def_file)
     m = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     if not m:
         sys.exit("cell_regions: no DIEAREA in %s" % args.def_file)
@@ -54,21 +52,10 @@ def main():
     core_x1 = max(r[0] + r[2] for r in rows)
     core_y0 = heights[0]
     core_y1 = heights[-1] + (heights[1] - heights[0])
-    comp_text = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
-    if not comp_text:
-        sys.exit("cell_regions: no COMPONENTS section in %s" % args.def_file)
 
     rams = []
     cells = []
-    for m in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
-                         comp_text.group(1)):
-        inst, master, x, y, orient = m.groups()
-        if master not in sizes:
-            sys.exit("cell_regions: no LEF size for %s" % master)
-        w, h = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
-            w, h = h, w
-        x, y = int(x) / dbu, int(y) / dbu
+    for inst, master, x, y, w, h in def_components(text, sizes, "cell_regions", args.def_file):
         if master == RAM:
             rams.append((x, y, w, h))
         elif not master.startswith("fake"):

@@ -23,6 +23,7 @@ import argparse
 import re
 import sys
 
+from def_components import def_components, def_units
 from lef_sizes import lef_sizes
 
 PITCH = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
@@ -32,27 +33,10 @@ RAM = "fakeram_256x128"
 
 
 def read_def(path, sizes):
-    dbu = None
-    comps = []
     segments = []          # (layer, x0, y0, x1, y1) in um
-    section = None
     text = open(path).read()
-    m = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    if not m:
-        sys.exit("channel_usage: no UNITS line in %s" % path)
-    dbu = float(m.group(1))
-    comp_text = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
-    if not comp_text:
-        sys.exit("channel_usage: no COMPONENTS section in %s" % path)
-    for m in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
-                         comp_text.group(1)):
-        inst, master, x, y, orient = m.groups()
-        if master not in sizes:
-            sys.exit("channel_usage: no LEF size for %s" % master)
-        w, h = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
-            w, h = h, w
-        comps.append((inst, master, int(x) / dbu, int(y) / dbu, w, h))
+    dbu = def_units(text, "channel_usage", path)
+    comps = def_components(text, sizes, "channel_usage", path)
     nets_text = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
     if not nets_text:
         sys.exit("channel_usage: no NETS section in %s" % path)
