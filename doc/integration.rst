@@ -480,8 +480,10 @@ both outlines. Function, ports, port timing budgets, pins, outlines and
 F = 10 are those of releases 1.1 and 1.2, and every bench run gives the same
 beats at the ports, cycle by cycle, as the RTL of release 1.2 (run 38). The
 figures of this section come from the sign-offs of runs 39 (release 1.1's
-outline) and 40 (compact outline). Sections 1 to 10 hold but where this
-section says otherwise.
+outline) and 40 (compact outline), whose layouts fresh clones rebuilt byte
+for byte and signed off in runs 41 and 42, and which passed at the release
+bars in runs 44 and 43. Sections 1 to 10 hold but where this section says
+otherwise.
 
 11.1 Power
 ----------

@@ -120,6 +120,21 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
 41    c0b0b63   clean rebuild and     +47.7        0         +13.5       4 edges    0     12,439      SIGNOFF PASS, 28 checks,
                 sign-off, release                                                                     record passed; same DEF
                 1.3, full outline                                                                     as run 39
+42    0a580b0   clean rebuild and     +38.2        0         +13.6       12 edges   0     12,417      SIGNOFF PASS
+                sign-off, release                                                                     catfish_ixm-compact, 28
+                1.3, compact outline                                                                  checks, record passed;
+                                                                                                      same DEF as run 40
+43    0a580b0   compact outline at    +38.2        0         +13.6       n/a        0     12,417      SIGNOFF PASS --release,
+                the release bars                                                                      mutants 28 of 30, 19 of 20
+44    c0b0b63   release 1.1's         +47.7        0         +13.5       n/a        0     12,439      SIGNOFF PASS --release,
+                outline at the                                                                        mutants 28 of 30, 19 of 20;
+                release bars                                                                          release 1.3
+45    b94d5ac   cells by region of    n/a          n/a       n/a         n/a        n/a   n/a         run 28's column widths
+                release 1.1's placed                                                                  corrected, areas equal
+                layout
+46    e2c7580   macro gates in        n/a          n/a       n/a         n/a        n/a   n/a         16 pins open in reset and
+                reset, capture and                                                                    shift, closed when idle;
+                shift                                                                                 wrong copies caught
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 39 (``catfish_ixm``) and of run 40
@@ -131,9 +146,11 @@ record check of later runs compares each outline with its own rows.
 ``27_signoff_report_excerpt.txt``, ``30_signoff_report_excerpt.txt``,
 ``32_signoff_report_excerpt.txt``, ``33_signoff_report_excerpt.txt``,
 ``34_release_report_excerpt.txt``, ``36_signoff_report_excerpt.txt``,
-``39_signoff_report_excerpt.txt``, ``40_signoff_report_excerpt.txt`` and
-``41_signoff_report_excerpt.txt`` hold the verdict lines of runs 04, 11, 24,
-26, 27, 30, 32, 33, 34, 36, 39, 40 and 41.
+``39_signoff_report_excerpt.txt``, ``40_signoff_report_excerpt.txt``,
+``41_signoff_report_excerpt.txt``, ``42_signoff_report_excerpt.txt``,
+``43_release_report_excerpt.txt`` and ``44_release_report_excerpt.txt`` hold
+the verdict lines of runs 04, 11, 24, 26, 27, 30, 32, 33, 34, 36, 39, 40, 41,
+42, 43 and 44.
 ``layout.png`` is the routed layout of run 39 with its clock wires (``make
 final-picture``), and ``layout_compact.png`` that of run 40 (the same
 picture script on the compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
