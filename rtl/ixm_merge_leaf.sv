@@ -346,10 +346,19 @@ module ixm_merge_leaf
   assign head_restart   = rst | start;
   assign head_written   = write_enable[head];
   assign target         = head_restart ? 2'd0 : (head_filled ? head_after : head);
-  assign target_written = write_enable[target];
+  assign target_written = !head_restart & write_enable[target];
 
   assign tag_candidate  = head_restart ? '0 : slot_tag[target];
-  assign data_candidate = target_written ? write_data[target[1]] : slot_data[target];
+
+  // An end marker carries a zero payload, so that two of them compare equal
+  // on known bits, and a single reset edge loads zero whatever the read
+  // return holds. The mask and the restart term read only registers and sit
+  // on the slot leg and the select, off the data path from the read return.
+  logic target_blank;
+
+  assign target_blank   = head_restart | (slot_state[target] == SLOT_EMPTY);
+  assign data_candidate = target_written ? write_data[target[1]]
+                                         : slot_data[target] & {ENTRY_BITS{!target_blank}};
 
   // Both outcomes of the pop are settled before it arrives
   slot_state_t state_stay [4];
