@@ -47,15 +47,9 @@ TIMING_HOOK = tools/timing_hook.tcl
 # Simulation
 # ----------------------------------------------------------------------------
 
-# One run of the testbench: $(call simulate,PLUSARGS,LOG)
-#
-# The merge nodes run in two states from a random start, and the rest of the
-# design in four. Two end markers that meet at a node are compared on their
-# unwritten payload, and the AND-OR select then gives an unknown end bit in
-# four states, although either outcome gives 1 (run 15).
+# One run of the testbench in four states: $(call simulate,PLUSARGS,LOG)
 simulate = poppy sim --top $(BENCH_TOP) $(foreach define,$(DEFINES),-D $(define)) \
-           $(SIM_FILES) --seed 1 --two-state=random:1 --two-state-module ixm_merge_node \
-           $(1) > $(2) 2>&1
+           $(SIM_FILES) --seed 1 $(1) > $(2) 2>&1
 
 # The start of the line that a failed assertion or $error prints, which the
 # bench's own verdict does not count
@@ -65,10 +59,10 @@ SIM_ERROR_LINE := ^ERROR
 SIM_FOURSTATE = poppy sim --top $(1) --seed 1 --threads $(THREADS) \
                 --timescale 1ns/1ps $(2) $(3) > $(4) 2>&1
 
-# One run of an own bench on the RTL, with the merge nodes in two states as
-# in the bench: $(call SIM_OWN_BENCH,TOP,FILES,PLUSARGS,LOG)
+# One four-state run of an own bench on the RTL, as in the bench:
+# $(call SIM_OWN_BENCH,TOP,FILES,PLUSARGS,LOG)
 SIM_OWN_BENCH = poppy sim --top $(1) --seed 1 --threads $(THREADS) --timescale 1ns/1ps \
-                --two-state=random:1 --two-state-module ixm_merge_node $(2) $(3) > $(4) 2>&1
+                $(2) $(3) > $(4) 2>&1
 
 # The same from a random two-state start of every flop and memory
 SIM_TWOSTATE = poppy sim --top $(1) --seed 1 --threads $(THREADS) \
