@@ -10,7 +10,10 @@ GATING_DIR        := $(BUILD)/gating
 GATING_BAD_DIR    := $(GATING_DIR)/bad
 MACRO_GATE_CHECK  := scripts/macro_gate_check.sv
 PORT_BEATS_SV     := scripts/port_beats.sv
-FROZEN_COMMIT     ?= e0f2eb6
+# Release 1.3's RTL, whose bench ran the merge nodes in two states because
+# their end markers carried an unwritten payload
+FROZEN_COMMIT     ?= 5c19f2d
+FROZEN_OPTIONS    ?= $(call SIM_TWO_STATE,1,ixm_merge_node)
 FROZEN_DIR        := $(GATING_DIR)/frozen
 GATE_NETLIST      ?= $(SYNTH_NETLIST)
 GATE_NETLIST_RUNS ?= 1 3
@@ -181,14 +184,14 @@ define frozen_rtl
 	@echo "$(1): RTL of $$(git rev-parse --short '$(FROZEN_COMMIT)^{commit}'), $$(wc -w < $(FROZEN_DIR)/files.txt) files, in $(FROZEN_DIR)"
 endef
 
-# $(call beat_runs,FOLDER,RTL FILES,NAME,SIDE) records every run of the
-# runs list $(PORT_BEATS_DIR)/runs.txt, with the bench's verdict of each run
-# in FOLDER/verdicts.txt; one shell command list
+# $(call beat_runs,FOLDER,RTL FILES,NAME,SIDE[,OPTIONS]) records every run of
+# the runs list $(PORT_BEATS_DIR)/runs.txt, with the bench's verdict of each
+# run in FOLDER/verdicts.txt; one shell command list
 beat_runs = rm -rf $(1) && mkdir -p $(1); begin=$$(date +%s); \
   while read -r number args; do \
     log=$(1)/run$$number.log; start=$$(date +%s); \
     $(call SIM_OWN_BENCH,$(BENCH_TOP),$(2) $(SIM_MODELS) $(BENCH_FILES) $(PORT_BEATS_SV), \
-      $$args +period_ns=$(CLOCK_PERIOD) +port_beats=$(1)/run$$number.beats,$$log) < /dev/null; \
+      $(5) $$args +period_ns=$(CLOCK_PERIOD) +port_beats=$(1)/run$$number.beats,$$log) < /dev/null; \
     status=$$?; \
     if $(call gate_verdict,$$log); then verdict=passed; else verdict=FAILED; fi; \
     echo "$$number $$verdict" >> $(1)/verdicts.txt; \
@@ -201,7 +204,7 @@ check-port-beats:
 	$(call frozen_rtl,check-port-beats)
 	@mkdir -p $(PORT_BEATS_DIR) && $(call gate_runs_list,$(PORT_BEATS_DIR)/runs.txt,)
 	@$(call beat_runs,$(PORT_BEATS_DIR)/current,$(RTL),check-port-beats,current RTL)
-	@$(call beat_runs,$(PORT_BEATS_DIR)/frozen,$$(cat $(FROZEN_DIR)/files.txt),check-port-beats,RTL of $(FROZEN_COMMIT))
+	@$(call beat_runs,$(PORT_BEATS_DIR)/frozen,$$(cat $(FROZEN_DIR)/files.txt),check-port-beats,RTL of $(FROZEN_COMMIT),$(FROZEN_OPTIONS))
 	@status=0; \
 	$(PYTHON) scripts/port_beats.py --name check-port-beats --runs $(PORT_BEATS_DIR)/runs.txt \
 	  --expect-runs $$($(PYTHON) -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))') \
@@ -220,7 +223,7 @@ check-port-beats-bad:
 	  || { echo "check-port-beats-bad: the copy $(copy) did not apply"; exit 1; };) true
 	$(call frozen_rtl,check-port-beats-bad)
 	@mkdir -p $(PORT_BEATS_DIR) && $(call gate_runs_list,$(PORT_BEATS_DIR)/runs.txt,)
-	@$(call beat_runs,$(GATING_BAD_DIR)/frozen_beats,$$(cat $(FROZEN_DIR)/files.txt),check-port-beats-bad,RTL of $(FROZEN_COMMIT))
+	@$(call beat_runs,$(GATING_BAD_DIR)/frozen_beats,$$(cat $(FROZEN_DIR)/files.txt),check-port-beats-bad,RTL of $(FROZEN_COMMIT),$(FROZEN_OPTIONS))
 	@$(foreach copy,$(GATE_BAD_COPIES),$(call beat_runs,$(GATING_BAD_DIR)/$(copy)/beats,$(call gate_bad_files,$(copy)),check-port-beats-bad,$(copy));) true
 	@failed=0; \
 	$(foreach copy,$(GATE_BAD_COPIES), \
