@@ -78,9 +78,9 @@ FINAL_NETLIST  ?= $(PNR_DIR)/$(TOP).v
 LAYOUT_VIEWER  ?= openroad -exit -no_init
 
 # The project's own checks, beside sign-off
-# review-capture, the four-state capture run, is a listed miss and stands apart
 OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset check-node reset-order \
-              review-ports review-descriptor review-ready-proof docs-check review-capture-random \
+              review-ports review-descriptor review-ready-proof docs-check review-capture review-capture-routed \
+              review-capture-random \
               check-reset-order check-reset-ports-rtl check-reset-ports-early-rtl \
               check-macro-gate check-macro-gate-netlist check-macro-gate-test check-macro-gate-test-netlist \
               check-port-beats gate-report
@@ -267,7 +267,7 @@ ci-compact:
 # the netlist or the placement, which are counted as failed without a run.
 CI_STEPS := ci-signoff bench bench-sizes check-node check-reset-order check-reset-ports-rtl \
             check-reset-ports-early-rtl review-ports review-descriptor review-ready-proof docs-check \
-            check-macro-gate check-macro-gate-test synth place ci-equivalence early check-floorplan ci-compact
+            check-macro-gate check-macro-gate-test synth review-capture place ci-equivalence early check-floorplan ci-compact
 
 ci:
 	@passed=0; failed=0; blocked=""; \

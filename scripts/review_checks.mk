@@ -8,7 +8,7 @@ PORT_BENCH     := scripts/port_reset_check.sv scripts/port_reset_tb.sv
 RTL_MODELS     := $(wildcard tb/models/*.sv)
 
 .PHONY: review-ports review-ports-bad review-descriptor review-descriptor-bad \
-        review-capture review-capture-random review-capture-bad review-ready-proof review-ready-proof-bad \
+        review-capture review-capture-routed review-capture-random review-capture-bad review-ready-proof review-ready-proof-bad \
         docs-check docs-check-bad
 
 # ----------------------------------------------------------------------------
@@ -85,8 +85,13 @@ review-capture: $(CELL_MODELS)
 	@test -f $(CAPTURE_NETLIST) || { echo "review-capture: no $(CAPTURE_NETLIST)"; exit 1; }
 	@$(call capture_bench,$(CAPTURE_NETLIST),$(REVIEW_DIR)/capture.log); exit $$status
 
-# The same run from a random two-state start, in which the index output is
-# not held unknown by the merge nodes' unwritten payloads
+# The same run on the routed netlist of the outline
+review-capture-routed: $(CELL_MODELS)
+	@mkdir -p $(REVIEW_DIR)
+	@test -f $(FINAL_NETLIST) || { echo "review-capture-routed: no $(FINAL_NETLIST)"; exit 1; }
+	@$(call capture_bench,$(FINAL_NETLIST),$(REVIEW_DIR)/capture_routed$(OUTLINE_SUFFIX).log); exit $$status
+
+# The same run from a random two-state start of every flop and memory
 review-capture-random: $(CELL_MODELS)
 	@mkdir -p $(REVIEW_DIR)
 	@test -f $(CAPTURE_NETLIST) || { echo "review-capture-random: no $(CAPTURE_NETLIST)"; exit 1; }
