@@ -90,6 +90,22 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clocks: [dict size $macro_gates] pins behind their own clock gate"
 
+# Spare flops would stretch the local trees out to their islands, which took
+# 30 to 35 ps onto every register of three columns; they go back on the
+# finished tree at a leaf beside them.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+      lappend spare_clocks $iterm
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Columns
 # ----------------------------------------------------------------------------
@@ -634,6 +650,71 @@ dict for {inst pins} $macro_clocks {
   set apart [expr {max($apart, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
 }
 puts [format "Macro clocks: pins of one macro at most %.1f ps apart" $apart]
+
+# ----------------------------------------------------------------------------
+# Spare flops on the tree
+# ----------------------------------------------------------------------------
+
+# Whether a clock net reaches the clock port through buffers and inverters
+# alone, with no clock gate on the way
+proc ungated {net} {
+  while {[$net getBTerms] eq {}} {
+    set driver [driver_of $net]
+    if {$driver eq {} || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set input {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq {}} {
+      return 0
+    }
+    set net $input
+  }
+  return 1
+}
+
+# Each spare flop takes the ungated leaf net of its nearest register
+set leaves {}
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {![dict exists $leaf_nets [$net getName]]} {
+      dict set leaf_nets [$net getName] [ungated $net]
+    }
+    if {[dict get $leaf_nets [$net getName]]} {
+      lassign [$inst getLocation] x y
+      lappend leaves [list $x $y $net]
+    }
+  }
+}
+if {$leaves eq {}} {
+  error "spare flops: no register on an ungated clock leaf"
+}
+foreach iterm $spare_clocks {
+  lassign [[$iterm getInst] getLocation] x y
+  set best {}
+  set nearest 0
+  foreach leaf $leaves {
+    set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+    if {$best eq {} || $distance < $nearest} {
+      set best [lindex $leaf 2]
+      set nearest $distance
+    }
+  }
+  $iterm connect $best
+}
+puts "Spare flops: [llength $spare_clocks] on ungated leaves beside them"
 
 # ----------------------------------------------------------------------------
 # Scan chains along the tree

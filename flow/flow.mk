@@ -31,7 +31,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 pnr_common       := flow/settings.tcl flow/outlines/$(OUTLINE).tcl flow/setup.tcl $(PNR_SDC) constraints/common.sdc /opt/signoff/sdc.tcl
 floorplan_inputs := $(pnr_common) $(PNR_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-place_inputs     := $(pnr_common) flow/place.tcl flow/scan_stitch.tcl
+place_inputs     := $(pnr_common) flow/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl
 cts_inputs       := $(pnr_common) flow/cts.tcl flow/scan_reorder.tcl
 grt_inputs       := $(pnr_common) flow/global_route.tcl
 route_inputs     := $(pnr_common) flow/route.tcl

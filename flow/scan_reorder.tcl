@@ -189,7 +189,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     foreach iterm [$inst getITerms] {

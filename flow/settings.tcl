@@ -136,6 +136,46 @@ set port_buffer        BUFx2_ASAP7_75t_L
 set port_density       0.40
 set port_shared_share  0.10
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Eleven islands of 77 cells each, about 1% of the standard-cell area. The
+# mix is sized for gate, decode, register-bit and buffer changes; every
+# input is tied low, and the flops run on clk outside the scan chains.
+set spare_prefix         spare_
+set spare_tie_cell       TIELOx1_ASAP7_75t_R
+set spare_clock_port     clk
+set spare_islands        {row_input column0 column1 column2 merge registers column3 column4 column5 filter ports}
+set spare_mix {
+  DFFHQNx1_ASAP7_75t_R 8
+  NAND3x1_ASAP7_75t_R  4
+  NOR3x1_ASAP7_75t_R   4
+  AOI22x1_ASAP7_75t_R  4
+  OAI22x1_ASAP7_75t_R  4
+  XOR2x1_ASAP7_75t_R   3
+  AO22x1_ASAP7_75t_R   2
+  BUFx4f_ASAP7_75t_R   4
+  OA21x2_ASAP7_75t_R   4
+  NAND2x1_ASAP7_75t_R  8
+  NOR2x1_ASAP7_75t_R   8
+  AO21x1_ASAP7_75t_R   4
+  AND2x2_ASAP7_75t_R   3
+  OR2x2_ASAP7_75t_R    3
+  INVx4_ASAP7_75t_R    2
+  BUFx2_ASAP7_75t_R    4
+  INVx2_ASAP7_75t_R    8
+}
+
+# Island width (um), and the distances of the targets: the columns below the
+# macro halo, which keeps them clear of the clock trunk, the register block
+# above the south edge, and the filter island west of the pin keep-out
+set spare_island_width   7.02
+set spare_column_rise    6.0
+set spare_south_rise     8.0
+set spare_filter_setback 4.0
+set spare_search_rings   40
+
 # Each of these outputs is a register and a reset copy ANDed, and the cells
 # that make it are moved to its pin after the timing-driven placement
 set pinned_outputs     {row_ready pri_valid idx_valid}
@@ -150,11 +190,12 @@ set clock_layers       M6-M7
 # ----------------------------------------------------------------------------
 
 # Schedule at the slow corner with the late derate, from the clock port (ps),
-# from the four-tap tree as built with the macro clock gates (run 39), the
-# macro pins 50 ps ahead of the flops. The hclk flops take the mean of their
-# tree as built, because no path times them against clk and their port
-# budgets count from that mean.
-set clock_targets      {clk 265 macro 215 hclk built}
+# from the four-tap tree as built with the wider trunk and the spare flops
+# off it (run 48), whose clk flops have a mean of 277.3 ps, the macro pins
+# 50 ps ahead of the flops. The hclk flops take the mean of their tree as
+# built, because no path times them against clk and their port budgets count
+# from that mean.
+set clock_targets      {clk 277 macro 227 hclk built}
 set clock_window       80
 set clock_insertion    350
 
@@ -166,10 +207,10 @@ set clock_trunk_y      16.0
 set clock_trunk_layers M6:M7
 
 # M6 and M7 take only the widths of their width table (0.032, 0.160 um and
-# up), so a double width was routed at the least width as taper. The trunk
-# keeps the least width with double spacing. The next width was routed clean
-# but gave the taps no earlier clock once extracted.
-set clock_trunk_wire_width   *1
+# up), so a double width was routed at the least width as taper. At the
+# least width the two levels' edges of up to 122 um drove 81 and 66 ps of
+# slew, over the 55 ps target, so the trunk takes the next width, 0.160 um.
+set clock_trunk_wire_width   *5
 set clock_trunk_wire_spacing *2
 
 # The tree is built of SLVT cells. In LVT the local trees came out 20 to 40 ps

@@ -24,6 +24,7 @@ set ram_channel        8.0
 set place_density      0.75
 
 # Clock schedule (ps, slow corner, late derate, from the clock port), from
-# the four-tap tree as built with the macro clock gates, whose clk flops have
-# a mean of 280.0 ps (run 40); the macro pins stay 50 ps ahead of the flops
-set clock_targets      {clk 280 macro 230 hclk built}
+# the four-tap tree as built with the wider trunk and the spare flops off it,
+# whose clk flops have a mean of 293.5 ps (run 48); the macro pins stay 50 ps
+# ahead of the flops
+set clock_targets      {clk 294 macro 244 hclk built}
