@@ -3,7 +3,9 @@
 # ============================================================================
 
 # The limits are the specification's. Run in openroad, with the design named
-# by CELLS_DESIGN (a netlist, or a DEF with its cells placed).
+# by CELLS_DESIGN (a netlist, or a DEF with its cells placed). The shares
+# count the logic cells alone, since the spare cells named CELLS_SPARE_PREFIX
+# stand outside the design's own logic.
 
 set slvt_limit_pct 32.0
 set hold_limit_pct 10.0
@@ -13,7 +15,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {CELLS_DESIGN CELLS_LEFS HOLD_PREFIX} {
+foreach name {CELLS_DESIGN CELLS_LEFS HOLD_PREFIX CELLS_SPARE_PREFIX} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -21,6 +23,7 @@ foreach name {CELLS_DESIGN CELLS_LEFS HOLD_PREFIX} {
 set design $::env(CELLS_DESIGN)
 set top [expr {[info exists ::env(CELLS_TOP)] ? $::env(CELLS_TOP) : "catfish_ixm"}]
 set hold_prefix $::env(HOLD_PREFIX)
+set spare_prefix $::env(CELLS_SPARE_PREFIX)
 
 # ----------------------------------------------------------------------------
 # Read the design
@@ -60,6 +63,8 @@ set cell_area 0.0
 set slvt 0
 set hold 0
 set hold_area 0.0
+set spares 0
+set spare_area 0.0
 set macros 0
 set macro_area 0.0
 set tap_area 0.0
@@ -94,6 +99,12 @@ foreach inst [$block getInsts] {
     continue
   }
 
+  if {[string match "${spare_prefix}*" [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
+
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[string match *_SL $master_name]} {
@@ -109,18 +120,18 @@ if {[llength $unknown] > 0} {
   fail "[llength $unknown] instances of masters that are neither standard cells nor macros, such as [lindex $unknown 0]"
 }
 if {$cells == 0} {
-  fail "no standard cells in $design"
+  fail "no logic cells in $design"
 }
 
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
 
-# Cells, taps and macros over the core, as the floorplan counts it
+# Logic and spare cells, taps and macros over the core
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $um2}]
 if {$core_area > 0} {
-  set used [expr {$cell_area + $tap_area + $macro_area}]
+  set used [expr {$cell_area + $spare_area + $tap_area + $macro_area}]
   set utilization [format "%.1f %%" [expr {100.0 * $used / $core_area}]]
 } else {
   set utilization "not measured (a netlist has no core)"
@@ -136,15 +147,15 @@ set slvt_verdict [expr {$slvt_pct <= $slvt_limit_pct ? "PASS" : "FAIL"}]
 set hold_verdict [expr {$hold_pct < $hold_limit_pct ? "PASS" : "FAIL"}]
 
 puts "design             $design"
-puts "standard cells     $cells"
+puts [format "logic cells        %d, %.1f um2" $cells $cell_area]
+puts [format "spare cells        %d named %s*, ties included, %.1f um2" $spares $spare_prefix $spare_area]
 puts "excluded           $excluded(fill) fill, $excluded(decap) decap, $excluded(tap) taps"
-puts "macros             $macros"
-puts [format "cell area          %.1f um2 (standard cells), %.1f um2 (macros)" $cell_area $macro_area]
+puts [format "macros             %d, %.1f um2" $macros $macro_area]
 puts [format "core area          %.1f um2" $core_area]
 puts "utilization        $utilization"
-puts [format "SLVT cells         %d of %d, %.2f %% (limit %.0f %%)  %s" \
+puts [format "SLVT cells         %d of %d logic cells, %.2f %% (limit %.0f %%)  %s" \
   $slvt $cells $slvt_pct $slvt_limit_pct $slvt_verdict]
-puts [format "hold buffers       %d cells named %s*, %.1f um2, %.2f %% of cell area (limit under %.0f %%)  %s" \
+puts [format "hold buffers       %d cells named %s*, %.1f um2, %.2f %% of logic cell area (limit under %.0f %%)  %s" \
   $hold $hold_prefix $hold_area $hold_pct $hold_limit_pct $hold_verdict]
 
 if {$slvt_verdict eq "FAIL" || $hold_verdict eq "FAIL"} {

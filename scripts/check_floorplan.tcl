@@ -494,7 +494,7 @@ check scan_chains {
   set visited {}
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
       incr scan_flops
     }
   }
@@ -563,6 +563,253 @@ check scan_chains {
   report scan_chains [expr {$problems eq {}}] [format "%d chains of %s flops, %d lockup latches%s" \
     [llength $lengths] [join [lsort -unique -integer $lengths] " or "] $latches \
     [expr {$problems eq {} ? "" : ": [join [lrange $problems 0 5] {; }]"}]]
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spares and ties by island, and the names of the spare prefix that fit no
+# island
+set spare_cells {}
+set spare_ties {}
+set spare_strays {}
+foreach island $spare_islands {
+  dict set spare_cells $island {}
+  dict set spare_ties $island {}
+}
+set spare_pattern "^${spare_prefix}([join $spare_islands |])_(\[0-9\]+|tie\[0-9\]+)\$"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $spare_prefix* $name]} {
+    continue
+  }
+  if {![regexp $spare_pattern $name -> island index]} {
+    lappend spare_strays $name
+  } elseif {[string match tie* $index]} {
+    dict lappend spare_ties $island $inst
+  } else {
+    dict lappend spare_cells $island $inst
+  }
+}
+set spare_per_island [tcl::mathop::+ {*}[dict values $spare_mix]]
+
+proc spare_names {insts} {
+  return [lmap inst $insts {$inst getName}]
+}
+
+check spare_count {
+  set problems {}
+  set found 0
+  dict for {island cells} $spare_cells {
+    incr found [llength $cells]
+    if {[llength $cells] != $spare_per_island} {
+      lappend problems "$island holds [llength $cells]"
+    }
+  }
+  if {$spare_strays ne {}} {
+    lappend problems "[llength $spare_strays] of no island, such as [lindex $spare_strays 0]"
+  }
+  set ties [llength [concat {*}[dict values $spare_ties]]]
+  report spare_count [expr {$problems eq {}}] [format "%d cells, %d islands of %d wanted, %d ties%s" \
+    $found [llength $spare_islands] $spare_per_island $ties \
+    [expr {$problems eq {} ? "" : ": [join [lrange $problems 0 5] {; }]"}]]
+}
+
+check spare_mix {
+  set problems {}
+  dict for {island cells} $spare_cells {
+    set counts {}
+    foreach inst $cells {
+      dict incr counts [[$inst getMaster] getName]
+    }
+    foreach {master count} $spare_mix {
+      set have [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+      if {$have != $count} {
+        lappend problems "$island has $have $master"
+      }
+      dict unset counts $master
+    }
+    dict for {master count} $counts {
+      lappend problems "$island has $count $master"
+    }
+  }
+  report spare_mix [expr {$problems eq {}}] [expr {$problems eq {} \
+    ? "every island holds the [expr {[llength $spare_mix] / 2}] masters of the mix" \
+    : [join [lrange $problems 0 5] {; }]}]
+}
+
+# Every data input on a tie of its own island, every flop clock from the
+# clock port, and no other load on a tie net
+check spare_inputs {
+  set problems {}
+  set tied 0
+  set clocked 0
+  dict for {island cells} $spare_cells {
+    set ties [spare_names [dict get $spare_ties $island]]
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set pin "[$inst getName]/[$mterm getName]"
+        if {[$iterm isClocked]} {
+          set root [clock_root $iterm]
+          if {$root eq $spare_clock_port} {
+            incr clocked
+          } else {
+            lappend problems "$pin reaches $root"
+          }
+          continue
+        }
+        set net [$iterm getNet]
+        set driver {}
+        if {$net ne "NULL"} {
+          foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+              set driver [$candidate getInst]
+            }
+          }
+        }
+        if {$driver ne {} && [[$driver getMaster] getName] eq $spare_tie_cell && [$driver getName] in $ties} {
+          incr tied
+        } else {
+          lappend problems "$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        }
+      }
+    }
+    set members [spare_names $cells]
+    foreach tie [dict get $spare_ties $island] {
+      set net [[single_output $tie] getNet]
+      if {$net eq "NULL"} {
+        lappend problems "[$tie getName] drives no net"
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        lappend problems "[$net getName] reaches port [$bterm getName]"
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $members} {
+          lappend problems "[$net getName] loads [[$iterm getInst] getName]"
+        }
+      }
+    }
+  }
+  if {$tied == 0 || $clocked == 0} {
+    lappend problems "$tied tied inputs and $clocked flop clocks"
+  }
+  report spare_inputs [expr {$problems eq {}}] [format "%d inputs on their island's ties, %d flop clocks from %s%s" \
+    $tied $clocked $spare_clock_port [expr {$problems eq {} ? "" : ": [join [lrange $problems 0 5] {; }]"}]]
+}
+
+check spare_outputs {
+  set problems {}
+  set open 0
+  foreach inst [concat {*}[dict values $spare_cells]] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+      } else {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+      }
+    }
+  }
+  report spare_outputs [expr {$problems eq {} && $open > 0}] [format "%d outputs open%s" \
+    $open [expr {$problems eq {} ? "" : ", [llength $problems] connected: [join [lrange $problems 0 5] {; }]"}]]
+}
+
+# A DEF holds no do-not-touch flag, so only the placement status is read
+check spare_status {
+  set spares [concat {*}[dict values $spare_cells] {*}[dict values $spare_ties]]
+  set loose [lmap inst $spares {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    list [$inst getName] [$inst getPlacementStatus]
+  }]
+  report spare_status [expr {$loose eq {} && $spares ne {}}] [format "%d of %d spares and ties FIRM%s" \
+    [expr {[llength $spares] - [llength $loose]}] [llength $spares] \
+    [expr {$loose eq {} ? "" : ": [join [lrange $loose 0 5] {; }]"}]]
+}
+
+# Logic cell farthest from its nearest island box, as its distance in DEF
+# units, its name and that island
+proc farthest_logic_cell {boxes} {
+  set farthest -1.0
+  set farthest_cell {}
+  set farthest_island {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
+        || [matches_any [$master getName] {TAPCELL* FILLER* DECAP*}] || [string match $::spare_prefix* [$inst getName]]} {
+      continue
+    }
+    lassign [box_center [$inst getBBox]] x y
+    set nearest Inf
+    foreach box $boxes {
+      lassign $box island x0 y0 x1 y1
+      set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+      set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_island $island
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
+      set farthest_island $nearest_island
+    }
+  }
+  return [list $farthest $farthest_cell $farthest_island]
+}
+
+# Bound on the distance from a logic cell to its nearest island (um). Both
+# outlines measure 90.1 um at placement, from the north ends of the macro
+# channels down to the column islands, and 10 um is left for the cells that
+# the clock tree and the repair steps move or add.
+set spare_reach 100.0
+
+# Distance from each logic cell's center to the nearest point of an island
+check spare_spread {
+  set boxes {}
+  set missing {}
+  foreach island $spare_islands {
+    set members [concat [dict get $spare_cells $island] [dict get $spare_ties $island]]
+    if {$members eq {}} {
+      lappend missing $island
+      continue
+    }
+    set x0 [[[lindex $members 0] getBBox] xMin]
+    set y0 [[[lindex $members 0] getBBox] yMin]
+    set x1 [[[lindex $members 0] getBBox] xMax]
+    set y1 [[[lindex $members 0] getBBox] yMax]
+    foreach inst $members {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    lappend boxes [list $island $x0 $y0 $x1 $y1]
+  }
+  if {$boxes eq {}} {
+    error "no island is placed"
+  }
+  lassign [farthest_logic_cell $boxes] farthest farthest_cell farthest_island
+  if {$farthest_cell eq {}} {
+    error "no logic cell"
+  }
+  set farthest_um [expr {$farthest / double($dbu)}]
+  report spare_spread [expr {$missing eq {} && $farthest_um <= $spare_reach}] \
+    [format "%d of %d islands%s, farthest logic cell %.3f um from %s (%s), bound %.1f um" \
+      [llength $boxes] [llength $spare_islands] [expr {$missing eq {} ? "" : " ([join $missing {, }] missing)"}] \
+      $farthest_um $farthest_island $farthest_cell $spare_reach]
 }
 
 puts "[expr {$checks - $failures}] passed, $failures failed"

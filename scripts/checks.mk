@@ -59,12 +59,14 @@ $(CELL_MODELS): $(CELL_SOURCES)
 # Cells
 # ----------------------------------------------------------------------------
 
-# The repair step names every cell that it adds for hold with this prefix
+# The repair step names every cell that it adds for hold with this prefix,
+# and the placement every spare cell with the layout settings' own
 HOLD_PREFIX  ?= hold
+SPARE_PREFIX  = $(shell echo 'source flow/settings.tcl; puts $$spare_prefix' | FLOW_HOME=$(FLOW_HOME) OUTLINE=$(OUTLINE) tclsh)
 CELLS_DESIGN ?= $(firstword $(wildcard $(FINAL_DEF) $(PLACED_DEF)) $(SYNTH_NETLIST))
 
 cells_env = CELLS_DESIGN='$(1)' CELLS_TOP='$(TOP)' CELLS_LEFS='$(CHECK_LEFS)' \
-            HOLD_PREFIX='$(HOLD_PREFIX)'
+            HOLD_PREFIX='$(HOLD_PREFIX)' CELLS_SPARE_PREFIX='$(SPARE_PREFIX)'
 
 # $(call run_logged,COMMAND,LOG) keeps the whole output and shows it without
 # the notes that the LEF, DEF and Liberty readers give on the kit
@@ -461,3 +463,92 @@ drc-windows-bad:
 	  ln -s $$(realpath $$first) $(DRC_BAD_DIR)/drc/window0.gds && \
 	  ln -s $$(realpath $$first) $(DRC_BAD_DIR)/drc/window1.gds
 	@! $(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIE) $(DRC_BAD_DIR) && echo "drc-windows-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+.PHONY: spare-report spare-report-bad check-floorplan-spares-bad
+
+SPARE_DEF        ?= $(PLACED_DEF)
+SPARE_DIR        := $(CHECKS_DIR)/spares
+SPARE_REPORT      = $(SPARE_DIR)/$(basename $(notdir $(SPARE_DEF))).rpt
+SPARE_BAD_DIR    := $(CHECKS_DIR)/bad/spares
+SPARE_BAD_ISLAND ?= merge
+SPARE_BAD_CELLS   = $(SPARE_PREFIX)$(SPARE_BAD_ISLAND)_
+
+spare_report = $(PYTHON) scripts/spare_report.py --def $(1) --settings flow/settings.tcl $(LAYOUT_LEF_ARGS)
+
+# Islands, area share and reach of the placed layout, or of SPARE_DEF
+spare-report:
+	@mkdir -p $(SPARE_DIR) && rm -f $(SPARE_REPORT)
+	@$(call spare_report,$(SPARE_DEF)) --out $(SPARE_REPORT)
+
+# $(call spare_island_copy,DIR) writes DIR/$(TOP)_placed.def, the placed
+# layout without one island: its cells and ties, their nets and their pins
+# on other nets, with both counts fixed. The first pass counts what is kept.
+define spare_island_copy
+	@rm -rf $(1) && mkdir -p $(1)
+	@grep -q '^    - $(SPARE_BAD_CELLS)' $(PLACED_DEF) \
+	  || { echo "$@: no cells named $(SPARE_BAD_CELLS)* in $(PLACED_DEF)"; exit 1; }
+	@awk -v drop='$(SPARE_BAD_CELLS)' ' \
+	  FNR == 1 { pass++ } \
+	  /^COMPONENTS [0-9]+ ;$$/ { section = "components"; if (pass == 2) print "COMPONENTS " kept[section] " ;"; next } \
+	  /^NETS [0-9]+ ;$$/ { section = "nets"; if (pass == 2) print "NETS " kept[section] " ;"; next } \
+	  /^END / { section = ""; skip = 0 } \
+	  section != "" && /^ *- / { skip = index($$2, drop) == 1; if (!skip && pass == 1) kept[section]++ } \
+	  pass == 2 && !skip { \
+	    line = $$0; gsub("[(] " drop "[^ ]+ [^ ]+ [)] ?", ""); \
+	    if ($$0 ~ /[^ ]/ || line !~ /[^ ]/) print }' \
+	  $(PLACED_DEF) $(PLACED_DEF) > $(1)/$(TOP)_placed.def
+	@! grep -q '$(SPARE_BAD_CELLS)' $(1)/$(TOP)_placed.def \
+	  || { echo "$@: $(SPARE_BAD_CELLS)* is still in $(1)/$(TOP)_placed.def"; exit 1; }
+endef
+
+# $(call spare_wiring_copy,DIR) writes DIR/$(TOP)_placed.def, the placed
+# layout with one spare PLACED, one data input on another island's tie, one
+# flop clock on a tie and one output on a tie net
+define spare_wiring_copy
+	@rm -rf $(1) && mkdir -p $(1)
+	@awk -v spare='$(SPARE_PREFIX)' ' \
+	  /^    - / { name = $$2 } \
+	  name == spare "column0_00" { edits += sub(/ \+ FIXED /, " + PLACED ") } \
+	  name == spare "column1_low0" { edits += gsub("[(] " spare "column1_00 D [)] ?", "") } \
+	  name == "clk" { edits += gsub("[(] " spare "column3_00 CLK [)] ?", "") } \
+	  name == spare "column0_low0" { edits += sub("[(] " spare "column0_tie0 L [)]", "& ( " spare "column1_00 D ) ( " spare "column2_00 QN )") } \
+	  name == spare "column3_low0" { edits += sub("[(] " spare "column3_tie0 L [)]", "& ( " spare "column3_00 CLK )") } \
+	  { print } \
+	  END { if (edits != 5) { print "spare wiring copy: " edits " of 5 edits made" > "/dev/stderr"; exit 1 } }' \
+	  $(PLACED_DEF) > $(1)/$(TOP)_placed.def
+endef
+
+# $(call spare_floorplan_bad,DIR,CHECKS) passes only when the floorplan check
+# fails on DIR's copy, on each of CHECKS and on no check but a spare one
+define spare_floorplan_bad
+	@! PLACED_DEF=$(1)/$(TOP)_placed.def $(LAYOUT_VIEWER) scripts/check_floorplan.tcl > $(1)/check_floorplan.log 2>&1
+	@grep -E '^(PASS|FAIL)  |passed, ' $(1)/check_floorplan.log
+	@for check in $(2); do grep -q "^FAIL  $$check " $(1)/check_floorplan.log || exit 1; done \
+	  && ! grep '^FAIL  ' $(1)/check_floorplan.log | grep -v '^FAIL  spare_' \
+	  && ! grep -q 'could not run' $(1)/check_floorplan.log \
+	  || { echo "$@: not failed on $(2) alone ($(1)/check_floorplan.log)"; exit 1; }
+endef
+
+# The floorplan check must fail on the spare checks without one island, and
+# on the wiring and status checks with spares connected wrongly
+check-floorplan-bad: check-floorplan-spares-bad
+
+check-floorplan-spares-bad:
+	$(call spare_island_copy,$(SPARE_BAD_DIR)/island)
+	$(call spare_floorplan_bad,$(SPARE_BAD_DIR)/island,spare_count spare_mix spare_spread)
+	@grep -q '^FAIL  spare_spread .*$(SPARE_BAD_ISLAND) missing' $(SPARE_BAD_DIR)/island/check_floorplan.log
+	$(call spare_wiring_copy,$(SPARE_BAD_DIR)/wiring)
+	$(call spare_floorplan_bad,$(SPARE_BAD_DIR)/wiring,spare_inputs spare_outputs spare_status)
+	@echo "$@: failed on the spare checks without island $(SPARE_BAD_ISLAND) and with spares wired wrongly, as it should"
+
+# The report must refuse the copy without one island
+spare-report-bad:
+	$(call spare_island_copy,$(SPARE_BAD_DIR)/report)
+	@! $(call spare_report,$(SPARE_BAD_DIR)/report/$(TOP)_placed.def) > $(SPARE_BAD_DIR)/report/spare_report.log 2>&1
+	@cat $(SPARE_BAD_DIR)/report/spare_report.log
+	@grep -q '^spare_report: FAIL: islands with cells or ties missing: $(SPARE_BAD_ISLAND) 0 of' \
+	  $(SPARE_BAD_DIR)/report/spare_report.log || { echo "$@: not refused for the missing island"; exit 1; }

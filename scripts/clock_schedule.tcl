@@ -36,7 +36,7 @@ foreach settings_file $settings_files {
   }
   set channel [open $settings_file]
   foreach line [split [read $channel] \n] {
-    if {[regexp {^set\s+(clock_targets|clock_window|clock_insertion)\s} $line]} {
+    if {[regexp {^set\s+(clock_targets|clock_window|clock_insertion|spare_prefix)\s} $line]} {
       $settings eval $line
     }
   }
@@ -52,11 +52,13 @@ array set target [list \
   clk_flop  [dict get $clock_targets clk] \
   clk_macro [dict get $clock_targets macro] \
   hclk_flop [dict get $clock_targets hclk]]
+set spare_prefix [expr {[$settings eval {info exists spare_prefix}] ? [$settings eval {set spare_prefix}] : ""}]
 set window_ps    [expr {double([$settings eval {set clock_window}])}]
 set insertion_ps [expr {double([$settings eval {set clock_insertion}])}]
 interp delete $settings
 
 set macro_cells {fakeram_* fakeregfile_*}
+set spare_sinks 0
 set late_derate 1.05
 
 # Held off the port-register list: clocks, resets, mode pins and scan ports
@@ -214,6 +216,13 @@ proc measure_sinks {design} {
       continue
     }
     dict set seen $name 1
+
+    # Spare flops hang on a leaf beside them, off the schedule, since their
+    # data input is tied
+    if {$::spare_prefix ne "" && [string match ${::spare_prefix}* $name]} {
+      incr ::spare_sinks
+      continue
+    }
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
       lappend unclocked $name
@@ -249,7 +258,7 @@ proc measure_sinks {design} {
     puts $channel [join $row \t]
   }
   close $channel
-  puts "measured           [llength $rows] sinks of $design"
+  puts "measured           [llength $rows] sinks of $design, $::spare_sinks spare flops left out"
   puts "parasitics         $::wires"
   puts "latency list       $list_file"
   return $rows
