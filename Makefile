@@ -38,7 +38,7 @@ DEFINES ?=
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE vectors bench bench-sizes bench-size bench-cases-bad bench-error-bad synth equivalence early check-floorplan signoff ci ci-signoff ci-equivalence ci-compact \
+.PHONY: FORCE vectors bench bench-sizes bench-size bench-four-state-bad bench-cases-bad bench-error-bad synth equivalence early check-floorplan signoff ci ci-signoff ci-equivalence ci-compact \
         own-checks required-commands
 
 # ----------------------------------------------------------------------------
@@ -180,6 +180,20 @@ bench-error-bad:
 	  && tail -n 1 $(BUILD)/bench_f_error/run1.log | grep -qx 'BENCH PASS' \
 	  && echo "bench-error-bad: failed as expected, although its last line is BENCH PASS"
 
+# Every run of the bench in four states on release 1.3's RTL, whose end
+# markers carried an unwritten payload: it must fail at test=short_runs,
+# test=close and test=config, as in run 15, and pass the other runs
+bench-four-state-bad:
+	$(call frozen_rtl,bench-four-state-bad)
+	@! $(MAKE) --no-print-directory bench-size SIZE=_release13 SIZE_RUNS= \
+	  SIM_FILES="$$(cat $(FROZEN_DIR)/files.txt) $(SIM_MODELS) $(BENCH_FILES)" > $(FROZEN_DIR)/bench.log 2>&1
+	@grep -E '^bench: .* (passed|FAILED)' $(FROZEN_DIR)/bench.log
+	@test $$(grep -c '^bench: .* FAILED' $(FROZEN_DIR)/bench.log) -eq 3 \
+	  && test $$(grep -c '^bench: .* passed' $(FROZEN_DIR)/bench.log) -eq 9 \
+	  && for test in short_runs close config; do \
+	       grep -q "^bench: +test=$$test .* FAILED" $(FROZEN_DIR)/bench.log || exit 1; done \
+	  && echo "bench-four-state-bad: release 1.3's RTL fails 3 of 12 runs in four states, as expected"
+
 # The close run on copies of the joins case whose expected files each hold
 # one changed outcome. Each copy must fail at the changed run.
 BAD_CASES_DIR := $(BUILD)/bad/cases
@@ -265,7 +279,7 @@ ci-compact:
 
 # Each step runs even when an earlier one failed, but for the steps that need
 # the netlist or the placement, which are counted as failed without a run.
-CI_STEPS := ci-signoff bench bench-sizes check-node check-reset-order check-reset-ports-rtl \
+CI_STEPS := ci-signoff bench bench-sizes bench-four-state-bad check-node check-reset-order check-reset-ports-rtl \
             check-reset-ports-early-rtl review-ports review-descriptor review-ready-proof docs-check \
             check-macro-gate check-macro-gate-test synth review-capture place ci-equivalence early check-floorplan ci-compact
 
