@@ -206,7 +206,7 @@ sign-off counts the bench of ``design.json`` alone, where mutants 20, 23 and
 |        |                                    |             | entry and descriptor, and the same   |                          |
 |        |                                    |             | idle cycles, as the unchanged RTL in |                          |
 |        |                                    |             | about 11,000 crafted orders (run     |                          |
-|        |                                    |             | 17). The moved grants fell at pass   |                          |
+|        |                                    |             | 20). The moved grants fell at pass   |                          |
 |        |                                    |             | starts, before the output streams,   |                          |
 |        |                                    |             | where the delayed leaf had a cycle   |                          |
 |        |                                    |             | to spare.                            |                          |
@@ -220,6 +220,23 @@ sign-off counts the bench of ``design.json`` alone, where mutants 20, 23 and
 |        |                                    |             | gather_full, and the beat that sets  |                          |
 |        |                                    |             | it loads gather_close as well.       |                          |
 +--------+------------------------------------+-------------+--------------------------------------+--------------------------+
+
+At the release bars of release 1.3 the bench of ``design.json`` alone
+catches 28 of 30 mutants and 19 of 20 in control on both outlines (runs 43
+and 44). The survivors are 20, 23 and 97, as in release 1.2, and no new one.
+
+Mutant 23 (the leaf refill rank) is caught only by the refill arbitration
+checker, a second bench that sign-off counts for mutants but not at a
+release, where it survives within the bars (28 of 30, run 26). No check at
+the ports was found, and in about 11,000 crafted orders the drawn change
+moved no port beat (run 20). Leaf 2 with the drawn change keeps its head
+stream and read requests under any inputs, and only its west rank moves
+(``make check-leaf-rank``, run 23). Whether a moved rank can reach the root
+is not settled, and the tree simulation of ``make check-tree-rank`` never
+reached the change, so that target fails and is a listed miss (run 23).
+
+The refill checker is bound into the leaves' clock-gate cells and judges
+grants only. It does not run in ``make bench`` or on the netlists.
 
 4. Reset copies of the output ports
 ===================================
@@ -539,6 +556,16 @@ listed below, with the test that covers each.
 |            |                                                            | the undefined substitution (run 22). It runs in CI.  |
 +------------+------------------------------------------------------------+------------------------------------------------------+
 
+A port copy released before the logic cannot be seen at the ports, so that
+order rests on the proof of ``check-reset-order`` (run 21). The reset tests
+force late and early copies in the RTL only, and do not skew the fall of
+``rst_n``.
+
+The RTL's own refill deadline assertion fires at the one ``clk`` edge that
+the logic runs on its power-up state before its reset, from a random start
+(run 21). The port rules hold there, and the reset bench switches the RTL's
+assertions off until the logic has taken its reset.
+
 5. Macro clock gates
 ====================
 
@@ -596,6 +623,10 @@ test or run that covers each. Section numbers refer to the specification.
 |      |                                          |           |                                          | assertion of every run.                  |
 +------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
 
+The bench keeps ``scan_en`` and ``test_mode`` low. The macro gates' opening
+in reset and shift is checked on an idle block by ``make
+check-macro-gate-test`` (run 46), not under traffic.
+
 6. Four-tap clock trunk
 =======================
 
@@ -638,3 +669,214 @@ below.
 |      | the hclk tree, the scan chains and the   |           |                                          |                                          |
 |      | hold buffers.                            |           |                                          |                                          |
 +------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+
+7. Four states and spare cells
+==============================
+
+Release 1.4 makes two changes. Every end marker that a leaf offers now
+carries a zero payload, so that the merge nodes run in four states in the
+bench and in the capture run of the synthesized netlist (section 5.9), and
+the layout holds eleven islands of spare cells for changes of the metal
+layers alone (section 10.7). The cases below were worked through the
+specification, the RTL of the merge tree and the run buffer and the layout
+scripts of the spare cells, and backed by simulations of the RTL and by
+reads of the placed and routed layouts of both outlines as built from the
+tree of release 1.4, whose run record is still to be written. The findings
+are listed below with their severity, the fix or the reason for none, and
+the test or run that covers each. Section numbers refer to the
+specification.
+
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| ID   | Finding                                  | Severity  | Fix in the design                        | Covered by                               |
++======+==========================================+===========+==========================================+==========================================+
+| X1   | An unknown that the fix moves but does   | None      | Holds as built. Section 5.9 now states   | The twelve bench runs pass in four       |
+|      | not remove. The slot data registers      |           | the rule that this rests on, that a leaf | states. Not yet a project check. A       |
+|      | still load unknowns in reset, a leaf's   |           | reads only addresses that the run wrote  | checker bound into every leaf, node and  |
+|      | head keeps the stale data of its slot    |           | and that every unknown left sits behind  | the run buffer found no unknown pop,     |
+|      | after a pop onto a slot whose word has   |           | a valid at 0.                            | push, valid, done, tail_valid, request,  |
+|      | not arrived, and a node's head and tail  |           |                                          | write enable, root_pop or valid end bit  |
+|      | words are unknown until their first      |           |                                          | at any clk edge after the first reset    |
+|      | load. None of them reaches a pop, a      |           |                                          | edge in the twelve runs, and flagged     |
+|      | valid or a ready. A valid head is either |           |                                          | release 1.3's form of the leaf at its    |
+|      | filled by a word that the run itself     |           |                                          | first joined end markers in              |
+|      | wrote or ended with the zero payload. A  |           |                                          | test=short_runs, which then fails. It    |
+|      | node pops only on push, which needs both |           |                                          | should become a make target with that    |
+|      | of its inputs valid, and every other     |           |                                          | form as its bad case.                    |
+|      | unknown word sits behind a valid at 0 or |           |                                          |                                          |
+|      | is loaded in reset.                      |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| X2   | A reset in mid-pass. At the first reset  | None      | Holds as built (section 5.9).            | test=resets in four states, which passed |
+|      | edge the restart takes slot 0 and the    |           |                                          | with the checker of X1 bound and no      |
+|      | select ignores the read return, so every |           |                                          | unknown control in 27,473 clk edges. The |
+|      | head register loads {1, 0, 0} whatever   |           |                                          | three one-cycle pulses of make           |
+|      | the return bus holds. The same edge      |           |                                          | review-capture, and make check-reset.    |
+|      | clears issued_valid and return_valid, so |           |                                          |                                          |
+|      | a word granted before the reset never    |           |                                          |                                          |
+|      | writes a slot, even with a pulse of one  |           |                                          |                                          |
+|      | cycle. The slot data registers load the  |           |                                          |                                          |
+|      | return through their forced-open gates,  |           |                                          |                                          |
+|      | but every slot is then empty and masked. |           |                                          |                                          |
+|      | After the reset the leaves offer end     |           |                                          |                                          |
+|      | markers, the nodes join them, and the    |           |                                          |                                          |
+|      | run buffer takes nothing with            |           |                                          |                                          |
+|      | pass_active at 0.                        |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| X3   | Capture after a random scan load. An end | Low       | Section 5.9 is corrected. It gives the   | make check-node, from a reset. Nothing   |
+|      | marker can then carry any payload, which |           | one-cycle argument, and states that a    | covers capture straight after a load     |
+|      | changes no pop, valid or done and        |           | pattern with more than one capture edge  | yet. make review-capture starts from a   |
+|      | reaches only the payload of the joined   |           | must treat the merge tree's state as     | reset, and make review-capture-random    |
+|      | marker passed up. This follows from one  |           | unknown after a capture edge that takes  | gives the macros random rows, so neither |
+|      | cycle of the node's logic, so it holds   |           | a read return. No change of the design.  | can show it. A four-state netlist run    |
+|      | from any loaded state, while make        |           |                                          | that loads every scan flop at random     |
+|      | check-node proves it from a reset. The   |           |                                          | through the chains, holds rst_n high and |
+|      | old claim that every bit is known after  |           |                                          | takes two capture edges with the macros  |
+|      | a load was wrong. The macros are black   |           |                                          | unknown would, with unknown pops         |
+|      | boxes to the test patterns and unknown   |           |                                          | expected only above a leaf whose slot    |
+|      | in four states. A capture edge whose     |           |                                          | took a read return.                      |
+|      | loaded return_valid, return_leaf and     |           |                                          |                                          |
+|      | return_bank select a slot writes their   |           |                                          |                                          |
+|      | read data into that slot and into a      |           |                                          |                                          |
+|      | valid head, so from the next capture     |           |                                          |                                          |
+|      | edge the compares, pops and valids above |           |                                          |                                          |
+|      | that leaf can be unknown.                |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| X4   | An end marker meets an entry at the root | None      | Holds as built (sections 5.6 and 5.9).   | The reference model's check of every run |
+|      | in pass 2. The end bit is the top bit of |           |                                          | in the twelve bench runs, which pass in  |
+|      | the compare, so {1, 0, 0} loses to every |           |                                          | four states, and make check-port-beats,  |
+|      | entry whatever its key, and a node gives |           |                                          | which compares every port beat of the    |
+|      | up an end marker only when both of its   |           |                                          | twelve runs with release 1.3's RTL.      |
+|      | inputs hold one. The run buffer takes a  |           |                                          |                                          |
+|      | root word only with pass_active,         |           |                                          |                                          |
+|      | root_valid and an end bit of 0, and the  |           |                                          |                                          |
+|      | pass ends at the pop of its last entry,  |           |                                          |                                          |
+|      | so the final marker is never taken and   |           |                                          |                                          |
+|      | no entry is lost or gained.              |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| S1   | A spare flop with a tied clock. The      | Medium    | Open. The clock tree stage should hang   | check_setup -unconstrained_endpoints in  |
+|      | flops tie only D. Up to the clock tree   |           | each spare flop on the leaf of the       | the placement stage, in CI. make         |
+|      | they are on clk, and the placement       |           | nearest clk flop, never on a clock       | check-clock, which passes without the    |
+|      | stage's check_setup                      |           | gate's input, a macro chain or hclk, and | spare flops and fails with them. Nothing |
+|      | -unconstrained_endpoints passes with     |           | a spare flop that a change puts to use   | checks the hook-up of the spare flops    |
+|      | them in on both outlines. The clock tree |           | must come back onto the schedule.        | yet. The floorplan check's spare_inputs  |
+|      | stage then hangs each on the net of the  |           | Section 10.7 now says what the stage     | reads the placed layout, before it.      |
+|      | nearest clock pin whose path to a port   |           | does and that the check leaves the       | Sign-off's constrained check has not     |
+|      | holds no gate, and that pin can be a     |           | spares out. Section 11 gives neither     | been run on release 1.4's layouts.       |
+|      | clock gate's input, a macro gate's delay |           | that rule nor its reason, nor the new    |                                          |
+|      | chain or an hclk register's. On the      |           | targets of 277 and 294 ps that the       |                                          |
+|      | routed layout of release 1.1's outline   |           | settings hold.                           |                                          |
+|      | seven spare flops run on hclk and the    |           |                                          |                                          |
+|      | other 81 arrive at 196.4 to 280.3 ps     |           |                                          |                                          |
+|      | against the flops' 277 ps, and on the    |           |                                          |                                          |
+|      | compact one all 88 arrive at 189.4 to    |           |                                          |                                          |
+|      | 314.5 ps against 294 ps. make            |           |                                          |                                          |
+|      | check-clock passes (33.4 and 52.1 ps)    |           |                                          |                                          |
+|      | because it now leaves every spare flop   |           |                                          |                                          |
+|      | out by name. Counted, they would take    |           |                                          |                                          |
+|      | the clk window to 99.5 and 136.2 ps      |           |                                          |                                          |
+|      | against 80 ps. A spare flop that a metal |           |                                          |                                          |
+|      | change uses keeps its name, so the check |           |                                          |                                          |
+|      | would not see it either.                 |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| S2   | Spare state seen by equivalence. The     | None      | Holds as built (section 10.7).           | make equivalence on the placed netlist,  |
+|      | placed and routed netlists hold 88 flops |           |                                          | as CI runs it, which passed on both      |
+|      | and 759 gates that the synthesized       |           |                                          | outlines. Sign-off's equivalence and RTL |
+|      | netlist and the RTL lack. No spare       |           |                                          | checks of the routed netlists have not   |
+|      | output is connected, so no spare lies in |           |                                          | been run on release 1.4's layouts.       |
+|      | the cone of an output or of a compared   |           |                                          |                                          |
+|      | register. The equivalence step leaves    |           |                                          |                                          |
+|      | the registers free rather than pairing   |           |                                          |                                          |
+|      | them one to one, and it proves the       |           |                                          |                                          |
+|      | placed netlist of each outline, spares   |           |                                          |                                          |
+|      | included, equal to the RTL (EQUIVALENT,  |           |                                          |                                          |
+|      | exit 0, in 32 and 35 s).                 |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| S3   | A tie cell shared by many spares. The    | Low       | Section 10.7 now says that a change      | make check-floorplan, whose spare_inputs |
+|      | routed layouts hold 66 ties of 6 to 43   |           | removes only the used spare's own vias   | holds every spare data input to its own  |
+|      | inputs, 164 in an island, and each tie   |           | and stubs and leaves the row's wire      | island's tie with no other load, with    |
+|      | net runs as one M2 wire along its row    |           | whole, and that the tie nets meet no     | its bad form in make                     |
+|      | with a via to each input. The repair     |           | electrical limit.                        | check-floorplan-spares-bad. Nothing      |
+|      | steps find 55 ties over their limits and |           |                                          | checks a metal change yet. The ECO's own |
+|      | leave them, as the do-not-touch marks    |           |                                          | checks must show every unused input of a |
+|      | ask. The kit gives the tie no timing arc |           |                                          | touched row still on its tie.            |
+|      | and no capacitance limit, and the        |           |                                          |                                          |
+|      | constraints set no fanout limit, so the  |           |                                          |                                          |
+|      | timer holds the tie nets to no limit. A  |           |                                          |                                          |
+|      | metal change that cut the M2 wire beside |           |                                          |                                          |
+|      | a used spare, in place of that spare's   |           |                                          |                                          |
+|      | own vias, would leave every input beyond |           |                                          |                                          |
+|      | the cut floating, and section 10.7 did   |           |                                          |                                          |
+|      | not say which cut is meant.              |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| S4   | A spare swept by synthesis or repair, or | Low       | Holds. Section 10.7 is corrected for the | The spare checks of make check-floorplan |
+|      | moved by legalization. Synthesis never   |           | flops.                                   | (spare_count, spare_mix, spare_status),  |
+|      | sees the spares, which the placement     |           |                                          | which pass on the placed layouts of both |
+|      | stage adds before the first placement.   |           |                                          | outlines, and make spare-report on the   |
+|      | On both outlines all 847 spares and 66   |           |                                          | routed layout of each outline. Their bad |
+|      | ties of the placed layout stand in the   |           |                                          | forms are make                           |
+|      | routed one with the same master, place   |           |                                          | check-floorplan-spares-bad and make      |
+|      | and orientation. The scan reorder skips  |           |                                          | spare-report-bad.                        |
+|      | do-not-touch buffers, and the stitch     |           |                                          |                                          |
+|      | removes only ties without a load.        |           |                                          |                                          |
+|      | Section 10.7 said that the spare flops   |           |                                          |                                          |
+|      | are do-not-touch, but only the gates,    |           |                                          |                                          |
+|      | buffers and ties are. The flops are kept |           |                                          |                                          |
+|      | by FIRM alone, because the clock tree    |           |                                          |                                          |
+|      | moves their clock pins, and they lie on  |           |                                          |                                          |
+|      | no timing path for repair to change.     |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| S5   | An island under a macro channel or the   | None      | Holds as built (section 10.7). Section   | The placement stage's line for each      |
+|      | clock trunk. On both outlines the column |           | 10.7 now says where an island goes when  | island with its place and target, make   |
+|      | islands stand at y = 25.38 to 27.00 µm   |           | its target lies in a keep-out.           | check-clock for the trunk, and the       |
+|      | below the centre of each pair's channel, |           |                                          | router's congestion report of the        |
+|      | 5 µm below the macros' halo and 8 µm     |           |                                          | repaired global route of each outline.   |
+|      | above the trunk's cells. The registers   |           |                                          | make check-floorplan's spare_spread      |
+|      | island stands on the line from the clk   |           |                                          | bounds the distance from every logic     |
+|      | pin to the root buffer in release 1.1's  |           |                                          | cell to an island.                       |
+|      | outline and 2.7 µm west of it in the     |           |                                          |                                          |
+|      | compact one. An island takes placement   |           |                                          |                                          |
+|      | sites only, and the trunk runs over it   |           |                                          |                                          |
+|      | on M6 and M7. Of the gcell edges left    |           |                                          |                                          |
+|      | over the adjusted capacity, none lies at |           |                                          |                                          |
+|      | an island. Release 1.1's outline has     |           |                                          |                                          |
+|      | one, at the south end of column3's       |           |                                          |                                          |
+|      | channel 8 µm above its island.           |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| S6   | The compact outline's congestion with    | Low       | Holds with less margin. No change.       | The router's congestion report of the    |
+|      | the islands in. Its global route leaves  |           |                                          | repaired global route of the compact     |
+|      | 15.0% of the die above what detailed     |           |                                          | outline, and sign-off's routing and DRC  |
+|      | routing can fill, against 12.3% for the  |           |                                          | checks, which have not been run on       |
+|      | frozen outline in run 29, and 44 edges   |           |                                          | release 1.4's compact layout. Nothing    |
+|      | over the adjusted capacity after repair, |           |                                          | separates the islands' share yet. A      |
+|      | against 12 in release 1.3's run 40, all  |           |                                          | route of the same tree without the       |
+|      | with free tracks. They lie in a line at  |           |                                          | islands, compared edge for edge, would.  |
+|      | x = 179.6 to 186.4 µm along the west     |           |                                          |                                          |
+|      | edge of the east macro group, with one   |           |                                          |                                          |
+|      | in its first channel and one 6 µm east   |           |                                          |                                          |
+|      | of the merge island, away from every     |           |                                          |                                          |
+|      | other island. Detailed routing ends with |           |                                          |                                          |
+|      | no violation, and the flow's final       |           |                                          |                                          |
+|      | timing holds (+37.2 ps setup, +12.3 ps   |           |                                          |                                          |
+|      | hold). The same build also holds the     |           |                                          |                                          |
+|      | change of section 5.9, the wider clock   |           |                                          |                                          |
+|      | trunk and the new hook-up of the spare   |           |                                          |                                          |
+|      | flops, so it does not show that the      |           |                                          |                                          |
+|      | islands caused the rise.                 |           |                                          |                                          |
++------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+
+S1 needs a change of the clock tree stage, and a rule in section 11 for the
+spare flops that the clock schedule check leaves out. X3, S1, S3, S4 and S5
+led to changes in the text of sections 5.9 and 10.7. The other findings hold
+as built.
+
+The twelve bench runs were run on the RTL in four states with the checker
+of X1 bound in, and the same checker on release 1.3's form of the leaf in
+test=short_runs. The clock schedule check was run on the routed layouts of
+both outlines, the floorplan check on their placed layouts, and the
+equivalence step on their placed netlists. Sign-off, make review-capture,
+make review-capture-random and make check-port-beats were not run for these
+findings, and the figures of S1, S2, S5 and S6 are to be taken again in the
+run record of release 1.4.
+
+Section 5.9 gives make review-capture as passing in four states on the
+synthesized netlist, so the miss listed under P14 in section 4.1 no longer
+stands on the tree of release 1.4.

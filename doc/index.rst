@@ -15,9 +15,12 @@ Document                    Contents
                             them
 `Integration Notes`_        hand-off views, outline and pins, supply, port budgets and what
                             the block needs from its neighbours
+`Release Notes`_            releases 1.0 to 1.3: declarations, verdict lines, commits, rebuild
+                            commands and outlines
 ==========================  ==================================================================
 
 .. _Specification: specification.html
 .. _Interface Description: interface.html
 .. _Design Review: design_review.html
 .. _Integration Notes: integration.html
+.. _Release Notes: release_notes.html

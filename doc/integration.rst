@@ -150,6 +150,9 @@ Mode         Corner  Largest difference from the  Outputs, model less
 ``shift``    FF      -0.4                         -16.0
 ===========  ======  ===========================  ======================
 
+In the ``capture`` mode the model check cannot tell the ``shift`` model from
+the ``capture`` model, because the two time alike there (run 17).
+
 4. Clocks and schedule
 ======================
 
@@ -352,7 +355,13 @@ every result, sign-off included:
   pins' schedule,
 * the power of the block and the macro power in the IR analysis (section 8).
 
-The open items and narrow passes of the release are listed in the README.
+Hold at FF has 12.3 ps of slack on the layout of release 1.1 (run 24), and
+13.5 and 13.6 ps on release 1.3's layouts of the two outlines (runs 39 and
+40). A chip-level analysis can read hold inside a block a few picoseconds
+worse than the block alone, so the chip should keep that margin.
+
+Every other open item and narrow pass of the release is explained in the
+section of the specification, the design review or these notes that owns it.
 
 10. Release 1.2: the compact outline
 ====================================
@@ -471,6 +480,14 @@ in the east group's last channel.
 * The inside of the block: 8 µm channels in place of 16, a 46 µm center in
   place of 119, and 80.9% utilization at the end against 54.5%.
 
+The compact outline is the denser layout, with 80.9% utilization at the
+end, 12.3% of its die asking for more than detailed routing can fill at
+global route, and its 8 µm channels at up to 66% of their tracks (runs 29
+and 30).
+It routed with no violation, and any change of logic should be judged there
+first. Its hold at FF is +13.1 ps, and its ``VSS`` drop of 0.82% lies at a
+macro clock buffer in a channel (run 30).
+
 11. Release 1.3: macro clock gates
 ==================================
 
@@ -545,6 +562,9 @@ hclk flops                 as built (92.5)         as built (101.2)
 Insertion, at most         285.8                   316.9
 Skew clk / hclk            39.0 / 5.7              57.0 / 5.4
 =========================  ======================  ======================
+
+On the compact outline the four-tap tree is deeper, with insertion 316.9 ps
+and skew 57.0 ps against 294.2 and 48.4 ps in release 1.2 (run 37).
 
 11.3 Port timing and IR drop
 ----------------------------

@@ -37,7 +37,8 @@ Sustained rate                2 entries every 5 cycles
 Filter                        blocked Bloom filter, 3 bits per entry
 Register interface            AHB-Lite, 32 bits
 Macros                        12 × 256x128 single-port, 2 × 128x64 1R1W
-Cells                         60,747 at F = 10 after synthesis, macros included
+Cells                         60,934 at F = 10 after synthesis, macros included,
+                              and 847 spare cells (section 10.7)
 Outline                       about 463 × 116 µm (plan estimate)
 Compact outline               die 323.784 × 118.260 µm, release 1.2
                               (section 10.6)
@@ -383,11 +384,13 @@ descriptor follow it (section 7).
 
 The tree has F leaves and F - 1 two-input nodes in ceil(log2 F) levels. When F
 is not a power of two, some leaves enter one level higher. At every node the
-compare key is {end, tag, entry[127:1]}. The end bit is 1 only for the sentinel
-that follows the last entry of a stream, so the sentinel loses to every entry,
-and the sentinel at the root marks the end of the pass. On equal keys the
-lower-numbered input wins. Each node compares and selects in one cycle into a
-2-entry FIFO.
+compare key is {end, tag, entry[127:1]}. The end bit is 1 only for the end
+marker that follows the last entry of a stream, so the end marker loses to
+every entry, and the end marker at the root marks the end of the pass. Two end
+markers that meet at a node are joined, and neither is popped. On equal keys
+the lower-numbered input wins. Each node compares and selects in one cycle
+into a 2-entry FIFO. The leaf gives every end marker a zero payload (section
+5.9).
 
 5.7 Leaf refill
 ---------------
@@ -476,6 +479,125 @@ stage, and the skid buffer two more beats. A SLOT write that arrives then waits
 behind those two beats, an idle close that follows joins it, and the run
 closes with flag bits 1 and 2 once ``pri_ready`` rises. The two beats belong
 to the closing run and are extracted under the old configuration.
+
+5.9 Leaf head and end markers
+-----------------------------
+
+Each leaf offers its parent one word, ``head_word`` = {end, tag, entry}, 133
+bits at F = 10, from a register of its own, so that every node compares flop
+outputs. While the head slot is filled the word holds that slot's entry and
+segment tag with the end bit at 0. Once the head slot is empty the leaf's
+stream has ended, and the word is the end marker: the end bit at 1, the tag
+that the slot holds, and a payload of zero. The tags are reset and counted
+as the stream is read, so only the payload needs a rule of its own.
+
+The head register loads from a target slot, which is slot 0 at a restart
+(``rst`` or ``start``), the slot after the head while the head is filled, and
+the head slot otherwise. Its entry bits take one of two legs:
+
+- the read return (``write_data``), when the word of the target slot arrives
+  in that cycle and the leaf does not restart,
+- the target slot's data register otherwise, ANDed with zero when the target
+  slot is empty or the leaf restarts.
+
+The registers of the head and their values are listed below. A restart never
+takes the read return, so one reset edge is enough, although the read
+return's select (``write_enable`` of the target slot) is itself unknown before
+the reset.
+
++----------------------------------------+-------------------+--------------------------------------------+
+| Register                               | Reset             | Defined value                              |
++========================================+===================+============================================+
+| ``slot_state``, ``slot_tag``, ``head`` | ``rst``           | From the first reset edge. Reloaded at     |
+|                                        |                   | every pass start.                          |
++----------------------------------------+-------------------+--------------------------------------------+
+| ``head_ended``, ``head_filled``,       | ``rst``,          | From the first reset edge and from every   |
+| ``head_valid``                         | ``start``         | pass start.                                |
++----------------------------------------+-------------------+--------------------------------------------+
+| ``head_tag``, ``head_data``            | none, behind the  | Zero from the first reset edge and from    |
+|                                        | head gate, which  | every pass start. An entry from each write |
+|                                        | reset forces open | of the head slot, and the end marker's     |
+|                                        |                   | zero payload from every pop onto an empty  |
+|                                        |                   | slot.                                      |
++----------------------------------------+-------------------+--------------------------------------------+
+| ``g_slot[s].data``                     | none, behind the  | The slot's word once it has been written   |
+|                                        | slot gate, which  | in the pass. In reset it loads the read    |
+|                                        | reset forces open | return, which can be unknown, and it is    |
+|                                        |                   | never offered while its slot is empty.     |
++----------------------------------------+-------------------+--------------------------------------------+
+
+Two end markers that meet at a node therefore compare on known bits (equal
+in pass 2, where every tag is 0), and the node's select gives a known end
+bit. Before release 1.4 an empty slot offered the stale data of its register
+as the payload. That data came from macro read ports never read since
+power-up, so the compare rested on unknown bits, and in four states the
+AND-OR select gave an unknown end bit and then unknown pops and valids (run
+15). With a reset of one cycle even the head register took an unknown value,
+through the read return's select (run 22). Every outcome was the same in
+hardware, and the merge nodes are now run in four states like the rest of
+the block.
+
+In functional operation every head that a leaf offers is known from the
+first reset edge on. A filled head holds a word that the run itself wrote,
+because a leaf reads only addresses below the entry count (section 5.2), and
+an ended head carries the zero payload. The unknowns that remain reach no pop, valid or request. The
+data registers of empty slots are masked. After a pop onto a slot whose word
+has not yet arrived, the head register holds that slot's stale data while
+``head_valid`` is 0. A node's head and tail words are unknown until their
+first load, while ``head_valid`` and ``tail_valid`` are 0. A node pops only
+on ``push``, which needs both of its inputs valid, and the run buffer takes a
+root word only with ``root_valid`` at 1 and the end bit at 0.
+
+After a scan load the head register holds the loaded word until its next
+load, so in capture an end marker can carry any payload. That payload changes
+no pop, valid or ``done`` of a node, and reaches only the payload of the
+joined marker that the node passes up, which the run buffer never takes. The
+end bit is the top bit of the compare and two end markers are never popped,
+so this follows from one cycle of the node's logic and holds from any state.
+``make check-node`` proves it from a reset (run 15). Capture has an unknown
+of its own, because the macros are black boxes to the test patterns. A
+capture edge at which the loaded ``return_valid``, ``return_leaf`` and
+``return_bank`` select a slot writes the macro's read data into it, and into
+the head register when that slot is the target, which can leave a filled and
+valid head with an unknown entry. From the next capture edge the compares,
+pops and valids of the nodes above that leaf can be unknown. A pattern with
+more than one capture edge must therefore treat the merge tree's state as
+unknown after a capture edge that takes a read return.
+
+The change adds no register and gives none a reset. Synthesis with the
+settings of release 1.3 gives the figures below. Cell area is synthesis' own
+figure, macros included, and its difference lies within the noise of
+synthesis.
+
+==================================  ======================  ===========  ======
+Figure                              Release 1.3 (5c19f2d)   Release 1.4  Change
+==================================  ======================  ===========  ======
+Cells, macros included              60,764                  60,934       +170
+Flops                               19,761                  19,761       0
+Cell area (µm²)                     26,797.2                26,783.1     -14.1
+==================================  ======================  ===========  ======
+
+Neither binding path of section 12 lengthens. The compare-and-select is in
+the node, which is unchanged and still starts at the leaf's head register.
+The refill path from the farthest bank runs from the macro read port through
+the read return (``return_data``) to the head register's data leg, which is
+also unchanged. The mask reads only registers (``slot_state``, ``head``,
+``head_filled``) and ``rst`` and ``start``, and it sits on the slot leg. The
+restart term sits on the select, whose inputs (``write_enable``, from the run
+buffer's ``return_valid`` register and the leaf's decode) settle long before
+the macro data. The timing of the head register's input at layout is given
+in the run record of release 1.4's closure.
+
+On the RTL of release 1.4 every one of the twelve bench runs passes in four
+states, with no part of the design in two states, where release 1.3's RTL
+fails test=short_runs, test=close and test=config, as in run 15. The capture
+run of the synthesized netlist in four states with a reset of one cycle
+(``make review-capture``) passes with every port known in every cycle, where
+before ``idx_valid`` was unknown in 8,155 of its 9,971 cycles. Every port beat
+of the twelve runs is the same as on release 1.3's RTL (``make
+check-port-beats``). The macro gate checks on the RTL and the netlist, in
+functional and test mode, the four-state reset check, ``check-node`` and the
+review tests of the port copies and of the held descriptor pass as well.
 
 6. Filter
 =========
@@ -1186,6 +1308,12 @@ density is 0.75, above the rows' mean fill outside the port strips (about
 spread. The same budget at the 80% target (core 381.618 µm) fills 45% of the
 rows at the floorplan.
 
+From release 1.4 the spare cells of section 10.7 add 109.1 µm² after the
+floorplan, which takes the planned cells and taps at the end to 12,658.3 µm²,
+68.6% of the rows and 80.5% of the core with the macros. The density of the
+compact outline with the islands in is given by the global route of release
+1.4's run.
+
 10.6.2 Macro arrangement and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1309,6 +1437,146 @@ tracks in the congestion map, and 54 edges stay over the adjusted capacity
 after repair. At 60% the center is gone (10 µm), the die asks for more than
 detailed routing can fill over 27% of its area, and placed timing misses by
 195.2 ps.
+
+The trial outlines of ``flow/outlines`` (80% to 60%) are kept for ``make
+trial``, and only the frozen compact outline is signed off.
+
+10.7 Spare cells
+----------------
+
+From release 1.4 the layout holds spare cells, so that a late logic fix can
+be made by a change of the metal layers alone. They stand in eleven islands
+of 77 cells, each beside the logic whose fixes it serves, and both outlines
+place the same islands by the same rules.
+
+Each island holds the mix below, all RVT cells. The gates serve a change in
+a control or handshake path, the three-input and complex gates and the XOR
+also a decode change in the register block, the flops a register bit, and
+the buffers a hold fix (``BUFx2``) or a slew fix (``BUFx4f``, ``INVx4``).
+
+========================  =====  ==========
+Cell                      Count  Area (µm²)
+========================  =====  ==========
+``DFFHQNx1_ASAP7_75t_R``  8      2.333
+``NAND3x1_ASAP7_75t_R``   4      0.642
+``NOR3x1_ASAP7_75t_R``    4      0.642
+``AOI22x1_ASAP7_75t_R``   4      0.583
+``OAI22x1_ASAP7_75t_R``   4      0.583
+``XOR2x1_ASAP7_75t_R``    3      0.525
+``AO22x1_ASAP7_75t_R``    2      0.262
+``OA21x2_ASAP7_75t_R``    4      0.408
+``AO21x1_ASAP7_75t_R``    4      0.350
+``NAND2x1_ASAP7_75t_R``   8      0.700
+``NOR2x1_ASAP7_75t_R``    8      0.700
+``AND2x2_ASAP7_75t_R``    3      0.262
+``OR2x2_ASAP7_75t_R``     3      0.262
+``INVx2_ASAP7_75t_R``     8      0.467
+``BUFx2_ASAP7_75t_R``     4      0.292
+``BUFx4f_ASAP7_75t_R``    4      0.467
+``INVx4_ASAP7_75t_R``     2      0.175
+Island                    77     9.652
+========================  =====  ==========
+
+An island is 7.02 µm (130 sites) wide and six rows high, and each row
+begins with a ``TIELOx1_ASAP7_75t_R`` (0.044 µm²), so an island takes
+9.914 µm² with its six ties. The eleven islands hold 847 cells and 66 ties
+in 109.1 µm². The routed standard cells of
+release 1.3 take about 12,570 µm² (run 39's design area of 29,988 µm² less
+the 17,415.6 µm² of macros), of which 1% is 126 µm², so the islands come to
+0.87%. The spare report of release 1.4 gives the counts and areas as placed
+in each outline.
+
+The islands and their targets are listed below. Each target is computed by
+query from the macros and the core, so it follows either outline.
+
++---------------------+------------------------------+------------------------------------------------+
+| Island              | Logic served                 | Target                                         |
++=====================+==============================+================================================+
+| ``row_input``       | Row input                    | West column, halfway between the core's west   |
+|                     |                              | edge and the first macro, at the core's        |
+|                     |                              | mid-height                                     |
++---------------------+------------------------------+------------------------------------------------+
+| ``column0`` to      | Channel logic of each        | The pair's centre in x, 6 µm below the macros' |
+| ``column5``         | mirrored pair of run-buffer  | south halo, in the south band and clear of the |
+|                     | banks, which share a pin     | clock trunk at y = 16 µm                       |
+|                     | channel                      |                                                |
++---------------------+------------------------------+------------------------------------------------+
+| ``merge``           | Merge tree                   | Centre of the center region in x, at the       |
+|                     |                              | macros' mid-height                             |
++---------------------+------------------------------+------------------------------------------------+
+| ``registers``       | Register block               | Centre of the center region in x, 8 µm above   |
+|                     |                              | the core's south edge                          |
++---------------------+------------------------------+------------------------------------------------+
+| ``filter``          | Filter builder               | 4 µm west of the filter macros' pin keep-out,  |
+|                     |                              | at the middle of the filter stack              |
++---------------------+------------------------------+------------------------------------------------+
+| ``ports``           | East port registers          | East column, halfway between the last          |
+|                     |                              | run-buffer macro and the core's east edge, and |
+|                     |                              | halfway between the core's south edge and the  |
+|                     |                              | filter stack                                   |
++---------------------+------------------------------+------------------------------------------------+
+
+Each island is packed into adjacent rows at the free spot nearest its
+target, outside the macro halos, fixed cells, blockages and the port strips,
+which are placement regions that the legalizer keeps for the port registers.
+Each island keeps out those placed after it, and the placement stops if an
+island finds no room near its target. A target that falls inside one of
+these, as the row-input and filter targets of the compact outline do, sends
+its island to the nearest free rows that the search reaches, and the
+placement stage prints the place and target of every island. An island takes
+placement sites only, so the clock trunk and the signals route over it.
+
+Every spare input is tied low to the tie of its own island row. A tie drives
+6 to 43 inputs, 164 in an island, and the outputs are left open. The kit's
+Liberty gives ``TIELOx1_ASAP7_75t_R`` no timing arc and no capacitance
+limit, and the constraints set no fanout limit, so the timer holds a tie net
+to no limit, and the net never switches. A metal change that uses a spare
+must take that spare's inputs off the tie net of its row and leave the net
+whole for the others. The router lays a tie net along its row from input to
+input, so only the vias and stubs of the used spare's own inputs may be
+removed, because a cut in the wire beside them would leave the inputs beyond
+it floating.
+
+The spares are added after synthesis, by the placement stage before the
+first placement, so synthesis never sees them. Spares and ties are FIRM, so
+neither the legalizer nor the ECO stage's legalization moves them. The
+gates, buffers, ties and tie nets are also marked do-not-touch, so the repair
+steps neither resize, buffer nor split them, and the scan reorder's removal
+of unloaded buffers skips them. The flops are not marked, because the clock
+tree stage moves their clock pins and a do-not-touch cell refuses that. They
+lie on no timing path (D is constant and QN open), so repair has nothing to
+change on them.
+
+A spare flop has D tied low and QN open. Up to the clock tree its clock pin
+is on ``clk``, so the placement stage's
+``check_setup -unconstrained_endpoints`` sees it as a clocked register. A
+flop with a tied clock would be an unclocked register to the timer.
+Sign-off's constrained check runs ``check_setup``, and on release 1.3's
+layout a trial flop with a tied clock gave one unclocked register pin, where
+one on ``clk`` with D tied gave no warning. The clock tree stage takes the
+88 spare flops off ``clk`` before it builds the trunk and the local trees,
+because as sinks they would stretch the local trees out to the islands. Once
+the tree stands, each spare flop is hung on the net of the nearest clock
+pin, other than a macro's or a spare's, whose net reaches a clock port
+through buffers and inverters alone. That pin can be the input of a clock
+gate or of a macro's gate, one gate level or the macro lead ahead of the
+registers, and near the register block it can be an ``hclk`` register's. The
+clock schedule check leaves every spare flop out, because its data input is
+tied, so it does not see this. A spare flop that a metal change puts to use
+can therefore run well ahead of the registers beside it, or on ``hclk``,
+until the rule takes the leaf of the nearest ``clk`` flop instead (the
+design review, section 7). The spare flops are plain flops outside the scan
+chains (section 14). A register that a metal change adds is therefore not
+scanned, which is a weakness of the scheme: the test patterns can neither
+load nor observe it.
+
+No spare has an observable output, so the placed and routed netlists are
+expected to stay equivalent to the synthesized netlist and to the RTL. The
+project's equivalence step covers the placed netlist, and sign-off's
+equivalence and RTL checks are to confirm it on release 1.4's routed
+layouts. The leakage of the spares, estimated from the kit's Liberty, is
+given by the power report of release 1.4. Section 15 gives how the spares
+are counted against the targets.
 
 11. Clock plan and schedule
 ===========================
@@ -1524,8 +1792,11 @@ data, takes one wait state (the interface description, section 6).
 The fan-in F is the parameter ``MERGE_FANIN`` of the package ``ixm_pkg``, and
 every integer from 8 to 16 is legal. A build may set it through the macro
 ``IXM_MERGE_FANIN``, and the default is 10. CI also builds the testbench at
-F = 8 and F = 16 and runs four of its runs there, outside sign-off. The sizes
-that follow from F are listed below.
+F = 8 and F = 16 and runs four of its runs there, outside sign-off, which
+runs the bench at F = 10 only (run 20). test=short_runs fails at F = 8,
+because two FLUSHes behind a full entry path join with the row between them,
+which its vectors cannot foresee, so it is not in CI. The sizes that follow
+from F are listed below.
 
 =================  ====================================  =======
 Constant           Value                                 F = 10
@@ -1568,7 +1839,9 @@ toward 50,000. Every unit and all 14 macros stay in the design at any F.
 
 The design has full scan in 16 chains balanced within one flop. Every flop is a
 scan flop except the 17 synchronizer stages of the four instances of
-``ixm_reset_sync`` (section 9.2), which need an asynchronous reset. Flops are swapped after the floorplan and stitched by
+``ixm_reset_sync`` (section 9.2), which need an asynchronous reset, and the
+88 spare flops of section 10.7, which stand outside the chains. Flops are
+swapped after the floorplan and stitched by
 location after the first global placement, and the chains start and end
 mid-south at ``scan_in`` and ``scan_out``. In the RTL ``scan_in`` is unused and
 ``scan_out`` is tied to zero.
@@ -1633,6 +1906,10 @@ SIGNOFF PASS on the layout of release 1.1 (run 24), at the release bars too
 |                              | under release 1.2's 106.9 mW, an estimate          | of the configuration   |
 +------------------------------+----------------------------------------------------+------------------------+
 
+From release 1.4 the cell count, the SLVT share and the hold-buffer share
+count the spare cells of section 10.7 apart, each report giving the logic and
+the spares separately, and the hold-buffer share is of the logic's cell area.
+
 The testbench is self-checking and compares every beat on ``pri_*`` and
 ``idx_*`` with the reference model. Its workload run measures the rate over
 whole runs in steady state and gives the activity for power. It gave 466
@@ -1641,3 +1918,30 @@ entries per 1,000 cycles at F = 10 in the sign-off bench of run 24
 on the abstract SRAM model (macro timing, the macro clock schedule and the
 macro power in the IR analysis) stay marked as estimates in the sign-off
 results.
+
+From release 1.4 ``make bench`` runs the whole design in four states, the
+merge nodes included, because every end marker that a leaf offers carries a
+zero payload (section 5.9). Before, joined end markers gave an unknown end
+bit in four states, and the bench ran the merge nodes in two (run 15). The
+own check ``check-node`` proves that an end marker's payload changes no
+output of a node, at F = 10 in the functional mode, which still covers a
+payload loaded by scan. The leaf and run-buffer halves of that argument rest
+on reading the RTL.
+
+The joins case reaches closes that join behind a full entry path and in one
+cycle, the latter seen only through the flags of a sweep of 32 race gaps
+(run 20). The reference model still refuses a beat taken while a close
+waits, other than the old-version beat that the close waits for.
+
+The DRC deck runs on 116 of the die's 576 windows a run, drawn with more
+weight where the wires are dense. Six draws checked 316 windows with no
+judged marker. The 260 left lie over the macro groups and in their
+channels, half of them over a macro, and were not checked (run 25). On the
+compact die the deck runs on 80 of 396 windows a run. Six draws checked 235
+windows with no judged marker, and of the 161 left, 144 lie at least half
+over a macro and were not checked (run 31).
+
+The project's equivalence step ends INCONCLUSIVE on the routed netlist,
+because the clock tree's gate copies leave 6,779 registers without a partner
+(run 16). ``make signoff`` no longer runs it, as sign-off's equiv and rtl
+checks compare the routed netlist, and CI runs it on the placed netlist.

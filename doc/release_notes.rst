@@ -1,0 +1,248 @@
+=========================
+Catfish-IXM Release Notes
+=========================
+
+1. Releases
+===========
+
+Each release of Catfish-IXM is a set of layouts and figures that a fresh
+clone of one commit rebuilt and signed off. From release 1.2 on, one set of
+scripts builds two outlines, release 1.1's and the compact one. The releases
+are listed below with the commit at which each is declared, the commit from
+which its layouts are rebuilt and the runs that signed it off.
+
+=======  ===========  ====================  ===================================
+Release  Declared at  Rebuilt from          Sign-off runs
+=======  ===========  ====================  ===================================
+1.0      07febc2      3a19001               11, 14
+1.1      d193eb2      aa25a03               24, 26, 27
+1.2      8b5ca57      fc31d2e               32, 33, 34
+1.3      e3edd0f      0a580b0 (c0b0b63 for  39, 40, 41, 42, 43, 44
+                      run 41)
+=======  ===========  ====================  ===================================
+
+Figures that rest on the kit's abstract SRAM models (typical-only Liberty,
+no layout, power from the requirements' estimates) are estimates.
+
+2. Release 1.0
+==============
+
+Release 1.0 is the release of commit 3a19001 (runs 11 and 14), and the
+release before release 1.1.
+
+3. Release 1.1
+==============
+
+3.1 Changes
+-----------
+
+Release 1.1 changes the RTL in one place (commit e0f2eb6). ``row_ready``,
+``pri_valid`` and ``idx_valid`` each come from a register and a five-stage
+reset copy of their own beside their pins, and the logic takes its reset one
+``clk`` edge after the ports close (the specification, section 9.2). The
+design review, section 4, lists the 16 findings on that change and the test
+that covers each. The layout times the reset copies' clear arcs, so the
+closure of the ports at the fall of ``rst_n`` holds the one-period bound of
+the constraints (run 24).
+
+The release adds the timing models of every mode, a ``make signoff`` that
+decides every step, bench cases for joined closes, bench runs at F = 8 and
+F = 16 in CI, the port-level reset tests with the proof of the release order,
+and a count of the DRC windows checked. The RTL is frozen at commit e0f2eb6,
+and an RTL change needs a reason from a report, a review or a failing test.
+
+3.2 Verdict
+-----------
+
+Release 1.1 holds the layout and figures that a fresh clone of commit
+aa25a03 rebuilt and signed off in run 27 with ``make signoff THREADS=8``:
+SIGNOFF PASS (28 checks passed, the record check among them; lock, frozen,
+antenna, rebuilt, levels and faults not applicable), with the own checks and
+the model check passing. The same layout passed sign-off at the release bars
+in run 26 (29 checks passed). Its figures against the targets are in the
+record of run 24 and in the run table.
+
+3.3 Commits and rebuild
+-----------------------
+
+Later commits of the release change documents only. The list of open
+sign-off items (``signoff/pending``) is empty. The layout is rebuilt and
+signed off from a checkout of aa25a03 with ``make signoff THREADS=8``.
+
+3.4 Frozen outline
+------------------
+
+The outline is frozen as listed below, and the floorplan takes the width
+from its settings (run 24).
+
+=====================  ==============================================
+Frozen outline         Value
+=====================  ==============================================
+Die                    479.736 x 118.260 µm (56,733.6 µm²)
+Core                   477.576 x 116.100 µm (55,446.6 µm²)
+Utilization            51.95% at the floorplan, flops at scan area
+Merge-tree fan-in      F = 10 (runs of 400 entries)
+=====================  ==============================================
+
+4. Release 1.2
+==============
+
+4.1 Compact outline
+-------------------
+
+Release 1.2 holds the layouts and figures that a fresh clone of commit
+fc31d2e rebuilt and signed off in runs 32 to 34. It adds the compact outline
+of the same block, with the same RTL (frozen at commit e0f2eb6), netlist,
+F = 10, function, clocks, modes, port budgets and port groups, pin edges and
+layers, in a die of 323.784 x 118.260 µm (38,290.7 µm², 67.49% of release
+1.1's) at the same height. The outline is chosen by one variable,
+``OUTLINE``. Each outline has its own build folders, and sign-off judges the
+compact one with the same configuration and the same locked limits under the
+name ``catfish_ixm-compact`` (``-D name=catfish_ixm-compact -D
+layout=build/pnr-compact``), with record rows of its own. Release 1.1's
+outline builds and signs off from the same commands as before, and its name,
+record and figures are unchanged. The specification, section 10.6, gives the
+compact floorplan, and the integration notes, section 10, what differs at
+the chip. The compact outline's figures against the targets are in the
+record of run 30 and in the run table.
+
+4.2 Verdict lines
+-----------------
+
+The verdict lines of release 1.2 come from one fresh clone of commit fc31d2e
+with an empty build folder and an empty home (the lock is not applicable in a
+lone clone):
+
+- Release 1.1's outline, ``make signoff THREADS=8 RUN=32`` (run 32):
+  ``SIGNOFF PASS catfish_ixm: 28 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults``. The make ended with status 0, with the
+  own checks and the model check passing, and the layout is byte for byte
+  that of release 1.1 (runs 28 and 32). The record check passed against
+  run 24's figures.
+- The compact outline, ``make signoff THREADS=8 OUTLINE=compact RUN=33``,
+  after a make of its build targets at 4 threads (run 33): ``SIGNOFF PASS
+  catfish_ixm-compact: 28 passed; not applicable: lock, frozen, antenna,
+  rebuilt, levels, faults``. The make ended with status 0, with the own
+  checks and the model check passing, and the record check passed against
+  run 30's figures.
+- The compact outline at the release bars, ``signoff run
+  signoff/catfish_ixm.toml -D name=catfish_ixm-compact -D
+  layout=build/pnr-compact --release -j 10 --out build/check-compact/release``
+  (run 34):
+  ``SIGNOFF PASS catfish_ixm-compact: 28 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults``, at the release bars with nothing open,
+  mutants 28 of 30 (93.3%) and 19 of 20 in control (95%).
+
+4.3 Commits and rebuild
+-----------------------
+
+Later commits of the release change documents and the scripts that count the
+channel tracks and the DRC windows (runs 28, 30 and 31) only. The list of
+open sign-off items (``signoff/pending``) is empty. Release 1.2 is declared
+at commit 8b5ca57. Its layouts are rebuilt and signed off from a checkout of
+fc31d2e with ``make signoff THREADS=8`` and ``make signoff THREADS=8
+OUTLINE=compact``.
+
+4.4 Outlines
+------------
+
+The two outlines of release 1.2 are compared below.
+
+=====================  ==========================================  ==========================================
+Outline                Release 1.1 (default, ``OUTLINE=full``)     Release 1.2 (``OUTLINE=compact``)
+=====================  ==========================================  ==========================================
+Die                    479.736 x 118.260 µm (56,733.6 µm²)         323.784 x 118.260 µm (38,290.7 µm²)
+Core                   477.576 x 116.100 µm (55,446.6 µm²)         321.624 x 116.100 µm (37,340.5 µm²)
+Utilization            51.95% at the floorplan, 54.5% at the end   77.05% at the floorplan, 80.9% at the end
+Channels and center    16 µm channels, 119.2 µm center             8 µm channels, 46 µm center
+Sign-off name          ``catfish_ixm``                             ``catfish_ixm-compact``
+Runs                   24, 26, 27, 32                              29, 30, 31, 33, 34
+=====================  ==========================================  ==========================================
+
+The compact outline is the smallest of six trial outlines (80% to 60% of
+release 1.1's die) that routes globally with no gcell edge short of tracks
+and meets placed timing within 5% of the period. At 65% the merge tree,
+squeezed into a 34 µm center, missed placed timing by 98.4 ps (run 29). Its
+first whole sign-off passed (run 30), so no violation was left to fix.
+
+5. Release 1.3
+==============
+
+5.1 Changes
+-----------
+
+Release 1.3 is power recovery on the signed-off block, in both outlines,
+with the same function, ports, port timing, outlines, pins and F = 10. Its
+first RTL change since the freeze puts each macro clock pin behind a clock
+gate enabled by that pin's own access (the specification, section 11.1), and
+the ``clk`` trunk now has four taps in place of eight (the specification,
+section 11). The design review, sections 5 and 6, lists the findings on both
+changes. The workload's power falls from 106.0 mW to 66.3 mW on release
+1.1's outline and from 106.9 mW to 66.8 mW on the compact one (estimates).
+The figures of both outlines against the targets are those of runs 39 and
+40.
+
+5.2 Runs
+--------
+
+The runs that led to the release are listed below.
+
+- Run 35 splits release 1.2's workload power by group. The 16 macro clock
+  pins took 43.0 mW, because the macro models charge every clock edge, and a
+  bank is accessed in 8 to 17% of the cycles (``make power-breakdown``).
+- Run 36: with the gates, release 1.1's outline passed every sign-off check
+  but the record of release 1.1's figures, at 67.2 mW.
+- Run 37: four taps save a further 0.92 mW and 1.09 mW, in the gates copied
+  into further columns and the trees ahead of them. The other recoveries
+  tried or left are listed in its record.
+- Run 38: an assertion bound into the macro models finds no access at a
+  gated edge on the RTL and both netlists, and every bench run's port beats
+  equal those of the RTL of release 1.2 (e0f2eb6), cycle by cycle. Both
+  checks fail on copies with a wrong enable.
+- Runs 39 and 40: each outline passed the whole sign-off with ``--record``,
+  which wrote its figures to ``runs/signoff.csv``, with every own check and
+  the model check passing.
+- Run 46: every macro clock pin runs at every ``clk`` edge in reset and shift
+  and stays still when idle, on the RTL and the netlists
+  (``make check-macro-gate-test``).
+
+5.3 Verdict lines
+-----------------
+
+The verdict lines of release 1.3 come from fresh clones with an empty build
+folder and an empty home (the lock is not applicable in a lone clone):
+
+- Release 1.1's outline, ``make signoff THREADS=8 RUN=41`` in a clone of
+  c0b0b63 (run 41): ``SIGNOFF PASS catfish_ixm: 28 passed; not applicable:
+  lock, frozen, antenna, rebuilt, levels, faults``. The make ended with
+  status 0, with the own checks and the model check passing, the record
+  check passing against run 39 and the DEF byte for byte run 39's.
+- The compact outline, ``make signoff THREADS=8 OUTLINE=compact RUN=42`` in a
+  clone of 0a580b0 (run 42): ``SIGNOFF PASS catfish_ixm-compact: 28 passed;
+  not applicable: lock, frozen, antenna, rebuilt, levels, faults``. The make
+  ended with status 0, with the own checks and the model check passing, the
+  record check passing against run 40 and the DEF byte for byte run 40's.
+- The compact outline at the release bars, ``signoff run
+  signoff/catfish_ixm.toml -D name=catfish_ixm-compact -D
+  layout=build/pnr-compact --release -j 10 --out build/check-compact/release``
+  in the clone of run 42 (run 43): ``SIGNOFF PASS catfish_ixm-compact: 28
+  passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``,
+  at the release bars with nothing open, mutants 28 of 30 (93.3%) and 19 of
+  20 in control (95%).
+- Release 1.1's outline at the release bars, ``signoff run
+  signoff/catfish_ixm.toml --release -j 10 --out build/check/release`` in the
+  clone of run 41 (run 44): ``SIGNOFF PASS catfish_ixm: 28
+  passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``,
+  at the release bars with nothing open, mutants 28 of 30 (93.3%) and 19 of
+  20 in control (95%).
+
+5.4 Commits and rebuild
+-----------------------
+
+Commits from c0b0b63 to 0a580b0 change documents only, and later commits of
+the release add documents, the measurement of run 45 and the check of run
+46, and leave the layouts as they are. The list of open sign-off items
+(``signoff/pending``) is empty. Release 1.3 is declared at commit e3edd0f.
+Both of its layouts are rebuilt and signed off from a checkout of 0a580b0,
+or of any later commit of the release, with ``make signoff THREADS=8`` and
+``make signoff THREADS=8 OUTLINE=compact``.
