@@ -655,13 +655,13 @@ puts [format "Macro clocks: pins of one macro at most %.1f ps apart" $apart]
 # Spare flops on the tree
 # ----------------------------------------------------------------------------
 
-# Whether a clock net reaches the clock port through buffers and inverters
-# alone, with no clock gate on the way
-proc ungated {net} {
+# The clock port that a net reaches through buffers and inverters alone,
+# with no clock gate on the way, or nothing
+proc ungated_port {net} {
   while {[$net getBTerms] eq {}} {
     set driver [driver_of $net]
     if {$driver eq {} || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
-      return 0
+      return {}
     }
     set input {}
     foreach iterm [[$driver getInst] getITerms] {
@@ -670,18 +670,21 @@ proc ungated {net} {
       }
     }
     if {$input eq {}} {
-      return 0
+      return {}
     }
     set net $input
   }
-  return 1
+  return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Each spare flop takes the ungated leaf net of its nearest register
+# Each spare flop takes the leaf net of its nearest flop that runs on clk
+# with no clock gate on the way. Clock gates and the macros' delay chains
+# sit higher in the tree, and the register block's hclk flops on another
+# clock, so neither lends its net.
 set leaves {}
-set leaf_nets {}
+set leaf_ports {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [string match ${spare_prefix}* [$inst getName]]} {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -689,17 +692,17 @@ foreach inst [$block getInsts] {
       continue
     }
     set net [$iterm getNet]
-    if {![dict exists $leaf_nets [$net getName]]} {
-      dict set leaf_nets [$net getName] [ungated $net]
+    if {![dict exists $leaf_ports [$net getName]]} {
+      dict set leaf_ports [$net getName] [ungated_port $net]
     }
-    if {[dict get $leaf_nets [$net getName]]} {
+    if {[dict get $leaf_ports [$net getName]] eq $pin_clock} {
       lassign [$inst getLocation] x y
       lappend leaves [list $x $y $net]
     }
   }
 }
 if {$leaves eq {}} {
-  error "spare flops: no register on an ungated clock leaf"
+  error "spare flops: no flop on an ungated leaf of $pin_clock"
 }
 foreach iterm $spare_clocks {
   lassign [[$iterm getInst] getLocation] x y
@@ -714,7 +717,7 @@ foreach iterm $spare_clocks {
   }
   $iterm connect $best
 }
-puts "Spare flops: [llength $spare_clocks] on ungated leaves beside them"
+puts "Spare flops: [llength $spare_clocks] on ungated $pin_clock leaves beside them"
 
 # ----------------------------------------------------------------------------
 # Scan chains along the tree

@@ -191,11 +191,11 @@ set clock_layers       M6-M7
 
 # Schedule at the slow corner with the late derate, from the clock port (ps),
 # from the four-tap tree as built with the wider trunk and the spare flops
-# off it (run 48), whose clk flops have a mean of 277.3 ps, the macro pins
-# 50 ps ahead of the flops. The hclk flops take the mean of their tree as
-# built, because no path times them against clk and their port budgets count
-# from that mean.
-set clock_targets      {clk 277 macro 227 hclk built}
+# hung beside it (run 48), whose clk flops have a mean of 280.9 ps, the macro
+# pins 50 ps ahead of the flops. The hclk flops take the mean of their tree
+# as built, because no path times them against clk and their port budgets
+# count from that mean.
+set clock_targets      {clk 281 macro 231 hclk built}
 set clock_window       80
 set clock_insertion    350
 

@@ -24,7 +24,7 @@ set ram_channel        8.0
 set place_density      0.75
 
 # Clock schedule (ps, slow corner, late derate, from the clock port), from
-# the four-tap tree as built with the wider trunk and the spare flops off it,
-# whose clk flops have a mean of 293.5 ps (run 48); the macro pins stay 50 ps
-# ahead of the flops
+# the four-tap tree as built with the wider trunk and the spare flops hung
+# beside it, whose clk flops have a mean of 294.1 ps (run 48); the macro pins
+# stay 50 ps ahead of the flops
 set clock_targets      {clk 294 macro 244 hclk built}
