@@ -59,6 +59,7 @@ interp delete $settings
 
 set macro_cells {fakeram_* fakeregfile_*}
 set spare_sinks 0
+set spare_rows {}
 set late_derate 1.05
 
 # Held off the port-register list: clocks, resets, mode pins and scan ports
@@ -217,13 +218,22 @@ proc measure_sinks {design} {
     }
     dict set seen $name 1
 
-    # Spare flops hang on a leaf beside them, off the schedule, since their
-    # data input is tied
+    set clocks [get_property $pin clocks]
+
+    # Spare flops hang on a leaf beside them and are judged apart, since
+    # their data input is tied until an ECO uses them
     if {$::spare_prefix ne "" && [string match ${::spare_prefix}* $name]} {
       incr ::spare_sinks
+      if {[llength $clocks] != 1} {
+        lappend ::spare_rows [list $name none 0.0]
+        continue
+      }
+      set source [lindex [get_property $clocks sources] 0]
+      set rise [expr {[get_property $pin arrival_max_rise] - [get_property $source arrival_max_rise]}]
+      set fall [expr {[get_property $pin arrival_max_fall] - [get_property $source arrival_max_fall]}]
+      lappend ::spare_rows [list $name [get_name $clocks] [expr {max($rise, $fall) * $ps_per_unit}]]
       continue
     }
-    set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
       lappend unclocked $name
       continue
@@ -258,7 +268,7 @@ proc measure_sinks {design} {
     puts $channel [join $row \t]
   }
   close $channel
-  puts "measured           [llength $rows] sinks of $design, $::spare_sinks spare flops left out"
+  puts "measured           [llength $rows] sinks of $design, $::spare_sinks spare flops apart"
   puts "parasitics         $::wires"
   puts "latency list       $list_file"
   return $rows
@@ -385,6 +395,27 @@ foreach clock [lsort [array names count]] {
   }
   puts [format "skew %-13s %.1f ps over %d sinks, deviation %+.1f at %s to %+.1f at %s (limit %.0f ps)  %s" \
     $clock $spread $count($clock) $low($clock) $low_pin($clock) $high($clock) $high_pin($clock) $window_ps $result]
+}
+
+# Each spare flop on clk, within half the window of the clk flops' target
+if {$spare_rows ne {}} {
+  set outside {}
+  set latencies {}
+  foreach row $spare_rows {
+    lassign $row pin clock latency
+    lappend latencies $latency
+    if {$clock ne "clk" || abs($latency - $target(clk_flop)) > $window_ps / 2} {
+      lappend outside "$pin ($clock, [format %.1f $latency] ps)"
+    }
+  }
+  set result [expr {$outside eq {} ? "PASS" : "FAIL"}]
+  if {$result eq "FAIL"} {
+    set verdict FAIL
+  }
+  puts [format "spare flops        %d on clk at %.1f to %.1f ps, target %.1f +- %.0f ps%s  %s" \
+    [llength $spare_rows] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+    $target(clk_flop) [expr {$window_ps / 2}] \
+    [expr {$outside eq {} ? "" : ", [llength $outside] outside, such as [lindex $outside 0]"}] $result]
 }
 
 # ----------------------------------------------------------------------------
