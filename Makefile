@@ -80,7 +80,7 @@ LAYOUT_VIEWER  ?= openroad -exit -no_init
 # The project's own checks, beside sign-off
 OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset check-node reset-order \
               review-ports review-descriptor review-ready-proof docs-check review-capture review-capture-routed \
-              review-capture-random \
+              review-capture-random check-tree-known \
               check-reset-order check-reset-ports-rtl check-reset-ports-early-rtl \
               check-macro-gate check-macro-gate-netlist check-macro-gate-test check-macro-gate-test-netlist \
               check-port-beats gate-report
@@ -279,7 +279,7 @@ ci-compact:
 
 # Each step runs even when an earlier one failed, but for the steps that need
 # the netlist or the placement, which are counted as failed without a run.
-CI_STEPS := ci-signoff bench bench-sizes bench-four-state-bad check-node check-reset-order check-reset-ports-rtl \
+CI_STEPS := ci-signoff bench bench-sizes bench-four-state-bad check-tree-known check-node check-reset-order check-reset-ports-rtl \
             check-reset-ports-early-rtl review-ports review-descriptor review-ready-proof docs-check \
             check-macro-gate check-macro-gate-test synth review-capture place ci-equivalence early check-floorplan ci-compact
 

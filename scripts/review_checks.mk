@@ -8,7 +8,8 @@ PORT_BENCH     := scripts/port_reset_check.sv scripts/port_reset_tb.sv
 RTL_MODELS     := $(wildcard tb/models/*.sv)
 
 .PHONY: review-ports review-ports-bad review-descriptor review-descriptor-bad \
-        review-capture review-capture-routed review-capture-random review-capture-bad review-ready-proof review-ready-proof-bad \
+        review-capture review-capture-routed review-capture-random review-capture-bad review-ready-proof \
+        check-tree-known check-tree-known-bad review-ready-proof-bad \
         docs-check docs-check-bad
 
 # ----------------------------------------------------------------------------
@@ -156,3 +157,44 @@ docs-check-bad:
 	  doc/specification.rst > $(REVIEW_BAD_DIR)/docs/specification.rst
 	! cmp -s doc/specification.rst $(REVIEW_BAD_DIR)/docs/specification.rst
 	@! $(PYTHON) scripts/docs_check.py $(REVIEW_BAD_DIR)/docs/specification.rst
+
+# ----------------------------------------------------------------------------
+# Known control of the merge tree
+# ----------------------------------------------------------------------------
+
+KNOWN_DIR   := $(BUILD)/checks/known
+KNOWN_CHECK := scripts/tree_known.sv
+KNOWN_BAD   := +test=short_runs +seed=7 +lag_pct=250
+
+# $(call known_run,RTL FILES,PLUSARGS,LOG) leaves status 0 only for a passing
+# bench with no unknown reported and some edges watched
+known_run = $(call SIM_OWN_BENCH,$(BENCH_TOP),$(1) $(SIM_MODELS) $(BENCH_FILES) $(KNOWN_CHECK), \
+    $(2) +period_ns=$(CLOCK_PERIOD),$(3)) < /dev/null; \
+  status=$$?; test $$status -eq 0 && grep -qx 'BENCH PASS' $(3) \
+    && ! grep -q '^KNOWN \(leaf\|node\|buffer\) ' $(3) && grep -q '^KNOWN done: [1-9]' $(3); status=$$?
+
+# Every bench run in four states with the monitors bound in
+check-tree-known:
+	@rm -rf $(KNOWN_DIR)/runs && mkdir -p $(KNOWN_DIR)/runs
+	@$(PYTHON) -c 'import json; [print(r) for r in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(KNOWN_DIR)/runs/runs.txt
+	@failed=0; run=0; \
+	while read -r args; do \
+	  run=$$((run + 1)); log=$(KNOWN_DIR)/runs/run$$run.log; \
+	  $(call known_run,$(RTL),$$args,$$log); \
+	  unknown=$$(grep -c '^KNOWN \(leaf\|node\|buffer\) ' $$log); \
+	  edges=$$(grep -o 'KNOWN done: [0-9]* edges' $$log | head -n 1 | cut -d ' ' -f 3); \
+	  echo "check-tree-known: run $$run ($$args): $$unknown unknown, $$edges edges, $$(test $$status -eq 0 && echo passed || echo FAILED)"; \
+	  test $$status -eq 0 || failed=$$((failed + 1)); \
+	done < $(KNOWN_DIR)/runs/runs.txt; \
+	test $$run -gt 0 && test $$failed -eq 0
+
+# The short runs on release 1.3's RTL, whose end markers carried an
+# unwritten payload, must show unknown control in the tree
+check-tree-known-bad:
+	$(call frozen_rtl,check-tree-known-bad)
+	@rm -rf $(KNOWN_DIR)/bad && mkdir -p $(KNOWN_DIR)/bad
+	@$(call known_run,$$(cat $(FROZEN_DIR)/files.txt),$(KNOWN_BAD),$(KNOWN_DIR)/bad/short_runs.log); \
+	  grep -m 3 '^KNOWN \(leaf\|node\) ' $(KNOWN_DIR)/bad/short_runs.log; \
+	  test $$status -ne 0 && grep -q '^KNOWN \(leaf\|node\) ' $(KNOWN_DIR)/bad/short_runs.log \
+	  && echo "check-tree-known-bad: release 1.3's RTL shows unknown control, as expected"
