@@ -17,7 +17,7 @@ CHECKS_DIR    ?= $(BUILD)/checks
 STA           ?= sta -no_init -exit
 OPENROAD      ?= openroad -no_init -no_splash -exit
 
-.PHONY: check-cells check-cells-bad check-clock check-clock-bad \
+.PHONY: check-cells check-cells-bad check-clock check-clock-bad check-clock-spare-bad \
         check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist \
         check-reset-bad
 
@@ -117,6 +117,18 @@ check-clock:
 	@mkdir -p $(CLOCK_DIR)
 	@$(call run_logged,$(clock_env) CLOCK_OUT=$(CLOCK_DIR) $(if $(CLOCK_DEF),$(OPENROAD),$(STA)) \
 	  scripts/clock_schedule.tcl,$(CLOCK_DIR)/clock_schedule.log)
+
+# The routed layout with the register block's hclk flops judged as spares,
+# which the spare check must refuse for their clock
+check-clock-spare-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/clock_spare
+	sed 's/^set spare_prefix .*/set spare_prefix u_ahb_regs./' flow/settings.tcl > $(CHECKS_DIR)/bad/clock_spare/settings.tcl
+	! cmp -s flow/settings.tcl $(CHECKS_DIR)/bad/clock_spare/settings.tcl
+	@! ( $(call run_logged,$(clock_env) CLOCK_SETTINGS='$(CHECKS_DIR)/bad/clock_spare/settings.tcl flow/outlines/$(OUTLINE).tcl' \
+	  CLOCK_OUT=$(CHECKS_DIR)/bad/clock_spare $(STA) scripts/clock_schedule.tcl,$(CHECKS_DIR)/bad/clock_spare/clock_schedule.log) ) \
+	  > /dev/null
+	@grep -E '^spare flops|clock_schedule:' $(CHECKS_DIR)/bad/clock_spare/clock_schedule.log
+	@grep -q '^spare flops .* outside, such as u_ahb_regs.* (hclk,.*FAIL$$' $(CHECKS_DIR)/bad/clock_spare/clock_schedule.log
 
 # The measured list with the first SRAM clock pin 120 ps late
 check-clock-bad:

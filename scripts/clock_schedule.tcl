@@ -412,7 +412,7 @@ if {$spare_rows ne {}} {
   if {$result eq "FAIL"} {
     set verdict FAIL
   }
-  puts [format "spare flops        %d on clk at %.1f to %.1f ps, target %.1f +- %.0f ps%s  %s" \
+  puts [format "spare flops        %d at %.1f to %.1f ps, wanted on clk at %.1f +- %.0f ps%s  %s" \
     [llength $spare_rows] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
     $target(clk_flop) [expr {$window_ps / 2}] \
     [expr {$outside eq {} ? "" : ", [llength $outside] outside, such as [lindex $outside 0]"}] $result]
