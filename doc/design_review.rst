@@ -752,30 +752,23 @@ specification.
 |      | so the final marker is never taken and   |           |                                          |                                          |
 |      | no entry is lost or gained.              |           |                                          |                                          |
 +------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
-| S1   | A spare flop with a tied clock. The      | Medium    | Open. The clock tree stage should hang   | check_setup -unconstrained_endpoints in  |
-|      | flops tie only D. Up to the clock tree   |           | each spare flop on the leaf of the       | the placement stage, in CI. make         |
-|      | they are on clk, and the placement       |           | nearest clk flop, never on a clock       | check-clock, which passes without the    |
-|      | stage's check_setup                      |           | gate's input, a macro chain or hclk, and | spare flops and fails with them. Nothing |
-|      | -unconstrained_endpoints passes with     |           | a spare flop that a change puts to use   | checks the hook-up of the spare flops    |
-|      | them in on both outlines. The clock tree |           | must come back onto the schedule.        | yet. The floorplan check's spare_inputs  |
-|      | stage then hangs each on the net of the  |           | Section 10.7 now says what the stage     | reads the placed layout, before it.      |
-|      | nearest clock pin whose path to a port   |           | does and that the check leaves the       | Sign-off's constrained check has not     |
-|      | holds no gate, and that pin can be a     |           | spares out. Section 11 gives neither     | been run on release 1.4's layouts.       |
-|      | clock gate's input, a macro gate's delay |           | that rule nor its reason, nor the new    |                                          |
-|      | chain or an hclk register's. On the      |           | targets of 277 and 294 ps that the       |                                          |
-|      | routed layout of release 1.1's outline   |           | settings hold.                           |                                          |
-|      | seven spare flops run on hclk and the    |           |                                          |                                          |
-|      | other 81 arrive at 196.4 to 280.3 ps     |           |                                          |                                          |
-|      | against the flops' 277 ps, and on the    |           |                                          |                                          |
-|      | compact one all 88 arrive at 189.4 to    |           |                                          |                                          |
-|      | 314.5 ps against 294 ps. make            |           |                                          |                                          |
-|      | check-clock passes (33.4 and 52.1 ps)    |           |                                          |                                          |
-|      | because it now leaves every spare flop   |           |                                          |                                          |
-|      | out by name. Counted, they would take    |           |                                          |                                          |
-|      | the clk window to 99.5 and 136.2 ps      |           |                                          |                                          |
-|      | against 80 ps. A spare flop that a metal |           |                                          |                                          |
-|      | change uses keeps its name, so the check |           |                                          |                                          |
-|      | would not see it either.                 |           |                                          |                                          |
+| S1   | A spare flop with a tied clock. The      | Medium    | Fixed (commits 1fe7bad and 61cdf8f). The | make check-clock on the routed layouts   |
+|      | flops tie only D. Up to the clock tree   |           | clock tree stage hangs each spare flop   | of run 48: all 88 spare flops on clk, at |
+|      | they are on clk, and the placement       |           | on the leaf of its nearest flop that     | 275.6 to 303.4 ps against 281 ps and at  |
+|      | stage's check_setup                      |           | runs on clk with no clock gate on the    | 290.6 to 323.3 ps against 294 ps.        |
+|      | -unconstrained_endpoints passes with     |           | way, and the clock schedule check judges | check_setup -unconstrained_endpoints in  |
+|      | them in on both outlines. The first      |           | the spare flops apart and fails unless   | the placement stage, in CI. Sign-off's   |
+|      | clock tree stage of release 1.4 then     |           | each runs on clk within half the window  | constrained check in the release 1.4     |
+|      | hung each on the net of the nearest      |           | of the flops' target (sections 10.7 and  | sign-off runs.                           |
+|      | clock pin whose path to a port holds no  |           | 11).                                     |                                          |
+|      | gate, and that pin could be a clock      |           |                                          |                                          |
+|      | gate's input, a macro gate's delay chain |           |                                          |                                          |
+|      | or an hclk register's. On release 1.1's  |           |                                          |                                          |
+|      | outline seven spare flops ran on hclk    |           |                                          |                                          |
+|      | and the other 81 arrived at 196.4 to     |           |                                          |                                          |
+|      | 280.3 ps against the flops' 277 ps, and  |           |                                          |                                          |
+|      | on the compact one at 189.4 to 314.5 ps  |           |                                          |                                          |
+|      | against 294 ps.                          |           |                                          |                                          |
 +------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
 | S2   | Spare state seen by equivalence. The     | None      | Holds as built (section 10.7).           | make equivalence on the placed netlist,  |
 |      | placed and routed netlists hold 88 flops |           |                                          | as CI runs it, which passed on both      |
@@ -863,10 +856,9 @@ specification.
 |      | islands caused the rise.                 |           |                                          |                                          |
 +------+------------------------------------------+-----------+------------------------------------------+------------------------------------------+
 
-S1 needs a change of the clock tree stage, and a rule in section 11 for the
-spare flops that the clock schedule check leaves out. X3, S1, S3, S4 and S5
-led to changes in the text of sections 5.9 and 10.7. The other findings hold
-as built.
+S1 led to a change of the clock tree stage and of the clock schedule check,
+and a rule in section 11. X3, S1, S3, S4 and S5 led to changes in the text
+of sections 5.9 and 10.7. The other findings hold as built.
 
 The twelve bench runs were run on the RTL in four states with the checker
 of X1 bound in, and the same checker on release 1.3's form of the leaf in

@@ -1555,17 +1555,15 @@ Sign-off's constrained check runs ``check_setup``, and on release 1.3's
 layout a trial flop with a tied clock gave one unclocked register pin, where
 one on ``clk`` with D tied gave no warning. The clock tree stage takes the
 88 spare flops off ``clk`` before it builds the trunk and the local trees,
-because as sinks they would stretch the local trees out to the islands. Once
-the tree stands, each spare flop is hung on the net of the nearest clock
-pin, other than a macro's or a spare's, whose net reaches a clock port
-through buffers and inverters alone. That pin can be the input of a clock
-gate or of a macro's gate, one gate level or the macro lead ahead of the
-registers, and near the register block it can be an ``hclk`` register's. The
-clock schedule check leaves every spare flop out, because its data input is
-tied, so it does not see this. A spare flop that a metal change puts to use
-can therefore run well ahead of the registers beside it, or on ``hclk``,
-until the rule takes the leaf of the nearest ``clk`` flop instead (the
-design review, section 7). The spare flops are plain flops outside the scan
+because as sinks they would stretch the local trees out to the islands (a
+first build put the clk flops' mean 39 ps later, run 48). Once the tree
+stands, each spare flop is hung on the leaf net of its nearest flop that
+runs on ``clk`` with no clock gate on the way, so it arrives with the flops
+beside it. Clock-gate inputs, the macros' delay chains and ``hclk`` are
+never taken. The clock schedule check judges the spare flops apart from the
+schedule's sinks and fails unless each runs on ``clk`` within half the
+window of the clk flops' target (run 48: 275.6 to 303.4 ps and 290.6 to
+323.3 ps). The spare flops are plain flops outside the scan
 chains (section 14). A register that a metal change adds is therefore not
 scanned, which is a weakness of the scheme: the test patterns can neither
 load nor observe it.
@@ -1595,14 +1593,18 @@ the compact outline), which four columns save (run 37). The root is a buffer whe
 levels below it hold an even count of inverters and an inverter otherwise, so
 every tap sees the clock's own sense. Each trunk stage, the root included,
 takes the smallest cell of its kind that holds the slew at the inputs it
-drives to 55 ps at the slow corner, or the largest where none does. On
-release 1.1's outline the two inverter levels drive 122 µm edges and reach
-83 and 69 ps with the largest inverter, which the insertion and skew of the
-tree as built allow (run 39). An edge longer than
-150 µm gets a pair of repeaters, which keeps the clock's sense on every path.
-The trunk keeps the minimum wire width, because M6 and M7 allow only widths
-of 0.032, 0.160 and 0.288 µm and up, and the router tapers a double-width rule
-back to the minimum at every pin.
+drives to 55 ps at the slow corner, or the largest where none does. An edge
+longer than 150 µm gets a pair of repeaters, which keeps the clock's sense on
+every path. M6 and M7 allow only widths of 0.032, 0.160 and 0.288 µm and up,
+and the router tapers a double-width rule back to the minimum at every pin.
+At the minimum width the two inverter levels of release 1.1's outline drove
+122 µm edges to 83 and 69 ps with the largest inverter (run 39), so from
+release 1.4 the trunk takes 0.160 µm with double spacing. The levels then
+drive 53 and 59 ps, and the compact outline's 45 and 52 ps (run 48). The one
+edge still 4 ps over the target is bound by the wire's own capacitance, and
+a repeater pair on an edge of that length came out later than the bare wire
+(run 37). The wider wire adds 16 and 14 ps to the flops' mean latency once
+extracted.
 
 Each tap drives a local tree for its column, with the clock gates inside the
 local trees. A clock gate whose registers spread over several columns is
@@ -1621,11 +1623,11 @@ shallower in a column as the placement moved, which took the insertion over
 its cap, and SLVT takes about 30 ps off every sink (run 11).
 
 The schedule below is at the slow corner with the late derate, measured from
-the clock port. From release 1.3 it is derived from the four-tap tree as
-built with the macro clock gates in, for each outline (run 39 for release
-1.1's outline, run 40 for the compact one), because the trunk and the gates
-moved the flops' mean latency by 15 to 25 ps from the schedules of releases
-1.1 and 1.2.
+the clock port. From release 1.4 it is derived from the four-tap tree as
+built with the trunk at 0.160 µm and the spare flops hung on it, for each
+outline (run 48), because the wider trunk moved the flops' mean latency by
+16 and 14 ps from release 1.3's schedules (clk 265 and 280 ps, runs 39
+and 40).
 
 +----------------------------------------+-------------+-------------+------------------------------------------+
 | Sink class                             | Release     | Compact     | Basis                                    |
@@ -1633,15 +1635,15 @@ moved the flops' mean latency by 15 to 25 ps from the schedules of releases
 |                                        | outline     | (ps)        |                                          |
 |                                        | (ps)        |             |                                          |
 +========================================+=============+=============+==========================================+
-| clk flops                              | 265         | 280         | Mean of the tree as built (264.6 and     |
-|                                        |             |             | 280.0 ps). A window centred here ends at |
-|                                        |             |             | 305 and 320 ps, under the cap.           |
+| clk flops                              | 281         | 294         | Mean of the tree as built (280.9 and     |
+|                                        |             |             | 294.1 ps). A window centred here ends at |
+|                                        |             |             | 321 and 334 ps, under the cap.           |
 +----------------------------------------+-------------+-------------+------------------------------------------+
-| clk port registers, a subset of the    | 265         | 280         | Within 30 ps of the mean arrival of the  |
+| clk port registers, a subset of the    | 281         | 294         | Within 30 ps of the mean arrival of the  |
 | clk flops                              |             |             | clk flops, because the port budgets      |
 |                                        |             |             | count from that mean.                    |
 +----------------------------------------+-------------+-------------+------------------------------------------+
-| Run-buffer and filter macro clock pins | 215         | 230         | The clk flops' target less the macros'   |
+| Run-buffer and filter macro clock pins | 231         | 244         | The clk flops' target less the macros'   |
 |                                        |             |             | internal clock delay. The Liberty gives  |
 |                                        |             |             | none, so it is taken as their 50 ps hold |
 |                                        |             |             | window (estimate).                       |
@@ -1924,9 +1926,10 @@ merge nodes included, because every end marker that a leaf offers carries a
 zero payload (section 5.9). Before, joined end markers gave an unknown end
 bit in four states, and the bench ran the merge nodes in two (run 15). The
 own check ``check-node`` proves that an end marker's payload changes no
-output of a node, at F = 10 in the functional mode, which still covers a
-payload loaded by scan. The leaf and run-buffer halves of that argument rest
-on reading the RTL.
+output of a node, at F = 10 in the functional mode, from a reset. It does
+not start from a scan load, and section 5.9 gives the one-cycle argument for
+that case. The leaf and run-buffer halves of that argument rest on reading
+the RTL.
 
 The joins case reaches closes that join behind a full entry path and in one
 cycle, the latter seen only through the flags of a sweep of 32 race gaps
