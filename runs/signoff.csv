@@ -1,19 +1,19 @@
 name,figure,value
 catfish_ixm,bench_cycles,7436
 catfish_ixm,bench_entries_per_kcycle,466
-catfish_ixm,cell_area_um2,12439.4
+catfish_ixm,cell_area_um2,12495.7
 catfish_ixm,core_area_um2,55446.6
 catfish_ixm,die_area_um2,56733.6
-catfish_ixm,excepted_endpoints,13428
+catfish_ixm,excepted_endpoints,13408
 catfish_ixm,exceptions,15
-catfish_ixm,hold_slack_ns,0.013512
+catfish_ixm,hold_slack_ns,0.001819
 catfish_ixm,max_delays_ns,13
 catfish_ixm,period_ns,1
-catfish_ixm,power_mw,66.2763
-catfish_ixm,setup_slack_ns,0.047742
-catfish_ixm,synth_cells,60750
-catfish_ixm,timed_endpoints,146254
-catfish_ixm,wire_length_um,991962
+catfish_ixm,power_mw,66.5853
+catfish_ixm,setup_slack_ns,0.046095
+catfish_ixm,synth_cells,60920
+catfish_ixm,timed_endpoints,146234
+catfish_ixm,wire_length_um,1.02279e+06
 catfish_ixm-compact,bench_cycles,7436
 catfish_ixm-compact,bench_entries_per_kcycle,466
 catfish_ixm-compact,cell_area_um2,12416.7
