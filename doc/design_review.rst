@@ -773,8 +773,8 @@ specification.
 | S2   | Spare state seen by equivalence. The     | None      | Holds as built (section 10.7).           | make equivalence on the placed netlist,  |
 |      | placed and routed netlists hold 88 flops |           |                                          | as CI runs it, which passed on both      |
 |      | and 759 gates that the synthesized       |           |                                          | outlines. Sign-off's equivalence and RTL |
-|      | netlist and the RTL lack. No spare       |           |                                          | checks of the routed netlists have not   |
-|      | output is connected, so no spare lies in |           |                                          | been run on release 1.4's layouts.       |
+|      | netlist and the RTL lack. No spare       |           |                                          | checks of the routed netlists passed on  |
+|      | output is connected, so no spare lies in |           |                                          | both outlines (runs 49 and 50).          |
 |      | the cone of an output or of a compared   |           |                                          |                                          |
 |      | register. The equivalence step leaves    |           |                                          |                                          |
 |      | the registers free rather than pairing   |           |                                          |                                          |
@@ -866,8 +866,8 @@ test=short_runs. The clock schedule check was run on the routed layouts of
 both outlines, the floorplan check on their placed layouts, and the
 equivalence step on their placed netlists. Sign-off, make review-capture,
 make review-capture-random and make check-port-beats were not run for these
-findings, and the figures of S1, S2, S5 and S6 are to be taken again in the
-run record of release 1.4.
+findings; they ran later in runs 47, 49 and 50, and run 48 gives the
+figures of S1, S5 and S6 on the layouts that were signed off.
 
 Section 5.9 gives make review-capture as passing in four states on the
 synthesized netlist, so the miss listed under P14 in section 4.1 no longer

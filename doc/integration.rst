@@ -357,8 +357,9 @@ every result, sign-off included:
 
 Hold at FF has 12.3 ps of slack on the layout of release 1.1 (run 24), and
 13.5 and 13.6 ps on release 1.3's layouts of the two outlines (runs 39 and
-40). A chip-level analysis can read hold inside a block a few picoseconds
-worse than the block alone, so the chip should keep that margin.
+40), and 1.8 ps on release 1.4's layout of release 1.1's outline (run 49,
+section 12.3). A chip-level analysis can read hold inside a block a few
+picoseconds worse than the block alone, so the chip should keep that margin.
 
 Every other open item and narrow pass of the release is explained in the
 section of the specification, the design review or these notes that owns it.
@@ -590,3 +591,115 @@ The static drop inside the block is 0.65% on ``VDD`` and 0.63% on ``VSS``
 on release 1.1's outline, and 0.68% and 0.67% on the compact one (runs 39
 and 40), against 2% per rail. The worst points lie at clock tree buffers,
 but for the compact outline's ``VDD``, which lies at a logic cell.
+
+12. Release 1.4: four states and spare cells
+============================================
+
+Release 1.4 gives every end marker of the merge tree a zero payload, so that
+the block is known in four-state simulation from its first reset edge, and
+places spare cells for metal-only changes in both outlines (the
+specification, sections 5.9 and 10.7). Function, ports, port timing budgets,
+pins, outlines, F = 10 and the macro clock gates are those of release 1.3,
+and every bench run gives the same beats at the ports, cycle by cycle, as
+release 1.3's RTL (run 47). The figures of this section come from the
+sign-offs of runs 49 (release 1.1's outline) and 50 (compact outline).
+Sections 1 to 11 hold but where this section says otherwise.
+
+12.1 Spare cells
+----------------
+
+Each outline holds eleven islands of 77 spare cells, 847 cells and 66 tie
+cells in all (109.1 µm², 0.87% of the cell area). Every island holds the same
+mix, listed below, in six rows of 7.02 µm.
+
+==========================================  =======  ====================================================
+Cells                                       Count    Meant for
+==========================================  =======  ====================================================
+``DFFHQNx1``                                8        A register bit, on ``clk``, outside the scan chains
+``NAND2x1``, ``NOR2x1``, ``INVx2``          8 each   A gate in a control or handshake path
+``NAND3x1``, ``NOR3x1``, ``AOI22x1``,       4 each   A decode change in the register block or a wider
+``OAI22x1``, ``AO21x1``, ``OA21x2``                  gate
+``XOR2x1``, ``AND2x2``, ``OR2x2``           3 each   A compare or a polarity change
+``AO22x1``, ``INVx4``                       2 each   A select, a stronger inverter
+``BUFx2``, ``BUFx4f``                       4 each   A hold fix, a slew fix
+==========================================  =======  ====================================================
+
+The islands are named by the logic they serve: ``row_input`` in the west
+column, ``column0`` to ``column5`` in the south band below each mirrored pair
+of run-buffer banks, ``merge`` in the center at the macros' mid-height,
+``registers`` at the center of the south edge beside the register block,
+``filter`` west of the filter macros and ``ports`` in the east column below
+them. Their places on each outline are listed in run 48, and ``make
+spare-report`` prints them for any DEF. No logic cell lies more than 90.1 µm
+from an island on either outline.
+
+A metal-only change may use any spare. Every spare input is tied low to the
+tie cell at the west end of its row, which feeds the inputs of that row
+alone, so a change must cut only the used spare's own vias and stubs from
+the tie net and leave the net in one piece for the others. Every spare
+output is open. The spare flops run on the leaf net of their nearest ``clk``
+flop, within 40 ps of the clk flops' target (make check-clock), with D tied
+low. A register that a change adds from a spare flop is not scanned, and its
+timing must be closed in the change as for any new path. Spares and ties are
+FIRM, named ``spare_<island>_NN`` and ``spare_<island>_tie<row>``, and the
+gates, buffers and ties are marked do-not-touch in the database.
+
+12.2 Four states, reset and test mode
+-------------------------------------
+
+From the first edge of the logic's reset, every head register
+of the merge tree holds a known word, and the pops, valid bits and ready
+outputs are known from then on, in reset, in the functional mode and in
+``capture``. One reset edge is enough. The capture run of the synthesized and
+both routed netlists (``review-capture``, ``review-capture-routed``), with
+``test_mode`` high, ``scan_en`` low and a power-up reset of one ``clk``
+cycle, gives no unknown at ``row_ready``, ``pri_valid`` or ``idx_valid`` in
+any of its 9,971 cycles. The slot data registers still hold unknown values
+after reset until their first read returns, and after a scan load the
+patterns must treat the macros' read data as unknown, as for any block with
+SRAM (the specification, section 5.9).
+
+12.3 Clocks, port timing and power
+----------------------------------
+
+The trunk wire is 0.160 µm wide in place of 0.032 µm, which brings the
+trunk's slew near its 55 ps target and moves the flops' mean latency by 16
+and 14 ps. The schedule of each outline is derived anew from its tree as
+built, as listed below.
+
+=========================  ======================  ======================
+Sink class (ps, SS)        Release 1.1's outline   Compact outline
+=========================  ======================  ======================
+clk flops and port         281 (280.9 as built)    294 (294.1 as built)
+registers
+SRAM clock pins            231 (232.1 as built)    244 (234.9 as built)
+hclk flops                 as built (82.6)         as built (105.2)
+Insertion, at most         303.6                   328.4
+Skew clk / hclk            39.4 / 5.1              54.6 / 7.5
+=========================  ======================  ======================
+
+The budgets of section 5 hold unchanged. The worst slack of each group in
+the layout tool's flat timing (``make port-report``, runs 49 and 50) is
+listed below, setup at SS and hold at FF.
+
+===========  =====  ============  ==============  ==============  ==============  ==============
+Ports        Clock  Budget (ps)   Full, setup     Full, hold      Compact,        Compact,
+                                  (ps)            (ps)            setup (ps)      hold (ps)
+===========  =====  ============  ==============  ==============  ==============  ==============
+``row_*``    clk    400           +94.8           +12.5           +85.9           +21.4
+``pri_*``    clk    500           +104.2          +19.8           +65.3           +25.5
+``idx_*``    clk    500           +72.2           +17.2           +58.5           +29.1
+``wm_seq``   clk    450           +261.4          +22.9           +240.2          +12.7
+``ahb_*``    hclk   1,000         +446.3          +8.5            +455.7          +11.2
+===========  =====  ============  ==============  ==============  ==============  ==============
+
+Sign-off's hold at FF is +1.8 ps on release 1.1's outline (run 49), from
+``idx_ready`` to a register on the east tap, which the wider trunk makes
+50 ps later than the flops' mean at FF. The chip should keep that margin
+in mind where it times ``idx_ready`` at FF.
+
+The workload's power is 66.6 mW on release 1.1's outline and 67.4 mW on
+the compact one (runs 49 and 50), against 66.3 and 66.8 mW in release 1.3,
+estimates on the same terms as section 11.1. The static drop inside the
+block is 0.55% on ``VDD`` and 0.61% on ``VSS`` on release 1.1's outline, and
+1.01% and 0.90% on the compact one, against 2% per rail.

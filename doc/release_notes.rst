@@ -246,3 +246,46 @@ the release add documents, the measurement of run 45 and the check of run
 Both of its layouts are rebuilt and signed off from a checkout of 0a580b0,
 or of any later commit of the release, with ``make signoff THREADS=8`` and
 ``make signoff THREADS=8 OUTLINE=compact``.
+
+6. Release 1.4 (candidate)
+==========================
+
+6.1 Changes
+-----------
+
+Release 1.4 is a base-layer release of both outlines with the same
+function, ports, port timing, outlines, pins, F = 10 and macro clock gates as
+release 1.3. It changes the RTL in one place, the merge leaf's head register
+(commit 2d6b9ce), so that every end marker carries a zero payload and the
+block runs known in four-state simulation from its first reset edge (run
+47). It places eleven islands of 77 spare cells in each outline for
+metal-only changes, hangs the spare flops on the clock tree beside them, and
+widens the clock trunk to 0.160 µm (run 48). The specification, sections
+5.9, 10.7 and 11, and the integration notes, section 12, describe them.
+
+6.2 Sign-off
+------------
+
+Both outlines passed a whole sign-off with the record on this session's
+build folder, not a fresh clone:
+
+- Release 1.1's outline, ``signoff run signoff/catfish_ixm.toml --record -j
+  8`` (run 49): ``SIGNOFF PASS catfish_ixm: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record``.
+- The compact outline, ``signoff run signoff/catfish_ixm.toml -D
+  name=catfish_ixm-compact -D layout=build/pnr-compact --record -j 8`` (run
+  50): ``SIGNOFF PASS catfish_ixm-compact: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record``.
+
+The own checks, the hand-off views and the model check passed on both
+layouts. A build of each outline at 4 threads in a folder of its own gave
+the same routed DEF byte for byte.
+
+6.3 Still to do
+---------------
+
+Release 1.4 is not declared. The fresh-clone runs of ``make signoff
+THREADS=8`` for both outlines and the ``signoff run --release`` runs for
+both, each with its own ``--out``, are still to be made, and the
+declaration follows them. Releases 1.1, 1.2 and 1.3 stay rebuildable from
+their commits as sections 3 to 5 say.

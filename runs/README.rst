@@ -135,11 +135,24 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
 46    e2c7580   macro gates in        n/a          n/a       n/a         n/a        n/a   n/a         16 pins open in reset and
                 reset, capture and                                                                    shift, closed when idle;
                 shift                                                                                 wrong copies caught
+47    2d6b9ce   merge tree in four    n/a          n/a       n/a         n/a        n/a   n/a         12 runs pass in four
+                states, RTL and                                                                       states; release 1.3's
+                synthesized netlist                                                                   RTL fails 3; capture known
+48    1fe7bad   spare islands and     n/a          n/a       n/a         3 and 201  0     12,387 and  847 spares in 11 islands
+                wider trunk, both                                        edges            12,479      each outline; trunk slew
+                outlines, GDS                                                                         53 and 59 ps
+49    1fe7bad   release 1.4, GDS,     +46.1        0         +1.8        3 edges    0     12,496      SIGNOFF PASS, record
+                sign-off with the                                                                     written; 66.6 mW
+                record, own checks
+50    1fe7bad   release 1.4 compact,  +56.9        0         +13.3       201 edges  0     12,588      SIGNOFF PASS
+                GDS, sign-off with                                                                    catfish_ixm-compact,
+                the record, own                                                                       record written; 67.4 mW
+                checks
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
-``signoff.csv`` holds the figures of run 39 (``catfish_ixm``) and of run 40
+``signoff.csv`` holds the figures of run 49 (``catfish_ixm``) and of run 50
 (``catfish_ixm-compact``), each written by ``signoff run --record`` in place
-of those of runs 24 and 30, and the
+of those of runs 39 and 40, and the
 record check of later runs compares each outline with its own rows.
 ``04_signoff_report_excerpt.txt``, ``11_signoff_report_excerpt.txt``,
 ``24_signoff_report_excerpt.txt``, ``26_release_report_excerpt.txt``,
@@ -148,9 +161,10 @@ record check of later runs compares each outline with its own rows.
 ``34_release_report_excerpt.txt``, ``36_signoff_report_excerpt.txt``,
 ``39_signoff_report_excerpt.txt``, ``40_signoff_report_excerpt.txt``,
 ``41_signoff_report_excerpt.txt``, ``42_signoff_report_excerpt.txt``,
-``43_release_report_excerpt.txt`` and ``44_release_report_excerpt.txt`` hold
+``43_release_report_excerpt.txt``, ``44_release_report_excerpt.txt``,
+``49_signoff_report_excerpt.txt`` and ``50_signoff_report_excerpt.txt`` hold
 the verdict lines of runs 04, 11, 24, 26, 27, 30, 32, 33, 34, 36, 39, 40, 41,
-42, 43 and 44.
-``layout.png`` is the routed layout of run 39 with its clock wires (``make
-final-picture``), and ``layout_compact.png`` that of run 40 (the same
+42, 43, 44, 49 and 50.
+``layout.png`` is the routed layout of run 49 with its clock wires (``make
+final-picture``), and ``layout_compact.png`` that of run 50 (the same
 picture script on the compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
