@@ -867,7 +867,11 @@ both outlines, the floorplan check on their placed layouts, and the
 equivalence step on their placed netlists. Sign-off, make review-capture,
 make review-capture-random and make check-port-beats were not run for these
 findings; they ran later in runs 47, 49 and 50, and run 48 gives the
-figures of S1, S5 and S6 on the layouts that were signed off.
+figures of S1, S5 and S6 on the layouts that were signed off. S6's
+figures above come from an earlier build of the same flow. On the compact
+layout that was signed off, the global route ends with 201 edges over the
+adjusted capacity, every one with tracks left, detailed routing ends with no
+violation, and sign-off's routing check passed (runs 48 and 50).
 
 Section 5.9 gives make review-capture as passing in four states on the
 synthesized netlist, so the miss listed under P14 in section 4.1 no longer
