@@ -681,7 +681,7 @@ layers alone (section 10.7). The cases below were worked through the
 specification, the RTL of the merge tree and the run buffer and the layout
 scripts of the spare cells, and backed by simulations of the RTL and by
 reads of the placed and routed layouts of both outlines as built from the
-tree of release 1.4, whose run record is still to be written. The findings
+tree of release 1.4 (runs 47 to 50 record the builds that followed). The findings
 are listed below with their severity, the fix or the reason for none, and
 the test or run that covers each. Section numbers refer to the
 specification.
