@@ -703,3 +703,24 @@ the compact one (runs 49 and 50), against 66.3 and 66.8 mW in release 1.3,
 estimates on the same terms as section 11.1. The static drop inside the
 block is 0.55% on ``VDD`` and 0.61% on ``VSS`` on release 1.1's outline, and
 1.01% and 0.90% on the compact one, against 2% per rail.
+
+The compact outline's drop was traced on run 50's files, and release 1.3's
+on run 40's. Its worst point on both rails (0.6929 V on ``VDD``, 6.3 mV on
+``VSS``) lies at x = 197.0 to 198.7 µm, y = 51.0 to 56.2 µm, at the west
+ends of the rows east of bank 2 of region 0. There the tree builder set the
+root, two branch and seven leaf buffers of the trunk tap nearest the merge
+tree's center, and the first buffers of three gate columns, all
+``BUFx12f`` or ``BUFx6f`` in SLVT, within 12 µm of one another. Release
+1.3's worst point (0.6952 V, run 40) lay 11 µm lower at the same row ends,
+under a gate of the merge tree. The rise follows that cluster of clock
+buffers, which switch every cycle, and not a change in the grid. Spreading
+the cluster was not tried.
+
+The compact outline's SLVT share rose from 6.78% (run 40) to 9.54% (run 50)
+with more timing repair: the layout holds 7,641 repair buffers (``rebuffer``) against
+7,082, 1,295 remapped cells against 965 and 1,583 leaf clock buffers
+against 1,376, while hold buffers fell from 1,538 to 1,372, and setup at SS
+ended at +56.9 ps against +38.2 ps. Of run 50's 6,948 SLVT logic cells,
+1,785 are clock buffers, 1,941 repair buffers, 563 remapped cells and 2,197
+synthesized cells that repair resized. The runs do not separate how much of
+the extra repair comes from the islands and how much from the wider trunk.

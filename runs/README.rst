@@ -148,6 +148,16 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 GDS, sign-off with                                                                    catfish_ixm-compact,
                 the record, own                                                                       record written; 67.4 mW
                 checks
+51    106327e   clean rebuild and     +46.1        0         +1.8        3 edges    0     12,496      SIGNOFF PASS, 28 checks,
+                sign-off, release                                                                     record passed; same DEF as
+                1.4, full outline                                                                     run 49
+52    106327e   clean rebuild and     +56.9        0         +13.3       201 edges  0     12,588      SIGNOFF PASS
+                sign-off, release                                                                     catfish_ixm-compact, 28
+                1.4, compact outline                                                                  checks, record passed;
+                                                                                                      same DEF as run 50
+55    aa25a03   layouts of releases   n/a          n/a       n/a         n/a        n/a   n/a         5 DEFs byte for byte those
+      fc31d2e   1.1 to 1.3 rebuilt                                                                    of their releases
+      0a580b0
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 49 (``catfish_ixm``) and of run 50
