@@ -602,8 +602,10 @@ specification, sections 5.9 and 10.7). Function, ports, port timing budgets,
 pins, outlines, F = 10 and the macro clock gates are those of release 1.3,
 and every bench run gives the same beats at the ports, cycle by cycle, as
 release 1.3's RTL (run 47). The figures of this section come from the
-sign-offs of runs 49 (release 1.1's outline) and 50 (compact outline).
-Sections 1 to 11 hold but where this section says otherwise.
+sign-offs of runs 49 (release 1.1's outline) and 50 (compact outline),
+whose layouts fresh clones rebuilt byte for byte and signed off in runs 51
+and 52, and which passed at the release bars in runs 53 and 54. Sections 1
+to 11 hold but where this section says otherwise.
 
 12.1 Spare cells
 ----------------

@@ -19,6 +19,7 @@ Release  Declared at  Rebuilt from          Sign-off runs
 1.2      8b5ca57      fc31d2e               32, 33, 34
 1.3      e3edd0f      0a580b0 (c0b0b63 for  39, 40, 41, 42, 43, 44
                       run 41)
+1.4      see 6.4      106327e               49, 50, 51, 52, 53, 54
 =======  ===========  ====================  ===================================
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty,
@@ -247,8 +248,8 @@ Both of its layouts are rebuilt and signed off from a checkout of 0a580b0,
 or of any later commit of the release, with ``make signoff THREADS=8`` and
 ``make signoff THREADS=8 OUTLINE=compact``.
 
-6. Release 1.4 (candidate)
-==========================
+6. Release 1.4
+==============
 
 6.1 Changes
 -----------
@@ -263,29 +264,93 @@ metal-only changes, hangs the spare flops on the clock tree beside them, and
 widens the clock trunk to 0.160 µm (run 48). The specification, sections
 5.9, 10.7 and 11, and the integration notes, section 12, describe them.
 
-6.2 Sign-off
-------------
+6.2 Runs
+--------
 
-Both outlines passed a whole sign-off with the record on this session's
-build folder, not a fresh clone:
+- Run 47: the merge leaf's change. Every bench run passes in four states,
+  and the same runs on release 1.3's RTL fail 3 of 12
+  (``make bench-four-state-bad``). The capture run of the synthesized
+  netlist is known, and the port beats equal release 1.3's RTL, cycle by
+  cycle.
+- Run 48: the spare islands, the wider trunk and the clock schedule
+  derived anew from the tree (clk 281 / macro 231 ps on release 1.1's
+  outline, 294 / 244 ps on the compact one).
+- Runs 49 and 50: each outline passed a whole sign-off with ``--record`` in
+  the project's build folder, which wrote its figures to
+  ``runs/signoff.csv``, with every own check and the model check passing.
+- Runs 51 and 52: fresh clones rebuilt both layouts byte for byte and
+  signed them off with ``make signoff THREADS=8``.
+- Runs 53 and 54: both layouts passed at the release bars with nothing
+  open.
+- Run 55: the layouts of releases 1.1, 1.2 and 1.3 were rebuilt from their
+  commits byte for byte.
 
-- Release 1.1's outline, ``signoff run signoff/catfish_ixm.toml --record -j
-  8`` (run 49): ``SIGNOFF PASS catfish_ixm: 28 passed; not applicable:
-  frozen, antenna, rebuilt, levels, faults, record``.
-- The compact outline, ``signoff run signoff/catfish_ixm.toml -D
-  name=catfish_ixm-compact -D layout=build/pnr-compact --record -j 8`` (run
-  50): ``SIGNOFF PASS catfish_ixm-compact: 28 passed; not applicable:
-  frozen, antenna, rebuilt, levels, faults, record``.
+6.3 Verdict lines
+-----------------
 
-The own checks, the hand-off views and the model check passed on both
-layouts. A build of each outline at 4 threads in a folder of its own gave
-the same routed DEF byte for byte.
+The verdict lines of release 1.4 come from two fresh clones of commit
+106327e with an empty build folder and an empty home (the lock is not
+applicable in a lone clone; the working checkout passes it):
 
-6.3 Still to do
----------------
+- Release 1.1's outline, ``make signoff THREADS=8 RUN=51`` (run 51):
+  ``SIGNOFF PASS catfish_ixm: 28 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults``. The make ended with status 0, with the
+  own checks and the model check passing, the record check passing against
+  run 49 and the DEF byte for byte run 49's.
+- The compact outline, ``make signoff THREADS=8 OUTLINE=compact RUN=52``,
+  after a make of its build targets at 4 threads in the same clone (run
+  52): ``SIGNOFF PASS catfish_ixm-compact: 28 passed; not applicable:
+  lock, frozen, antenna, rebuilt, levels, faults``. The make ended with
+  status 0, with the own checks and the model check passing, the record check passing against run 50 and the
+  DEF byte for byte run 50's.
+- Release 1.1's outline at the release bars, ``signoff run
+  signoff/catfish_ixm.toml --release -j 12 --out build/check/release`` in
+  the clone of run 51 (run 53): ``SIGNOFF PASS catfish_ixm: 28 passed; not
+  applicable: lock, frozen, antenna, rebuilt, levels, faults``, at the
+  release bars with nothing open, mutants 28 of 30 (93.3%) and 19 of 20 in
+  control (95%).
+- The compact outline at the release bars, ``signoff run
+  signoff/catfish_ixm.toml -D name=catfish_ixm-compact -D
+  layout=build/pnr-compact --release -j 12 --out
+  build/check-compact/release`` in the clone of run 52 (run 54):
+  ``SIGNOFF PASS catfish_ixm-compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``, at the
+  release bars with nothing open, mutants 28 of 30 (93.3%) and 19 of 20 in
+  control (95%).
 
-Release 1.4 is not declared. The fresh-clone runs of ``make signoff
-THREADS=8`` for both outlines and the ``signoff run --release`` runs for
-both, each with its own ``--out``, are still to be made, and the
-declaration follows them. Releases 1.1, 1.2 and 1.3 stay rebuildable from
-their commits as sections 3 to 5 say.
+6.4 Commits and rebuild
+-----------------------
+
+Commits after 106327e record the runs and bring the documents to them, and
+leave the layouts as they are. The list of open sign-off items
+(``signoff/pending``) is empty. Release 1.4 is declared at the commit that
+records runs 53 and 54. Both of its layouts are rebuilt and signed off from a checkout of 106327e,
+or of any later commit of the release, with ``make signoff THREADS=8`` and
+``make signoff THREADS=8 OUTLINE=compact``.
+
+7. Rebuilding a release
+=======================
+
+Each release is rebuilt from the commit in the column "Rebuilt from" of
+section 1, in a fresh clone with an empty build folder:
+
+.. code-block:: sh
+
+   git clone <repository> catfish && cd catfish
+   git checkout <commit>
+   make signoff THREADS=8                   # release 1.1's outline
+   make signoff THREADS=8 OUTLINE=compact   # the compact outline, from release 1.2 on
+
+``make final THREADS=8`` builds the layout alone. Release 1.0 (3a19001) and
+release 1.1 (aa25a03) have one outline, and their Makefiles have no
+``OUTLINE``. Each clone needs the tools of its own tools document, and a
+clone's sign-off runs its own configuration and record, without the lock,
+which is not applicable outside the working checkout. The layouts repeat
+exactly at a fixed thread count, and those of releases 1.1 to 1.4 came out
+the same at 4 and at 8 threads.
+
+In run 55 the layouts of releases 1.1, 1.2 and 1.3 were rebuilt so on this
+machine, at 4 threads, and each routed DEF came out byte for byte that of
+its release's sign-off: release 1.1's outline from aa25a03 and from fc31d2e
+(runs 28 and 32), the compact outline from fc31d2e (runs 30 and 33), and
+both outlines from 0a580b0 (runs 39 to 42). Their sign-offs were not run
+again. Release 1.0's layout was not rebuilt.

@@ -155,6 +155,12 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 sign-off, release                                                                     catfish_ixm-compact, 28
                 1.4, compact outline                                                                  checks, record passed;
                                                                                                       same DEF as run 50
+53    106327e   release 1.1's         +46.1        0         +1.8        n/a        0     12,496      SIGNOFF PASS --release,
+                outline at the                                                                        mutants 28 of 30, 19 of 20
+                release bars
+54    106327e   compact outline at    +56.9        0         +13.3       n/a        0     12,588      SIGNOFF PASS --release,
+                the release bars                                                                      mutants 28 of 30, 19 of
+                                                                                                      20; release 1.4
 55    aa25a03   layouts of releases   n/a          n/a       n/a         n/a        n/a   n/a         5 DEFs byte for byte those
       fc31d2e   1.1 to 1.3 rebuilt                                                                    of their releases
       0a580b0
@@ -172,9 +178,11 @@ record check of later runs compares each outline with its own rows.
 ``39_signoff_report_excerpt.txt``, ``40_signoff_report_excerpt.txt``,
 ``41_signoff_report_excerpt.txt``, ``42_signoff_report_excerpt.txt``,
 ``43_release_report_excerpt.txt``, ``44_release_report_excerpt.txt``,
-``49_signoff_report_excerpt.txt`` and ``50_signoff_report_excerpt.txt`` hold
+``49_signoff_report_excerpt.txt``, ``50_signoff_report_excerpt.txt``,
+``51_signoff_report_excerpt.txt``, ``52_signoff_report_excerpt.txt``,
+``53_release_report_excerpt.txt`` and ``54_release_report_excerpt.txt`` hold
 the verdict lines of runs 04, 11, 24, 26, 27, 30, 32, 33, 34, 36, 39, 40, 41,
-42, 43, 44, 49 and 50.
+42, 43, 44 and 49 to 54.
 ``layout.png`` is the routed layout of run 49 with its clock wires (``make
 final-picture``), and ``layout_compact.png`` that of run 50 (the same
 picture script on the compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
