@@ -19,7 +19,7 @@ Release  Declared at  Rebuilt from          Sign-off runs
 1.2      8b5ca57      fc31d2e               32, 33, 34
 1.3      e3edd0f      0a580b0 (c0b0b63 for  39, 40, 41, 42, 43, 44
                       run 41)
-1.4      see 6.4      106327e               49, 50, 51, 52, 53, 54
+1.4      5ae4f98      106327e               49, 50, 51, 52, 53, 54
 =======  ===========  ====================  ===================================
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty,
@@ -322,8 +322,8 @@ applicable in a lone clone; the working checkout passes it):
 
 Commits after 106327e record the runs and bring the documents to them, and
 leave the layouts as they are. The list of open sign-off items
-(``signoff/pending``) is empty. Release 1.4 is declared at the commit that
-records runs 53 and 54. Both of its layouts are rebuilt and signed off from a checkout of 106327e,
+(``signoff/pending``) is empty. Release 1.4 is declared at commit 5ae4f98,
+which records runs 53 and 54. Both of its layouts are rebuilt and signed off from a checkout of 106327e,
 or of any later commit of the release, with ``make signoff THREADS=8`` and
 ``make signoff THREADS=8 OUTLINE=compact``.
 
