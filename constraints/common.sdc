@@ -125,10 +125,10 @@ set fabric_stages [get_pins -of_objects [clocked_by hclk *sync*.stage1*] -filter
 set config_words  [clocked_by hclk *cdc*.data*]
 set status_words  [clocked_by clk  *cdc*.data*]
 
-# Requests, acknowledges and resets into clk: held to one hclk period
+# Requests, acknowledges and resets into clk: held to one clk period
 # without the trees' latency, and no hold check, because the clocks keep no
 # phase.
-set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks hclk] -to $core_stages
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to $core_stages
 set_false_path -hold -from [get_clocks hclk] -to $core_stages
 
 # Requests, acknowledges and resets into hclk: held to one clk period
@@ -138,8 +138,11 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $fabr
 set_false_path -hold -from [get_clocks clk] -to $fabric_stages
 
 # Configuration words into clk, read only after their request has passed
-# its synchronizer: held to one hclk period, with no hold check.
-set_max_delay $hclk_period -ignore_clock_latency -from $config_words -to [get_clocks clk]
+# its synchronizer: held to one clk period, with no hold check. The word and
+# the request leave at one hclk edge and the row input can load the word two
+# clk edges after the request's first stage samples it, so the bound leaves
+# a clk period for the skew and gate delays that it does not time.
+set_max_delay $clk_period -ignore_clock_latency -from $config_words -to [get_clocks clk]
 set_false_path -hold -from $config_words -to [get_clocks clk]
 
 # Status words into hclk, read only after their request has passed its
