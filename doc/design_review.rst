@@ -51,10 +51,10 @@ F = 8 and F = 16, which sign-off does not.
 |      |                                    |          | 9.4).                                | checked against the      |
 |      |                                    |          |                                      | model                    |
 +------+------------------------------------+----------+--------------------------------------+--------------------------+
-| R5   | A slot offset changes while rows   | Serious  | A new configuration applies at the   | test=config: a slot      |
-|      | flow and the word lands between a  |          | next row boundary and closes the run | write at every clk cycle |
-|      | row and its old-version beat, so   |          | there (sections 3.1 and 5.8).        | offset around a row and  |
-|      | the old key is taken from another  |          |                                      | its old-version beat     |
+| R5   | A slot offset changes while rows   | Serious  | The slots of a new configuration     | test=config: a slot      |
+|      | flow and the word lands between a  |          | apply at the next row boundary, and  | write at every clk cycle |
+|      | row and its old-version beat, so   |          | the run closes there (sections 3.1   | offset around a row and  |
+|      | the old key is taken from another  |          | and 5.8).                            | its old-version beat     |
 |      | column and the stale entry is      |          |                                      |                          |
 |      | never deleted. A type change       |          |                                      |                          |
 |      | inside a run mixes two encodings   |          |                                      |                          |

@@ -262,7 +262,8 @@ reads up to 242.7 ps optimistic at SS (run 17).
 
 Both resets are active low. Both clocks must run while either reset is
 asserted, and ``hclk`` must run for the ``clk`` domain to take rows after its
-reset. The two resets are listed below with what each does alone.
+reset. Either clock may stop outside a reset, with the effect on status reads
+that the interface description, section 2.3, gives. The two resets are listed below with what each does alone.
 
 +----------------+--------------------+--------------------------------+------------------------------------------+
 | Reset          | Minimum length     | Timing                         | Alone                                    |
@@ -313,8 +314,9 @@ OKAY follows, or the two-cycle ERROR response when the slot check refuses the
 write. Every other transfer has no wait state, and a transfer of the wrong size
 or alignment gets the two-cycle ERROR. ``ahb_readyout``, ``ahb_resp`` and
 ``ahb_rdata`` come from registers only. A configuration write reaches the
-``clk`` domain at most 40 ``clk`` cycles after its data phase ends, which
-``STATUS.CONFIG_BUSY`` shows.
+``clk`` domain at most 40 ``clk`` cycles after its data phase ends, and
+``STATUS.CONFIG_BUSY`` stays 1 until the word's handshake has completed
+(interface description, section 5.2).
 
 ``test_mode`` is static, 0 in the functional mode and 1 in the capture and
 shift modes. ``scan_en`` selects the shift. The 16 scan chains of 1,233 or

@@ -136,7 +136,9 @@ as a synchronous reset. The ``hclk`` domain is reset from the first ``hclk``
 edge that samples it low, and a transfer in the first ``hclk`` cycle after it
 rises is taken. Both clocks
 must run while either reset is asserted, and ``hclk`` must run for the ``clk``
-domain to take rows after its reset. The minimum lengths, and what a reset of
+domain to take rows after its reset. Either clock may stop outside a reset. A
+status value read in the first 32 ``clk`` cycles after ``hclk`` restarts can
+date from before the stop. The minimum lengths, and what a reset of
 one domain alone does, are derived in the specification, section 9.
 ``test_mode`` and ``scan_en`` select the ``func``, ``capture`` and ``shift``
 modes of the specification, section 9.1.
@@ -298,7 +300,8 @@ and ignore writes.
 +---------------+--------+--------------+------------------------------------------------------------+
 | STATUS        | 0      | CONFIG_BUSY  | 1 from an accepted configuration write, or from the end of |
 |               |        |              | either reset, until the clk domain has taken the word that |
-|               |        |              | carries it.                                                |
+|               |        |              | carries it. It falls at most 48 clk cycles after the data  |
+|               |        |              | phase or the reset ends.                                   |
 +---------------+--------+--------------+------------------------------------------------------------+
 |               | 1      | CLK_RESET    | 1 while the clk domain is in reset.                        |
 +---------------+--------+--------------+------------------------------------------------------------+
@@ -308,7 +311,8 @@ and ignore writes.
 | RUNS          | 15:0   | COUNT        | Descriptors that have left on idx_*. Wraps.                |
 +---------------+--------+--------------+------------------------------------------------------------+
 | ERRORS        | 15:0   | COUNT        | Unpaired old-version beats plus flagged rows followed by a |
-|               |        |              | row. Saturates at 0xFFFF.                                  |
+|               |        |              | row. Saturates at 0xFFFF. An error is counted when the     |
+|               |        |              | beat that settles it leaves the skid buffer.               |
 +---------------+--------+--------------+------------------------------------------------------------+
 | ENTRIES       | 31:0   | COUNT        | Entry beats that have left on idx_*. Wraps.                |
 +---------------+--------+--------------+------------------------------------------------------------+
@@ -332,8 +336,9 @@ Every accepted write of ``SLOT0``, ``SLOT1`` or ``IDLE``, and every write of
 ``CTRL`` with FLUSH set, sends a configuration word to the ``clk`` domain,
 even when the value does not change. The word closes the run being filled at
 the next row boundary (specification, section 5.8). A write reaches the
-``clk`` domain at most 40 ``clk`` cycles after its data phase ends, which
-``STATUS.CONFIG_BUSY`` shows.
+``clk`` domain at most 40 ``clk`` cycles after its data phase ends, and
+``STATUS.CONFIG_BUSY`` stays 1 until the word's handshake has completed
+(section 5.2).
 
 6. Bus behaviour
 ================
@@ -406,9 +411,10 @@ reset ends, ``STATUS.CLK_RESET`` reads 1, and the counters read 0.
 ``RUNS``, ``ERRORS``, ``ENTRIES`` and ``STATUS.CLEAR_DONE`` come from the
 ``clk`` domain in one status word, which is sent again as soon as the previous
 one has been acknowledged. A value read on the bus is at most 32 ``clk``
-cycles old, and two registers read one after the other may come from
-different words. After an ``hclk`` reset alone these fields read 0 until the
-first status word arrives. ``STATUS.CLK_RESET`` follows the ``clk`` reset
+cycles old at the end of its address phase, and two registers read one after
+the other may come from different words. After an ``hclk`` reset alone these
+fields read 0 until the first status word arrives, at most 32 ``clk`` cycles
+after the reset ends. ``STATUS.CLK_RESET`` follows the ``clk`` reset
 within three ``clk`` cycles and three ``hclk`` cycles (9 ns), because the ``clk``
 domain registers its reset before it crosses. After an ``hclk`` reset it reads
 1 for two ``hclk`` cycles, until its synchronizer has seen the ``clk``
@@ -426,13 +432,15 @@ below. Where the order is free, the table says so.
 | Case                                 | Outcome                                                          |
 +======================================+==================================================================+
 | Configuration write between a        | The new configuration applies from the row boundary after the    |
-| flagged row and its old-version beat | old-version beat (or after the next row if no such beat comes).  |
-|                                      | Both beats are extracted under the old configuration, and the    |
-|                                      | run closes at that boundary.                                     |
+| flagged row and its old-version beat | old-version beat, or before the next row if a row comes instead. |
+|                                      | The flagged row, and its old-version beat if one comes, are      |
+|                                      | extracted under the old configuration, and the run closes at     |
+|                                      | that boundary.                                                   |
 +--------------------------------------+------------------------------------------------------------------+
 | Configuration write during a run     | Rows accepted before the word arrives use the old configuration. |
 |                                      | The run closes at the first row boundary after arrival, with     |
-|                                      | flag bit 1, and the next run uses the new configuration.         |
+|                                      | flag bit 1, and the next run uses the new configuration. A new   |
+|                                      | IDLE threshold applies from the arrival.                         |
 +--------------------------------------+------------------------------------------------------------------+
 | Several configuration writes close   | They may arrive as one word, which closes the run once. The clk  |
 | together                             | domain then sees only the last values, and an intermediate       |

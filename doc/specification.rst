@@ -186,8 +186,8 @@ The entries of a row are emitted once its pairing is settled, which is at its
 old-version beat or at the next row. A run close for a configuration word, a
 FLUSH or the idle threshold takes effect at the next row boundary, and for a
 flagged row that waits for its old-version beat that boundary lies after the
-beat (or after the next row). The idle counter does not run while a flagged row
-waits.
+beat, or before the next row if a row comes instead. The idle counter does not
+run while a flagged row waits (section 5.8).
 
 3.2 Column slots
 ----------------
@@ -449,18 +449,21 @@ descriptor (section 7).
 |           | and every FLUSH, sends one, and writes close together    |                                      |
 |           | may arrive as one word.                                  |                                      |
 +-----------+----------------------------------------------------------+--------------------------------------+
-| 2         | The row input has been idle (row_valid low and no        | At the next row boundary.            |
-|           | flagged row waiting) for IDLE cycles in a row, with IDLE |                                      |
-|           | not zero.                                                |                                      |
+| 2         | The row input has been idle (row_valid low and no        | At the next row boundary. A row that |
+|           | flagged row waiting) for IDLE cycles in a row, with IDLE | follows exactly IDLE idle cycles may |
+|           | not zero. A flagged row waits from when it leaves the    | join the closing run.                |
+|           | skid buffer until the beat that settles it has left it   |                                      |
+|           | too.                                                     |                                      |
 +-----------+----------------------------------------------------------+--------------------------------------+
 
 A run with no entries is never made, so a close of an empty run does nothing. A
 full run therefore carries flag bit 0 alone. It closes at its last entry, and a
 configuration word or idle close that reaches the same row boundary finds an
-empty run and does nothing. A new configuration applies from the row boundary
-at which it is taken, so each run, and both beats of each row, are built under
-one configuration. A partial run merges with short or empty streams, and its
-descriptor gives its entry count.
+empty run and does nothing. The slots of a new configuration apply from the row
+boundary at which it is taken, and its IDLE threshold from its arrival, so each
+run, and both beats of each row, are extracted under one pair of slots. A
+partial run merges with short or empty streams, and its descriptor gives its
+entry count.
 
 A close takes effect at the row input at the row boundary, once every beat
 that the port took before the latest request has left the skid buffer and the
@@ -697,13 +700,15 @@ port and may move by any amount in any cycle.
 Pass 2 of the oldest unsent run starts in the first cycle in which all of the
 following hold: the run is merged, it is covered, the filter clear after reset
 is done, the previous run's descriptor has left on ``idx_*`` and the tree is
-free. A started pass is never held back by a later watermark value. A
-watermark that lags only delays runs, and nothing is reordered or dropped. When
-all three regions hold runs, the fill stops and then ``row_ready`` falls, but
-rows already accepted still leave on ``pri_*``, so the write path can always
-advance the watermark. ``row_ready`` falls only when the row input, the
-pass-through or the entry path has no room, and the entry path backs up only
-when the fill has no region.
+free. A started pass is never held back by a later watermark value. A watermark
+that lags only delays runs, and nothing is reordered or dropped. When all three
+regions hold runs, the fill stops and then ``row_ready`` falls. Every row of
+the runs that hold regions has then entered the pass-through and leaves on
+``pri_*`` as ``pri_ready`` allows, so the write path can always advance the
+watermark. The last two beats taken wait in the skid buffer until a region
+frees. ``row_ready`` falls only when the row input, the pass-through or the
+entry path has no room, and the entry path backs up only when the fill has no
+region.
 
 Each run leaves on ``idx_*`` as its n entries in sort order and output form
 (``idx_kind`` 0), then B/2 filter beats (``idx_kind`` 1), then one descriptor
@@ -849,6 +854,10 @@ Mode         test_mode  scan_en  clk     hclk
 ``capture``  1          0        1.0 ns  2.0 ns
 ``shift``    1          free     10 ns   10 ns
 ===========  =========  =======  ======  ======
+
+In ``capture`` the logic works as in ``func``, but ``rst_n`` resets the ``clk``
+domain and the port copies directly, without the synchronizer and the
+five-edge delay.
 
 9.2 Resets
 ----------
@@ -1030,9 +1039,10 @@ either reset ends. A word takes the registers' values when its transfer starts,
 so writes that come while a transfer is in flight arrive together in the next
 word. A write reaches the ``clk`` domain at most 40 ``clk`` cycles after its
 data phase ends (one round trip of the handshake, about 24 ns, and one
-transfer). The status word is sent again as soon as the previous one is
-acknowledged, so a status value read on the bus is at most 32 ``clk`` cycles
-old.
+transfer). The word sent after a reset reaches the ``clk`` domain at most 40
+``clk`` cycles after the reset ends. The status word is sent again as soon as
+the previous one is acknowledged, which bounds the age of a status value read
+on the bus (interface description, section 7).
 
 10. Floorplan
 =============
