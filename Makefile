@@ -83,7 +83,7 @@ OWN_CHECKS := check-floorplan check-cells check-clock check-scan check-reset che
               review-capture-random check-tree-known \
               check-reset-order check-reset-ports-rtl check-reset-ports-early-rtl \
               check-macro-gate check-macro-gate-netlist check-macro-gate-test check-macro-gate-test-netlist \
-              check-port-beats gate-report
+              check-port-beats gate-report crossing-report
 
 # ----------------------------------------------------------------------------
 # Content stamps

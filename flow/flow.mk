@@ -357,6 +357,26 @@ gate-report-bad: $(PNR_DIR)/6_final.odb
 	  $(call place_and_route,flow/gate_report.tcl,$(PNR_DIR)/logs/gates_bad.log)
 	@grep 'gate_report: 16 macro clock pins behind a gate, 16 failed' $(PNR_DIR)/logs/gates_bad.log
 
+# Crossing paths between the clocks at the slow corner in the main mode:
+# endpoints, required time and worst slack of each group, failing on a bound
+# longer than one clk period
+.PHONY: crossing-report crossing-report-bad
+crossing-report: $(PNR_DIR)/6_final.odb
+	@PNR_SDC=$(call mode_sdc,$(MAIN_MODE)) \
+	  $(call place_and_route,flow/crossing_report.tcl,$(PNR_DIR)/logs/crossings_slow.log)
+	@cat $(PNR_DIR)/reports/crossings_slow.rpt
+
+# The report must fail when the configuration words into clk are held to one
+# hclk period
+crossing-report-bad: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(PNR_DIR)/bad
+	{ cat $(call mode_sdc,$(MAIN_MODE)); \
+	  echo 'set_max_delay $$hclk_period -ignore_clock_latency -from $$config_words -to [get_clocks clk]'; } \
+	  > $(PNR_DIR)/bad/func_long_crossing.sdc
+	@! PNR_SDC=$(PNR_DIR)/bad/func_long_crossing.sdc \
+	  $(call place_and_route,flow/crossing_report.tcl,$(PNR_DIR)/logs/crossings_bad.log)
+	@grep 'crossing paths are bounded over one clk period' $(PNR_DIR)/logs/crossings_bad.log
+
 # Port closure at the fall of rst_n against the logic's reset, with the
 # clear pins timed, one corner a session
 .PHONY: reset-order
