@@ -43,6 +43,21 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# The input ports get a hold margin of their own (ps) in one more repair.
+# Their delays count from the mean clock arrival, and at FF sign-off's
+# extraction puts the late east tap's registers later than the layout's own
+# does: the port report read +4.3 ps of hold at wm_seq[20] and sign-off -6.5 ps
+# (run 56), a gap of 10.8 ps. The margin is about twice that gap. The ports'
+# minimum input delays are lowered by it for the repair, and set back
+# afterwards.
+set eco_port_hold_margin 20
+set core_inputs [concat $row_in $pri_in $idx_in $wm_in $scan_in]
+set_input_delay {*}$core   -min [expr {-$eco_port_hold_margin}] $core_inputs
+set_input_delay {*}$fabric -min [expr {-$eco_port_hold_margin}] $ahb_in
+repair_timing -hold -hold_margin $eco_hold_margin
+set_input_delay {*}$core   -min 0 $core_inputs
+set_input_delay {*}$fabric -min 0 $ahb_in
+
 # Only the new and resized cells may move in legalization
 set changed {}
 foreach inst [$block getInsts] {
