@@ -9,37 +9,15 @@
 # endpoint. It fails when a group has no path, or when a path's required time
 # exceeds the clk period, that is when its bound is longer than one period.
 set view_corner slow
-set stage_input 6_final.odb
-set clock_tree_built 1
-set defer_constraints 1
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] final_timing.tcl]
 
-read_spef $out_dir/$design_name.spef
-read_constraints
-read_spef $out_dir/$design_name.spef
-
-# The groups are found as the constraints find them: first stages of the
-# synchronizers by their capturing clock, words by their launching clock
-proc crossing_registers {clock pattern} {
-  set captured {}
-  foreach cell [all_registers -clock $clock -cells] {
-    dict set captured [get_full_name $cell] 1
+# The groups are the constraints' own: first stages of the synchronizers by
+# their capturing clock, words by their launching clock
+foreach group {core_stages fabric_stages config_words status_words} {
+  if {![info exists ::$group] || [set ::$group] eq {}} {
+    error "the constraints give no $group"
   }
-  set cells {}
-  foreach cell [get_cells $pattern] {
-    if {[dict exists $captured [get_full_name $cell]]} {
-      lappend cells $cell
-    }
-  }
-  if {$cells eq {}} {
-    error "no register of $clock matches $pattern"
-  }
-  return $cells
 }
-set core_stages   [get_pins -of_objects [crossing_registers clk  *sync*.stage1*] -filter "name == D"]
-set fabric_stages [get_pins -of_objects [crossing_registers hclk *sync*.stage1*] -filter "name == D"]
-set config_words  [crossing_registers hclk *cdc*.data*]
-set status_words  [crossing_registers clk  *cdc*.data*]
 
 set clk_period [get_property [get_clocks clk] period]
 

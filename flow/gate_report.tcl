@@ -5,15 +5,7 @@
 # Run on the final layout with PORT_CORNER slow (setup) or fast (hold) and a
 # mode's constraints in PNR_SDC. It fails on a negative slack, or unless
 # every macro clock pin is behind a gate of its own.
-set view_corner [expr {[info exists ::env(PORT_CORNER)] ? $::env(PORT_CORNER) : "slow"}]
-set stage_input 6_final.odb
-set clock_tree_built 1
-set defer_constraints 1
-source [file join [file dirname [info script]] setup.tcl]
-
-read_spef $out_dir/$design_name.spef
-read_constraints
-read_spef $out_dir/$design_name.spef
+source [file join [file dirname [info script]] final_timing.tcl]
 
 set delay [expr {$view_corner eq "slow" ? "max" : "min"}]
 set report $out_dir/reports/gates_$view_corner.rpt

@@ -6,18 +6,7 @@
 # and the mode's constraints in PNR_SDC. The table goes to the log and to
 # reports/port_CORNER.rpt.
 
-set view_corner [expr {[info exists ::env(PORT_CORNER)] ? $::env(PORT_CORNER) : "slow"}]
-set stage_input 6_final.odb
-set clock_tree_built 1
-set defer_constraints 1
-source [file join [file dirname [info script]] setup.tcl]
-
-# The mean clock arrival that the port delays count from is taken with the
-# wires extracted, and the loads of the constraints only hold once the
-# parasitics are read after them
-read_spef $out_dir/$design_name.spef
-read_constraints
-read_spef $out_dir/$design_name.spef
+source [file join [file dirname [info script]] final_timing.tcl]
 
 # ----------------------------------------------------------------------------
 # Port registers

@@ -6,15 +6,7 @@
 # and the main mode's constraints in PNR_SDC. The timer leaves the clear pins'
 # arcs out unless told, and the ports close through them.
 set sta_preset_clear_arcs_enabled 1
-set view_corner [expr {[info exists ::env(PORT_CORNER)] ? $::env(PORT_CORNER) : "slow"}]
-set stage_input 6_final.odb
-set clock_tree_built 1
-set defer_constraints 1
-source [file join [file dirname [info script]] setup.tcl]
-
-read_spef $out_dir/$design_name.spef
-read_constraints
-read_spef $out_dir/$design_name.spef
+source [file join [file dirname [info script]] final_timing.tcl]
 
 # ----------------------------------------------------------------------------
 # Order
