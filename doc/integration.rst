@@ -359,8 +359,9 @@ every result, sign-off included:
 
 Hold at FF has 12.3 ps of slack on the layout of release 1.1 (run 24), and
 13.5 and 13.6 ps on release 1.3's layouts of the two outlines (runs 39 and
-40), and 1.8 ps on release 1.4's layout of release 1.1's outline (run 49,
-section 12.3). A chip-level analysis can read hold inside a block a few
+40), 1.8 ps on release 1.4's layout of release 1.1's outline (run 49,
+section 12.3), and 0.8 and 12.4 ps on the present layouts of the two
+outlines (runs 58 and 59, section 13.2). A chip-level analysis can read hold inside a block a few
 picoseconds worse than the block alone, so the chip should keep that margin.
 
 Every other open item and narrow pass of the release is explained in the
@@ -728,3 +729,81 @@ ended at +56.9 ps against +38.2 ps. Of run 50's 6,948 SLVT logic cells,
 1,785 are clock buffers, 1,941 repair buffers, 563 remapped cells and 2,197
 synthesized cells that repair resized. The runs do not separate how much of
 the extra repair comes from the islands and how much from the wider trunk.
+
+13. Crossing bound and the present layouts
+==========================================
+
+The layouts handed off now are those of runs 58 (release 1.1's outline) and
+59 (compact outline). They follow release 1.4 with one change of
+constraints: every crossing path into ``clk`` is held to one ``clk``
+period, 1.0 ns, as the paths into ``hclk`` already were (the
+specification, section 9.4). Function, ports, budgets, pins, outlines and
+the schedule's targets are those of section 12, and sections 1 to 12 hold
+but where this section says otherwise.
+
+13.1 Crossings
+--------------
+
+The configuration words and the requests, acknowledges and resets into
+``clk`` are bounded at 1.0 ns with clock latency ignored and have no hold
+check. The SDC of each mode in the hand-off carries these bounds, and the
+chip should keep them as they are. The worst slack of each group at SS
+(``make crossing-report``) is listed below.
+
+===============================================  ==============  ==============
+Crossing paths (slack at SS against 1.0 ns)      Full (ps)       Compact (ps)
+===============================================  ==============  ==============
+Configuration words into ``clk``, 56 endpoints   +698.3          +556.9
+Requests, acknowledges and resets into ``clk``   +798.0          +805.2
+Status words into ``hclk``, 97 endpoints         +490.1          +333.1
+Requests, acknowledges and resets into ``hclk``  +789.4          +777.4
+===============================================  ==============  ==============
+
+13.2 Clocks, port timing and power
+----------------------------------
+
+The schedule's targets are those of section 12.3. The trees as built are
+listed below (make check-clock, runs 58 and 59).
+
+=========================  ======================  ======================
+Sink class (ps, SS)        Release 1.1's outline   Compact outline
+=========================  ======================  ======================
+clk flops and port         281 (281.2 as built)    294 (284.6 as built)
+registers
+SRAM clock pins            231 (233.6 as built)    244 (231.0 as built)
+hclk flops                 as built (93.2)         as built (91.4)
+Insertion, at most         303.7                   311.4
+Skew clk / hclk            49.2 / 5.4              48.9 / 4.9
+=========================  ======================  ======================
+
+The worst slack of each port group in the layout tool's flat timing
+(``make port-report``), setup at SS and hold at FF, is listed below. The
+routed repair gives the input ports a hold margin of 20 ps of their own.
+
+===========  =====  ============  ==============  ==============  ==============  ==============
+Ports        Clock  Budget (ps)   Full, setup     Full, hold      Compact,        Compact,
+                                  (ps)            (ps)            setup (ps)      hold (ps)
+===========  =====  ============  ==============  ==============  ==============  ==============
+``row_*``    clk    400           +78.2           +18.0           +101.9          +21.6
+``pri_*``    clk    500           +71.4           +47.7           +88.7           +31.1
+``idx_*``    clk    500           +52.0           +42.0           +88.1           +37.0
+``wm_seq``   clk    450           +222.1          +21.6           +264.1          +13.8
+``ahb_*``    hclk   1,000         +413.6          +27.6           +417.7          +25.4
+===========  =====  ============  ==============  ==============  ==============  ==============
+
+Sign-off's hold at FF is +0.8 ps on release 1.1's outline (run 58), on a
+path between two pass-through stages into a register on the east tap, and
++12.4 ps on the compact outline (run 59). Sign-off's extraction reads the
+three clock trunk nets, drawn 0.160 µm wide by their non-default rule, at
+about 3.1 times the resistance that the layout's extraction gives them,
+while every other net agrees within 1%. It therefore puts the east tap
+about 29 ps later at FF than the layout's own timing does, so the routed
+repair does not see paths into that tap as narrow. The chip should read the
+block's hold margin at FF as 0.8 ps on release 1.1's outline and keep the
+chip-level margin of section 9.
+
+The workload's power is 66.8 mW on both outlines (runs 58 and 59), an
+estimate on the same terms as section 11.1. The static drop inside the
+block is 0.47% on ``VDD`` and 0.46% on ``VSS`` on release 1.1's outline, and
+1.00% and 0.81% on the compact one, whose worst point lies at the cluster
+of clock buffers of section 12.3, against 2% per rail.

@@ -164,12 +164,27 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
 55    aa25a03   layouts of releases   n/a          n/a       n/a         n/a        n/a   n/a         5 DEFs byte for byte those
       fc31d2e   1.1 to 1.3 rebuilt                                                                    of their releases
       0a580b0
+56    49508aa   crossings into clk    +52.0        0         -6.5        6 edges    0     12,528      FAIL: hold at FF at
+                at 1.0 ns, GDS,                                                                       wm_seq[20]; config words
+                sign-off, own checks                                                                  +698.3 ps against 1.0 ns
+57    49508aa   crossings into clk    n/a          n/a       n/a         98 edges   0     12,535      own checks pass; sign-off
+                at 1.0 ns, compact,                                                                   stopped for run 59
+                GDS, own checks
+58    fc6acde   input ports' hold     +52.0        0         +0.8        6 edges    0     12,557      SIGNOFF PASS, record
+                margin, GDS,                                                                          written; 66.8 mW
+                sign-off with the
+                record, own checks
+59    fc6acde   input ports' hold     +61.1        0         +12.4       98 edges   0     12,574      SIGNOFF PASS
+                margin, compact,                                                                      catfish_ixm-compact,
+                GDS, sign-off with                                                                    record written; 66.8 mW
+                the record, own
+                checks
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
-``signoff.csv`` holds the figures of run 49 (``catfish_ixm``) and of run 50
+``signoff.csv`` holds the figures of run 58 (``catfish_ixm``) and of run 59
 (``catfish_ixm-compact``), each written by ``signoff run --record`` in place
-of those of runs 39 and 40, and the
-record check of later runs compares each outline with its own rows.
+of those of runs 49 and 50, and the record check of later runs compares
+each outline with its own rows.
 ``04_signoff_report_excerpt.txt``, ``11_signoff_report_excerpt.txt``,
 ``24_signoff_report_excerpt.txt``, ``26_release_report_excerpt.txt``,
 ``27_signoff_report_excerpt.txt``, ``30_signoff_report_excerpt.txt``,
@@ -180,9 +195,10 @@ record check of later runs compares each outline with its own rows.
 ``43_release_report_excerpt.txt``, ``44_release_report_excerpt.txt``,
 ``49_signoff_report_excerpt.txt``, ``50_signoff_report_excerpt.txt``,
 ``51_signoff_report_excerpt.txt``, ``52_signoff_report_excerpt.txt``,
-``53_release_report_excerpt.txt`` and ``54_release_report_excerpt.txt`` hold
-the verdict lines of runs 04, 11, 24, 26, 27, 30, 32, 33, 34, 36, 39, 40, 41,
-42, 43, 44 and 49 to 54.
-``layout.png`` is the routed layout of run 49 with its clock wires (``make
-final-picture``), and ``layout_compact.png`` that of run 50 (the same
+``53_release_report_excerpt.txt``, ``54_release_report_excerpt.txt``,
+``56_signoff_report_excerpt.txt``, ``58_signoff_report_excerpt.txt`` and
+``59_signoff_report_excerpt.txt`` hold the verdict lines of runs 04, 11, 24,
+26, 27, 30, 32, 33, 34, 36, 39, 40, 41, 42, 43, 44, 49 to 54, 56, 58 and 59.
+``layout.png`` is the routed layout of run 58 with its clock wires (``make
+final-picture``), and ``layout_compact.png`` that of run 59 (the same
 picture script on the compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
