@@ -179,6 +179,8 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 GDS, sign-off with                                                                    record written; 66.8 mW
                 the record, own
                 checks
+60    1282b33   both layouts rebuilt  n/a          n/a       n/a         n/a        n/a   n/a         both DEFs byte for byte
+                in a fresh clone                                                                      those of runs 58 and 59
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 58 (``catfish_ixm``) and of run 59
