@@ -58,6 +58,37 @@ repair_timing -hold -hold_margin $eco_hold_margin
 set_input_delay {*}$core   -min 0 $core_inputs
 set_input_delay {*}$fabric -min 0 $ahb_in
 
+# Registers that sign-off found narrow on hold at FF get a margin of their own
+# (ps) in one more repair, as a larger hold uncertainty at their clock pins
+# (the constraints' is 8 ps). Sign-off's extraction reads the clock trunk's
+# wide wires at about 3.1 times the layout's resistance and so puts the east
+# tap about 29 ps later at FF, which the layout's timing does not see: the
+# worst path read +25.4 ps here and +0.8 ps at sign-off (run 58). The list of
+# each outline, where there is one, is written from a sign-off by
+# scripts/eco_hold_list.py.
+set eco_late_hold_margin 30
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "full"}]
+set late_list [file join [file dirname [info script]] eco_hold_$outline.txt]
+if {[file exists $late_list]} {
+  set clock_pins {}
+  set channel [open $late_list]
+  foreach name [split [read $channel] "\n"] {
+    if {$name eq {} || [string match "#*" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq {}} {
+      error "$late_list names $name, which has no clock pin here"
+    }
+    lappend clock_pins $pin
+  }
+  close $channel
+  puts "Late registers: [llength $clock_pins] from [file tail $late_list]"
+  set_clock_uncertainty -hold [expr {8 + $eco_late_hold_margin}] $clock_pins
+  repair_timing -hold -hold_margin $eco_hold_margin
+  unset_clock_uncertainty -hold $clock_pins
+}
+
 # Only the new and resized cells may move in legalization
 set changed {}
 foreach inst [$block getInsts] {
