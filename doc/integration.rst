@@ -360,8 +360,8 @@ every result, sign-off included:
 Hold at FF has 12.3 ps of slack on the layout of release 1.1 (run 24), and
 13.5 and 13.6 ps on release 1.3's layouts of the two outlines (runs 39 and
 40), 1.8 ps on release 1.4's layout of release 1.1's outline (run 49,
-section 12.3), and 0.8 and 12.4 ps on the present layouts of the two
-outlines (runs 58 and 59, section 13.2). A chip-level analysis can read hold inside a block a few
+section 12.3), and 7.2 and 12.4 ps on the present layouts of the two
+outlines (runs 61 and 59, section 13.2). A chip-level analysis can read hold inside a block a few
 picoseconds worse than the block alone, so the chip should keep that margin.
 
 Every other open item and narrow pass of the release is explained in the
@@ -733,7 +733,7 @@ the extra repair comes from the islands and how much from the wider trunk.
 13. Crossing bound and the present layouts
 ==========================================
 
-The layouts handed off now are those of runs 58 (release 1.1's outline) and
+The layouts handed off now are those of runs 61 (release 1.1's outline) and
 59 (compact outline). They follow release 1.4 with one change of
 constraints: every crossing path into ``clk`` is held to one ``clk``
 period, 1.0 ns, as the paths into ``hclk`` already were (the
@@ -754,7 +754,7 @@ chip should keep them as they are. The worst slack of each group at SS
 Crossing paths (slack at SS against 1.0 ns)      Full (ps)       Compact (ps)
 ===============================================  ==============  ==============
 Configuration words into ``clk``, 56 endpoints   +698.3          +556.9
-Requests, acknowledges and resets into ``clk``   +798.0          +805.2
+Requests, acknowledges and resets into ``clk``   +796.4          +805.2
 Status words into ``hclk``, 97 endpoints         +490.1          +333.1
 Requests, acknowledges and resets into ``hclk``  +789.4          +777.4
 ===============================================  ==============  ==============
@@ -763,7 +763,7 @@ Requests, acknowledges and resets into ``hclk``  +789.4          +777.4
 ----------------------------------
 
 The schedule's targets are those of section 12.3. The trees as built are
-listed below (make check-clock, runs 58 and 59).
+listed below (make check-clock, runs 61 and 59).
 
 =========================  ======================  ======================
 Sink class (ps, SS)        Release 1.1's outline   Compact outline
@@ -784,25 +784,27 @@ routed repair gives the input ports a hold margin of 20 ps of their own.
 Ports        Clock  Budget (ps)   Full, setup     Full, hold      Compact,        Compact,
                                   (ps)            (ps)            setup (ps)      hold (ps)
 ===========  =====  ============  ==============  ==============  ==============  ==============
-``row_*``    clk    400           +78.2           +18.0           +101.9          +21.6
-``pri_*``    clk    500           +71.4           +47.7           +88.7           +31.1
-``idx_*``    clk    500           +52.0           +42.0           +88.1           +37.0
-``wm_seq``   clk    450           +222.1          +21.6           +264.1          +13.8
+``row_*``    clk    400           +78.2           +20.5           +101.9          +21.6
+``pri_*``    clk    500           +71.4           +47.4           +88.7           +31.1
+``idx_*``    clk    500           +52.4           +41.7           +88.1           +37.0
+``wm_seq``   clk    450           +221.4          +31.2           +264.1          +13.8
 ``ahb_*``    hclk   1,000         +413.6          +27.6           +417.7          +25.4
 ===========  =====  ============  ==============  ==============  ==============  ==============
 
-Sign-off's hold at FF is +0.8 ps on release 1.1's outline (run 58), on a
-path between two pass-through stages into a register on the east tap, and
-+12.4 ps on the compact outline (run 59). Sign-off's extraction reads the
-three clock trunk nets, drawn 0.160 µm wide by their non-default rule, at
-about 3.1 times the resistance that the layout's extraction gives them,
-while every other net agrees within 1%. It therefore puts the east tap
-about 29 ps later at FF than the layout's own timing does, so the routed
-repair does not see paths into that tap as narrow. The chip should read the
-block's hold margin at FF as 0.8 ps on release 1.1's outline and keep the
-chip-level margin of section 9.
+Sign-off's extraction reads the three clock trunk nets, drawn 0.160 µm
+wide by their non-default rule, at about 3.1 times the resistance that the
+layout's extraction gives them, while every other net agrees within 1%. It
+therefore puts the east tap about 29 ps later at FF than the layout's own
+timing does, and the routed repair alone left +0.8 ps of hold at FF on
+release 1.1's outline (run 58). The repair now also gives the registers
+that a sign-off found under 10 ps a margin of 30 ps of their own, from a
+list kept for each outline (101 registers on release 1.1's outline, none on
+the compact one). Sign-off's hold at FF is then +7.2 ps on release 1.1's
+outline, at the address pins of one SRAM, an estimate (run 61), and
++12.4 ps on the compact outline (run 59). A new layout needs a new list from
+its own sign-off. The chip should keep the chip-level margin of section 9.
 
-The workload's power is 66.8 mW on both outlines (runs 58 and 59), an
+The workload's power is 66.8 mW on both outlines (runs 61 and 59), an
 estimate on the same terms as section 11.1. The static drop inside the
 block is 0.47% on ``VDD`` and 0.46% on ``VSS`` on release 1.1's outline, and
 1.00% and 0.81% on the compact one, whose worst point lies at the cluster

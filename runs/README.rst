@@ -181,11 +181,17 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 checks
 60    1282b33   both layouts rebuilt  n/a          n/a       n/a         n/a        n/a   n/a         both DEFs byte for byte
                 in a fresh clone                                                                      those of runs 58 and 59
+61    1248631   late registers' hold  +52.0        0         +7.2        6 edges    0     12,585      SIGNOFF PASS, record
+                margin, GDS,                                                                          written; hold at FF from
+                sign-off with the                                                                     +0.8 to +7.2 ps
+                record, own checks
+62    1248631   both layouts rebuilt  n/a          n/a       n/a         n/a        n/a   n/a         both DEFs byte for byte
+                in a fresh clone                                                                      those of runs 61 and 59
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
-``signoff.csv`` holds the figures of run 58 (``catfish_ixm``) and of run 59
+``signoff.csv`` holds the figures of run 61 (``catfish_ixm``) and of run 59
 (``catfish_ixm-compact``), each written by ``signoff run --record`` in place
-of those of runs 49 and 50, and the record check of later runs compares
+of those of runs 58 and 50, and the record check of later runs compares
 each outline with its own rows.
 ``04_signoff_report_excerpt.txt``, ``11_signoff_report_excerpt.txt``,
 ``24_signoff_report_excerpt.txt``, ``26_release_report_excerpt.txt``,
@@ -198,9 +204,10 @@ each outline with its own rows.
 ``49_signoff_report_excerpt.txt``, ``50_signoff_report_excerpt.txt``,
 ``51_signoff_report_excerpt.txt``, ``52_signoff_report_excerpt.txt``,
 ``53_release_report_excerpt.txt``, ``54_release_report_excerpt.txt``,
-``56_signoff_report_excerpt.txt``, ``58_signoff_report_excerpt.txt`` and
-``59_signoff_report_excerpt.txt`` hold the verdict lines of runs 04, 11, 24,
-26, 27, 30, 32, 33, 34, 36, 39, 40, 41, 42, 43, 44, 49 to 54, 56, 58 and 59.
-``layout.png`` is the routed layout of run 58 with its clock wires (``make
+``56_signoff_report_excerpt.txt``, ``58_signoff_report_excerpt.txt``,
+``59_signoff_report_excerpt.txt`` and ``61_signoff_report_excerpt.txt`` hold
+the verdict lines of runs 04, 11, 24, 26, 27, 30, 32, 33, 34, 36, 39, 40,
+41, 42, 43, 44, 49 to 54, 56, 58, 59 and 61.
+``layout.png`` is the routed layout of run 61 with its clock wires (``make
 final-picture``), and ``layout_compact.png`` that of run 59 (the same
 picture script on the compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
