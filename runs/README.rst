@@ -187,6 +187,9 @@ Run   Commit    Stage reached         Setup WNS    TNS (ns)  Hold WNS    Overflo
                 record, own checks
 62    1248631   both layouts rebuilt  n/a          n/a       n/a         n/a        n/a   n/a         both DEFs byte for byte
                 in a fresh clone                                                                      those of runs 61 and 59
+63    62248c0   clean sign-off of     +52.0        0         +7.2        n/a        0     12,585      SIGNOFF PASS, 28 checks,
+                release 1.1's                                                                         record passed; run 61's
+                outline                                                                               DEF
 ====  ========  ====================  ===========  ========  ==========  =========  ====  ==========  ==========================
 
 ``signoff.csv`` holds the figures of run 61 (``catfish_ixm``) and of run 59
@@ -205,9 +208,10 @@ each outline with its own rows.
 ``51_signoff_report_excerpt.txt``, ``52_signoff_report_excerpt.txt``,
 ``53_release_report_excerpt.txt``, ``54_release_report_excerpt.txt``,
 ``56_signoff_report_excerpt.txt``, ``58_signoff_report_excerpt.txt``,
-``59_signoff_report_excerpt.txt`` and ``61_signoff_report_excerpt.txt`` hold
-the verdict lines of runs 04, 11, 24, 26, 27, 30, 32, 33, 34, 36, 39, 40,
-41, 42, 43, 44, 49 to 54, 56, 58, 59 and 61.
+``59_signoff_report_excerpt.txt``, ``61_signoff_report_excerpt.txt`` and
+``63_signoff_report_excerpt.txt`` hold the verdict lines of runs 04, 11, 24,
+26, 27, 30, 32, 33, 34, 36, 39, 40, 41, 42, 43, 44, 49 to 54, 56, 58, 59,
+61 and 63.
 ``layout.png`` is the routed layout of run 61 with its clock wires (``make
 final-picture``), and ``layout_compact.png`` that of run 59 (the same
 picture script on the compact outline's DEF). ``29_trials/`` holds the congestion maps of run 29.
